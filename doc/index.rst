@@ -1,0 +1,42 @@
+============
+Djembe-PTW
+============
+
+Djembe-PTW is the nested (two-stage) page-table walker of the SoC's IOMMU,
+implemented as the flat block ``djembe_ptw`` in ASAP7 at 900 MHz with about
+50,000 standard cells and nine SRAM macros. It translates a guest virtual
+address, under a PASID and a domain, into a host physical page through a
+four-way TLB, and walks guest and host tables in memory on a miss.
+
+The documents below describe the block. The specification is the plan of
+the design, with its memories, pipelines, floorplan, power grid, clock tree,
+scan and ECOs. The interface document is complete enough to verify the block
+from. The integration notes give what the SoC and its software must provide.
+The design review table records the faults found in the plan and how each
+is covered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Document
+     - Content
+   * - Djembe-PTW Specification
+     - units, pipeline, walk, memories, invalidation, hazards, clocks,
+       resets, modes, floorplan, power, clock tree, scan, ECOs
+   * - Djembe-PTW Interface
+     - ports, handshakes, field layouts, register map, ordering and
+       collisions, resets at the ports
+   * - Djembe-PTW Integration Notes
+     - clocks, resets, port budgets, ring chaining, scan, software rules,
+       physical integration, hand-off views
+   * - Djembe-PTW Design Review
+     - findings of the plan review with their fixes and covers
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review
