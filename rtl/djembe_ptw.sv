@@ -149,8 +149,7 @@ module djembe_ptw
 
   logic [WALK_SLOTS-1:0]                 slot_freed;
   logic                                  slot_any_free;
-  logic                                  alloc_valid;
-  logic [SLOT_BITS-1:0]                  alloc_index;
+  logic [WALK_SLOTS-1:0]                 alloc_slot;
   logic [WALK_SLOTS-1:0][47:0]           slot_gva;
   logic [WALK_SLOTS-1:0][19:0]           slot_pasid;
   logic [WALK_SLOTS-1:0][15:0]           slot_did;
@@ -282,8 +281,7 @@ module djembe_ptw
     .merge_index             (merge_index),
     .park_valid              (park_valid),
     .decide_request          (decide_request),
-    .alloc_valid             (alloc_valid),
-    .alloc_index             (alloc_index),
+    .alloc_slot              (alloc_slot),
     .slot_gva                (slot_gva),
     .slot_pasid              (slot_pasid),
     .slot_did                (slot_did),
@@ -332,8 +330,7 @@ module djembe_ptw
     .clk                    (clk),
     .reset                  (core_reset),
     .scan_en                (scan_en),
-    .alloc_valid            (alloc_valid),
-    .alloc_index            (alloc_index),
+    .alloc_slot             (alloc_slot),
     .slot_gva               (slot_gva),
     .slot_pasid             (slot_pasid),
     .slot_did               (slot_did),

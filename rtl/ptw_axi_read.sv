@@ -80,11 +80,19 @@ module ptw_axi_read
     assign shift      = queue_pop && !take_input;
 
     always_ff @(posedge clk) begin
+      if (reset) begin
+        queue_id_q[e] <= '0;
+      end else if (take_input) begin
+        queue_id_q[e] <= push_id;
+      end else if (shift && (e < QUEUE_DEPTH - 1)) begin
+        queue_id_q[e] <= queue_id_q[(e + 1) % QUEUE_DEPTH];
+      end
+    end
+
+    always_ff @(posedge clk) begin
       if (take_input) begin
-        queue_id_q[e]   <= push_id;
         queue_line_q[e] <= push_address[39:6];
       end else if (shift && (e < QUEUE_DEPTH - 1)) begin
-        queue_id_q[e]   <= queue_id_q[(e + 1) % QUEUE_DEPTH];
         queue_line_q[e] <= queue_line_q[(e + 1) % QUEUE_DEPTH];
       end
     end
@@ -151,11 +159,20 @@ module ptw_axi_read
   end
 
   always_ff @(posedge clk) begin
-    if (axi_rvalid && rready_q) begin
+    if (reset) begin
+      r_id_q    <= '0;
+      r_error_q <= 1'b0;
+      r_last_q  <= 1'b0;
+    end else if (axi_rvalid && rready_q) begin
       r_id_q    <= SLOT_BITS'(axi_rid);
-      r_data_q  <= axi_rdata;
       r_error_q <= (axi_rresp != 2'b00);
       r_last_q  <= axi_rlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (axi_rvalid && rready_q) begin
+      r_data_q <= axi_rdata;
     end
   end
 
@@ -181,6 +198,7 @@ module ptw_axi_read
   // ---------------------------------------------------------------------------
 
   logic [WALK_SLOTS-1:0] stall_candidate;
+  logic [WALK_SLOTS-1:0] read_onehot;
   logic [SLOT_BITS-1:0]  stall_pick;
   logic                  stall_found;
   logic                  buffer_read;
@@ -189,13 +207,22 @@ module ptw_axi_read
   logic [5:0]            buffer_address;
   logic [255:0]          buffer_read_data;
 
-  assign stall_candidate = stalled_q;
-
+  // The stalled slot to read is chosen a cycle ahead, leaving out the slot
+  // read now, so that the buffer address comes from registers
   logic [5:0] stall_first;
 
-  assign stall_first = first_set(32'(stall_candidate));
-  assign stall_found = stall_first[5];
-  assign stall_pick  = stall_first[4:0];
+  assign stall_candidate = stalled_q & ~read_onehot;
+  assign stall_first     = first_set(32'(stall_candidate));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stall_found <= 1'b0;
+      stall_pick  <= '0;
+    end else begin
+      stall_found <= stall_first[5];
+      stall_pick  <= stall_first[4:0];
+    end
+  end
 
   // Beat writes own the port; a stalled check reads in a free cycle
   assign buffer_read    = stall_found && buffer_read_allow && !r_valid_q;
@@ -223,7 +250,11 @@ module ptw_axi_read
   end
 
   always_ff @(posedge clk) begin
-    if (buffer_read) begin
+    if (reset) begin
+      buffer_pte_slot  <= '0;
+      buffer_pte_error <= 1'b0;
+      buffer_lane_q    <= '0;
+    end else if (buffer_read) begin
       buffer_pte_slot  <= stall_pick;
       buffer_pte_error <= stall_error_q[SLOT_INDEX'(stall_pick)];
       buffer_lane_q    <= lane_q[stall_pick][1:0];
@@ -243,7 +274,8 @@ module ptw_axi_read
 
     assign push_here = push_valid && (push_id == SLOT_BITS'(s));
     assign beat_here = r_valid_q && (r_id_q == SLOT_BITS'(s));
-    assign read_here = buffer_read && (stall_pick == SLOT_BITS'(s));
+    assign read_here      = buffer_read && (stall_pick == SLOT_BITS'(s));
+    assign read_onehot[s] = read_here;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -268,11 +300,16 @@ module ptw_axi_read
     end
 
     always_ff @(posedge clk) begin
-      if (push_here) begin
-        lane_q[s] <= push_address[5:3];
-      end
-      if (beat_here && pte_valid) begin
-        stall_error_q[s] <= r_error_q;
+      if (reset) begin
+        lane_q[s]        <= '0;
+        stall_error_q[s] <= 1'b0;
+      end else begin
+        if (push_here) begin
+          lane_q[s] <= push_address[5:3];
+        end
+        if (beat_here && pte_valid) begin
+          stall_error_q[s] <= r_error_q;
+        end
       end
     end
   end

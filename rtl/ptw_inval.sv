@@ -73,7 +73,6 @@ module ptw_inval
     INVAL_START,
     INVAL_SETTLE,
     INVAL_SWEEP,
-    INVAL_MARK,
     INVAL_DRAIN,
     INVAL_DONE
   } inval_state_t;
@@ -87,7 +86,9 @@ module ptw_inval
   assign accept = inv_cmd_valid && ready_q;
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (reset) begin
+      command_q.scope <= '0;
+    end else if (accept) begin
       command_q <= command_t'(inv_cmd_data);
     end
   end
@@ -108,11 +109,8 @@ module ptw_inval
       end
       INVAL_SWEEP: begin
         if (!tlb_sweep_busy && !guest_sweep_busy && !host_sweep_busy) begin
-          state_next = INVAL_MARK;
+          state_next = INVAL_DRAIN;
         end
-      end
-      INVAL_MARK: begin
-        state_next = INVAL_DRAIN;
       end
       INVAL_DRAIN: begin
         if (!marks_pending) begin
@@ -184,9 +182,22 @@ module ptw_inval
   assign host_scope_mask   = host_mask;
   assign host_scope_value  = host_value;
 
-  // Marks are taken after the last clear, so that a hit that read a set just
-  // before it was cleared is delivered ahead of the completion record
-  assign mark_responses = (state_q == INVAL_MARK);
+  // Marks are taken in the cycle after the TLB sweep's last clear, so that a
+  // hit that read a set just before it was cleared is delivered ahead of the
+  // completion record
+  logic marked_q;
+
+  assign mark_responses = (state_q == INVAL_SWEEP) && !tlb_sweep_busy && !marked_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      marked_q <= 1'b0;
+    end else if (state_q == INVAL_SWEEP) begin
+      marked_q <= marked_q || mark_responses;
+    end else begin
+      marked_q <= 1'b0;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Completion record

@@ -120,56 +120,77 @@ module ptw_lookup
   logic [7:0]            sweep_set_q;
   logic [TLB_WAYS-1:0]   sweep_mask_q;
 
-  // Response queue
+  // Response queue, also the width of the credit count
+  localparam int CREDIT_BITS = $clog2(RESPONSE_DEPTH + 1);
+
   response_t [RESPONSE_DEPTH-1:0] queue_q;
   logic      [RESPONSE_DEPTH-1:0] queue_mark_q;
-  logic      [3:0]                queue_count_q;
+  logic      [CREDIT_BITS-1:0]    queue_count_q;
   logic                           head_valid_q;
+
+  // ---------------------------------------------------------------------------
+  // Response credits, one per response-queue entry
+  // ---------------------------------------------------------------------------
+
+  logic [CREDIT_BITS-1:0] credit_q;
+  logic                   credit_free;
+  logic                   credit_pop;
+  logic                   credit_miss;
+  logic                   credit_unused;
+  logic                   early_credit;
+  logic                   late_credit;
+  logic                   front_credit;
+  logic                   l3_hit;
+  logic                   queue_pop;
+
+  assign credit_free   = (credit_q != '0);
+  assign credit_pop    = queue_pop;
+  assign credit_miss   = is_lookup(l3_kind_q) && !l3_hit;
+  assign credit_unused = fe_ready_q && !fe_req_valid;
+
+  // The front end also counts the credits returned at this edge, so that six
+  // credits carry one lookup per cycle; fills and replays do not, to keep the
+  // port inputs off their paths
+  assign early_credit = credit_free || credit_miss;
+  assign late_credit  = credit_pop || credit_unused;
+  assign front_credit = early_credit || late_credit;
+
+  // Replay-queue room, held by every lookup from its grant to L3
+  logic [5:0] replay_used;
+  logic       replay_room;
+
+  always_comb begin
+    replay_used = 6'(replay_count)
+                + 6'(is_lookup(l3_kind_q))
+                + 6'(is_lookup(l2_kind_q))
+                + 6'(is_lookup(l1_kind))
+                + 6'(is_lookup(plan_q));
+  end
+
+  assign replay_room = replay_used < 6'(REPLAY_ENTRIES);
 
   // ---------------------------------------------------------------------------
   // L1 arbitration, decided at the edge that registers fe_req_ready
   // ---------------------------------------------------------------------------
 
-  logic       l2_response;
-  logic       l3_response;
-  logic [4:0] response_used;
-  logic [5:0] replay_used;
-  logic       response_room;
-  logic       replay_room;
+  typedef enum logic [1:0] {
+    SOURCE_FILL,
+    SOURCE_REPLAY,
+    SOURCE_SWEEP,
+    SOURCE_FRONT
+  } source_t;
 
-  assign l2_response = has_response(l2_kind_q);
-  assign l3_response = has_response(l3_kind_q);
-
-  always_comb begin
-    response_used = 5'(queue_count_q)
-                  + 5'(l4_valid_q)
-                  + 5'(l3_response)
-                  + 5'(l2_response)
-                  + 5'(has_response(l1_kind))
-                  + 5'(has_response(plan_q));
-    replay_used   = 6'(replay_count)
-                  + 6'(is_lookup(l3_kind_q))
-                  + 6'(is_lookup(l2_kind_q))
-                  + 6'(is_lookup(l1_kind))
-                  + 6'(is_lookup(plan_q));
-  end
-
-  assign response_room = response_used < 5'(RESPONSE_DEPTH);
-  assign replay_room   = replay_used < 6'(REPLAY_ENTRIES);
-
-  logic fill_wants;
-  logic replay_wants;
-  logic sweep_wants;
-  logic other_wants;
-  logic fe_seen_q;
-  logic [1:0] fe_streak_q;
-  logic [1:0] rotate_q;
-  logic fe_allowed;
-  logic give_other;
-  pass_t fill_pass;
-  pass_t sweep_pass;
-  pass_t plan_next;
-  logic [1:0] rotate_winner;
+  logic       fill_wants;
+  logic       replay_wants;
+  logic       sweep_wants;
+  logic       front_wants;
+  pass_t      fill_pass;
+  pass_t      sweep_pass;
+  pass_t      plan_next;
+  logic [3:0] source_wants;
+  source_t    turn_q;
+  source_t    winner;
+  logic       winner_found;
 
   always_comb begin
     fill_wants = 1'b0;
@@ -180,11 +201,11 @@ module ptw_lookup
         fill_pass  = PASS_PROBE;
       end
       FILL_WRITE_WAIT: begin
-        fill_wants = response_room;
+        fill_wants = credit_free;
         fill_pass  = PASS_WRITE;
       end
       FILL_FAULT_WAIT: begin
-        fill_wants = response_room;
+        fill_wants = credit_free;
         fill_pass  = PASS_FAULT;
       end
       default: begin
@@ -194,67 +215,82 @@ module ptw_lookup
     endcase
   end
 
-  assign replay_wants = replay_valid && response_room && (plan_q != PASS_REPLAY);
+  assign replay_wants = replay_valid && credit_free && (plan_q != PASS_REPLAY);
   assign sweep_wants  = (sweep_state_q == SWEEP_READ_WAIT) || (sweep_state_q == SWEEP_WRITE_WAIT);
   assign sweep_pass   = (sweep_state_q == SWEEP_WRITE_WAIT) ? PASS_SWEEP_WRITE : PASS_SWEEP_READ;
-  assign other_wants  = fill_wants || replay_wants || sweep_wants;
-  assign fe_allowed   = !clear_active && response_room && replay_room;
-  assign give_other   = other_wants && (!fe_seen_q || !fe_allowed || (fe_streak_q == 2'd3));
+  assign front_wants  = replay_room;
+  assign source_wants = {front_wants, sweep_wants, replay_wants, fill_wants};
 
-  // Rotating priority among fill (0), replay (1) and sweep (2)
-  logic [2:0] source_wants;
-
-  assign source_wants = {sweep_wants, replay_wants, fill_wants};
-
+  // Round robin from the source after the last winner, so that every waiting
+  // source owns L1 within four cycles
   always_comb begin
-    rotate_winner = 2'd3;
-    for (int offset = 2; offset >= 0; offset--) begin
-      logic [2:0] source;
-      source = 3'(rotate_q) + 3'(offset);
-      if (source >= 3'd3) begin
-        source = source - 3'd3;
-      end
-      if (source_wants[source[1:0]]) begin
-        rotate_winner = source[1:0];
+    winner       = turn_q;
+    winner_found = 1'b0;
+    for (int offset = 3; offset >= 0; offset--) begin
+      logic [1:0] source;
+      source = 2'(turn_q) + 2'(offset);
+      if (source_wants[source]) begin
+        winner       = source_t'(source);
+        winner_found = 1'b1;
       end
     end
   end
 
+  // The front end's grant waits for its credit test, the others' do not
+  pass_t other_pass;
+  logic  front_pick;
+
   always_comb begin
-    plan_next = PASS_NONE;
-    if (clear_active) begin
-      plan_next = PASS_NONE;
-    end else if (give_other) begin
-      case (rotate_winner)
-        2'd0:    plan_next = fill_pass;
-        2'd1:    plan_next = PASS_REPLAY;
-        default: plan_next = sweep_pass;
+    other_pass = PASS_NONE;
+    if (!clear_active && winner_found) begin
+      case (winner)
+        SOURCE_FILL:   other_pass = fill_pass;
+        SOURCE_REPLAY: other_pass = PASS_REPLAY;
+        SOURCE_SWEEP:  other_pass = sweep_pass;
+        default:       other_pass = PASS_NONE;
       endcase
-    end else if (fe_allowed) begin
-      plan_next = PASS_FRONT_END;
     end
   end
 
-  assign replay_grant = (plan_next == PASS_REPLAY);
+  assign front_pick   = !clear_active && winner_found && (winner == SOURCE_FRONT);
+  assign plan_next    = front_pick ? (front_credit ? PASS_FRONT_END : PASS_NONE) : other_pass;
+  assign replay_grant = (other_pass == PASS_REPLAY);
+
+  // Next credit count: the candidates come from registers, and the port
+  // inputs (fe_rsp_ready, fe_req_valid) only select among them
+  logic                   early_take;
+  logic                   late_take;
+  logic                   take;
+  logic [CREDIT_BITS-1:0] credit_held;
+  logic [CREDIT_BITS-1:0] credit_next;
+
+  assign early_take  = has_response(other_pass) || (front_pick && early_credit);
+  assign late_take   = front_pick && !early_credit && late_credit;
+  assign take        = early_take || late_take;
+  assign credit_held = credit_q + CREDIT_BITS'(credit_miss);
+
+  always_comb begin
+    if (credit_pop && credit_unused) begin
+      credit_next = take ? credit_held + CREDIT_BITS'(1) : credit_held + CREDIT_BITS'(2);
+    end else if (late_credit) begin
+      credit_next = take ? credit_held : credit_held + CREDIT_BITS'(1);
+    end else begin
+      credit_next = take ? credit_held - CREDIT_BITS'(1) : credit_held;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      plan_q      <= PASS_NONE;
-      fe_ready_q  <= 1'b0;
-      fe_seen_q   <= 1'b0;
-      fe_streak_q <= '0;
-      rotate_q    <= '0;
+      plan_q     <= PASS_NONE;
+      fe_ready_q <= 1'b0;
+      turn_q     <= SOURCE_FILL;
+      credit_q   <= CREDIT_BITS'(RESPONSE_DEPTH);
     end else begin
       plan_q     <= plan_next;
-      fe_ready_q <= (plan_next == PASS_FRONT_END);
-      fe_seen_q  <= fe_req_valid;
-      if (give_other) begin
-        fe_streak_q <= '0;
-      end else if ((plan_next == PASS_FRONT_END) && other_wants && (fe_streak_q != 2'd3)) begin
-        fe_streak_q <= fe_streak_q + 1'b1;
-      end
-      if (give_other) begin
-        rotate_q <= (rotate_winner == 2'd2) ? 2'd0 : rotate_winner + 1'b1;
+      fe_ready_q <= front_pick && front_credit;
+      credit_q   <= credit_next;
+      if (!clear_active && winner_found) begin
+        turn_q <= source_t'(2'(winner) + 2'd1);
       end
     end
   end
@@ -451,17 +487,18 @@ module ptw_lookup
       l3_kind_q  <= PASS_NONE;
       l3_mark_q  <= 1'b0;
       l3_match_q <= '0;
+      l3_valid_q <= '0;
     end else begin
       l3_kind_q  <= l2_kind_q;
-      l3_mark_q  <= l2_mark_q || (mark_responses && l2_response);
+      l3_mark_q  <= l2_mark_q || (mark_responses && has_response(l2_kind_q));
       l3_match_q <= l2_match;
+      l3_valid_q <= l2_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    l3_tag_q     <= l2_request_q.tag;
-    l3_valid_q   <= l2_valid;
-    l3_denied_q  <= l2_denied;
+    l3_tag_q    <= l2_request_q.tag;
+    l3_denied_q <= l2_denied;
   end
 
   ptw_clock_gate u_payload_gate (
@@ -486,7 +523,6 @@ module ptw_lookup
   // L3: hit-way select and permission check
   // ---------------------------------------------------------------------------
 
-  logic        l3_hit;
   logic [27:0] hit_page;
   permission_t hit_permission;
   logic        hit_denied;
@@ -621,10 +657,20 @@ module ptw_lookup
       fill_request_q  <= complete_request;
       fill_response_q <= fill_response_next;
       fill_word_q     <= fill_word_next;
-      fill_index_q    <= complete_index;
     end
-    if (l3_kind_q == PASS_PROBE) begin
-      fill_way_q <= probe_way;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_index_q <= '0;
+      fill_way_q   <= '0;
+    end else begin
+      if (fill_load) begin
+        fill_index_q <= complete_index;
+      end
+      if (l3_kind_q == PASS_PROBE) begin
+        fill_way_q <= probe_way;
+      end
     end
   end
 
@@ -640,7 +686,7 @@ module ptw_lookup
           end
         end
         FILL_PROBE_WAIT: begin
-          if (plan_next == PASS_PROBE) begin
+          if (other_pass == PASS_PROBE) begin
             fill_state_q <= FILL_PROBE_FLIGHT;
           end
         end
@@ -650,13 +696,13 @@ module ptw_lookup
           end
         end
         FILL_WRITE_WAIT: begin
-          if (plan_next == PASS_WRITE) begin
+          if (other_pass == PASS_WRITE) begin
             fill_state_q <= FILL_WRITE_FLIGHT;
             victim_q     <= victim_q + 1'b1;
           end
         end
         FILL_FAULT_WAIT: begin
-          if (plan_next == PASS_FAULT) begin
+          if (other_pass == PASS_FAULT) begin
             fill_state_q <= FILL_FAULT_FLIGHT;
           end
         end
@@ -687,7 +733,7 @@ module ptw_lookup
           end
         end
         SWEEP_READ_WAIT: begin
-          if (plan_next == PASS_SWEEP_READ) begin
+          if (other_pass == PASS_SWEEP_READ) begin
             sweep_state_q <= SWEEP_READ_FLIGHT;
           end
         end
@@ -703,7 +749,7 @@ module ptw_lookup
           end
         end
         SWEEP_WRITE_WAIT: begin
-          if (plan_next == PASS_SWEEP_WRITE) begin
+          if (other_pass == PASS_SWEEP_WRITE) begin
             sweep_state_q <= SWEEP_WRITE_FLIGHT;
           end
         end
@@ -724,7 +770,6 @@ module ptw_lookup
   // ---------------------------------------------------------------------------
 
   logic queue_push;
-  logic queue_pop;
   logic queue_clk;
 
   assign queue_push = l4_valid_q;
@@ -745,7 +790,7 @@ module ptw_lookup
     logic      source_mark;
     response_t source_entry;
 
-    assign take_input = queue_push && (queue_pop ? (queue_count_q == 4'(e + 1)) : (queue_count_q == 4'(e)));
+    assign take_input = queue_push && (queue_pop ? (queue_count_q == CREDIT_BITS'(e + 1)) : (queue_count_q == CREDIT_BITS'(e)));
     assign shift      = queue_pop && !take_input;
 
     if (e == RESPONSE_DEPTH - 1) begin : g_last
@@ -755,7 +800,7 @@ module ptw_lookup
     end else begin : g_inner
       assign source_entry = queue_q[e + 1];
       assign source_mark  = queue_mark_q[e + 1];
-      assign source_valid = (4'(e + 1) < queue_count_q);
+      assign source_valid = (CREDIT_BITS'(e + 1) < queue_count_q);
     end
 
     always_ff @(posedge queue_clk) begin
@@ -773,7 +818,7 @@ module ptw_lookup
         queue_mark_q[e] <= l4_mark_q || mark_responses;
       end else if (shift) begin
         queue_mark_q[e] <= source_valid && (source_mark || mark_responses);
-      end else if (4'(e) < queue_count_q) begin
+      end else if (CREDIT_BITS'(e) < queue_count_q) begin
         queue_mark_q[e] <= queue_mark_q[e] || mark_responses;
       end else begin
         queue_mark_q[e] <= 1'b0;
@@ -781,7 +826,7 @@ module ptw_lookup
     end
   end
 
-  logic [3:0] queue_count_next;
+  logic [CREDIT_BITS-1:0] queue_count_next;
 
   always_comb begin
     queue_count_next = queue_count_q;

@@ -8,12 +8,12 @@ package ptw_pkg;
   // Sizes
   // ---------------------------------------------------------------------------
 
-  parameter int WALK_SLOTS     = 16;
+  parameter int WALK_SLOTS     = 24;
   parameter int SLOT_BITS      = 5;
   parameter int SLOT_INDEX     = $clog2(WALK_SLOTS);
   parameter int REPLAY_ENTRIES = 16;
   parameter int REPLAY_BITS    = 4;
-  parameter int RESPONSE_DEPTH = 8;
+  parameter int RESPONSE_DEPTH = 6;
   parameter int TLB_WAYS       = 4;
 
   // ---------------------------------------------------------------------------
@@ -165,24 +165,24 @@ package ptw_pkg;
   } event_t;
 
   // ---------------------------------------------------------------------------
-  // Lowest set bit: {found, index}, written as a prefix OR and an OR encode
-  // so that synthesis builds a balanced tree rather than a chain of muxes
+  // Lowest set bit: {found, index}, built as a tree of halves so that the
+  // depth grows with the log of the width; the index is 0 when none is set
   // ---------------------------------------------------------------------------
 
   function automatic logic [5:0] first_set(logic [31:0] bits);
-    logic [31:0] below;
-    logic [31:0] onehot;
-    logic [4:0]  index;
-    below[0] = 1'b0;
-    for (int i = 1; i < 32; i++) begin
-      below[i] = below[i-1] | bits[i-1];
-    end
-    onehot = bits & ~below;
-    index  = '0;
+    logic [31:0]      found;
+    logic [31:0][4:0] index;
     for (int i = 0; i < 32; i++) begin
-      index = index | (onehot[i] ? 5'(i) : 5'd0);
+      found[i] = bits[i];
+      index[i] = '0;
     end
-    return {|bits, index};
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < (16 >> level); i++) begin
+        index[i] = found[2*i] ? index[2*i] : (index[2*i+1] | 5'(1 << level));
+        found[i] = found[2*i] | found[2*i+1];
+      end
+    end
+    return {found[0], index[0] & {5{found[0]}}};
   endfunction
 
   // ---------------------------------------------------------------------------

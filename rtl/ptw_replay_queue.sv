@@ -34,10 +34,12 @@ module ptw_replay_queue
   request_t [REPLAY_ENTRIES-1:0]                request_q;
 
   // Free entry for the next write, reserved when the request entered L1
-  logic [REPLAY_BITS-1:0] write_entry;
-  logic [5:0]             free_entry;
+  logic [REPLAY_BITS-1:0]    write_entry;
+  logic [REPLAY_ENTRIES-1:0] free;
+  logic [5:0]                free_entry;
 
-  assign free_entry  = first_set(32'(~valid_q));
+  assign free        = ~valid_q;
+  assign free_entry  = first_set(32'(free));
   assign write_entry = REPLAY_BITS'(free_entry[4:0]);
 
   // ---------------------------------------------------------------------------
@@ -53,8 +55,8 @@ module ptw_replay_queue
   logic [REPLAY_BITS-1:0]    pick_next;
   logic                      pick_found;
 
-  // The granted entry may be chosen again for one cycle; it reads as not
-  // valid then, and replays are never granted in two cycles in a row
+  // The granted entry may be chosen again for one cycle, and replays are
+  // never granted in two cycles in a row
   for (genvar e = 0; e < REPLAY_ENTRIES; e++) begin : g_eligible
     assign eligible[e]       = valid_q[e] && (wait_any_q[e] ? slot_any_free : released_q[e]);
     assign grant_onehot[e]   = replay_grant && (pick_q == REPLAY_BITS'(e));
@@ -73,53 +75,54 @@ module ptw_replay_queue
   assign pick_next    = lowest_upper[5] ? REPLAY_BITS'(lowest_upper[4:0]) : REPLAY_BITS'(lowest_all[4:0]);
 
   logic pick_valid_q;
+  logic pick_any_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pick_q       <= '0;
       pick_valid_q <= 1'b0;
+      pick_any_q   <= 1'b0;
       pointer_q    <= '0;
     end else begin
       pick_q       <= pick_next;
       pick_valid_q <= pick_found;
+      pick_any_q   <= wait_any_q[pick_next];
       if (replay_grant) begin
         pointer_q <= pick_q + 1'b1;
       end
     end
   end
 
-  assign replay_valid   = pick_valid_q && valid_q[pick_q] && (wait_any_q[pick_q] ? slot_any_free : released_q[pick_q]);
+  // A picked entry stays valid and released until its grant, which is never
+  // followed by another in the next cycle; only the any-slot condition can
+  // lapse, so it alone is checked again
+  assign replay_valid   = pick_valid_q && (!pick_any_q || slot_any_free);
   assign replay_request = request_q[pick_q];
 
   // ---------------------------------------------------------------------------
   // Entry updates
   // ---------------------------------------------------------------------------
 
-  // A slot freed in the cycle an entry is written releases the entry at once
-  logic write_released;
-
-  assign write_released = !write_any && slot_freed[SLOT_INDEX'(write_slot)];
+  // The slot table never merges into a slot that is released in the cycle
+  // of the merge, so a new entry always sees its slot's release later
 
   for (genvar e = 0; e < REPLAY_ENTRIES; e++) begin : g_entry
     logic request_clk;
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        valid_q[e]    <= 1'b0;
-        released_q[e] <= 1'b0;
+        valid_q[e]     <= 1'b0;
+        released_q[e]  <= 1'b0;
+        wait_any_q[e]  <= 1'b0;
+        wait_slot_q[e] <= '0;
       end else if (write_onehot[e]) begin
-        valid_q[e]    <= 1'b1;
-        released_q[e] <= write_released;
+        valid_q[e]     <= 1'b1;
+        released_q[e]  <= 1'b0;
+        wait_any_q[e]  <= write_any;
+        wait_slot_q[e] <= write_slot;
       end else begin
         valid_q[e]    <= valid_q[e] && !grant_onehot[e];
         released_q[e] <= released_q[e] || slot_freed[SLOT_INDEX'(wait_slot_q[e])];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (write_onehot[e]) begin
-        wait_any_q[e]  <= write_any;
-        wait_slot_q[e] <= write_slot;
       end
     end
 

@@ -18,8 +18,7 @@ module ptw_slot_table
   output logic                             park_valid,
   output request_t                         decide_request,
 
-  output logic                             alloc_valid,
-  output logic [SLOT_BITS-1:0]             alloc_index,
+  output logic [WALK_SLOTS-1:0]            alloc_slot,
   output logic [WALK_SLOTS-1:0][47:0]      slot_gva,
   output logic [WALK_SLOTS-1:0][19:0]      slot_pasid,
   output logic [WALK_SLOTS-1:0][15:0]      slot_did,
@@ -60,6 +59,7 @@ module ptw_slot_table
   request_t [WALK_SLOTS-1:0] request_q;
   outcome_t [WALK_SLOTS-1:0] outcome_q;
 
+  logic                  alloc_valid;
   logic [WALK_SLOTS-1:0] alloc_onehot;
   logic [WALK_SLOTS-1:0] finish_onehot;
   logic [WALK_SLOTS-1:0] accept_onehot;
@@ -68,11 +68,10 @@ module ptw_slot_table
   logic [WALK_SLOTS-1:0] fault_slot;
 
   for (genvar s = 0; s < WALK_SLOTS; s++) begin : g_slot_state
-    assign alloc_onehot[s]  = alloc_valid && (alloc_index == SLOT_BITS'(s));
     assign finish_onehot[s] = finish_valid && (finish_index == SLOT_BITS'(s));
     assign pass_onehot[s]   = complete_finished && (complete_finished_index == SLOT_BITS'(s));
     assign fault_slot[s]    = outcome_q[s].fault;
-    assign slot_freed[s]    = valid_q[s] && pass_done_q[s] && (!fault_slot[s] || event_queued_q[s]);
+    assign slot_freed[s]    = valid_q[s] && pass_done_q[s];
     assign slot_gva[s]      = request_q[s].gva;
     assign slot_pasid[s]    = request_q[s].pasid;
     assign slot_did[s]      = request_q[s].did;
@@ -132,84 +131,101 @@ module ptw_slot_table
   // L2: region and page compares against registered slot keys
   // ---------------------------------------------------------------------------
 
+  // A slot whose completion pass is at L3 now, or that is released now, is
+  // left out, so that every request merged at L3 sees its slot released later
+  logic [WALK_SLOTS-1:0] live;
   logic [WALK_SLOTS-1:0] region_compare;
   logic [WALK_SLOTS-1:0] page_compare;
   logic [WALK_SLOTS-1:0] region_q;
   logic [WALK_SLOTS-1:0] page_q;
-  logic                  ahead_region_q;
-  logic                  ahead_page_q;
 
   for (genvar s = 0; s < WALK_SLOTS; s++) begin : g_compare
-    assign region_compare[s] = valid_q[s]
+    assign live[s]           = valid_q[s] && !slot_freed[s] && !pass_onehot[s];
+    assign region_compare[s] = live[s]
                             && (request_q[s].gva[47:21] == compare_request.gva[47:21])
                             && (request_q[s].pasid == compare_request.pasid)
                             && (request_q[s].did == compare_request.did);
-    assign page_compare[s]   = (request_q[s].gva[20:12] == compare_request.gva[20:12]);
+    assign page_compare[s]   = live[s] && (request_q[s].gva[20:12] == compare_request.gva[20:12]);
   end
 
   // First and second free slot, so that the L3 choice survives the
-  // allocation made by the request one stage ahead
-  logic [SLOT_BITS-1:0] first_free;
-  logic [SLOT_BITS-1:0] second_free;
-  logic                 first_found;
-  logic                 second_found;
+  // allocation made by the request one stage ahead; a doubling prefix counts
+  // the free slots below each slot, saturating at two
+  logic [WALK_SLOTS-1:0] free;
+  logic [WALK_SLOTS-1:0] one_below;
+  logic [WALK_SLOTS-1:0] two_below;
+  logic [WALK_SLOTS-1:0] first_onehot;
+  logic [WALK_SLOTS-1:0] second_onehot;
+
+  assign free = ~valid_q;
 
   always_comb begin
-    first_free   = '0;
-    second_free  = '0;
-    first_found  = 1'b0;
-    second_found = 1'b0;
-    for (int s = WALK_SLOTS - 1; s >= 0; s--) begin
-      if (!valid_q[s]) begin
-        second_free  = first_free;
-        second_found = first_found;
-        first_free   = SLOT_BITS'(s);
-        first_found  = 1'b1;
+    logic [WALK_SLOTS-1:0] one_next;
+    logic [WALK_SLOTS-1:0] two_next;
+    one_below = free << 1;
+    two_below = '0;
+    for (int span = 1; span < WALK_SLOTS; span = span * 2) begin
+      one_next = one_below;
+      two_next = two_below;
+      for (int s = span; s < WALK_SLOTS; s++) begin
+        one_next[s] = one_below[s] | one_below[s-span];
+        two_next[s] = two_below[s] | two_below[s-span] | (one_below[s] & one_below[s-span]);
       end
+      one_below = one_next;
+      two_below = two_next;
     end
   end
 
-  logic [SLOT_BITS-1:0] first_free_q;
-  logic [SLOT_BITS-1:0] second_free_q;
-  logic                 first_found_q;
-  logic                 second_found_q;
-  logic                 alloc_last_q;
-  logic [SLOT_BITS-1:0] alloc_last_index_q;
+  assign first_onehot  = free & ~one_below;
+  assign second_onehot = free & one_below & ~two_below;
+
+  // The slot allocated at L3 now is not in the compare above, so its match
+  // comes from a direct compare with the allocating lookup
+  logic ahead_region;
+  logic ahead_page;
+
+  assign ahead_region = (decide_request.gva[47:21] == compare_request.gva[47:21])
+                     && (decide_request.pasid == compare_request.pasid)
+                     && (decide_request.did == compare_request.did);
+  assign ahead_page   = (decide_request.gva[20:12] == compare_request.gva[20:12]);
+
+  logic [WALK_SLOTS-1:0] first_onehot_q;
+  logic [WALK_SLOTS-1:0] second_onehot_q;
+  logic                  second_found_q;
+  logic [WALK_SLOTS-1:0] ahead_bypass;
+  logic [WALK_SLOTS-1:0] ahead_region_q;
+  logic [WALK_SLOTS-1:0] ahead_page_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      region_q       <= '0;
-      page_q         <= '0;
-      ahead_region_q <= 1'b0;
-      ahead_page_q   <= 1'b0;
-      first_found_q  <= 1'b0;
-      second_found_q <= 1'b0;
-      alloc_last_q   <= 1'b0;
+      region_q        <= '0;
+      page_q          <= '0;
+      ahead_region_q  <= '0;
+      ahead_page_q    <= '0;
+      first_onehot_q  <= '0;
+      second_onehot_q <= '0;
+      second_found_q  <= 1'b0;
+      ahead_bypass    <= '0;
     end else begin
-      region_q       <= compare_valid ? region_compare : '0;
-      page_q         <= page_compare;
-      ahead_region_q <= (decide_request.gva[47:21] == compare_request.gva[47:21])
-                     && (decide_request.pasid == compare_request.pasid)
-                     && (decide_request.did == compare_request.did);
-      ahead_page_q   <= (decide_request.gva[20:12] == compare_request.gva[20:12]);
-      first_found_q  <= first_found;
-      second_found_q <= second_found;
-      alloc_last_q   <= alloc_valid;
+      region_q        <= compare_valid ? region_compare : '0;
+      page_q          <= compare_valid ? page_compare : '0;
+      ahead_region_q  <= (compare_valid && ahead_region) ? alloc_onehot : '0;
+      ahead_page_q    <= (compare_valid && ahead_page) ? alloc_onehot : '0;
+      first_onehot_q  <= first_onehot;
+      second_onehot_q <= second_onehot;
+      second_found_q  <= |second_onehot;
+      ahead_bypass    <= alloc_onehot;
     end
   end
 
   always_ff @(posedge clk) begin
-    first_free_q       <= first_free;
-    second_free_q      <= second_free;
-    alloc_last_index_q <= alloc_index;
-    decide_request     <= compare_request;
+    decide_request <= compare_request;
   end
 
   // ---------------------------------------------------------------------------
   // L3: exact-first merge, else allocate, else park
   // ---------------------------------------------------------------------------
 
-  logic [WALK_SLOTS-1:0] ahead_bypass;
   logic [WALK_SLOTS-1:0] exact_match;
 
   (* keep *) logic [WALK_SLOTS-1:0] slot_region_match;
@@ -217,9 +233,8 @@ module ptw_slot_table
   (* keep *) logic [WALK_SLOTS-1:0] slot_guest_past_level2_net;
 
   for (genvar s = 0; s < WALK_SLOTS; s++) begin : g_match
-    assign ahead_bypass[s]               = alloc_last_q && (alloc_last_index_q == SLOT_BITS'(s));
-    assign slot_region_match[s]          = valid_q[s] && (region_q[s] || (ahead_bypass[s] && ahead_region_q));
-    assign slot_page_match[s]            = page_q[s] || (ahead_bypass[s] && ahead_page_q);
+    assign slot_region_match[s]          = region_q[s] || ahead_region_q[s];
+    assign slot_page_match[s]            = page_q[s] || ahead_page_q[s];
     assign slot_guest_past_level2_net[s] = slot_guest_past_level2[s];
     assign exact_match[s]                = slot_region_match[s] && slot_page_match[s];
   end
@@ -231,18 +246,20 @@ module ptw_slot_table
   assign exact_found = exact_first[5];
   assign merge_index = exact_first[4:0];
 
-  logic                 use_first;
-  logic                 use_second;
-  logic                 free_found;
+  // Only the allocation one stage ahead can take the first free slot
+  logic use_first;
+  logic free_found;
+  logic decide_new;
 
-  assign use_first  = first_found_q && !valid_q[SLOT_INDEX'(first_free_q)];
-  assign use_second = second_found_q && !valid_q[SLOT_INDEX'(second_free_q)];
-  assign free_found = use_first || use_second;
+  assign use_first  = |first_onehot_q && !(|(first_onehot_q & ahead_bypass));
+  assign free_found = use_first || second_found_q;
+  assign decide_new = decide_valid && decide_miss && !exact_found;
 
-  assign merge_valid = decide_valid && decide_miss && exact_found;
-  assign alloc_valid = decide_valid && decide_miss && !exact_found && free_found;
-  assign park_valid  = decide_valid && decide_miss && !exact_found && !free_found;
-  assign alloc_index = use_first ? first_free_q : second_free_q;
+  assign merge_valid  = decide_valid && decide_miss && exact_found;
+  assign alloc_valid  = decide_new && free_found;
+  assign park_valid   = decide_new && !free_found;
+  assign alloc_onehot = {WALK_SLOTS{alloc_valid}} & (use_first ? first_onehot_q : second_onehot_q);
+  assign alloc_slot   = alloc_onehot;
 
   // ---------------------------------------------------------------------------
   // Completion pass offer to the lookup pipeline
@@ -258,7 +275,8 @@ module ptw_slot_table
     assign accept_onehot[s] = complete_accept && (complete_index_q == SLOT_BITS'(s));
   end
 
-  assign complete_candidate = finished_q & ~in_pass_q & ~accept_onehot;
+  // A faulting walk queues its event record before its fault pass
+  assign complete_candidate = finished_q & ~in_pass_q & ~accept_onehot & (~fault_slot | event_queued_q);
 
   logic [5:0] complete_first;
 
@@ -332,8 +350,15 @@ module ptw_slot_table
   end
 
   always_ff @(posedge clk) begin
+    if (reset) begin
+      fault_index_q <= '0;
+    end else if (event_load) begin
+      fault_index_q <= event_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (event_load) begin
-      fault_index_q  <= event_pick;
       fault_record_q <= event_next;
     end
   end

@@ -279,7 +279,12 @@ module ptw_walk_cache #(
       fill_tag_q  <= fill_tag;
       fill_data_q <= fill_data;
     end
-    if (fill_state_q == ENGINE_CHECK) begin
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fill_way_q <= '0;
+    end else if (fill_state_q == ENGINE_CHECK) begin
       fill_way_q <= probe_way;
     end
   end

@@ -9,8 +9,7 @@ module ptw_walker
   input  logic                         reset,
   input  logic                         scan_en,
 
-  input  logic                         alloc_valid,
-  input  logic [SLOT_BITS-1:0]         alloc_index,
+  input  logic [WALK_SLOTS-1:0]        alloc_slot,
   input  logic [WALK_SLOTS-1:0][47:0]  slot_gva,
   input  logic [WALK_SLOTS-1:0][19:0]  slot_pasid,
   input  logic [WALK_SLOTS-1:0][15:0]  slot_did,
@@ -138,22 +137,35 @@ module ptw_walker
     if (reset) begin
       lookup1_valid_q <= 1'b0;
       lookup2_valid_q <= 1'b0;
+      lookup1_kind_q  <= LOOKUP_CONTEXT;
+      lookup1_slot_q  <= '0;
+      lookup2_kind_q  <= LOOKUP_CONTEXT;
+      lookup2_slot_q  <= '0;
+      context_hit_q   <= 1'b0;
     end else begin
       lookup1_valid_q <= lookup_valid_q;
       lookup2_valid_q <= lookup1_valid_q;
+      lookup1_kind_q  <= lookup_kind_q;
+      lookup1_slot_q  <= lookup_slot_q;
+      lookup2_kind_q  <= lookup1_kind_q;
+      lookup2_slot_q  <= lookup1_slot_q;
+      context_hit_q   <= context_result_valid && context_result_hit;
     end
   end
 
   always_ff @(posedge clk) begin
-    lookup1_kind_q         <= lookup_kind_q;
-    lookup1_slot_q         <= lookup_slot_q;
-    lookup2_kind_q         <= lookup1_kind_q;
-    lookup2_slot_q         <= lookup1_slot_q;
-    context_hit_q          <= context_result_valid && context_result_hit;
-    context_guest_root_q   <= context_guest_root;
-    context_host_root_q    <= context_host_root;
-    context_guest_enable_q <= context_guest_enable;
-    context_host_enable_q  <= context_host_enable;
+    context_guest_root_q <= context_guest_root;
+    context_host_root_q  <= context_host_root;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      context_guest_enable_q <= 1'b0;
+      context_host_enable_q  <= 1'b0;
+    end else begin
+      context_guest_enable_q <= context_guest_enable;
+      context_host_enable_q  <= context_host_enable;
+    end
   end
 
   // A line buffer read is allowed only when no lookup result lands next cycle
@@ -218,27 +230,41 @@ module ptw_walker
   end
 
   always_ff @(posedge clk) begin
-    step_lookup_q <= lookup2_kind_q;
-    step_hit_q    <= (lookup2_kind_q == LOOKUP_GUEST) ? (guest_result_valid && guest_result_hit)
-                   : (lookup2_kind_q == LOOKUP_HOST) ? (host_result_valid && host_result_hit)
-                   : context_hit_q;
-    step_cache_q  <= (lookup2_kind_q == LOOKUP_GUEST) ? 31'(guest_result_data) : 31'(host_result_data);
-    if (result_now) begin
-      step_client_q <= CLIENT_RESULT;
-      step_slot_q   <= lookup2_slot_q;
-    end else if (buffer_pte_valid) begin
-      step_client_q <= CLIENT_ENTRY;
-      step_slot_q   <= buffer_pte_slot;
-      step_entry_q  <= buffer_pte_data;
-      step_error_q  <= buffer_pte_error;
-    end else if (pte_valid) begin
-      step_client_q <= CLIENT_ENTRY;
-      step_slot_q   <= pte_slot;
-      step_entry_q  <= pte_data;
-      step_error_q  <= pte_error;
-    end else begin
+    if (reset) begin
+      step_lookup_q <= LOOKUP_CONTEXT;
+      step_hit_q    <= 1'b0;
       step_client_q <= CLIENT_ISSUE;
-      step_slot_q   <= pick;
+      step_slot_q   <= '0;
+      step_error_q  <= 1'b0;
+    end else begin
+      step_lookup_q <= lookup2_kind_q;
+      step_hit_q    <= (lookup2_kind_q == LOOKUP_GUEST) ? (guest_result_valid && guest_result_hit)
+                     : (lookup2_kind_q == LOOKUP_HOST) ? (host_result_valid && host_result_hit)
+                     : context_hit_q;
+      if (result_now) begin
+        step_client_q <= CLIENT_RESULT;
+        step_slot_q   <= lookup2_slot_q;
+      end else if (buffer_pte_valid) begin
+        step_client_q <= CLIENT_ENTRY;
+        step_slot_q   <= buffer_pte_slot;
+        step_error_q  <= buffer_pte_error;
+      end else if (pte_valid) begin
+        step_client_q <= CLIENT_ENTRY;
+        step_slot_q   <= pte_slot;
+        step_error_q  <= pte_error;
+      end else begin
+        step_client_q <= CLIENT_ISSUE;
+        step_slot_q   <= pick;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    step_cache_q <= (lookup2_kind_q == LOOKUP_GUEST) ? 31'(guest_result_data) : 31'(host_result_data);
+    if (!result_now && buffer_pte_valid) begin
+      step_entry_q <= buffer_pte_data;
+    end else if (!result_now && pte_valid) begin
+      step_entry_q <= pte_data;
     end
   end
 
@@ -251,8 +277,16 @@ module ptw_walker
   always_ff @(posedge clk) begin
     step_guest_root_q   <= context_guest_root_q;
     step_host_root_q    <= context_host_root_q;
-    step_guest_enable_q <= context_guest_enable_q;
-    step_host_enable_q  <= context_host_enable_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      step_guest_enable_q <= 1'b0;
+      step_host_enable_q  <= 1'b0;
+    end else begin
+      step_guest_enable_q <= context_guest_enable_q;
+      step_host_enable_q  <= context_host_enable_q;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -525,7 +559,7 @@ module ptw_walker
     logic state_clk;
 
     assign step_onehot[s]  = step_valid_q && (step_slot_q == SLOT_BITS'(s));
-    assign alloc_onehot[s] = alloc_valid && (alloc_index == SLOT_BITS'(s));
+    assign alloc_onehot[s] = alloc_slot[s];
     assign pick_onehot[s]  = issue && (pick == SLOT_BITS'(s));
 
     ptw_clock_gate u_state_gate (
@@ -615,17 +649,27 @@ module ptw_walker
   assign host_fill_entry.execute  = done_execute;
 
   always_ff @(posedge clk) begin
-    lookup_kind_q        <= ask_guest ? LOOKUP_GUEST : ask_host ? LOOKUP_HOST : LOOKUP_CONTEXT;
-    lookup_slot_q        <= step_slot_q;
+    if (reset) begin
+      lookup_kind_q <= LOOKUP_CONTEXT;
+      lookup_slot_q <= '0;
+      read_push_id  <= '0;
+      finish_index  <= '0;
+    end else begin
+      lookup_kind_q <= ask_guest ? LOOKUP_GUEST : ask_host ? LOOKUP_HOST : LOOKUP_CONTEXT;
+      lookup_slot_q <= step_slot_q;
+      read_push_id  <= step_slot_q;
+      finish_index  <= step_slot_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     context_lookup_did   <= did;
     context_lookup_pasid <= pasid;
     guest_lookup_set     <= gva[28:21];
     guest_lookup_tag     <= guest_tag;
     host_lookup_set      <= current.target[7:0];
     host_lookup_tag      <= host_lookup;
-    read_push_id         <= step_slot_q;
     read_push_address    <= read_address;
-    finish_index         <= step_slot_q;
     finish_outcome       <= outcome;
     guest_fill_set       <= gva[28:21];
     guest_fill_tag       <= guest_tag;
