@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------------------
+# common.tcl : views, parasitics and stage files shared by the stages
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] kit.tcl]
+
+set design_top  djembe_ptw
+set_thread_count $::env(FLOW_THREADS)
+set build_dir   $::env(FLOW_BUILD)
+set report_dir  [file join $build_dir reports]
+file mkdir $report_dir
+
+# Physical views
+proc read_physical_views {} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] {
+        read_lef $lef
+    }
+}
+
+# Timing views
+# One corner loads plainly; several are defined first, each with its own set
+# of Liberty files.
+proc read_timing_views {corners} {
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib $::libs($corner) {
+                read_liberty -corner $corner $lib
+            }
+        }
+    } else {
+        foreach lib $::libs([lindex $corners 0]) {
+            read_liberty $lib
+        }
+    }
+}
+
+# Wire resistance and capacitance
+# The kit's per-layer values, with M8 and M9 given the extraction rules'
+# resistance so that grid analysis runs, and clock nets estimated on M5,
+# where the tree is routed, instead of the kit's average of the lower layers.
+proc set_wire_parasitics {} {
+    source [file join $::platform_dir setRC.tcl]
+    set_layer_rc -layer M8 -resistance 8.4e-03 -capacitance 1.5e-01
+    set_layer_rc -layer M9 -resistance 8.9e-03 -capacitance 1.5e-01
+    set_wire_rc -clock -layer M5
+}
+
+# Stage files
+proc load_stage {name corners} {
+    read_timing_views $corners
+    read_db [file join $::build_dir $name.odb]
+    set_wire_parasitics
+}
+
+proc save_stage {name} {
+    write_db  [file join $::build_dir $name.odb]
+    write_def [file join $::build_dir $name.def]
+}
+
+# Mode constraints for the flow
+# The flow times the functional mode with the scan enable left free, so that
+# shift paths through the scan flops also get hold repair.
+proc read_flow_constraints {} {
+    read_sdc constraints/func.sdc
+    unset_case_analysis [get_ports scan_en]
+}

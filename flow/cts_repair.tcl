@@ -1,0 +1,28 @@
+# ----------------------------------------------------------------------------
+# cts_repair.tcl : timing repair behind the tree at slow and fast corners
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 4_1_cts {slow fast}
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+# Constraints again, now against the built tree: port budgets count from
+# the mean arrival at the registers, found by a reference pin.
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+
+# Setup at the slow corner, then hold at both
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+save_stage 4_2_cts_repair

@@ -1,0 +1,78 @@
+# ----------------------------------------------------------------------------
+# grid.tcl : power grid from M1 rails to the M9 supply mesh
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 2_2_pins slow
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+
+# Height of the macro row above the core's south edge
+set row_height 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == [$core yMin]} {
+        set row_height [expr {max($row_height, [[$inst getBBox] yMax] / double($dbu) - $core_bottom)}]
+    }
+}
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+
+# The block's supply pins are its M9 straps.
+define_pdn_grid -name core -pins {M9}
+
+# Rails
+add_pdn_stripe -layer M1 -width 0.018 -followpins
+add_pdn_stripe -layer M2 -width 0.018 -followpins
+
+# Straps
+add_pdn_stripe -layer M5 -width 0.120 -pitch 10.80 -offset 2.70
+add_pdn_stripe -layer M6 -width 0.288 -pitch 10.80 -offset 2.70
+add_pdn_stripe -layer M7 -width 0.544 -pitch 21.60 -offset 5.40
+
+# Supply mesh
+# M8 runs at twice the density over the macro row, where the eight
+# 256x128 macros draw near twice the band's current per area. A pair of
+# straps every 8.8 um covers the band; a second pair, 4.4 um further, is added
+# over the row. M9 straps alternate every 4 um, so that each 16 um bump pad
+# lies over two straps of its net.
+add_pdn_stripe -layer M8 -width 1.200 -spacing 1.000 -pitch 8.80 -offset 2.00
+add_pdn_stripe -layer M8 -width 1.200 -spacing 1.000 -pitch 8.80 -offset 6.40 \
+    -number_of_straps [expr {int(ceil(($row_height - 6.4) / 8.8))}]
+add_pdn_stripe -layer M9 -width 1.600 -pitch 8.00 -offset 2.00
+
+# Vias
+# The V6 and V8 arrays get wider cut pitches than the generated default,
+# which puts cuts closer than the kit's spacing rules allow.
+add_pdn_connect -layers {M1 M2}
+add_pdn_connect -layers {M2 M5}
+add_pdn_connect -layers {M5 M6}
+add_pdn_connect -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -layers {M7 M8}
+add_pdn_connect -layers {M8 M9} -cut_pitch 0.114
+
+# ----------------------------------------------------------------------------
+# SRAM macros
+# ----------------------------------------------------------------------------
+
+# The macros' supply stripes run east to west on M4. Dense M5 straps cross
+# them, five pairs over a 256x128 and ten over the line buffer, and join
+# the core grid's M6 straps above.
+define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_64x256} -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 -width 0.120 -pitch 3.20 -offset 0.80
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+save_stage 2_3_grid
