@@ -276,6 +276,23 @@ module tb;
   end
 
   // --------------------------------------------------------------------------
+  // Front-end cycles given to other sources while a command runs
+  // --------------------------------------------------------------------------
+  bit  command_window;
+  int  command_ready_low;
+
+  always @(posedge clk) begin
+    if (command_window && fe_req_ready === 1'b0)
+      command_ready_low++;
+    if (rst_n === 1'b1 && evt_valid === 1'b1 && evt_data[3:0] == EVENT_INVALIDATION)
+      command_window = 1'b0;
+    if (rst_n === 1'b1 && inv_cmd_valid === 1'b1 && inv_cmd_ready === 1'b1) begin
+      command_window    = 1'b1;
+      command_ready_low = 0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Watchdogs
   // --------------------------------------------------------------------------
   longint progress_mark;

@@ -28,6 +28,7 @@ module tb_axi_memory (
   typedef struct {
     bit [39:0] address;
     longint    ready_cycle;
+    longint    order;
   } read_t;
 
   tb_random    random;
@@ -39,6 +40,7 @@ module tb_axi_memory (
   logic [39:0] stalled_address;
   logic [4:0]  stalled_id;
   int          previous_id;
+  longint      reads_issued;
 
   initial begin
     axi_arready = 1'b0;
@@ -87,6 +89,7 @@ module tb_axi_memory (
           $display("TRACE %0d read id %0d address %010h", env.cycle, axi_arid, axi_araddr);
         read.address     = axi_araddr;
         read.ready_cycle = env.cycle + random.range(env.latency_minimum, env.latency_maximum);
+        read.order       = reads_issued++;
         pending[axi_arid].push_back(read);
         env.reads_total++;
         env.reads_outstanding++;
@@ -129,6 +132,10 @@ module tb_axi_memory (
             candidates.push_back(id);
         if (candidates.size() > 0 && !random.chance(env.beat_gap_pct)) begin
           choice = candidates[random.below(candidates.size())];
+          if (env.beats_in_order)
+            foreach (candidates[index])
+              if (pending[candidates[index]][0].order < pending[choice][0].order)
+                choice = candidates[index];
           read   = pending[choice][0];
           if (previous_id >= 0 && previous_id != choice && next_beat[previous_id] != 0)
             env.interleaved_beats++;

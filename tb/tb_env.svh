@@ -40,6 +40,7 @@ class tb_env;
   // Memory
   int              latency_minimum;
   int              latency_maximum;
+  bit              beats_in_order;   // oldest read's beats first, none interleaved
   int              address_stall_pct;
   int              beat_gap_pct;
   int              reads_total;

@@ -18,7 +18,6 @@ module tb_frontend_agent (
   request_t    held;
   bit          holding;
   bit          response_stalled;
-  bit          response_backlog;
   logic [63:0] stalled_data;
 
   initial begin
@@ -31,17 +30,10 @@ module tb_frontend_agent (
   // Sampling edge
   always @(posedge clk) begin
     if (env != null && env.core_started) begin
-      // Responses queue up behind a stall until the port runs empty, and a
-      // hit accepted behind them is not held to the latency bound
-      if (fe_rsp_valid === 1'b1 && !fe_rsp_ready)
-        response_backlog = 1'b1;
-      else if (fe_rsp_valid !== 1'b1)
-        response_backlog = 1'b0;
-
       if (fe_req_valid && fe_req_ready === 1'b1) begin
         if (env.trace)
           $display("TRACE %0d accept %s", env.cycle, describe_request(held));
-        env.scoreboard.accept(held, env.cycle, fe_rsp_ready, response_backlog);
+        env.scoreboard.accept(held, env.cycle, fe_rsp_ready);
         env.requests_accepted++;
         holding          = 1'b0;
         env.request_held = 1'b0;

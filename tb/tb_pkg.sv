@@ -58,12 +58,19 @@ package tb_pkg;
   // --------------------------------------------------------------------------
   localparam int    HIT_LATENCY_BOUND         = 5;
   localparam int    CLEAR_SWEEP_CYCLES        = 256;
+  localparam int    TLB_SETS                  = 256;
+  localparam int    TLB_WAYS                  = 4;
+  localparam int    EVENT_QUEUE_DEPTH         = 4;
   localparam real   RESET_MINIMUM_NS          = 80.0;
   localparam real   RING_PERIOD_NS            = 10.0;
 
   // A domain is in reset from its synchronized reset on, so its outputs are
   // judged only from this many of its own clock edges after the pin falls.
   localparam int    RESET_ENTRY_EDGES         = 4;
+
+  // A reset pulse longer than one ring_clk period is sampled by both domains,
+  // so it is taken as the shortest valid reset of either pin
+  localparam real   RESET_SHORT_NS            = 12.0;
 
   // A domain leaves reset this many of its own clock edges after the pin rises
   localparam int    RING_RELEASE_EDGES        = 3;

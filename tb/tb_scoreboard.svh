@@ -27,7 +27,6 @@ class tb_outstanding;
   longint   response_cycle;
   bit       certain_hit;
   bit       ready_held;
-  bit       backlog;
   bit       late;
   bit       responded;
   bit [3:0] response_status;
@@ -72,9 +71,9 @@ class tb_scoreboard;
   bit [11:0]      next_tag;
   tb_invalidation invalidations[$];
   bit             resident [bit [71:0]];
-  bit [63:0]      set_owner [256];
-  int             set_tags [256];
+  bit [63:0]      set_members [256][$];
   bit [11:0]      hit_watch[$];
+  bit [3:0]       event_kinds[$];
 
   // Statistics
   int             status_count [16];
@@ -87,8 +86,6 @@ class tb_scoreboard;
   int             certain_hits;
   int             timed_hits;
   int             hit_latency_max;
-  int             backlog_hits;
-  int             backlog_latency_max;
   int             old_results;
 
   function new(tb_reference model, tb_memory_image image);
@@ -179,25 +176,43 @@ class tb_scoreboard;
     return 1'b0;
   endfunction
 
+  // Every page that could have been filled into a set since the core reset.
+  // With no more pages than ways, a fill always finds the way holding its
+  // page or an empty one, so nothing in the set is ever replaced.
+  function void note_member(request_t request);
+    int set;
+    set = int'(request.gva[19:12]);
+    foreach (set_members[set][index])
+      if (set_members[set][index] == set_key(request))
+        return;
+    set_members[set].push_back(set_key(request));
+  endfunction
+
+  function bit may_fill(request_t request);
+    result_list_t list;
+    list = expectations(request);
+    foreach (list[index])
+      if (list[index].status <= STATUS_PERMISSION)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function bit crowded_set(request_t request);
+    return set_members[request.gva[19:12]].size() > TLB_WAYS;
+  endfunction
+
   // A page is a certain hit when it was filled, nothing covering it was
-  // invalidated since, and no other page ever shared its set
+  // invalidated since, and its set never held more pages than ways
   function bit certain_hit(request_t request);
     if (!resident.exists(page_key(request)))
       return 1'b0;
-    if (set_tags[request.gva[19:12]] != 1)
+    if (crowded_set(request))
       return 1'b0;
     return !covered_by_active(request);
   endfunction
 
   function void note_fill(request_t request);
-    int set;
-    set = int'(request.gva[19:12]);
-    if (set_tags[set] == 0) begin
-      set_owner[set] = set_key(request);
-      set_tags[set]  = 1;
-    end
-    else if (set_owner[set] != set_key(request))
-      set_tags[set] = 2;
+    note_member(request);
     if (!covered_by_active(request))
       resident[page_key(request)] = 1'b1;
   endfunction
@@ -205,7 +220,7 @@ class tb_scoreboard;
   // --------------------------------------------------------------------------
   // Front end
   // --------------------------------------------------------------------------
-  function void accept(request_t request, longint cycle, bit response_ready, bit backlog);
+  function void accept(request_t request, longint cycle, bit response_ready);
     tb_outstanding entry;
     if (outstanding.exists(request.tag))
       fail($sformatf("tag %03h accepted twice", request.tag));
@@ -213,8 +228,9 @@ class tb_scoreboard;
     entry.request      = request;
     entry.accept_cycle = cycle;
     entry.ready_held   = response_ready;
-    entry.backlog      = backlog;
     entry.certain_hit  = certain_hit(request);
+    if (may_fill(request))
+      note_member(request);
     outstanding[request.tag] = entry;
     accepted++;
     if (entry.certain_hit) begin
@@ -260,13 +276,8 @@ class tb_scoreboard;
     entry.response_status = status;
     entry.response_cycle  = cycle;
 
-    // Hit bound, and for reference the latency of hits queued behind a stall
-    if (entry.certain_hit && entry.ready_held && entry.backlog) begin
-      backlog_hits++;
-      if (cycle - entry.accept_cycle > backlog_latency_max)
-        backlog_latency_max = int'(cycle - entry.accept_cycle);
-    end
-    else if (entry.certain_hit && entry.ready_held) begin
+    // Hit bound
+    if (entry.certain_hit && entry.ready_held) begin
       latency = cycle - entry.accept_cycle;
       timed_hits++;
       if (latency > hit_latency_max)
@@ -306,7 +317,7 @@ class tb_scoreboard;
         outstanding[tag].ready_held = 1'b0;
         continue;
       end
-      if (cycle - outstanding[tag].accept_cycle >= HIT_LATENCY_BOUND && !outstanding[tag].backlog) begin
+      if (cycle - outstanding[tag].accept_cycle >= HIT_LATENCY_BOUND) begin
         fail($sformatf("hit %s accepted at edge %0d not sampled by edge %0d",
                        describe_request(outstanding[tag].request), outstanding[tag].accept_cycle, cycle));
         outstanding[tag].late = 1'b1;
@@ -323,6 +334,7 @@ class tb_scoreboard;
   function void event_record(bit [127:0] data, longint cycle);
     if (data[127:115] != 13'h0)
       fail($sformatf("event %032h has bits 127:115 set", data));
+    event_kinds.push_back(data[3:0]);
     case (data[3:0])
       EVENT_WALK_FAULT:   fault_event(data);
       EVENT_INVALIDATION: completion(data, cycle);
@@ -448,7 +460,7 @@ class tb_scoreboard;
     resident.delete();
     hit_watch.delete();
     for (int set = 0; set < 256; set++)
-      set_tags[set] = 0;
+      set_members[set].delete();
     for (int tag = 0; tag < 4096; tag++)
       tag_busy[tag] = 1'b0;
     if (held_valid)
@@ -467,7 +479,6 @@ class tb_scoreboard;
              status_count[5], status_count[6], status_count[7]);
     $display("SCOREBOARD certain hits %0d timed %0d max latency %0d earlier-view results %0d",
              certain_hits, timed_hits, hit_latency_max, old_results);
-    $display("SCOREBOARD hits behind a stalled response %0d, max latency %0d", backlog_hits, backlog_latency_max);
   endfunction
 
 endclass

@@ -127,6 +127,26 @@ class tb_stimulus;
     end
   endfunction
 
+  // Pages of other address spaces in the sets of ordinary pages, so that
+  // hits and fills reach every way
+  function void add_shared_sets(int sets, int extra);
+    tb_page          owner;
+    tb_context_setup setup;
+    bit [47:0]       gva;
+    int              owners;
+    owners = normal_pages.size();
+    for (int index = 0; index < sets; index++) begin
+      owner = normal_pages[(index * 7) % owners];
+      for (int count = 0; count < extra; count++) begin
+        setup = contexts[env.random.below(6)];
+        do
+          gva = normal_gva(setup, int'(owner.gva[19:12]));
+        while (is_mapped(setup, gva));
+        normal_pages.push_back(add_page(setup, gva, "shared set"));
+      end
+    end
+  endfunction
+
   function void corrupt(bit [39:0] address, string kind, int level);
     if (kind == "absent")
       env.tables.set_entry_bits(address, 64'h0, 64'h1);
@@ -171,6 +191,27 @@ class tb_stimulus;
       env.image.set_beat_errors(address, 2'b10 >> address[5]);
     end
     large_pages.push_back(new_page(setup, gva, "other beat error"));
+  endfunction
+
+  // A page of the same 2 MB region as gva whose guest leaf names gpa_page
+  function tb_page alias_page(tb_context_setup setup, bit [47:0] gva, bit [27:0] gpa_page);
+    if (is_mapped(setup, gva))
+      fail($sformatf("bench tables: page %012h of context %0d mapped twice", gva, setup.index));
+    mapped[{4'(setup.index), gva[47:12]}] = 1'b1;
+    env.tables.guest_map(setup, gva, gpa_page, 1, 64'h7);
+    return new_page(setup, gva, "alias");
+  endfunction
+
+  // A page of another 2 MB region whose level 2 guest entry repeats that of
+  // model, so that its walk reads the tables of model's page
+  function tb_page twin_region_page(tb_context_setup setup, bit [47:0] model, bit [8:0] region);
+    bit [47:0] gva;
+    gva        = model;
+    gva[29:21] = region;
+    mapped[{4'(setup.index), gva[47:12]}] = 1'b1;
+    env.image.write_word(env.tables.guest_entry_address(setup, gva, 2),
+                         env.image.read_word(env.tables.guest_entry_address(setup, model, 2)));
+    return new_page(setup, gva, "twin region");
   endfunction
 
   // One walk fault, in a region of its own

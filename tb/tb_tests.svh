@@ -72,6 +72,354 @@ function automatic void require_statuses(int first, int last);
 endfunction
 
 // ----------------------------------------------------------------------------
+// Register map: every register keeps its own value
+// ----------------------------------------------------------------------------
+function automatic bit [31:0] register_mask(bit [15:0] address);
+  if (address == REG_CONTROL)
+    return 32'h1;
+  if (address >= REG_CONTEXT_BASE)
+    return tb_reference::context_mask(int'(address[3:2]));
+  return 32'hFFFF_FFFF;
+endfunction
+
+task automatic expect_no_register(bit [1:0] operation, bit [15:0] address);
+  bit [31:0] data;
+  bit [1:0]  status;
+  register_access(operation, address, 32'(env.random.next()), data, status);
+  if (status != RING_NO_REGISTER)
+    fail($sformatf("access %0d to %04h outside the map gave status %0d", operation, address, status));
+endtask
+
+// With the block idle: distinct values everywhere, read back in both orders,
+// then their complements, and the contexts and counters of the test restored
+task automatic check_register_map();
+  bit [15:0] addresses[$];
+  bit [31:0] values[$];
+  bit [31:0] expected[$];
+
+  addresses.push_back(REG_ID);
+  addresses.push_back(REG_CONTROL);
+  addresses.push_back(REG_STATUS);
+  for (int counter = 0; counter < 6; counter++)
+    addresses.push_back(REG_LOOKUPS + 16'(4 * counter));
+  for (int word = 0; word < 64; word++)
+    addresses.push_back(REG_CONTEXT_BASE + 16'(4 * word));
+  foreach (addresses[index])
+    values.push_back(32'(env.random.next()));
+
+  for (int round = 0; round < 2; round++) begin
+    expected.delete();
+    foreach (addresses[index]) begin
+      register_write(addresses[index], round == 0 ? values[index] : ~values[index]);
+      if (addresses[index] == REG_ID)
+        expected.push_back(ID_VALUE);
+      else if (addresses[index] == REG_STATUS)
+        expected.push_back(32'h0);
+      else
+        expected.push_back((round == 0 ? values[index] : ~values[index]) & register_mask(addresses[index]));
+    end
+    expect_no_register(RING_WRITE, 16'h000C);
+    expect_no_register(RING_WRITE, 16'h0028);
+    expect_no_register(RING_WRITE, 16'h00FC);
+    expect_no_register(RING_WRITE, 16'h0200);
+    expect_no_register(RING_WRITE, REG_CONTEXT_BASE + 16'h0006);
+    foreach (addresses[index])
+      expect_register(addresses[index], expected[index], 32'hFFFF_FFFF);
+    if (round == 0)
+      for (int index = addresses.size() - 1; index >= 0; index--)
+        expect_register(addresses[index], expected[index], 32'hFFFF_FFFF);
+  end
+
+  for (int word = 0; word < 64; word++)
+    register_write(REG_CONTEXT_BASE + 16'(4 * word), 32'h0);
+  configure_contexts();
+  register_write(REG_CONTROL, 32'h0);
+  for (int counter = 0; counter < 6; counter++)
+    register_write(REG_LOOKUPS + 16'(4 * counter), 32'h0);
+  check_contexts();
+endtask
+
+// ----------------------------------------------------------------------------
+// Reads per walk, from the read counts the specification derives
+// ----------------------------------------------------------------------------
+task automatic expect_walk_reads(tb_page page, int expected, string what);
+  int reads_start;
+  wait_idle(50_000);
+  reads_start = env.reads_total;
+  stimulus.send_page(page, 1'b0);
+  wait_idle(50_000);
+  if (env.reads_total - reads_start != expected)
+    fail($sformatf("walk of page %012h of did %04h pasid %05h, %s: %0d reads, expected %0d",
+                   page.gva, page.setup.did, page.setup.pasid, what, env.reads_total - reads_start, expected));
+endtask
+
+function automatic bit [47:0] region_neighbour(bit [47:0] base, int step);
+  bit [47:0] gva;
+  gva        = base;
+  gva[20:12] = base[20:12] + 9'(37 * step);
+  return gva;
+endfunction
+
+// Walks one at a time from empty walk caches; the read latency keeps every
+// walk-cache fill apart from the next
+task automatic check_walk_reads();
+  tb_context_setup nested;
+  tb_context_setup single;
+  bit [47:0]       base;
+  bit [63:0]       leaf;
+  tb_page          page;
+
+  env.set_backpressure(0, 0, 0, 0, 0);
+  env.set_latency(8, 16);
+
+  // Both stages: the four rows of the read-count table
+  nested = stimulus.contexts[0];
+  base   = stimulus.region_gva(nested);
+  expect_walk_reads(stimulus.add_page(nested, base, "walk reads"), 24, "no walk-cache hit");
+  expect_walk_reads(stimulus.add_page(nested, region_neighbour(base, 1), "walk reads"), 5,
+                    "guest walk cache hit, final host translation missing");
+  leaf = env.image.read_word(env.tables.guest_entry_address(nested, base, 1));
+  expect_walk_reads(stimulus.alias_page(nested, region_neighbour(base, 2), leaf[39:12]), 1,
+                    "guest walk cache hit, final host translation cached");
+  expect_walk_reads(stimulus.twin_region_page(nested, base, base[29:21] + 9'd1), 4,
+                    "every host translation cached");
+
+  // One stage only, and none
+  single = stimulus.contexts[4];
+  page   = stimulus.add_page(single, stimulus.region_gva(single), "walk reads");
+  expect_walk_reads(page, 4, "guest stage only");
+  expect_walk_reads(stimulus.add_page(single, region_neighbour(page.gva, 1), "walk reads"), 1,
+                    "guest stage only, guest walk cache hit");
+  expect_walk_reads(stimulus.add_page(stimulus.contexts[3], stimulus.region_gva(stimulus.contexts[3]), "walk reads"), 4,
+                    "host stage only");
+  expect_walk_reads(stimulus.add_page(stimulus.contexts[5], stimulus.region_gva(stimulus.contexts[5]), "walk reads"), 0,
+                    "no stage");
+
+  // Walk caches after invalidations: entries outside the scope stay
+  stimulus.send_invalidation(SCOPE_DOMAIN, stimulus.contexts[2], base);
+  expect_walk_reads(stimulus.add_page(nested, region_neighbour(base, 3), "walk reads"), 5,
+                    "after an invalidation of another domain");
+  stimulus.send_invalidation(SCOPE_PASID, stimulus.contexts[1], base);
+  expect_walk_reads(stimulus.alias_page(nested, region_neighbour(base, 4), leaf[39:12]), 5,
+                    "after an invalidation of another PASID of the domain");
+  stimulus.send_invalidation(SCOPE_ADDRESS, nested, base);
+  expect_walk_reads(stimulus.add_page(nested, region_neighbour(base, 5), "walk reads"), 24,
+                    "after an address invalidation of the PASID");
+  stimulus.send_invalidation(SCOPE_DOMAIN, single, page.gva);
+  expect_walk_reads(stimulus.add_page(single, region_neighbour(page.gva, 2), "walk reads"), 4,
+                    "guest stage only, after an invalidation of the domain");
+endtask
+
+// Two walks one cycle apart fill the host walk cache within a few cycles of
+// each other; the fill that arrives first is the one the cache keeps
+task automatic check_fill_order();
+  tb_context_setup nested;
+  tb_context_setup sharing;
+  bit [47:0]       base;
+  bit [47:0]       other;
+  bit [63:0]       leaf;
+  tb_page          first;
+  tb_page          second;
+
+  nested  = stimulus.contexts[0];
+  sharing = stimulus.contexts[1];
+  base    = stimulus.region_gva(nested);
+  other   = stimulus.region_gva(sharing);
+  env.set_backpressure(0, 0, 0, 0, 0);
+  env.set_latency(8, 16);
+  expect_walk_reads(stimulus.add_page(nested, base, "fill order"), 20,
+                    "host translation of the guest root cached");
+  expect_walk_reads(stimulus.add_page(sharing, other, "fill order"), 24, "no walk-cache hit");
+
+  first  = stimulus.add_page(nested, region_neighbour(base, 1), "fill order");
+  second = stimulus.add_page(nested, region_neighbour(base, 2), "fill order");
+  env.beats_in_order = 1'b1;
+  env.set_latency(6, 6);
+  stimulus.send_page(first, 1'b0);
+  stimulus.send_page(second, 1'b0);
+  wait_idle(50_000);
+  env.beats_in_order = 1'b0;
+  env.set_latency(8, 16);
+
+  leaf = env.image.read_word(env.tables.guest_entry_address(nested, first.gva, 1));
+  expect_walk_reads(stimulus.alias_page(sharing, region_neighbour(other, 1), leaf[39:12]), 1,
+                    "guest walk cache hit, final host translation filled first of two");
+endtask
+
+// ----------------------------------------------------------------------------
+// Counters against bursts whose outcome the specification fixes
+// ----------------------------------------------------------------------------
+task automatic read_counters(output bit [31:0] values[6]);
+  for (int counter = 0; counter < 6; counter++)
+    register_read(REG_LOOKUPS + 16'(4 * counter), values[counter]);
+endtask
+
+task automatic expect_counter_steps(bit [31:0] start[6], int lookups, int hits, int misses, int walks,
+                                    string what);
+  bit [31:0] after[6];
+  read_counters(after);
+  if (after[0] - start[0] != 32'(lookups) || after[1] - start[1] != 32'(hits) ||
+      after[2] - start[2] != 32'(misses) || after[3] - start[3] != 32'(walks))
+    fail($sformatf("%s: lookups %0d hits %0d misses %0d walks %0d, expected %0d %0d %0d %0d", what,
+                   after[0] - start[0], after[1] - start[1], after[2] - start[2], after[3] - start[3],
+                   lookups, hits, misses, walks));
+endtask
+
+task automatic check_miss_counts();
+  bit [31:0] start[6];
+  tb_page    page;
+  env.set_backpressure(0, 0, 0, 0, 0);
+  env.set_latency(20, 40);
+  wait_idle(50_000);
+
+  // Distinct misses back to back each take a free slot at once
+  read_counters(start);
+  for (int index = 0; index < 12; index++)
+    stimulus.send_page(stimulus.cold_page(stimulus.contexts[index % 5], 1'b0), 1'b0);
+  wait_idle(100_000);
+  expect_counter_steps(start, 12, 0, 12, 12, "twelve distinct misses");
+
+  // Misses to one page attach to its walk and are replayed once, after the fill
+  read_counters(start);
+  page = stimulus.cold_page(stimulus.contexts[0], 1'b1);
+  repeat (12)
+    stimulus.send_page(page, 1'b0);
+  wait_idle(100_000);
+  expect_counter_steps(start, 12, 11, 12, 1, "twelve misses to one page");
+endtask
+
+// ----------------------------------------------------------------------------
+// Invalidation sweep passes, seen as the cycles the front end gives up
+// ----------------------------------------------------------------------------
+// Under a stream of hits the sweep takes one front-end cycle per pass: one
+// for every set and a second for every set holding an entry in the scope.
+task automatic check_sweep_passes(tb_context_setup target);
+  tb_page   stream[$];
+  bit       scope_sets[int];
+  request_t request;
+  longint   accepted;
+  int       completions;
+  int       expected;
+
+  env.set_backpressure(0, 0, 0, 0, 0);
+  env.set_latency(4, 12);
+  wait_idle(50_000);
+  stimulus.send_invalidation(SCOPE_DOMAIN, target, 48'h0);
+  wait_idle(50_000);
+  foreach (stimulus.normal_pages[index])
+    if (stimulus.normal_pages[index].setup.did == target.did)
+      stimulus.send_page(stimulus.normal_pages[index], 1'b0);
+  wait_idle(50_000);
+
+  foreach (stimulus.normal_pages[index]) begin
+    request = stimulus.request_for(stimulus.normal_pages[index].setup, stimulus.normal_pages[index].gva);
+    if (request.did == target.did) begin
+      scope_sets[int'(request.gva[19:12])] = 1'b1;
+      if (env.scoreboard.crowded_set(request))
+        fail($sformatf("scenario not reached: set %02h of page %012h holds more pages than ways",
+                       request.gva[19:12], request.gva));
+    end
+    else if (env.scoreboard.certain_hit(request))
+      stream.push_back(stimulus.normal_pages[index]);
+  end
+  expected = TLB_SETS + scope_sets.num();
+  if (stream.size() == 0) begin
+    fail("scenario not reached: no certain hit outside the domain");
+    return;
+  end
+
+  for (int index = 0; index < 3000; index++)
+    stimulus.send_page(stream[env.random.below(stream.size())], 1'b1);
+  accepted = env.requests_accepted;
+  while (env.requests_accepted < accepted + 200)
+    @(posedge clk);
+  completions = env.scoreboard.completions;
+  stimulus.send_invalidation(SCOPE_DOMAIN, target, 48'h0);
+  while (env.scoreboard.completions == completions)
+    @(posedge clk);
+  if (env.request_queue.size() == 0)
+    fail("scenario not reached: the stream of hits ended before the completion");
+  if (command_ready_low != expected)
+    fail($sformatf("domain %04h swept with %0d front-end cycles given up, expected %0d for %0d sets in scope",
+                   target.did, command_ready_low, expected, scope_sets.num()));
+  wait_idle(50_000);
+endtask
+
+// ----------------------------------------------------------------------------
+// Round robin of fault and completion records
+// ----------------------------------------------------------------------------
+// Faults fill the held event queue and more wait behind it, then a command
+// completes; the completion may follow at most one of the waiting faults.
+task automatic check_event_fairness();
+  tb_page faults[$];
+  bit     used[int];
+  int     pick;
+  int     first;
+  int     responses;
+  int     waited;
+  int     position;
+
+  env.set_backpressure(0, 0, 0, 0, 0);
+  env.set_latency(2, 20);
+  wait_idle(100_000);
+  while (faults.size() < 2 * EVENT_QUEUE_DEPTH) begin
+    pick = int'(env.random.below(stimulus.fault_pages.size()));
+    if (!used.exists(pick)) begin
+      used[pick] = 1'b1;
+      faults.push_back(stimulus.fault_pages[pick]);
+    end
+  end
+
+  env.event_hold = 1'b1;
+  responses      = env.scoreboard.responses;
+  foreach (faults[index])
+    stimulus.send_page(faults[index], 1'b0);
+  waited = 0;
+  while (env.scoreboard.responses < responses + faults.size() && waited < 20_000) begin
+    @(posedge clk);
+    waited++;
+  end
+  cycles(100);
+  first = env.scoreboard.event_kinds.size();
+  stimulus.send_invalidation(SCOPE_DOMAIN, stimulus.contexts[2], 48'h0);
+  cycles(6000);
+  env.event_hold = 1'b0;
+  wait_idle(50_000);
+
+  position = -1;
+  for (int index = first; index < env.scoreboard.event_kinds.size() && position < 0; index++)
+    if (env.scoreboard.event_kinds[index] == EVENT_INVALIDATION)
+      position = index - first;
+  if (position < 0 || position > EVENT_QUEUE_DEPTH + 1)
+    fail($sformatf("completion record delivered as record %0d behind %0d waiting faults, expected at most %0d",
+                   position, faults.size(), EVENT_QUEUE_DEPTH + 1));
+endtask
+
+// ----------------------------------------------------------------------------
+// Shortest ring resets against the bridge toggles
+// ----------------------------------------------------------------------------
+// The core half must stay in reset until the ring half's cleared request
+// toggle has crossed, so the held write to LOOKUPS is never performed again
+// over the lookups counted after it.
+task automatic check_short_ring_resets(int trials);
+  int lookups;
+  for (int trial = 0; trial < trials; trial++) begin
+    repeat (1 + env.random.below(2))
+      register_write(REG_LOOKUPS, 32'h0);
+    lookups = 1 + int'(env.random.below(4));
+    repeat (lookups)
+      stimulus.send_page(stimulus.pick(stimulus.normal_pages), 1'b1);
+    wait_idle(20_000);
+    ring_cycles(env.random.below(3));
+    #(real'(env.random.below(10000)) / 1000.0);
+    ring_reset_pulse(RESET_SHORT_NS + real'(env.random.below(4000)) / 1000.0);
+    ring_cycles(40);
+    expect_register(REG_LOOKUPS, 32'(lookups), 32'hFFFF_FFFF);
+    expect_register(REG_CONTROL, 32'h1, 32'h1);
+  end
+endtask
+
+// ----------------------------------------------------------------------------
 // Translation: hits, misses, merges and every fault kind
 // ----------------------------------------------------------------------------
 task automatic test_translate();
@@ -79,6 +427,10 @@ task automatic test_translate();
   watchdog_ns = 400_000.0;
   power_on();
   check_contexts();
+  check_register_map();
+  check_walk_reads();
+  check_fill_order();
+  check_miss_counts();
   env.set_backpressure(10, 10, 10, 10, 10);
   env.set_latency(2, 30);
 
@@ -129,9 +481,13 @@ task automatic test_invalidate();
   bit [31:0]       count;
   watchdog_ns = 600_000.0;
   power_on();
+  stimulus.add_shared_sets(24, 3);
   env.set_backpressure(10, 10, 10, 10, 10);
   env.set_latency(2, 20);
   warm_pages();
+  check_sweep_passes(stimulus.contexts[0]);
+  env.set_backpressure(10, 10, 10, 10, 10);
+  env.set_latency(2, 20);
 
   // Each scope during hit traffic, then during mixed traffic
   for (int scope = 0; scope < 4; scope++) begin
@@ -288,6 +644,7 @@ task automatic test_backpressure();
   watchdog_ns = 600_000.0;
   power_on();
   warm_pages();
+  check_event_fairness();
 
   // Random backpressure everywhere
   env.set_backpressure(40, 60, 70, 50, 40);
@@ -350,13 +707,12 @@ endtask
 // ----------------------------------------------------------------------------
 // Fills against a stream of hits, one walk for each page
 // ----------------------------------------------------------------------------
-// Only a page that no other page has shared a set with cannot have been
+// Only a page whose set never held more pages than ways cannot have been
 // evicted, so only its walks are counted
-function automatic bit sole_page_of_set(tb_page page);
+function automatic bit never_evicted(tb_page page);
   request_t request;
   request = stimulus.request_for(page.setup, page.gva);
-  return env.scoreboard.set_tags[page.gva[19:12]] == 1 &&
-         env.scoreboard.set_owner[page.gva[19:12]] == tb_scoreboard::set_key(request);
+  return !env.scoreboard.crowded_set(request);
 endfunction
 
 task automatic test_fill_race();
@@ -366,6 +722,7 @@ task automatic test_fill_race();
   bit [39:0] leaf_line;
   watchdog_ns = 600_000.0;
   power_on();
+  stimulus.add_shared_sets(24, 3);
   warm_pages();
 
   // Back-to-back hits with fills among them; every hit within the bound.
@@ -410,7 +767,7 @@ task automatic test_fill_race();
       else
         leaf_line = env.tables.host_entry_address(pages[index].setup.did, pages[index].gva[39:12], 1);
       reads = env.line_read_count(leaf_line);
-      if (!sole_page_of_set(pages[index]))
+      if (!never_evicted(pages[index]))
         continue;
       checked_pages++;
       if (pages[index].setup.host_enable || pages[index].setup.guest_enable)
@@ -434,7 +791,7 @@ task automatic test_fill_race();
     wait_idle(20_000);
     leaf_line = env.tables.guest_entry_address(pages[0].setup, pages[0].gva, 1);
     reads     = env.line_read_count(leaf_line);
-    if (!sole_page_of_set(pages[0]))
+    if (!never_evicted(pages[0]))
       continue;
     checked_pages++;
     if (reads != 1)
@@ -703,6 +1060,7 @@ task automatic test_reset_both();
       fail($sformatf("CONTROL read in the first cycle after a ring reset: status %0d data %08h", status, data));
     wait_idle(100_000);
   end
+  check_short_ring_resets(16);
   check_contexts();
 
   // Ring forwarding: a request for a node further on, and a response
@@ -744,6 +1102,17 @@ task automatic test_axi_errors();
   tb_page errors[$];
   watchdog_ns = 400_000.0;
   power_on();
+
+  // Walks of several address spaces in step from empty walk caches, so that
+  // walk-cache fills meet, then walks that use what those fills left
+  env.set_backpressure(0, 0, 0, 0, 0);
+  env.set_latency(3, 3);
+  for (int wave = 0; wave < 4; wave++) begin
+    for (int index = 0; index < 12; index++)
+      stimulus.send_page(stimulus.cold_page(stimulus.contexts[index % 4], wave % 2 == 0), 1'b0);
+    wait_idle(50_000);
+  end
+
   foreach (stimulus.fault_pages[index])
     if (stimulus.fault_pages[index].status == STATUS_BUS_ERROR)
       errors.push_back(stimulus.fault_pages[index]);
@@ -777,6 +1146,7 @@ task automatic test_workload();
   bit [31:0] data;
   watchdog_ns = 1_000_000.0;
   power_on();
+  stimulus.add_shared_sets(24, 3);
 
   // Mixed traffic with every unit active; the response port is never
   // stalled, so every hit of the run counts towards the latency figure
