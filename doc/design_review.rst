@@ -9,8 +9,13 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who worked from the requirements and the plan alone. Each finding below
 was shown with a concrete failing case. The plan was then fixed, and the
 Djembe-PTW Specification carries the fixes. A second review of the fixed
-plan found the three cases at the end of the table. A cover marked "not yet
-run" names the test or run that will cover the case once it exists.
+plan found the three cases SR-1 to SR-3 at the end of the table, which are
+fixed as well.
+
+A cover names the testbench run (by its ``+test`` argument), the protocol
+model or the check that now reaches the case. A cover marked "not yet run"
+has not been run. Covers marked "see runs/" are layout runs, whose records
+are kept with the runs.
 
 2. Findings
 ===========
@@ -32,18 +37,17 @@ The findings, their fixes and their covers are listed below.
        front end always win starves fills instead.
      - serious
      - The owner of L1 is decided one cycle ahead, with ``fe_req_ready`` low
-       for every cycle another source owns. Fills and replays get at least
-       one cycle in four.
-     - Bench assertion of the 5-cycle hit bound, bench test ``fill_race``,
-       pipeline model. Not yet run.
+       for every cycle another source owns. The sources take L1 in
+       round-robin order, so each waiting source owns it within four cycles.
+     - The 5-cycle assertion in every run, ``+test=fill_race``, pipeline
+       model.
    * - DR-2
      - With ``fe_rsp_ready`` low, a fill enters an empty L1 and adds a
        response that the full response queue cannot hold.
      - serious
      - Every L1 entrant takes a response credit, and a miss returns it at
        L3. Requests and replays also need replay-queue room.
-     - Bench test ``backpressure``, credit invariant of the pipeline model.
-       Not yet run.
+     - ``+test=backpressure``, credit invariant of the pipeline model.
    * - DR-3
      - A stale hit is delivered after the completion record, or a walk
        started during the sweep copies an unswept walk-cache entry into a
@@ -52,16 +56,17 @@ The findings, their fixes and their covers are listed below.
      - Completion waits for the responses in flight, and in-scope walk-cache
        hits count as misses during the sweep. ECO 2 also waits for flagged
        walks.
-     - Bench test ``invalidate`` for both cases, message model invariant.
-       Not yet run.
+     - ``+test=invalidate`` for both cases, data invariant of the message
+       model.
    * - DR-4
      - After a short core reset, a new walk's ARID takes the beats of a read
        issued before the reset.
      - serious
      - ``rst_n`` also resets the AXI interface, so the fabric port resets
        with the core. The integration notes say so.
-     - Bench test ``core_reset`` with the memory model on ``rst_n``, bench
-       assertion of no beat without an outstanding AR. Not yet run.
+     - ``+test=core_reset`` with the memory model reset by ``rst_n``, and
+       a bench assertion that no R beat arrives for an ID without an
+       outstanding AR.
    * - DR-5
      - A core reset clears the acknowledge toggle and the held write is done
        again. A ring reset alone shows the core a request that was never
@@ -69,8 +74,8 @@ The findings, their fixes and their covers are listed below.
      - serious
      - Each reset reaches both domains and clears both halves of the bridge.
        The node answers not-ready until both are out of reset.
-     - Bench tests ``bridge_reset`` and ``reset_both``, each reset in every
-       cycle of a bridge transfer. Not yet run.
+     - ``+test=bridge_reset`` and ``+test=reset_both``, each reset in every
+       cycle of a bridge transfer.
    * - DR-6
      - ECO 1 built on a plain 72-bit slot compare costs about 300 cells, and
        an OR-encoded merge index names a wrong slot when two slots match one
@@ -78,51 +83,53 @@ The findings, their fixes and their covers are listed below.
      - serious
      - Region and page matches are computed apart and kept as named nets,
        with a per-slot level-2 signal and an exact-first priority encoder.
-     - ECO 1 patch on the trial netlist with its cell count, equivalence of
-       the patched netlist. Not yet run.
+     - ECO 1 patch on the trial netlist with its cell count, and
+       equivalence of the patched netlist. Not yet run.
    * - DR-7
      - The macro row with the stock 10 um halo needs 347 um at a 260 um
        width.
      - serious
      - About 1 um of halo on macro backs and none on pin faces, with the row
        budget derived in the specification.
-     - Floorplan check in CI, first placement. Not yet run.
+     - The floorplan check ``checks/floorplan_check.tcl`` in CI, and the
+       first placement (see runs/).
    * - DR-8
      - The bump model gives about 2.4% drop over the macro row against the
        2% limit.
      - serious
      - A mesh about twice as dense over the row, at least four M5 straps per
        macro stitched to M7, and a drop estimate before placement.
-     - Floorplan drop estimate, then the power and IR sign-off on the first
-       routed layout. Not yet run.
+     - Drop estimate on the floorplan, then the power and IR sign-off on
+       the first routed layout. Not yet run.
    * - DR-9
      - After a core reset the first lookup hits a random word that looks
        valid.
      - serious
      - A 256-cycle clearing sweep after every core reset, with
        ``fe_req_ready`` low until it ends.
-     - Gate simulation from random starts, bench test ``core_reset`` looking
-       up every set right after the sweep. Not yet run.
+     - ``+test=core_reset``, in which every set looked up in the first
+       cycle after the clear misses.
    * - DR-10
      - A hit whose response meets ``fe_rsp_ready`` low counts more than
        5 cycles.
      - minor
      - The latency figure and its assertion cover hits accepted while
        ``fe_rsp_ready`` stays high.
-     - Bench test ``workload`` figure. Not yet run.
+     - ``+test=workload``, whose figures are ``lookup_rate_pct`` 100 and
+       ``hit_latency_max_cycles`` 5.
    * - DR-11
      - The plan placed the 64x256 pins like the 256x128 pins, but each of
        them takes every M4 track.
      - minor
      - Pin data corrected, and its channel is at least 12.3 um wide.
-     - Congestion map of the first global route. Not yet run.
+     - Congestion map of the first global route (see runs/).
    * - DR-12
      - Two walks that miss together fill one page into two ways, and a later
        lookup hits twice.
      - minor
      - A fill writes the way that already holds its page, in the TLB and in
        both walk caches.
-     - Bench test ``fill_race``, pipeline model. Not yet run.
+     - ``+test=fill_race``, pipeline model.
    * - DR-13
      - Under ECO 1 a request attached by region replays after the first
        fill, misses and walks, so it answers later than it would alone.
@@ -134,43 +141,46 @@ The findings, their fixes and their covers are listed below.
        one port when R streams.
      - minor
      - The entry is taken from the R register as its beat is written.
-     - R beats back to back on every slot. Not yet run.
+     - ``+test=fill_race``, with R beats streamed at a read latency of 0 or
+       1 cycles.
    * - DR-15
      - Sinks about 300 um from the clock pin give an estimated 330 ps to
        380 ps of insertion against 350 ps.
      - minor
      - Wide-rule trunk on M6 and M7, and channel registers near the channel
        mouths.
-     - Insertion and skew script on the first clock tree. Not yet run.
+     - Insertion and skew script on the first clock tree (see runs/).
    * - DR-16
      - Ready outputs stay high for the synchronizer's cycles after
        ``rst_n`` falls.
      - minor
      - A domain is in reset from its synchronized reset, and the
        specification states the window.
-     - Bench tests ``core_reset`` and ``bridge_reset`` check that no
-       transfer is accepted from then on. Not yet run.
+     - ``+test=core_reset`` and ``+test=reset_both``, which check that no
+       transfer is accepted from then on.
    * - SR-1
-     - A lookup reads a set after acceptance but before the sweep clears it,
-       and its stale hit is delivered after a completion that waited only
-       for the responses present at acceptance.
+     - The responses to wait for are taken when the command is accepted. A
+       lookup accepted after that reads a set before the sweep reaches it,
+       and its stale hit leaves after the completion record.
      - serious
-     - The responses waited for are taken after the last TLB clear of the
-       sweep.
-     - Bench test ``invalidate``, message model. Not yet run.
+     - Fixed. The responses to wait for are marked in the cycle after the
+       TLB sweep's last clear.
+     - ``+test=invalidate``, message model.
    * - SR-2
-     - A reset just long enough for the other clock to see it lets one half
-       of the bridge leave reset before the other has cleared its toggle, and
-       a held register write is done again.
+     - A reset pulse only just long enough for the other clock to see it
+       lets one half of the bridge leave reset while the other still holds
+       its old toggle, so a held register write is performed twice.
      - serious
-     - Each half of the bridge stays in reset for a fixed hold after both
-       resets end, 40 ``clk`` cycles in the core half and 6 ``ring_clk``
-       cycles in the ring half.
-     - Bench tests ``bridge_reset`` and ``reset_both`` at the minimum
-       length. Not yet run.
+     - Fixed. Both halves hold their release after both resets end,
+       40 ``clk`` cycles in the core half and 6 ``ring_clk`` cycles in the
+       ring half, so the ring half is always released last.
+     - ``+test=reset_both`` with short resets, ``+test=bridge_reset``.
    * - SR-3
-     - A fill that must find a way already holding its page cannot read and
-       write the single-port TLB in one cycle.
+     - A fill cannot both read and write the single-port TLB in one cycle
+       to find a way already holding its page, and a slot released at its
+       fill write lets a lookup that read the set earlier start a second
+       walk.
      - serious
-     - A fill makes a probe pass and then a write pass through L1.
-     - Bench test ``fill_race``, pipeline model. Not yet run.
+     - Fixed. A fill probes the set and then writes it, and the slot stays
+       matchable until its write has passed L3.
+     - ``+test=fill_race``, pipeline model.

@@ -3,10 +3,11 @@ Djembe-PTW
 ============
 
 Djembe-PTW is the nested (two-stage) page-table walker of the SoC's IOMMU,
-implemented as the flat block ``djembe_ptw`` in ASAP7 at 900 MHz with about
-50,000 standard cells and nine SRAM macros. It translates a guest virtual
-address, under a PASID and a domain, into a host physical page through a
-four-way TLB, and walks guest and host tables in memory on a miss.
+implemented as the flat block ``djembe_ptw`` in ASAP7 at 900 MHz with
+24 walk slots, about 41,000 standard cells after synthesis and nine SRAM
+macros. It translates a guest virtual address, under a PASID and a domain,
+into a host physical page through a four-way TLB, and walks guest and host
+tables in memory on a miss.
 
 The documents below describe the block. The specification is the plan of
 the design, with its memories, pipelines, floorplan, power grid, clock tree,
@@ -21,22 +22,15 @@ is covered.
 
    * - Document
      - Content
-   * - Djembe-PTW Specification
+   * - `Djembe-PTW Specification <specification.html>`_
      - units, pipeline, walk, memories, invalidation, hazards, clocks,
-       resets, modes, floorplan, power, clock tree, scan, ECOs
-   * - Djembe-PTW Interface
+       resets, modes, floorplan, power, clock tree, scan, ECOs, protocol
+       models
+   * - `Djembe-PTW Interface <interface.html>`_
      - ports, handshakes, field layouts, register map, ordering and
        collisions, resets at the ports
-   * - Djembe-PTW Integration Notes
+   * - `Djembe-PTW Integration Notes <integration.html>`_
      - clocks, resets, port budgets, ring chaining, scan, software rules,
        physical integration, hand-off views
-   * - Djembe-PTW Design Review
+   * - `Djembe-PTW Design Review <design_review.html>`_
      - findings of the plan review with their fixes and covers
-
-.. toctree::
-   :maxdepth: 2
-
-   specification
-   interface
-   integration
-   design_review

@@ -62,14 +62,20 @@ time. Each must be held low for at least its minimum length, listed below.
      - Minimum low time
      - Clocks that must run meanwhile
    * - ``rst_n``
-     - [RTL figure pending]
+     - 20 ns
      - ``clk`` and ``ring_clk``
    * - ``ring_rst_n``
-     - [RTL figure pending]
+     - 20 ns
      - ``ring_clk`` and ``clk``
 
-After ``rst_n`` rises, the block clears its TLB and walk caches for 256
-``clk`` cycles before it accepts the first request or command. A ring reset
+The minimum lengths hold for a ``clk`` period from 0.55 ns to 1.6 ns with
+``ring_clk`` at 10 ns. The block's ports stop taking transfers within 4.4 ns
+of the fall of ``rst_n``, and a request or command accepted before then gets
+no answer. After ``rst_n`` rises, the block clears its TLB and walk caches
+for 256 ``clk`` cycles, and ``fe_req_ready`` and ``inv_cmd_ready`` rise 259
+or 260 cycles after the pin. A core reset clears every register, so software
+writes the contexts again after it. The register ring answers status 1 for
+this walker until at most 80 ns after the later of the two resets ends. A ring reset
 of one walker drops every packet that passes its node, so the ring master
 must not count on an answer from any walker behind a node that is in reset.
 
@@ -134,8 +140,11 @@ Each node adds two ``ring_clk`` cycles of forwarding latency. A register
 access also spends a few cycles of each clock crossing the bridge inside the
 walker. The master keeps one access outstanding, and it retries an access
 answered with status 1 (not ready), which a walker gives while either half
-of its register bridge is in reset. The 4 ns port budget leaves room for a
-long wire between quadrants.
+of its register bridge is in reset. A walker drops without an answer a
+request that reaches it while it is still busy with an earlier one, so the
+master must time out an access that gets no answer before it sends
+another. The 4 ns port budget leaves room for a long wire between
+quadrants.
 
 6. Scan
 =======
@@ -156,6 +165,8 @@ scan flop, and every clock gate is held open by ``scan_en``.
    * - ``scan_in[16]``, ``scan_out[16]``
      - ``ring_clk``
      - the ring node and the ring half of the register bridge
+
+Each core chain holds 709 or 710 flops and the ring chain 212.
 
 Mode ``shift`` runs both clocks at 10 ns with ``scan_en`` high, and mode
 ``func`` requires ``scan_en`` low. The scan flops have only an inverted
@@ -206,15 +217,18 @@ The rules below apply to the context registers.
 The event consumer must not make ``evt_ready`` wait on front-end progress,
 and the front end must not make ``fe_rsp_ready`` wait on ``fe_req_ready``.
 A faulting walk holds its slot until its record enters the 4-entry event
-queue, and every request, fill and replay holds a response credit until its
-response is taken, so either dependency could stop the block.
+queue, and every request, fill and replay holds one of the 6 response
+credits until its response is taken, so either dependency could stop the
+block.
 
 8. Physical integration
 =======================
 
 The block is a 3:2 rectangle, wide east to west. Its planning size is
 260.3 um x 173.6 um of core and 264.7 um x 177.9 um of die, derived from 46%
-utilization in the Djembe-PTW Specification and fixed at RTL freeze. Signals
+utilization in the Djembe-PTW Specification. The frozen size is derived in
+the same way from the synthesized netlist at RTL freeze, and each
+revision's LEF view gives it. Signals
 are routed on M1 to M7. M8 and M9 carry power only, and the block's supply pins are its M9
 straps. For IR analysis the SoC's bump array is taken as one VDD and one VSS
 bump every 50 um in each direction, each over a 16 um pad, feeding the M9

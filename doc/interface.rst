@@ -348,18 +348,24 @@ reasons below.
 
 * The core domain is in reset, or the clearing sweep after a core reset is
   running.
-* No response credit is free. There are 8 credits, one per response-queue
-  entry, and each request, fill write, fault pass or replay in flight holds
-  one until its response is sampled or it misses.
+* No response credit is free, counting the credits returned at the same
+  edge. There are 6 credits, one per response-queue entry, and each
+  request, fill write, fault pass or replay in flight holds one from its
+  grant until its response is sampled or it misses. A grant that the front
+  end does not use returns its credit.
 * The replay queue (16 entries) has no room for another request, counting
   the requests and replays in flight that could still miss.
 * A fill, a replay or an invalidation sweep access owns the TLB port in the
-  next cycle. Such a source takes the cycle when ``fe_req_valid`` was low
-  in the previous cycle, or when one of the two reasons above holds.
-  Otherwise, while one of them waits, the front end
-  is granted three cycles in a row and the fourth goes to the other sources,
-  so ``fe_req_ready`` is low in one cycle in four under a continuous
-  stream.
+  next cycle. The four sources (fill, replay, sweep and front end) take the
+  port in round-robin order, and the turn moves past each winner, so the
+  front end waits at most three cycles while others are waiting and keeps
+  at least one cycle in four. The front end's turn is taken whether or not
+  ``fe_req_valid`` is high. A replay never takes two consecutive cycles.
+
+Under a continuous stream of hits during an invalidation, each TLB sweep
+pass takes exactly one front-end cycle, so one command costs the front end
+256 cycles plus one for each set that holds an entry in the scope. Misses to
+distinct pages accepted back to back never park while a walk slot is free.
 
 3.3 Invalidation commands
 -------------------------
@@ -376,7 +382,8 @@ accepted in the reset window.
 The event queue holds 4 records and presents them in the order they were
 queued. Fault records and completion records are queued by a round-robin
 choice when both are waiting, so the order of a fault record and a
-completion record waiting at the same time is free. When several faulting
+completion record waiting at the same time is free, but a completion record
+waiting with fault records is queued after at most one of them. When several faulting
 walks wait for room, the lowest slot goes first, so the order of the fault
 records of different walks is free too. The consumer may hold ``evt_ready``
 low for any time. Faulting walks then keep their slots, and the block backs
@@ -402,7 +409,9 @@ that holds its entry has arrived, but its slot issues no further read until
 the last beat of the line has arrived, so an ID is never reused while a beat
 of it is still due. The fabric never returns a beat for an ID without an
 outstanding read, and the block's behaviour after such a beat is not
-defined. The block never writes memory.
+defined. The block never writes memory. The number of reads of each kind of
+walk is given in the Djembe-PTW Specification (section 3.3, two-dimensional
+walk).
 
 3.6 Register ring
 -----------------
@@ -418,11 +427,14 @@ A byte that enters a node leaves it two ``ring_clk`` cycles later. The node
 needs the second cycle because a response and a request for the node both
 carry hop count 0, and only the command byte tells them apart.
 
-The ring master has one access outstanding at a time. A node that is still
-answering one request drops a second request addressed to it, and drops any
-byte that reaches it while its response is being sent. A node that leaves
-reset ignores the ring until it has seen one cycle with the frame low, so it
-never starts inside a packet.
+The ring master has one access outstanding at a time. A request addressed
+to a node that is still busy with an earlier one (waiting on the bridge or
+sending its response) is consumed and dropped without an answer, which only
+a master that has timed out can cause. Bytes that reach the node while its
+response is being sent are dropped. A node that leaves reset ignores the
+ring until it has seen one cycle with ``ring_in_frame`` low, so it never
+starts inside a packet. A packet whose first byte arrives in the cycle after
+that one is accepted.
 
 4. Field layouts
 ================
@@ -766,8 +778,9 @@ status codes are listed below.
 
 Registers are 32 bits wide, in the ``clk`` domain, at word-aligned byte
 addresses. An access is performed once. A write to a read-only register is
-ignored and answered with status 0. Bits not listed read as 0 and ignore
-writes. A register access takes a few cycles of each clock through the
+ignored and answered with status 0. An access to an address that is not in
+the map or not word aligned is answered with status 2 and changes nothing.
+Bits not listed read as 0 and ignore writes. A register access takes a few cycles of each clock through the
 bridge, and the ring master waits for the response before it sends the next
 access.
 
@@ -796,7 +809,7 @@ The registers are listed below. Contexts n = 0 to 15 sit at 0x100 + 16n.
      - STATUS
      - RO
      - bit 0 clearing sweep active, bit 1 invalidation active, bits 12:8
-       busy walk slots
+       busy walk slots, 0 when the block is idle
    * - 0x010
      - LOOKUPS
      - RW
@@ -844,7 +857,8 @@ value. LOOKUPS counts accepted front-end requests. HITS and MISSES count the
 outcome of every front-end request and every replay at the TLB compare, so
 their sum exceeds LOOKUPS by the number of replays. WALKS counts slot
 allocations, FAULTS counts fault records entering the event queue, and
-INVALIDATIONS counts completion records entering the event queue. A core reset sets every counter to 0.
+INVALIDATIONS counts completion records entering the event queue. A core
+reset clears every register, the counters and the contexts included.
 
 A context matches a request when it is valid and its DID and PASID equal the
 request's. The lowest matching index wins. All contexts of one DID must carry
@@ -887,6 +901,16 @@ below.
    * - Two fills of one page
      - The second writes the way that holds the page. No set holds one page
        in two ways, and no lookup hits in two ways.
+   * - A fill into a set that has held at most four distinct pages since the
+       last core reset
+     - The fill takes the way holding its page or an invalid way, so no
+       entry is replaced.
+   * - A replay after the fill of its page
+     - It hits, unless the page was replaced or invalidated in between.
+   * - Two walk-cache fills that meet
+     - The first is written and the second is dropped, which costs only a
+       later miss. A fill is written within 8 cycles when the cache's port
+       is otherwise idle.
    * - Several contexts with the request's DID and PASID
      - The lowest index wins.
    * - A context write while a walk of that context is in flight
@@ -960,15 +984,16 @@ below.
    * - Case
      - Outcome
    * - A ring access during a core reset
-     - Answered with status 1, nothing done.
+     - Answered with status 1, nothing done, an access already waiting on
+       the bridge included.
    * - A ring access to this node during its own ring reset
      - Dropped with no response. Packets for nodes behind this one are
        dropped too.
    * - A core reset during a bridge transfer
      - The answer is status 0 if the access completed before the reset,
-       otherwise status 1. After status 1 a write may or may not have been
-       performed, and it is never performed again after the reset. The core
-       reset then clears every register in any case.
+       otherwise status 1. After status 1 a write was either performed
+       before the core domain entered reset, and then cleared by it, or not
+       performed at all. It is never performed after the reset.
    * - A ring reset during a bridge transfer
      - No response. A write is performed once or not at all.
    * - A ring access during the clearing sweep
@@ -986,11 +1011,14 @@ A domain is in reset from the first edge of its clock at which its
 synchronized reset is sampled high. From that edge on its ready and valid
 outputs are low, so no port accepts or offers a transfer while the logic
 behind it is in reset. Between the fall of the pin and that edge there is a
-window of up to [RTL figure pending] ``clk`` cycles for ``rst_n`` and
-[RTL figure pending] ``ring_clk`` cycles for ``ring_rst_n``, in which the
-ports still work. A request or command accepted in the window, at that edge
-included, gets no response or completion. A response, event or AR sampled in
-the window was delivered.
+window in which the ports still work. For ``rst_n`` the window is at most
+4 ``clk`` edges (4.4 ns at 900 MHz) at the core ports, and at most 30 ns at
+the register ring, after which the node answers status 1. For
+``ring_rst_n`` the window is at most 40 ns at ``ring_out_frame``. A request
+or command accepted in the window, at that edge included, gets no response
+or completion. A response, event or AR sampled in the window was delivered.
+The windows of each domain are derived in the Djembe-PTW Specification
+(section 8.1, reset rules).
 
 7.2 Port values in reset
 ------------------------
@@ -1014,17 +1042,19 @@ The outputs while each reset is active are listed below.
      - 0
      - unchanged
    * - ``ring_out_frame``
-     - unchanged, the node answers not-ready
+     - unchanged, the node keeps forwarding and answers not-ready
      - 0
 
 7.3 Minimum lengths and first access
 ------------------------------------
 
-``rst_n`` must stay low for at least [RTL figure pending] and ``ring_rst_n``
-for at least [RTL figure pending]. The clearing sweep takes 256 ``clk``
-cycles after the core domain leaves reset, and ``fe_req_ready`` and
-``inv_cmd_ready`` rise at the end of it. Each half of the register bridge
-stays in reset for a fixed hold after both synchronized resets of its domain
-have ended, 40 ``clk`` cycles in the core half and 6 ``ring_clk`` cycles in
-the ring half. The core half is always out first, and a ring access is
-answered not-ready until the ring half is out, then served.
+``rst_n`` and ``ring_rst_n`` must each stay low for at least 20 ns (two
+``ring_clk`` periods), with both clocks running. The clearing sweep takes
+256 ``clk`` cycles after the core domain leaves reset, and ``fe_req_ready``
+and ``inv_cmd_ready`` rise 259 or 260 ``clk`` cycles after ``rst_n`` rises.
+Every set looked up in the first cycle after that misses. Each half of the
+register bridge stays in reset for a fixed hold after both synchronized
+resets of its domain have ended, 40 ``clk`` cycles in the core half and
+6 ``ring_clk`` cycles in the ring half. After either pin rises, the core half
+is out within 47.8 ns and the ring half between 70 ns and 80 ns. A ring
+access is answered not-ready until the ring half is out, then served.

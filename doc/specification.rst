@@ -31,13 +31,13 @@ figures are listed below.
    * - TLB
      - 4 ways of 256 sets, 1,024 translations of 4 KB
    * - Walk slots
-     - ``WALK_SLOTS``, 16 (12 to 24 allowed)
+     - ``WALK_SLOTS``, 24 (12 to 24 allowed)
    * - Reads per walk
      - at most 24, at most one issued per cycle
    * - Macros
      - eight 256x128 and one 64x256 single-port SRAMs
    * - Standard cells
-     - about 50,000 (planning estimate)
+     - 40,762 after synthesis with 24 slots (50,000 planning estimate)
    * - Outline
      - 3:2, 46% starting utilization, fixed at RTL freeze
 
@@ -51,8 +51,8 @@ are in the Djembe-PTW Integration Notes.
 
 The block is divided into the units below. Each unit is one module in its
 own file, built at full size from the first synthesis. The flop and cell
-counts are planning estimates for 16 walk slots, to be replaced by synthesis
-figures.
+counts below are the planning estimates for 16 walk slots, and the synthesis
+figures are given after the table.
 
 .. list-table::
    :header-rows: 1
@@ -124,8 +124,14 @@ figures.
 SRAMs, clock gates and synchronizers sit behind the wrappers
 ``ptw_sram_256x128``, ``ptw_sram_64x256``, ``ptw_clock_gate`` and ``ptw_sync``.
 The package ``ptw_pkg`` holds the field layouts. ``WALK_SLOTS`` is the only
-sizing parameter. It is set after the first synthesis to the value whose
-cell count lies nearest 50,000, and each slot costs about 900 cells.
+sizing parameter. It is set to the value from 12 to 24 whose cell count lies
+nearest 50,000. The first synthesis gave 36,145 cells with 16 slots and
+40,762 cells with 24, so a slot costs about 580 cells rather than the 900 of
+the plan. No value in the range reaches 50,000, and ``WALK_SLOTS`` is
+therefore 24. The read ID is 5 bits wide, which covers 24 slots.
+
+The engine has 134 clock gates. The context table adds one per context word
+(64 in all), and the event queue one per entry.
 
 The context table holds the table roots in flops because the request carries
 none, and fetching a context from memory would push a walk past 24 dependent
@@ -169,88 +175,116 @@ edge of ``clk`` after the edge that accepts the request.
 
 A hit accepted at edge 0 is presented on ``fe_rsp_*`` after edge 4 and is
 sampled by the front end at edge 5 when ``fe_rsp_ready`` is high. The
-response queue has 8 entries, shifts toward entry 0, and entry 0 drives the
+response queue has 6 entries, shifts toward entry 0, and entry 0 drives the
 port, so a response pushed into an empty queue is presented at once and the
 bound holds for every hit accepted while ``fe_rsp_ready`` stays high.
 
 The owner of L1 is decided one cycle ahead, at the edge that registers
-``fe_req_ready``. Four sources compete for L1: the front end, a fill, a
-replay and a sweep access (the clearing sweep after reset or an invalidation
-sweep). When another source is granted the next cycle, ``fe_req_ready`` is
-low for the current cycle, so a request accepted at an edge always owns L1 in
-the following cycle and a hit is never delayed inside the pipeline. The
-grant follows the rules below.
+``fe_req_ready``. Four sources compete for L1: a fill (its probe, write or
+fault pass), a replay, a sweep access (of the clearing sweep after reset or of
+an invalidation sweep) and the front end. When another source is granted the
+next cycle, ``fe_req_ready`` is low for the current cycle, so a request
+accepted at an edge always owns L1 in the following cycle and a hit is never
+delayed inside the pipeline. The grant follows the rules below.
 
 * During the clearing sweep after a core reset, L1 belongs to the sweep
   alone.
-* A waiting fill, replay or invalidation sweep access takes the cycle when
-  the front end presented no request in the previous cycle, or when the
-  front end cannot be admitted for lack of a credit or of replay-queue room.
-* Otherwise the front end is granted up to three cycles in a row while other
-  sources wait, and the fourth goes to them. Walks and sweeps therefore
-  always progress, and the front end keeps three cycles in four.
-* Fill, replay and invalidation sweep take turns in rotating order. Two
-  replays never enter L1 in consecutive cycles, because the replay queue
-  chooses its next entry one cycle ahead.
+* Otherwise the four sources are served in round-robin order (fill, replay,
+  sweep, front end). The turn moves to the source after the winner, so every
+  waiting source owns L1 within four cycles.
+* The front end takes its turn whether or not a request is presented. A turn
+  given to an idle front end leaves L1 unused in that cycle.
+* A replay is never granted in two consecutive cycles.
+
+Under a continuous request stream with other sources waiting,
+``fe_req_ready`` is therefore low in the cycles given to them, and the front
+end keeps at least one cycle in four.
 
 The pipeline uses credits so that no stage ever stalls. The response queue
-has one credit per entry, 8 in all. Every L1 entrant that can produce a
-response (front-end request, replay, fill write or fault pass) takes one
-credit when it is granted, and a lookup that misses returns its credit at L3
-because it produces no response there. A front-end request or a replay is
-also admitted to L1 only when the replay queue has room for it, since it can
-miss and park. ``fe_req_ready`` is therefore low while no response credit or
-no replay-queue entry is free, as well as in cycles given to another source.
+has one credit per entry, 6 in all. Every L1 entrant (front-end request,
+replay, fill write or fault pass) takes one credit when it is granted, one
+cycle before it uses L1. A fill probe takes none, because it gives no
+response. A lookup that misses returns its credit at L3, and a front-end
+grant that is not used returns its credit at once. A sampled response returns
+its credit too.
+
+Fill and replay eligibility use the credits held at the start of the cycle.
+The front end's credit test also counts the credits returned at the same
+edge (by a sampled response, a miss at L3 or an unused grant), so that six
+credits carry one lookup per cycle. A front-end request or a replay is also
+admitted to L1 only when the replay queue (16 entries) has room for it,
+counting the lookups between grant and L3, since each of them can miss and
+park. ``fe_req_ready`` is therefore low while no credit is free (counting the
+returns at the same edge) or no replay-queue entry is free, as well as in
+cycles given to another source.
+
+With 7 or more credits, a hit accepted right after a stall can be sampled only at edge 6
+(section 15.4). With 6, every hit accepted while ``fe_rsp_ready`` stays high
+until it is sampled meets the bound.
 
 3.2 Misses, slots and replays
 -----------------------------
 
 Every lookup is compared with every busy slot. The comparison is made in
 two parts per slot, as a region match (GVA[47:21], PASID and DID) and a page
-match (GVA[20:12]), registered at L2 against the slot keys. Their AND is the
-exact match. At L3 a miss with an exact match attaches to that slot and
-parks in the replay queue, waiting on the slot. A miss with no exact match
-takes the lowest free slot, which starts a walk. A miss that finds no free
-slot parks in the replay queue, waiting on any free slot. The merge index
-comes from a priority encoder that takes the lowest exact match.
+match (GVA[20:12]), registered at L2 against the slot keys. The compare at L2
+skips free slots, a slot being released in that cycle and a slot whose
+completion pass is at L3, so a lookup never merges into a slot that is about
+to be reused. The exact match is the AND of the two parts, formed at L3. A
+miss with an exact match attaches to that slot and parks in the replay
+queue, waiting on the slot. A miss with no exact match takes the lowest free
+slot, which starts a walk. A miss that finds no free slot parks in the replay
+queue, waiting on any free slot. The merge index comes from an exact-first
+priority encoder, built as a tree of logarithmic depth, which takes the
+lowest exact match.
 
 Only one lookup reaches L3 per cycle. A slot allocated at L3 is not yet in
 the L2 comparison of the lookup one stage behind, so that lookup is compared
-with the allocating lookup directly, and the two results are combined at L3.
-Two misses to one page therefore never start two walks, however closely
-they follow each other.
+with the allocating lookup directly at L2. Its region and page results are
+registered per slot (``ahead_region_q`` and ``ahead_page_q``) and combined
+with the slot compare at L3. Two misses to one page therefore never start two
+walks, however closely they follow each other. Misses to distinct pages that
+follow each other back to back never park while a slot is free.
 
 A slot holds its first request whole (GVA, PASID, DID, access type and tag),
 the walk state (step, guest level, host level, table address and sampled
 context), the accumulated permissions, the beat count of its outstanding
 read and the walk's outcome.
 
-A walk completion enters L1 as a fill. Fills are taken one at a time, and a
-fill makes two passes through L1, first a probe read of the set and then,
+A walk completion enters L1 as a fill. The fill engine takes one completion
+at a time, and takes the next only after the previous write has passed L3.
+A fill makes two passes through L1, first a probe read of the set and then,
 once the probe has reached L3, the write. The probe is needed because the
 TLB ways are single-port macros and the fill must know whether a way already
 holds its page. The fill writes the way that already holds the page if there
 is one, otherwise the lowest invalid way, otherwise the way named by a
 two-bit replacement counter that advances at every fill write. Between the
-probe and the write only lookups and invalidation sweep accesses can use
-L1, and a sweep only clears ways. No set therefore ever holds one page in
-two ways. The write pass carries the first requester's response down L2 to
-L4, with the same permission check as a hit. A probe takes no response
-credit, and the write pass waits for one.
+probe and the write no other fill can use L1, and an invalidation sweep only
+clears ways, so no set ever holds one page in two ways. Because an invalid
+way is always taken before a victim, a TLB set that has held at most four
+distinct pages since the last core reset never replaces an entry. The write
+pass carries the first requester's response down L2 to L4, with the same
+permission check as a hit. A probe takes no response credit, and the write
+pass waits for one.
 
-A walk that faulted makes a single fault pass instead, which writes nothing
-and carries the first requester's fault response.
+A walk that faulted first queues its fault record in the event queue. Its
+completion then makes a single fault pass through L1 instead of the probe
+and the write. The fault pass takes a credit, writes nothing and carries the
+first requester's fault response.
 
-The slot is released in the cycle after its completion pass has reached L3
-and, for a faulting walk, once its event record is in the event queue. A lookup that read
-the set before the fill's write and misses at L3 still finds the slot busy,
-so it attaches to it instead of starting a second walk. When the slot is
-released, every request attached to it becomes eligible for replay at L1.
-Eligible entries of the replay queue are replayed in rotating order,
-starting after the last entry replayed. A replay is a lookup like any other
-and normally hits. A replay that misses (the walk faulted, or the page was
-replaced or invalidated since) allocates a slot or parks again. Requests
-waiting on any free slot become eligible whenever a slot is free.
+A slot stays busy, and matchable by the slot compare, until its write pass
+or fault pass has passed L3, and it is released in the following cycle. A
+lookup that read the set before the fill's write and misses at L3 therefore
+still finds the slot busy, so it attaches to it instead of starting a second
+walk. When the slot is released, every request attached to it becomes
+eligible for replay at L1. Eligible entries of the replay queue are replayed
+in rotating order, starting after the last entry replayed. A replay is a
+lookup like any other. A replay after a completed fill hits, unless the page
+was replaced or invalidated since. A replay that misses (the walk faulted, or
+the page was replaced or invalidated since) allocates a slot or parks again.
+Requests attached to a faulting walk are therefore replayed, miss and walk
+again. Requests waiting on any free slot become eligible whenever a slot is
+free.
 
 Because a fill or a replay enters the pipeline like a front-end request, the
 response port has a single source. Responses leave in L4 order, which is not
@@ -276,31 +310,57 @@ host stage takes the GPA as the HPA.
 The walker serves one slot per cycle. In that cycle it looks up the guest or
 the host walk cache, issues at most one read, or checks a returned entry.
 The read counts of a walk are derived below from the format, for walks that
-end in a 4 KB guest leaf with both stages enabled.
+end in 4 KB leaves. Each count is exact for the case named, with no other
+walk-cache hit than the one stated.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 20 50 15 15
 
-   * - Case
+   * - Stages enabled
+     - Case
      - Guest reads
      - Host reads
-   * - No walk-cache hit
+   * - guest and host
+     - no walk-cache hit
      - 4
      - 5 x 4 = 20
-   * - Every host translation hits the host walk cache
+   * - guest and host
+     - every host translation hits the host walk cache
      - 4
      - 0
-   * - Guest walk cache hit, final host translation misses
+   * - guest and host
+     - guest walk cache hit, final host translation misses
      - 1
      - 4
-   * - Guest walk cache hit, final host translation hits
+   * - guest and host
+     - guest walk cache hit, final host translation hits
      - 1
+     - 0
+   * - guest only
+     - no walk-cache hit
+     - 4
+     - 0
+   * - guest only
+     - guest walk cache hit
+     - 1
+     - 0
+   * - host only
+     - host walk cache miss
+     - 0
+     - 4
+   * - none
+     - any
+     - 0
      - 0
 
 The worst case is 24 dependent reads, four guest steps of up to five reads
 each (four host reads and the guest entry) and four reads for the final host
 translation. Large leaves end a walk earlier and never raise the count.
+
+A walk-cache fill is written within 8 cycles of the walker step that
+produced it when no lookup or sweep uses that cache's port meanwhile, so a
+later walk that looks the cache up after that time sees the entry.
 
 Every read is a 64-byte line (ARLEN 1, ARSIZE 5, INCR, 64-byte aligned
 address) whose ARID is the slot index. Reads wait in a 4-entry AR queue whose
@@ -369,12 +429,20 @@ the check at L3 is the same for hits and for walk completions. A request
 faults with status 1 when it asks for write without granted write, asks for
 execute without granted execute, or is a user access without granted user.
 
-A walk that fails with status 2 to 7 fills nothing. Its first requester gets
-the fault status in its response, and one event record is queued. The slot
-is kept until the record is in the event queue. A request attached to a
+A walk that fails with status 2 to 7 fills nothing. One event record is
+queued, carrying the whole GVA of the walk's first requester, and the first
+requester then gets the fault status in its response (section 3.2). A
+no-context fault and a guest format fault from GVA[47:40] with the guest
+stage disabled report stage 0 and level field 3. A request attached to a
 faulting walk is replayed, misses and walks again, so it receives its own
 fault. A permission fault is not a walk fault. The walk fills the TLB, and
-only the requester's response carries status 1, with no event.
+only the requester's response carries status 1, with no event. In every
+response whose status is not 0, permission faults included, the page and
+the granted bits are 0.
+
+A bus error ends a walk with status 6 only when the beat that holds the
+needed entry has RRESP other than OKAY. An error on the other beat of the
+line is ignored.
 
 4. Memories
 ===========
@@ -566,7 +634,8 @@ Both walk caches follow the TLB's fill rule. Each fill probes the set and
 then writes the way that already holds its key, otherwise an invalid way,
 otherwise the way named by a one-bit replacement counter that toggles at
 every fill. A walk cache takes one fill at a time and drops a fill that
-arrives while another is open, which costs only a later miss. Its single
+arrives while another is open, so of two fills that meet, the first is kept.
+A dropped fill is safe and costs only a later miss. Its single
 port serves, in order of priority, the clearing sweep, the walker's lookup,
 the invalidation sweep and the fill.
 
@@ -588,8 +657,8 @@ shown below. A row is one 32-byte beat.
      - beat 1 of slot s's line, bytes 32 to 63 (entries 4 to 7)
 
 Entry e of the line (address bits [5:3]) lies in row 2s + e[2], at bits
-64 x e[1:0] + 63 down to 64 x e[1:0]. With 16 slots, rows 0 to 31 are used.
-At the largest slot count, 24, rows 0 to 47 are used.
+64 x e[1:0] + 63 down to 64 x e[1:0]. With 24 slots, rows 0 to 47 of the 64
+are used.
 
 4.6 Contents through reset
 --------------------------
@@ -639,7 +708,10 @@ L1, and the sweeps of both walk caches visit their sets through their own
 ports. At each set a sweep reads the ways, and if a valid entry lies in the
 scope it makes a second pass that writes a zero word to every such way. A
 TLB set with no entry in the scope costs one L1 pass, and a set with one
-costs two.
+costs two. TLB sweep passes take their turns at L1 like any other source
+(section 3.1). Under a continuous stream of hits, each pass costs the front
+end exactly one cycle, so the TLB sweep of one command costs it 256 cycles
+plus one for each set that holds an entry in the scope.
 
 From the cycle after acceptance until the completion record is queued, a
 walk-cache hit on an entry inside the scope is taken as a miss. A walk that
@@ -648,14 +720,19 @@ copy an unswept entry into a set already swept.
 
 The completion record is queued only after every response that could carry
 a translation removed by the sweep has been delivered on ``fe_rsp_*``. The
-set of such responses is taken once all three sweeps have ended, which is
-after the last TLB clear. Every response then in L1 to L4 or in the response
-queue is marked, and the record waits until no marked response remains.
-A lookup that read a set before the sweep cleared it is among them, and a
-lookup that read a set after its clear cannot see the removed entry. Taking
-the set at acceptance instead would miss a hit that reads a set after
-acceptance but before its clear. ``inv_cmd_ready`` returns high after the
-completion record has entered the event queue.
+set of such responses is taken in the cycle after the TLB sweep's last
+clear. Every response then in L1 to L4 or in the response queue is marked,
+and the record waits until no marked response remains and both walk-cache
+sweeps have ended. A lookup that read a set before the sweep cleared it is
+among the marked responses, and a lookup that read a set after its clear
+cannot see the removed entry. Taking the set at acceptance instead would
+miss a hit that reads a set after acceptance but before its clear
+(section 15.4). ``inv_cmd_ready`` returns high after the completion record
+has entered the event queue.
+
+The event queue takes fault records and completion records in round-robin
+order when both are waiting. A completion record that waits alongside fault
+records is therefore queued after at most one of them.
 
 In this stepping, walks that are in flight when a command is accepted are
 not stopped. Such a walk may have read table entries before software changed
@@ -663,7 +740,9 @@ them, and it may fill the TLB and the walk caches after the completion
 record with the translation it read. A request that merges with such a walk
 receives that translation. Software must therefore drain the walks that
 could read the changed tables before it issues the command, as described in
-the Djembe-PTW Integration Notes. ECO 2 removes this rule (section 14.3).
+the Djembe-PTW Integration Notes. The message model reaches this outcome when
+software does not drain (section 15.4). ECO 2 removes this rule
+(section 14.3).
 
 6. Hazards and their outcomes
 =============================
@@ -697,13 +776,15 @@ the outcome that the design gives and the testbench checks.
      - Replay, response or event queue, or the slot table, full with
        requests in flight.
      - No transfer is lost. ``fe_req_ready`` is low without a response
-       credit or replay-queue room. Fills and replays wait for a credit.
-       A faulting walk keeps its slot until its record is queued.
+       credit or replay-queue room. Fill writes, fault passes and replays
+       wait for a credit. A faulting walk keeps its slot until its record is
+       queued and its fault pass has passed L3.
    * - 5
      - Sweep, fill, replay and front end want L1 in one cycle.
-     - The front end keeps three cycles in four under a continuous stream,
-       and the other sources share the fourth in rotating order. They also
-       take every cycle that follows a cycle without a front-end request.
+     - L1 is granted in round-robin order, so each waiting source owns it
+       within four cycles, and the front end keeps at least one cycle in
+       four. During the clearing sweep after a core reset the sweep owns L1
+       alone.
    * - 6
      - R beats of several IDs interleave, and RRESP reports an error.
      - Each slot counts its own beats. An error on the beat that holds the
@@ -714,7 +795,9 @@ the outcome that the design gives and the testbench checks.
      - ``evt_ready`` stays low while walks fault.
      - Four records wait in the queue. Further faulting walks keep their
        slots, and once slots and replay-queue room run out,
-       ``fe_req_ready`` stays low until ``evt_ready`` rises.
+       ``fe_req_ready`` stays low until ``evt_ready`` rises. A completion
+       record waiting with fault records is queued after at most one of
+       them.
    * - 8
      - An invalidation arrives while walks are in flight.
      - Base: those walks may fill stale translations after completion
@@ -722,9 +805,9 @@ the outcome that the design gives and the testbench checks.
    * - 9
      - Each reset alone in mid-traffic and in every cycle of a bridge
        transfer, and an access in the first cycle after it.
-     - As section 8. No port accepts a transfer while its logic is in reset,
-       and a ring access is answered not-ready until both halves of the
-       bridge are out of reset.
+     - As section 8. No port accepts a transfer while the logic behind it is
+       in reset, and a ring access is answered not-ready until both halves of
+       the bridge are out of reset.
    * - 10
      - A walk starts during a sweep and would hit an unswept walk-cache
        entry of the scope.
@@ -772,19 +855,51 @@ stages.
 
 The resets ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low and
 asynchronous at the pins. Each acts synchronously, because no ASAP7 scan flop
-has an asynchronous reset, and each is synchronized into both clock domains.
-A domain is in reset from the first edge of its clock at which its
-synchronized reset is sampled high. That edge clears the domain's registers,
-so its ready and valid outputs are low from that edge on, and no port
-accepts or offers a transfer while the logic behind it is in reset.
+has an asynchronous reset, and each is synchronized into both clock domains
+by a two-stage synchronizer. A domain is in reset from the first edge of its
+clock at which its synchronized reset is sampled high. That edge clears the
+domain's registers, so its ready and valid outputs are low from that edge
+on, and no port accepts or offers a transfer while the logic behind it is in
+reset. Both clocks must run while either reset is low.
 
-The window runs from the fall of the pin to that edge. It lasts up to
-[RTL figure pending] ``clk`` cycles for ``rst_n`` and up to [RTL figure
-pending] ``ring_clk`` cycles for ``ring_rst_n``. In the window the domain
-still runs. A transfer that completes in it, at that edge included, is lost
-if it was an input, so the front end gets no response for a request accepted
-in it, and no completion follows a command accepted in it. A response, event
-or AR sampled in the window was delivered.
+The window runs from the fall of the pin to that edge. The windows of each
+reset in each domain are listed below, for ``clk`` at 1.111 ns and
+``ring_clk`` at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 32 32
+
+   * - Reset
+     - Logic
+     - Synchronized reset asserted
+     - Ready and valid outputs low
+   * - ``rst_n``
+     - core domain
+     - at the second ``clk`` edge after the pin falls, or the third when
+       the first sample is metastable, at most 3.3 ns
+     - from the next edge, at most 4 ``clk`` edges or 4.4 ns after the pin
+       falls
+   * - ``rst_n``
+     - ring half of the bridge
+     - at the second or third ``ring_clk`` edge, at most 30 ns
+     - the bridge is not ready from the same edge, and the node answers
+       status 1 from then on, at most 30 ns after the pin falls
+   * - ``ring_rst_n``
+     - ring node and ring half of the bridge
+     - at the second or third ``ring_clk`` edge, at most 30 ns
+     - ``ring_out_frame`` low from the next edge, at most 40 ns after the
+       pin falls
+   * - ``ring_rst_n``
+     - core half of the bridge
+     - within 3 ``clk`` cycles of the pin's fall
+     - the core half takes no request from the next edge
+
+In the window the domain still runs. A transfer that completes in it, at the
+edge that starts the reset included, is lost if it was an input, so the
+front end gets no response for a request accepted in it, and no completion
+follows a command accepted in it. A response, event or AR sampled in the
+window was delivered.
 
 8.2 Core reset alone
 --------------------
@@ -798,22 +913,33 @@ The effect of ``rst_n`` alone in each domain is listed below.
    * - Domain
      - Effect
    * - ``clk``
-     - The slot table, replay queue, response queue, event queue, walker,
+     - Every register of the core domain is cleared, which includes the
+       slot table, replay queue, response queue, event queue, walker,
        invalidation engine, every context register, the counters, CONTROL
-       and the core half of the bridge are cleared. Accepted requests and
-       commands are dropped without a response or a completion, and queued
-       events are lost. When the reset ends, the clearing sweep runs for
-       256 cycles with ``fe_req_ready`` and ``inv_cmd_ready`` low.
+       and the core half of the bridge. Accepted requests and commands are
+       dropped without a response or a completion, and queued events are
+       lost. The core half of the bridge stays in reset for 40 ``clk``
+       cycles after both synchronized resets have ended (section 8.4). When
+       the core domain leaves reset, the clearing sweep runs for 256 cycles
+       with ``fe_req_ready`` and ``inv_cmd_ready`` low.
    * - ``ring_clk``
-     - The ring half of the bridge is cleared. The ring node keeps
-       forwarding packets, and answers every access to this walker's
-       registers with status 1 (not ready) until both halves of the bridge
-       are out of reset.
+     - The ring half of the bridge is held in reset, and the ring node
+       answers every access to this walker's registers with status 1 (not
+       ready), an access that was already waiting on the bridge included.
+       A write answered in this way was either performed before the core
+       domain entered reset, and then cleared by it, or not performed at
+       all. It is never performed after the reset. The ring node itself is
+       not reset and keeps forwarding packets.
    * - AXI fabric
      - ``rst_n`` is also the reset of the AXI interface, so the fabric node
        resets with the core and no read is outstanding when the core leaves
        reset. A new walk's ARID can then never collect a beat of a read
        issued before the reset.
+
+After the pin rises, the core half of the bridge is released within
+47.8 ns and the ring half between 70 ns and 80 ns, and the node then serves
+register accesses again. ``fe_req_ready`` and ``inv_cmd_ready`` rise 259 or
+260 ``clk`` cycles after the pin rises, at the end of the clearing sweep.
 
 8.3 Ring reset alone
 --------------------
@@ -828,14 +954,16 @@ The effect of ``ring_rst_n`` alone in each domain is listed below.
      - Effect
    * - ``ring_clk``
      - The ring node and the ring half of the bridge are cleared. A packet
-       passing through the node is dropped, and ``ring_out_frame`` is low
-       until the reset ends. The walkers behind this node see no packet
-       from the master during the reset.
+       passing through the node is cut, and ``ring_out_frame`` is low until
+       the reset ends. The walkers behind this node see no packet from the
+       master during the reset.
    * - ``clk``
-     - The core half of the bridge is cleared. An access whose request
-       toggle had already reached the core may or may not have been
-       performed, and its response is lost. Translation, invalidation,
-       contexts, counters and CONTROL are not affected.
+     - The core half of the bridge enters reset within 3 ``clk`` cycles and
+       stays in reset for 40 cycles after both synchronized resets have
+       ended. An access whose request toggle had already reached the core
+       may or may not have been performed, and its response is lost.
+       Translation, invalidation, contexts, counters and CONTROL are not
+       affected.
 
 8.4 Register bridge after a reset
 ---------------------------------
@@ -846,18 +974,30 @@ after both of its synchronized resets have ended, 40 ``clk`` cycles in the
 core half and 6 ``ring_clk`` cycles in the ring half. The hold lets the other
 half clear its toggle and lets that value pass the synchronizer before the
 toggles are compared again, so a held request is never taken as a new one.
-With these figures the core half always leaves reset before the ring half,
-and the ring node answers not-ready until the ring half is out of reset.
+The ring node answers not-ready until the ring half is out of reset.
+
+The holds are derived from the timing below, for a reset pulse of any length
+from the minimum up.
+
+* The ring half clears its request toggle at most 40 ns after the pin falls,
+  and the core half sees the cleared toggle by 43.3 ns.
+* The core half is released no earlier than the pulse length plus 45.5 ns
+  after the pin falls, which for the minimum pulse of 20 ns is after
+  43.3 ns.
+* After the pin rises, the ring half is released at least 70 ns later and
+  the core half at most 47.8 ns later, so the ring half is always released
+  last and finds the core half's toggle already cleared.
+
+The derivation holds for a ``clk`` period from 0.55 ns to 1.6 ns with
+``ring_clk`` at 10 ns.
 
 8.5 Minimum lengths
 -------------------
 
 Each reset must be held low long enough for both domains to see it and for
 every register, pipeline and handshake it clears to take at least one edge in
-reset. The bridge in particular must see the reset on both sides before
-either side leaves it, because a reset that is seen on one side only can
-leave the two toggles disagreeing and replay a held write. The minimum
-lengths are listed below.
+reset. Two ``ring_clk`` periods give the slower clock one clean sample of
+the pin. The minimum lengths are listed below, with both clocks running.
 
 .. list-table::
    :header-rows: 1
@@ -867,22 +1007,27 @@ lengths are listed below.
      - Minimum low time
      - What it covers
    * - ``rst_n``
-     - [RTL figure pending]
+     - 20 ns (two ``ring_clk`` periods)
      - both synchronizers, the core registers, the ring half of the bridge
        and the AXI fabric node
    * - ``ring_rst_n``
-     - [RTL figure pending]
+     - 20 ns (two ``ring_clk`` periods)
      - both synchronizers, the ring node and both halves of the bridge
+
+The testbench applies 80 ns resets in normal use and also pulses of 12 ns to
+16 ns, which pass but are below the specified minimum.
 
 8.6 First access after a reset
 ------------------------------
 
 After a core reset, ``fe_req_ready`` and ``inv_cmd_ready`` rise in the cycle
 after the clearing sweep ends, and the first request sees an empty TLB and
-empty walk caches. After either reset, a register access is answered
-not-ready until the ring half of the bridge is out of reset, then served
-normally. After a ring reset, the node first waits for a cycle with the frame
-low, and every packet that starts after that cycle is forwarded or served
+empty walk caches. Every set looked up in the first cycle after the clear
+misses. After either reset, a register access is answered not-ready until
+the ring half of the bridge is out of reset, then served normally. After a
+ring reset, the node ignores the ring until it sees a cycle with
+``ring_in_frame`` low. A packet whose first byte arrives in the cycle after
+that one is accepted, and every later packet is forwarded or served
 normally.
 
 9. Modes
@@ -918,8 +1063,10 @@ period on the clock of the chain they serve.
 
 The outline is a 3:2 rectangle, wide east to west, sized so that the
 standard cells after synthesis and the macros fill 46% of the core. It is
-fixed at RTL freeze. The derivation below uses the planning estimate of
-8,000 um2 of standard cells, which the first synthesis replaces.
+fixed at RTL freeze. The derivation below is the planning derivation, made
+with an estimate of 8,000 um2 of standard cells. The frozen outline is
+derived in the same way from the synthesized netlist, so its size differs
+from the planning size.
 
 .. list-table::
    :header-rows: 1
@@ -1006,7 +1153,9 @@ width is given below.
      - snapped core width
 
 The line buffer channel keeps 8.0 um beyond its minimum, less the few
-nanometres that snapping each macro to the track grid takes. The stock halo of
+nanometres that snapping each macro to the track grid takes. The row without
+that channel takes 240.1 um, so the line buffer stays in the row while the
+core is at least 252.4 um wide. The stock halo of
 10 um on every side would need 347 um and cannot be used, so the halo is
 about 1 um on macro backs and none on pin faces. If the frozen width leaves
 the line buffer channel under 12.3 um, the line buffer moves into the
@@ -1205,8 +1354,8 @@ synchronizer. Every clock gate is an ``ICGx`` cell with SE on ``scan_en``.
 The scan ports are declared in the RTL with ``scan_out`` tied low, and the
 flop swap and the stitch are scripted stages on the database.
 
-With about 11,750 flops (planning estimate), a core chain holds about 730
-flops and one load takes about 7.3 us at the 10 ns shift clock.
+Each core chain holds 709 or 710 flops and the ring chain 212, so one load
+of the core chains takes about 7.1 us at the 10 ns shift clock.
 
 14. ECO provisions
 ==================
@@ -1218,19 +1367,22 @@ The base design carries the provisions below so that each ECO stays within
 300 added or moved cells.
 
 * Each slot's region match (GVA[47:21], PASID, DID) and page match
-  (GVA[20:12]) are computed apart, and the exact match is their AND. Both
-  are kept through synthesis as the nets ``slot_region_match`` and
-  ``slot_page_match`` of the slot table.
+  (GVA[20:12]) are computed apart at L2 and registered, together with the
+  direct compare against the allocating lookup (``ahead_region_q`` and
+  ``ahead_page_q``). At L3 they are combined per slot and kept through
+  synthesis as the nets ``slot_region_match`` and ``slot_page_match`` of the
+  slot table, and the exact match is their AND.
 * Each slot has a signal that is high once its guest walk has passed level 2,
   kept as the net ``slot_guest_past_level2_net``.
-* The merge index comes from a priority encoder over the exact matches.
-  ECO 1 adds the region matches behind them, so an exact match still wins
-  when several slots match one region.
+* The merge index comes from an exact-first priority encoder over the exact
+  matches, built as a tree of logarithmic depth. ECO 1 adds the region
+  matches behind them, so an exact match still wins when several slots
+  match one region.
 * Spare gates sit near the slot table and near each SRAM write-enable driver,
   with placement room left around them.
 
-New flops join existing clock leaves and scan chains. Both ECO revisions
-start from the base independently.
+The base carries no part of ECO 2. New flops join existing clock leaves and
+scan chains. Both ECO revisions start from the base independently.
 
 14.2 ECO 1, merge by 2 MB region
 --------------------------------
@@ -1253,19 +1405,178 @@ slot is in flight or in the same cycle as its allocation. A flagged walk
 still returns its translation to its first requester, but its write enables
 to the TLB and both walk caches are held low. Requests attached to it are
 replayed, miss and walk again. The completion record is held until no
-flagged slot remains and every response of a flagged walk has been
-delivered. After a completion no walk that started before the command can
-fill a stale translation, so software need not drain walks. The change adds
-one flop per slot and about 40 gates on the write-enable paths.
+flagged slot remains. The response of a flagged walk is added to the marked
+responses, so the record also waits until it has been delivered
+(section 15.4). After a completion no walk that started before the
+command can fill a stale translation, so software need not drain walks. The
+change adds one flop per slot and about 40 gates on the write-enable paths.
 
 15. Protocol models
 ===================
 
-The merge and replay rules and the invalidation ordering are model-checked in
-Murphi before the slot table, replay queue and invalidation RTL. One model
-covers the messages (requests, slots, AXI reads by ID, fills and
-invalidations), and one covers L1 to L3 cycle by cycle with the slot table,
-replay queue and TLB port. They check ownership, data, order and deadlock.
-Neither model has been run yet. Their findings, the choices their writer had
-to make and what each leaves out will be recorded here, and each
-counterexample becomes a test.
+15.1 Models
+-----------
+
+The merge and replay rules and the invalidation ordering were model-checked
+in Murphi before the slot table, replay queue and invalidation logic was
+written. The message model covers requests, slots, the replay queue, AXI
+reads by ID, TLB and walk-cache fills and invalidations, and treats every
+message that a state does not expect as an error. The pipeline model covers
+L1 to L3 cycle by cycle, with the slot table, the replay queue, the response
+credits and the TLB port, and holds only the stalls and bypasses that
+section 3 states. Each model is set at the smallest size at which requests
+collide, listed below. ``make model`` runs both, at 8 threads, in about
+3 minutes, outside the continuous integration runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 18 18
+
+   * - Model
+     - Size
+     - States
+     - Run time
+   * - Message
+     - 3 requests, 2 slots, 3 pages in one TLB set of 2 ways and one 2 MB
+       region, 2 replay entries, 2 credits, 2 AXI IDs, an event queue of 1
+     - 6,079,430
+     - 171 s
+   * - Message, ECO 1
+     - as above, with the region merge of section 14.2
+     - 6,015,182
+     - run by hand
+   * - Message, ECO 2
+     - as above, with the no-fill flag of section 14.3
+     - 18,483,178
+     - 831 s, run by hand
+   * - Pipeline
+     - 2 slots, 3 pages, 2 ways, 2 replay entries, 6 credits, sweeps of 2
+       clears
+     - 672,660
+     - 12 s
+
+The ECO 2 run exceeds five minutes, so ``make model`` leaves it out, and the
+two ECO runs are made by hand with the revision switches of the message
+model. All four runs pass.
+
+15.2 Properties
+---------------
+
+The properties that the models check are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Kind
+     - Property
+   * - Ownership
+     - One walk per page. No walk of a page that the TLB holds. One first
+       requester per slot. One read outstanding per AXI ID.
+   * - Data
+     - No page in two ways of the TLB or of a walk cache. No stale
+       translation survives a completion whose scope covers it.
+   * - Order
+     - The completion record follows every marked response.
+   * - Progress
+     - No deadlock, and every state can reach a state in which every
+       request is answered.
+   * - Pipeline
+     - Credits balance, the replay queue always has room for the lookups in
+       flight, an accepted request owns L1 in the next cycle, every hit
+       accepted with ``fe_rsp_ready`` high is sampled within 5 cycles, one
+       walk per page and no page in two ways.
+
+15.3 Modelling decisions
+------------------------
+
+The models rest on the choices below.
+
+* Two ways are the fewest in which one page can be held twice, and three
+  pages in one set force a replacement. All pages lie in one 2 MB region, so
+  the ECO 1 switch can attach by region.
+* A walk is at most one table read and the leaf read, with each read carried
+  by its AXI ID. This is enough for beats of different walks to meet and for
+  a walk to be in flight across a table change.
+* A change of the page tables is one event, at most one outstanding, that
+  marks every cached and in-flight translation stale. The data property is
+  that no stale translation is delivered or kept after a completion that
+  covers it.
+* The message model holds at most two TLB port users between L1 and L3, and
+  two credits, since it checks messages and not latency. The pipeline model
+  uses the design's 6 credits, because the 5-cycle bound depends on the
+  count.
+* Fields that a state does not use are left undefined, so that equal states
+  are not counted twice.
+* Progress is checked as reachability, not under fairness.
+
+With the rule that a slot stays matchable until its write passes L3, the
+models pass even without the fill probe and the hold-off of other fills.
+Both are kept, because the probe also lets the fill choose an invalid way
+before a victim (section 3.2).
+
+15.4 Counterexamples
+--------------------
+
+The counterexamples found against the rules as first written, the rule that
+fixed each and the test that now reaches each case are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 35 20
+
+   * - No.
+     - Counterexample
+     - Rule that fixed it
+     - Test
+   * - 1
+     - With the responses marked at acceptance, a lookup accepted during the
+       sweep reads a set before its clear, and its stale hit is delivered
+       after the completion record.
+     - Responses are marked in the cycle after the TLB sweep's last clear
+       (section 5).
+     - ``+test=invalidate``
+   * - 2
+     - A slot released at its fill write lets a lookup that read the set
+       before the write miss at L3 and start a second walk of the page.
+     - The slot stays matchable until its write has passed L3
+       (section 3.2).
+     - ``+test=fill_race``
+   * - 3
+     - Continuing case 2 without a probe, both walks fill the page into two
+       ways of the set.
+     - As case 2, with the probe kept as well.
+     - ``+test=fill_race``
+   * - 4
+     - With 7 credits, a hit accepted right after a stall is sampled at
+       edge 6.
+     - The response queue has 6 entries and 6 credits (section 3.1).
+     - the 5-cycle assertion in every run
+   * - 5
+     - Under ECO 2, the response of a flagged walk is delivered after the
+       completion record.
+     - That response is added to the marked responses, and the record
+       waits until no flagged slot remains (section 14.3).
+     - ECO 2 bench, not yet run
+   * - 6
+     - In the base, when software does not drain walks, a walk in flight at
+       acceptance fills an old translation after the completion record.
+     - None. The outcome is specified, and software drains walks
+       (section 5).
+     - ``+test=invalidate``
+
+15.5 What the models leave out
+------------------------------
+
+The models leave out the parts below, which the testbench covers instead.
+
+* They hold one TLB set and one domain, and invalidate by domain scope only.
+* They have no resets and no contexts, and a walk fault is one generic fault.
+* A walk is at most one table read and the leaf read, and only one table
+  change is outstanding at a time.
+* Progress is reachability, not progress under fairness.
+* The pipeline model has an abstract walker and no walk caches, and its
+  sweep uses only the TLB port.
+* Throughput is not a model property. It was checked in a separate run by
+  hand, with 1 slot, 5 replay entries and 6 credits, which showed 12
+  acceptances in a row.
