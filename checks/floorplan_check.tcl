@@ -399,6 +399,17 @@ foreach bterm [$block getBTerms] {
     set clocks {}
     set ends_on_first_stage 0
     lassign [net_source [$bterm getNet]] kind what
+
+    # The output is gated by scan_en, so that it rests low in function
+    if {$kind eq "cell" && [string match AND2* [[$what getMaster] getName]]} {
+        lassign [net_source [[$what findITerm B] getNet]] gate_kind gate_what
+        if {$gate_kind ne "port" || $gate_what ne "scan_en"} {
+            lappend chain_faults "chain $index output gate is not enabled by scan_en"
+        }
+        lassign [net_source [[$what findITerm A] getNet]] kind what
+    } else {
+        lappend chain_faults "chain $index output is not gated by scan_en"
+    }
     set last 1
     while {$kind eq "cell"} {
         if {![string match SDF* [[$what getMaster] getName]]} {

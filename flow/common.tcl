@@ -65,4 +65,8 @@ proc save_stage {name} {
 proc read_flow_constraints {} {
     read_sdc constraints/func.sdc
     unset_case_analysis [get_ports scan_en]
+
+    # The scan enable also gates the scan outputs. In every mode it is held
+    # constant, so its path to them exists only under these flow constraints.
+    set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 }

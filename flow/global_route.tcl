@@ -22,7 +22,9 @@ global_route -verbose -congestion_report_file [file join $report_dir congestion.
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+# Hold is repaired 15 ps past its limit on global-route estimates, since
+# extracted wires moved a scan input's hold by over 10 ps at the fast corner.
+repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -36,9 +36,11 @@ add_pdn_stripe -layer M1 -width 0.018 -followpins
 add_pdn_stripe -layer M2 -width 0.018 -followpins
 
 # Straps
+# M7 repeats at the pitch of M5 and M6, so that every 16.7 um macro has at
+# least one M7 strap of each net to carry its current up to the mesh.
 add_pdn_stripe -layer M5 -width 0.120 -pitch 10.80 -offset 2.70
 add_pdn_stripe -layer M6 -width 0.288 -pitch 10.80 -offset 2.70
-add_pdn_stripe -layer M7 -width 0.544 -pitch 21.60 -offset 5.40
+add_pdn_stripe -layer M7 -width 0.544 -pitch 10.80 -offset 5.40
 
 # Supply mesh
 # M8 runs at twice the density over the macro row, where the eight

@@ -167,24 +167,44 @@ proc port_net {name} {
     return $net
 }
 
-# The scan output's port buffer, if synthesis left one on the tie net, is
-# moved onto the last flop; otherwise the port joins that flop's net.
-proc drive_scan_out {name net} {
+# Each scan output is the last flop's output gated by scan_en, so that it
+# stays low in functional operation, as the RTL ties it, and the chain ends
+# on one gate input. The port buffer that synthesis left on the tie net, if
+# any, is moved behind the gate; otherwise the port joins the gate.
+set scan_enable [$block findNet scan_en]
+set and_master  [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+
+proc drive_scan_out {name net index} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $name]
-    set old   [$bterm getNet]
+    set gate  [odb::dbInst_create $block $::and_master scan_out_gate_$index]
+    set gated [odb::dbNet_create $block scan_out_gated_$index]
+    [$gate findITerm A] connect $net
+    [$gate findITerm B] connect $::scan_enable
+    [$gate findITerm Y] connect $gated
+
+    # Placed at the last flop, for legalization to settle
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            $gate setLocation $x $y
+            $gate setPlacementStatus PLACED
+        }
+    }
+
+    set old [$bterm getNet]
     if {$old ne "NULL"} {
         foreach iterm [$old getITerms] {
             if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
                 set input [[$iterm getInst] findITerm A]
                 $input disconnect
-                $input connect $net
+                $input connect $gated
                 return
             }
         }
         $bterm disconnect
     }
-    $bterm connect $net
+    $bterm connect $gated
 }
 
 set chain_report [open [file join $report_dir scan_chains.txt] w]
@@ -197,7 +217,7 @@ foreach chain [concat $core_chains $ring_chains] {
         $scan_input connect $previous
         set previous [output_net $inst]
     }
-    drive_scan_out "scan_out\[$index\]" $previous
+    drive_scan_out "scan_out\[$index\]" $previous $index
     set clock [expr {$index < 16 ? "clk" : "ring_clk"}]
     puts $chain_report [format "%2d %-8s %6d %s %s" $index $clock [llength $chain] \
         [[lindex $chain 0] getName] [[lindex $chain end] getName]]
