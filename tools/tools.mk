@@ -30,7 +30,7 @@ endef
 # reference's undefined values (reads past the end of the slot arrays) may
 # take any value. eqcheck refuses links and inputs in its working folder,
 # so it runs in the real build folder with its inputs one level below.
-EQ_DIR := $(realpath $(BUILD))/eqcheck
+EQ_DIR := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/eqcheck
 
 define run_eqcheck
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/impl
