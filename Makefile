@@ -22,6 +22,7 @@ KIT_LEFS   := $(shell printf 'source flow/kit.tcl\nputs [concat $$tech_lef $$cel
 KIT_GDS    := $(shell printf 'source flow/kit.tcl\nputs $$cell_gds\n' | tclsh)
 
 include tools/tools.mk
+include tools/checks.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -38,7 +39,7 @@ FLOORPLAN_HASH := $(call chain,$(SYNTH_HASH),flow/common.tcl flow/floorplan.tcl 
 PLACE_HASH     := $(call chain,$(FLOORPLAN_HASH),flow/place.tcl flow/scan_stitch.tcl flow/place_detail.tcl flow/report_place.tcl)
 EQCHECK_HASH   := $(call chain,$(PLACE_HASH),tools/eq_netlist.tcl)
 CTS_HASH       := $(call chain,$(PLACE_HASH),flow/cts.tcl flow/cts_repair.tcl)
-ROUTE_HASH     := $(call chain,$(CTS_HASH),flow/global_route.tcl flow/detail_route.tcl)
+ROUTE_HASH     := $(call chain,$(CTS_HASH),flow/global_route.tcl flow/detail_route.tcl flow/route_repair.tcl)
 FINAL_HASH     := $(call chain,$(ROUTE_HASH),flow/fill.tcl flow/gds.py)
 
 SYNTH_STAMP     := $(SYNTH_DIR)/done.$(SYNTH_HASH)
@@ -53,7 +54,7 @@ FINAL_STAMP     := $(FLOW_DIR)/final.$(FINAL_HASH)
 PLACED_DEF      := $(FLOW_DIR)/3_3_place.def
 LOG_DIR         := $(FLOW_DIR)/logs
 
-.PHONY: all synth units floorplan place cts route final check-floorplan check-floorplan-fails early eqcheck picture bumps ci clean
+.PHONY: all synth units floorplan place cts route final check-floorplan check-floorplan-fails early eqcheck picture bumps ci clean signoff function
 
 all: final
 
@@ -135,7 +136,8 @@ $(ROUTE_STAMP): | $(CTS_STAMP)
 	rm -f $(FLOW_DIR)/route.* $(FLOW_DIR)/final.*
 	$(call run_layout,flow/global_route.tcl,$(LOG_DIR)/5_1_global_route.log)
 	$(call run_layout,flow/detail_route.tcl,$(LOG_DIR)/5_2_route.log)
-	grep -h "^worst slack\|^tns\|GRT-9038\|violations are left" $(LOG_DIR)/5_1_global_route.log $(LOG_DIR)/5_2_route.log
+	$(call run_layout,flow/route_repair.tcl,$(LOG_DIR)/5_3_route_repair.log)
+	grep -h "^worst slack\|^tns\|GRT-9038\|violations are left" $(LOG_DIR)/5_1_global_route.log $(LOG_DIR)/5_2_route.log $(LOG_DIR)/5_3_route_repair.log
 	touch $@
 
 final: $(FINAL_STAMP)
@@ -182,6 +184,130 @@ $(EQCHECK_STAMP): | $(PLACE_STAMP)
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+# Each check takes its inputs from the variables below, so that the
+# demonstrations can give it a bad input. Logs go to OWN_RUN_DIR.
+OWN_RUN_DIR        ?= $(CHECK_DIR)
+CLOCK_DEF          ?= $(FLOW_DIR)/6_final.def
+CLOCK_EXTRA_SDC    ?=
+VT_NETLIST         ?= $(FLOW_DIR)/6_final.v
+UTIL_FLOORPLAN_DEF ?= $(FLOW_DIR)/2_1_floorplan.def
+XPROP_NETLIST      ?= $(SYNTH_DIR)/$(TOP).v
+SCAN_NETLIST       ?= $(FLOW_DIR)/6_final.v
+SCAN_REPORT        ?= $(FLOW_DIR)/reports/scan_chains.txt
+OWN_CHECKS         := check-clock check-slew check-vt check-utilization check-xprop check-scan
+
+# Prints a log without the tool's banner and messages, and keeps the exit
+# status of the command before it
+show_log = status=$$?; grep -Ev '^\[(INFO|WARNING) |^OpenROAD |^Features |license' $(1); exit $$status
+
+.PHONY: check-own check-own-fails $(OWN_CHECKS) $(addsuffix -fails,$(OWN_CHECKS))
+
+# Every check runs, and the target fails if any of them failed
+check-own:
+	status=0; for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+
+check-clock: | $(FINAL_STAMP)
+	mkdir -p $(OWN_RUN_DIR)
+	CHECK_DEF=$(CLOCK_DEF) CHECK_EXTRA_SDC="$(CLOCK_EXTRA_SDC)" CHECK_SPEF=$(OWN_RUN_DIR)/clock_tree.spef \
+	    openroad -no_init -exit checks/clock_tree.tcl > $(OWN_RUN_DIR)/clock_tree.log 2>&1; \
+	    $(call show_log,$(OWN_RUN_DIR)/clock_tree.log)
+
+check-slew: | $(FINAL_STAMP)
+	mkdir -p $(OWN_RUN_DIR)
+	CHECK_DEF=$(CLOCK_DEF) CHECK_EXTRA_SDC="$(CLOCK_EXTRA_SDC)" CHECK_SPEF=$(OWN_RUN_DIR)/clock_slew.spef \
+	    openroad -no_init -exit checks/clock_slew.tcl > $(OWN_RUN_DIR)/clock_slew.log 2>&1; \
+	    $(call show_log,$(OWN_RUN_DIR)/clock_slew.log)
+
+check-vt: | $(FINAL_STAMP)
+	tclsh checks/vt_mix.tcl $(VT_NETLIST)
+
+check-utilization: | $(PLACE_STAMP)
+	mkdir -p $(OWN_RUN_DIR)
+	CHECK_FLOORPLAN_DEF=$(UTIL_FLOORPLAN_DEF) CHECK_PLACED_DEF=$(PLACED_DEF) CHECK_NETLIST=$(SYNTH_DIR)/$(TOP).v \
+	    openroad -no_init -exit checks/utilization.tcl > $(OWN_RUN_DIR)/utilization.log 2>&1; \
+	    $(call show_log,$(OWN_RUN_DIR)/utilization.log)
+
+check-xprop: | $(SYNTH_STAMP)
+	$(call run_xprop,$(OWN_RUN_DIR)/xprop,$(XPROP_NETLIST))
+
+check-scan: | $(FINAL_STAMP)
+	$(call run_scan_shift,$(OWN_RUN_DIR)/scan,$(SCAN_NETLIST),$(SCAN_REPORT))
+
+# ----------------------------------------------------------------------------
+# Own checks on bad inputs, each of which must fail
+# ----------------------------------------------------------------------------
+
+FAIL_DIR := $(CHECK_DIR)/fails
+
+# $(1) check target, $(2) variables that give it the bad input
+define expect_failure
+	mkdir -p $(FAIL_DIR)
+	if $(MAKE) --no-print-directory $(1) OWN_RUN_DIR=$(FAIL_DIR) $(2) > $(FAIL_DIR)/$(1).log 2>&1; then \
+	    cat $(FAIL_DIR)/$(1).log; echo "$(1) passed a bad input"; exit 1; \
+	else \
+	    grep -E 'FAIL' $(FAIL_DIR)/$(1).log; echo "$(1) rejects the bad input, as it must"; \
+	fi
+endef
+
+check-own-fails:
+	status=0; for target in $(addsuffix -fails,$(OWN_CHECKS)); do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
+
+# Clock network delays doubled
+check-clock-fails: | $(FINAL_STAMP)
+	$(call expect_failure,check-clock,CLOCK_EXTRA_SDC=tests/cases/clock_tree_slow_tree.sdc)
+
+# A clock-path transition limit of 5 ps
+check-slew-fails: | $(FINAL_STAMP)
+	$(call expect_failure,check-slew,CLOCK_EXTRA_SDC=tests/cases/clock_slew_tight.sdc)
+
+# Half the cells in SLVT
+check-vt-fails:
+	$(call expect_failure,check-vt,VT_NETLIST=tests/cases/vt_mix_slvt_heavy.v)
+
+# A floorplan half again as tall
+check-utilization-fails: | $(PLACE_STAMP)
+	mkdir -p $(FAIL_DIR)
+	sed -f tests/cases/utilization_tall_core.sed $(FLOW_DIR)/2_1_floorplan.def > $(FAIL_DIR)/utilization_tall_core.def
+	$(call expect_failure,check-utilization,UTIL_FLOORPLAN_DEF=$(FAIL_DIR)/utilization_tall_core.def)
+
+# fe_req_ready cut off from its driver
+check-xprop-fails: | $(SYNTH_STAMP)
+	mkdir -p $(FAIL_DIR)
+	sed -f tests/cases/xprop_undriven_ready.sed $(SYNTH_DIR)/$(TOP).v > $(FAIL_DIR)/xprop_undriven_ready.v
+	$(call expect_failure,check-xprop,XPROP_NETLIST=$(FAIL_DIR)/xprop_undriven_ready.v)
+
+# Scan inputs of chains 3 and 4 exchanged
+check-scan-fails: | $(FINAL_STAMP)
+	mkdir -p $(FAIL_DIR)
+	sed -f tests/cases/scan_swapped_inputs.sed $(FLOW_DIR)/6_final.v > $(FAIL_DIR)/scan_swapped_inputs.v
+	$(call expect_failure,check-scan,SCAN_NETLIST=$(FAIL_DIR)/scan_swapped_inputs.v)
+
+# ----------------------------------------------------------------------------
+# Protocol models
+# ----------------------------------------------------------------------------
+
+include model/model.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The whole sign-off of the routed base and the project's own checks. Every
+# check runs, and the target fails if any of them failed.
+signoff: | $(FINAL_STAMP)
+	status=0; \
+	signoff run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory check-own || status=1; \
+	exit $$status
+
+# Function checks that need only the sources
+function:
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 
@@ -194,7 +320,7 @@ picture: | $(PLACE_STAMP)
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: check-floorplan check-floorplan-fails early eqcheck
+ci: function check-floorplan check-floorplan-fails early eqcheck
 
 clean:
 	rm -rf $(SYNTH_DIR) $(UNITS_DIR) $(FLOW_DIR) $(CHECK_DIR) $(BUILD)/eqcheck
