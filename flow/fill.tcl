@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 5_2_route slow
+load_stage 5_3_route_repair slow
 
 # Gaps in the rows take decaps, largest first, then fillers
 filler_placement $fill_cells
