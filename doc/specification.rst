@@ -1112,6 +1112,23 @@ core corner on both the row grid and the M4 track grid, so the macros' M4
 pins land on tracks. The low density is intended. Routing around the macro field is bound by the
 wide read buses, so the free area is spent on tracks rather than cells.
 
+The RTL is frozen at 24 walk slots. The outline fixed from the frozen
+netlist is given in the table below. The synthesized netlist holds 40,753
+cells, and with the macros they fill 46.00% of the core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Frozen value
+   * - Die, width x height
+     - 258.93 um x 172.80 um (ratio 1.498)
+   * - Die area
+     - 44,743 um2
+   * - Core area
+     - 42,897 um2
+
 10.2 Macro row
 --------------
 
