@@ -91,16 +91,17 @@ The findings, their fixes and their covers are listed below.
      - serious
      - About 1 um of halo on macro backs and none on pin faces, with the row
        budget derived in the specification.
-     - The floorplan check ``checks/floorplan_check.tcl`` in CI, and the
-       first placement (see runs/).
+     - The floorplan check ``checks/floorplan_check.tcl`` in CI, and runs
+       r01 and r03.
    * - DR-8
      - The bump model gives about 2.4% drop over the macro row against the
        2% limit.
      - serious
      - A mesh about twice as dense over the row, at least four M5 straps per
        macro stitched to M7, and a drop estimate before placement.
-     - Drop estimate on the floorplan, then the power and IR sign-off on
-       the first routed layout. Not yet run.
+     - The IR sign-off on the routed layouts of runs r03 and r04 reads
+       1.95% per rail. The estimate on the floorplan before placement was
+       not made.
    * - DR-9
      - After a core reset the first lookup hits a random word that looks
        valid.
@@ -122,7 +123,9 @@ The findings, their fixes and their covers are listed below.
        them takes every M4 track.
      - minor
      - Pin data corrected, and its channel is at least 12.3 um wide.
-     - Congestion map of the first global route (see runs/).
+     - The routed layouts of runs r03 and r04 have no router violation, with
+       the line buffer's channel 12.7 um wide. The congestion map was not
+       reviewed.
    * - DR-12
      - Two walks that miss together fill one page into two ways, and a later
        lookup hits twice.
@@ -149,7 +152,8 @@ The findings, their fixes and their covers are listed below.
      - minor
      - Wide-rule trunk on M6 and M7, and channel registers near the channel
        mouths.
-     - Insertion and skew script on the first clock tree (see runs/).
+     - Run r02 (skew 96.9 ps until the macros took leaves of their own), and
+       ``make check-clock`` on run r04.
    * - DR-16
      - Ready outputs stay high for the synchronizer's cycles after
        ``rst_n`` falls.
