@@ -16,15 +16,18 @@ give the sign-off command's figure on extracted parasitics. Overflow is that
 of the last global route. DRC is the count of the kit's deck beyond the
 stock markers. Area is the standard-cell area in square micrometres.
 
-=====  ======================  ===========  ======  =====  ======  ========  =====  ======
-Run    Record                  Stage        WNS     TNS    Hold    Overflow  DRC    Area
-=====  ======================  ===========  ======  =====  ======  ========  =====  ======
-r01    ``r01_first_place``     placement    +127    0      n/a     n/a       n/a    7,297
-r02    ``r02_first_route``     GDS          see r02 0      see     see r02   see    see
-                                                           r02               r02    r02
-r03    ``r03_walk_slots_24``   GDS          +51     0      -0.7    8         0      9,084
-r04    ``r04_hold_on_extract`` GDS          FILL    FILL   FILL    FILL      FILL   FILL
-=====  ======================  ===========  ======  =====  ======  ========  =====  ======
+======  ========================  ======  ======  ====  ======  ========  ====  =====
+Run     Record                    Stage   WNS     TNS   Hold    Overflow  DRC   Area
+======  ========================  ======  ======  ====  ======  ========  ====  =====
+r01     ``r01_first_place``       place   +127    0     n/r     n/r       n/r   7,297
+r02     ``r02_first_route``       GDS     n/r     n/r   n/r     n/r       n/r   n/r
+r03     ``r03_walk_slots_24``     GDS     +51.2   0     -0.7    0         0     9,084
+r04     ``r04_hold_on_extract``   GDS     +51.2   0     +12.9   0         0     9,105
+r05     ``r05_eco1_trial``        synth   n/r     n/r   n/r     n/r       n/r   n/r
+======  ========================  ======  ======  ====  ======  ========  ====  =====
+
+The mark n/r stands for a figure that the run did not record. Run r02 was
+judged by the clock tree alone, and run r05 by its cell count.
 
 The sign-off figures of the last run are also kept in ``signoff.csv`` when a
 whole run is recorded.
