@@ -32,7 +32,7 @@ endef
 # so it runs in the real build folder with its inputs one level below.
 EQ_DIR := $(shell mkdir -p $(BUILD) && realpath $(BUILD))/eqcheck
 
-define run_eqcheck
+define run_equivalence
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/ref $(EQ_DIR)/impl
 	gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
 	    -o $(EQ_DIR)/ref/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
