@@ -37,7 +37,7 @@ chain  = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c1-16)
 SYNTH_HASH     := $(call digest,$(RTL_FILES) $(SDC_FILES) flow/kit.tcl tools/synth.tcl tools/tools.mk)
 FLOORPLAN_HASH := $(call chain,$(SYNTH_HASH),flow/common.tcl flow/floorplan.tcl flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl flow/bumps.tcl)
 PLACE_HASH     := $(call chain,$(FLOORPLAN_HASH),flow/place.tcl flow/scan_stitch.tcl flow/place_detail.tcl flow/report_place.tcl)
-EQCHECK_HASH   := $(call chain,$(PLACE_HASH),tools/eq_netlist.tcl)
+EQUIV_HASH   := $(call chain,$(PLACE_HASH),tools/eq_netlist.tcl)
 CTS_HASH       := $(call chain,$(PLACE_HASH),flow/cts.tcl flow/cts_repair.tcl)
 ROUTE_HASH     := $(call chain,$(CTS_HASH),flow/global_route.tcl flow/detail_route.tcl flow/route_repair.tcl)
 FINAL_HASH     := $(call chain,$(ROUTE_HASH),flow/fill.tcl flow/gds.py)
@@ -46,7 +46,7 @@ SYNTH_STAMP     := $(SYNTH_DIR)/done.$(SYNTH_HASH)
 UNITS_STAMP     := $(UNITS_DIR)/done.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(FLOW_DIR)/floorplan.$(FLOORPLAN_HASH)
 PLACE_STAMP     := $(FLOW_DIR)/place.$(PLACE_HASH)
-EQCHECK_STAMP   := $(FLOW_DIR)/eqcheck.$(EQCHECK_HASH)
+EQUIV_STAMP   := $(FLOW_DIR)/equivalence.$(EQUIV_HASH)
 CTS_STAMP       := $(FLOW_DIR)/cts.$(CTS_HASH)
 ROUTE_STAMP     := $(FLOW_DIR)/route.$(ROUTE_HASH)
 FINAL_STAMP     := $(FLOW_DIR)/final.$(FINAL_HASH)
@@ -54,7 +54,7 @@ FINAL_STAMP     := $(FLOW_DIR)/final.$(FINAL_HASH)
 PLACED_DEF      := $(FLOW_DIR)/3_3_place.def
 LOG_DIR         := $(FLOW_DIR)/logs
 
-.PHONY: all synth units floorplan place cts route final check-floorplan check-floorplan-fails early eqcheck picture bumps ci clean signoff function
+.PHONY: all synth units floorplan place cts route final check-floorplan check-floorplan-fails early equivalence picture bumps ci clean signoff function
 
 all: final
 
@@ -88,7 +88,7 @@ floorplan: $(FLOORPLAN_STAMP)
 
 $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
 	mkdir -p $(LOG_DIR)
-	rm -f $(FLOW_DIR)/floorplan.* $(FLOW_DIR)/place.* $(FLOW_DIR)/eqcheck.* $(FLOW_DIR)/cts.* $(FLOW_DIR)/route.* $(FLOW_DIR)/final.*
+	rm -f $(FLOW_DIR)/floorplan.* $(FLOW_DIR)/place.* $(FLOW_DIR)/equivalence.* $(FLOW_DIR)/cts.* $(FLOW_DIR)/route.* $(FLOW_DIR)/final.*
 	$(call run_layout,flow/floorplan.tcl,$(LOG_DIR)/2_1_floorplan.log)
 	$(call run_layout,flow/pins.tcl,$(LOG_DIR)/2_2_pins.log)
 	$(call run_layout,flow/grid.tcl,$(LOG_DIR)/2_3_grid.log)
@@ -108,7 +108,7 @@ bumps: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
 
 $(PLACE_STAMP): | $(FLOORPLAN_STAMP)
-	rm -f $(FLOW_DIR)/place.* $(FLOW_DIR)/eqcheck.* $(FLOW_DIR)/cts.* $(FLOW_DIR)/route.* $(FLOW_DIR)/final.*
+	rm -f $(FLOW_DIR)/place.* $(FLOW_DIR)/equivalence.* $(FLOW_DIR)/cts.* $(FLOW_DIR)/route.* $(FLOW_DIR)/final.*
 	$(call run_layout,flow/place.tcl,$(LOG_DIR)/3_1_global_place.log)
 	$(call run_layout,flow/scan_stitch.tcl,$(LOG_DIR)/3_2_scan_stitch.log)
 	$(call run_layout,flow/place_detail.tcl,$(LOG_DIR)/3_3_place.log)
@@ -176,11 +176,11 @@ check-floorplan-fails: | $(PLACE_STAMP)
 early: | $(PLACE_STAMP)
 	signoff run $(CONFIG) --early $(PLACED_DEF)
 
-eqcheck: $(EQCHECK_STAMP)
+equivalence: $(EQUIV_STAMP)
 
-$(EQCHECK_STAMP): | $(PLACE_STAMP)
-	rm -f $(FLOW_DIR)/eqcheck.*
-	$(run_eqcheck)
+$(EQUIV_STAMP): | $(PLACE_STAMP)
+	rm -f $(FLOW_DIR)/equivalence.*
+	$(run_equivalence)
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -320,7 +320,7 @@ picture: | $(PLACE_STAMP)
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: function check-floorplan check-floorplan-fails early eqcheck
+ci: function check-floorplan check-floorplan-fails early equivalence
 
 clean:
-	rm -rf $(SYNTH_DIR) $(UNITS_DIR) $(FLOW_DIR) $(CHECK_DIR) $(BUILD)/eqcheck
+	rm -rf $(SYNTH_DIR) $(UNITS_DIR) $(FLOW_DIR) $(CHECK_DIR) $(EQ_DIR)
