@@ -39,3 +39,29 @@ static drop of 1.95% per rail.
 Hold was repaired on global-route estimates, which left one scan input's
 hold about 20 ps better than the extracted wires showed at the fast corner.
 Run r04 repairs hold once more on the extracted wires after routing.
+
+4. Cells by unit
+================
+
+The count by unit comes from a synthesis that keeps the hierarchy
+(``make units``, 42,978 cells in all, against 40,762 flat). The table gives
+each unit's cells and registers at 24 walk slots.
+
+=====================  ======  =========
+Unit                   Cells   Registers
+=====================  ======  =========
+Slot table             12,184  3,866
+Walker                 9,157   3,062
+Lookup pipeline        5,289   1,260
+Context table          4,006   1,580
+Replay queue           3,409   1,738
+AXI read port          2,589   608
+Event queue            1,581   517
+Registers              1,271   228
+Guest walk cache       1,097   201
+Host walk cache        764     161
+Register bridge        563     181
+Ring node              454     117
+Invalidation engine    328     96
+Checker                45      0
+=====================  ======  =========

@@ -74,16 +74,16 @@ corner is met at 41.2 ps.
 
 The table compares this run with r03.
 
-=========================  ==========  ==========
-Figure                     r03         r04
-=========================  ==========  ==========
-Setup slack, SS            +51.2 ps    +51.2 ps
-Hold slack, worst corner   -0.7 ps     +12.9 ps
-Clock insertion (sign-off) 217 ps      217 ps
-Clock skew (sign-off)      31.6 ps     31.6 ps
-Static drop, worst rail    1.95%       1.95%
-Router violations          0           0
-=========================  ==========  ==========
+==========================  ==========  ==========
+Figure                      r03         r04
+==========================  ==========  ==========
+Setup slack, SS             +51.2 ps    +51.2 ps
+Hold slack, worst corner    -0.7 ps     +12.9 ps
+Clock insertion (sign-off)  217 ps      217 ps
+Clock skew (sign-off)       31.6 ps     31.6 ps
+Static drop, worst rail     1.95%       1.95%
+Router violations           0           0
+==========================  ==========  ==========
 
 Other figures of r04: die 258.93 x 172.80 um, 40,753 synthesized cells,
 53,607 placed cells with 9,105 um2 of cell area (51.4% of the core with macros),
