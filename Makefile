@@ -169,7 +169,7 @@ check-floorplan-fails: | $(PLACE_STAMP)
 	if $(call FLOORPLAN_CHECK,$(CHECK_DIR)/bad_floorplan.def) > $(CHECK_DIR)/bad_floorplan.log 2>&1; then \
 	    echo "floorplan check passed a bad floorplan"; exit 1; \
 	else \
-	    grep -E '^(FAIL|[0-9]+ passed)' $(CHECK_DIR)/bad_floorplan.log; \
+	    grep -E '^FAIL' $(CHECK_DIR)/bad_floorplan.log; \
 	    echo "floorplan check rejects the bad floorplan, as it must"; \
 	fi
 
