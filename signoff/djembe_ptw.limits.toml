@@ -89,3 +89,9 @@ min = 100.0
 [[goal]]
 figure = "bench_hit_latency_max_cycles"
 max = 5
+
+# Outline fixed at RTL freeze: die 258.93 x 172.80 um, 3:2, 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 44740.0
+max = 44746.0
