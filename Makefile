@@ -308,6 +308,24 @@ function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
 # ----------------------------------------------------------------------------
+# Revisions after netlist freeze
+# ----------------------------------------------------------------------------
+
+# A revision's sources are the base's with its patch applied, in a copy, so
+# that the base still builds from the committed files.
+REVISIONS := eco1 eco2
+
+.PHONY: $(addsuffix -source,$(REVISIONS))
+
+$(addsuffix -source,$(REVISIONS)): %-source:
+	rm -rf $(BUILD)/$*/source
+	mkdir -p $(BUILD)/$*/source
+	cp -r rtl tb design.json $(BUILD)/$*/source/
+	patch -d $(BUILD)/$*/source -p1 --no-backup-if-mismatch --quiet < eco/$*.patch
+	sed -e 's#"rtl/#"$(BUILD)/$*/source/rtl/#' -e 's#"tb/#"$(BUILD)/$*/source/tb/#' -e 's#^\( *\)"tb"$$#\1"$(BUILD)/$*/source/tb"#' \
+	    $(BUILD)/$*/source/design.json > $(BUILD)/$*/design.json
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 
