@@ -23,6 +23,7 @@ KIT_GDS    := $(shell printf 'source flow/kit.tcl\nputs $$cell_gds\n' | tclsh)
 
 include tools/tools.mk
 include tools/checks.mk
+-include tools/eco.mk tools/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -324,6 +325,8 @@ $(addsuffix -source,$(REVISIONS)): %-source:
 	patch -d $(BUILD)/$*/source -p1 --no-backup-if-mismatch --quiet < eco/$*.patch
 	sed -e 's#"rtl/#"$(BUILD)/$*/source/rtl/#' -e 's#"tb/#"$(BUILD)/$*/source/tb/#' -e 's#^\( *\)"tb"$$#\1"$(BUILD)/$*/source/tb"#' \
 	    $(BUILD)/$*/source/design.json > $(BUILD)/$*/design.json
+
+-include eco/eco.mk flow/handoff.mk
 
 # ----------------------------------------------------------------------------
 # Picture
