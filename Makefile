@@ -11,6 +11,7 @@ UNITS_DIR  := $(BUILD)/synth_units
 FLOW_DIR   := $(BUILD)/flow
 CHECK_DIR  := $(BUILD)/check
 CONFIG     := signoff/$(TOP).toml
+REVISIONS  := eco1 eco2
 
 comma      := ,
 space      := $(subst ,, )
@@ -37,9 +38,9 @@ chain  = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c1-16)
 
 SYNTH_HASH     := $(call digest,$(RTL_FILES) $(SDC_FILES) flow/kit.tcl tools/synth.tcl tools/tools.mk)
 FLOORPLAN_HASH := $(call chain,$(SYNTH_HASH),flow/common.tcl flow/floorplan.tcl flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl flow/bumps.tcl)
-PLACE_HASH     := $(call chain,$(FLOORPLAN_HASH),flow/place.tcl flow/scan_stitch.tcl flow/place_detail.tcl flow/report_place.tcl)
+PLACE_HASH     := $(call chain,$(FLOORPLAN_HASH),flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_detail.tcl flow/report_place.tcl)
 EQUIV_HASH   := $(call chain,$(PLACE_HASH),tools/eq_netlist.tcl)
-CTS_HASH       := $(call chain,$(PLACE_HASH),flow/cts.tcl flow/cts_repair.tcl)
+CTS_HASH       := $(call chain,$(PLACE_HASH),flow/cts.tcl flow/scan_order.tcl flow/cts_repair.tcl)
 ROUTE_HASH     := $(call chain,$(CTS_HASH),flow/global_route.tcl flow/detail_route.tcl flow/route_repair.tcl)
 FINAL_HASH     := $(call chain,$(ROUTE_HASH),flow/fill.tcl flow/gds.py)
 
@@ -55,7 +56,7 @@ FINAL_STAMP     := $(FLOW_DIR)/final.$(FINAL_HASH)
 PLACED_DEF      := $(FLOW_DIR)/3_3_place.def
 LOG_DIR         := $(FLOW_DIR)/logs
 
-.PHONY: all synth units floorplan place cts route final check-floorplan check-floorplan-fails early equivalence picture bumps ci clean signoff function
+.PHONY: all synth units floorplan place cts route final check-floorplan check-floorplan-fails early equivalence picture bumps ci clean signoff function $(addprefix function-,$(REVISIONS))
 
 all: final
 
@@ -112,6 +113,7 @@ $(PLACE_STAMP): | $(FLOORPLAN_STAMP)
 	rm -f $(FLOW_DIR)/place.* $(FLOW_DIR)/equivalence.* $(FLOW_DIR)/cts.* $(FLOW_DIR)/route.* $(FLOW_DIR)/final.*
 	$(call run_layout,flow/place.tcl,$(LOG_DIR)/3_1_global_place.log)
 	$(call run_layout,flow/scan_stitch.tcl,$(LOG_DIR)/3_2_scan_stitch.log)
+	$(call run_layout,flow/spares.tcl,$(LOG_DIR)/3_2_spares.log)
 	$(call run_layout,flow/place_detail.tcl,$(LOG_DIR)/3_3_place.log)
 	FLOW_MODE=func  $(call run_layout,flow/report_place.tcl,$(LOG_DIR)/3_4_report_func.log)
 	FLOW_MODE=shift $(call run_layout,flow/report_place.tcl,$(LOG_DIR)/3_4_report_shift.log)
@@ -127,6 +129,7 @@ cts: $(CTS_STAMP)
 $(CTS_STAMP): | $(PLACE_STAMP)
 	rm -f $(FLOW_DIR)/cts.* $(FLOW_DIR)/route.* $(FLOW_DIR)/final.*
 	$(call run_layout,flow/cts.tcl,$(LOG_DIR)/4_1_cts.log)
+	$(call run_layout,flow/scan_order.tcl,$(LOG_DIR)/4_1_scan_order.log)
 	$(call run_layout,flow/cts_repair.tcl,$(LOG_DIR)/4_2_cts_repair.log)
 	grep -h "^worst slack\|^tns" $(LOG_DIR)/4_2_cts_repair.log
 	touch $@
@@ -304,9 +307,15 @@ signoff: | $(FINAL_STAMP)
 	$(MAKE) --no-print-directory check-own || status=1; \
 	exit $$status
 
-# Function checks that need only the sources
+# Function checks that need only the sources, of the base and of each
+# revision's patched copy
+FUNCTION_GROUPS := lock,design,bench,coverage,mutants
+
 function:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	signoff run $(CONFIG) --only $(FUNCTION_GROUPS) --out $(BUILD)/signoff/function
+
+$(addprefix function-,$(REVISIONS)): function-%: %-source
+	signoff run signoff/$(TOP)_$*.toml --only $(FUNCTION_GROUPS) --out $(BUILD)/signoff/function_$*
 
 # ----------------------------------------------------------------------------
 # Revisions after netlist freeze
@@ -314,7 +323,6 @@ function:
 
 # A revision's sources are the base's with its patch applied, in a copy, so
 # that the base still builds from the committed files.
-REVISIONS := eco1 eco2
 
 .PHONY: $(addsuffix -source,$(REVISIONS))
 
@@ -341,7 +349,18 @@ picture: | $(PLACE_STAMP)
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: function check-floorplan check-floorplan-fails early equivalence
+# Every step runs, and the last line counts the steps that passed and
+# failed in this run.
+CI_STEPS := function $(addprefix function-,$(REVISIONS)) check-floorplan check-floorplan-fails early equivalence
+
+ci:
+	passed=0; failed=0; names=""; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); names="$$names $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed$${names:+ ($${names# })}"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(SYNTH_DIR) $(UNITS_DIR) $(FLOW_DIR) $(CHECK_DIR) $(EQ_DIR)

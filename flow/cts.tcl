@@ -139,9 +139,12 @@ proc root_port {net} {
     return ""
 }
 
-# A macro's clock pin and its wire load a leaf as much as a dozen
-# registers, so each macro takes a leaf of its own, whose driver is then
-# raised to the strongest tree buffer to hold the clock slew limit.
+# Each macro joins the net one level above its nearest leaf, so that it is
+# clocked one tree buffer (about 20 ps) ahead of the registers around it.
+# Its inputs need 50 ps of hold, while its address, data and read paths
+# have over 200 ps of setup slack, so the earlier edge trades slack that
+# is spare for hold buffers. A macro's clock pin and its wire load a net as
+# much as a dozen registers, so each macro takes a net of its own.
 set used_leaves {}
 foreach entry $macro_clocks {
     lassign $entry inst old_net_name
@@ -151,7 +154,8 @@ foreach entry $macro_clocks {
     set best_distance 1e18
     foreach leaf $leaves {
         lassign $leaf net driver
-        if {[root_port $net] ne $want || [$net getName] in $used_leaves} {
+        set parent [[[$driver findITerm A] getNet] getName]
+        if {[root_port $net] ne $want || [$net getName] in $used_leaves || $parent in $used_leaves} {
             continue
         }
         lassign [$driver getLocation] x y
@@ -164,12 +168,11 @@ foreach entry $macro_clocks {
     if {$best eq ""} {
         error "cts: no $want leaf for [$inst getName]"
     }
-    [$inst findITerm clk] connect $best
-    lappend used_leaves [$best getName]
-    set leaf_driver [[clock_driver $best] getInst]
-    $leaf_driver swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-    puts [format "cts: %s on %s, %.1f um from its driver" [$inst getName] [$best getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    set parent [[[[clock_driver $best] getInst] findITerm A] getNet]
+    [$inst findITerm clk] connect $parent
+    lappend used_leaves [$best getName] [$parent getName]
+    puts [format "cts: %s on %s, above %s, %.1f um from the leaf driver" [$inst getName] [$parent getName] \
+        [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 # Long leaf wires, as to the line buffer in its corner, get a buffer

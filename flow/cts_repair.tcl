@@ -4,8 +4,9 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 4_1_cts {slow fast}
+load_stage 4_1_scan_order {slow fast}
 set_dont_use $dont_use_cells
+unset_dont_use $hold_delay_cells
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Constraints again, now against the built tree: port budgets count from
@@ -14,9 +15,14 @@ set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
 
-# Setup at the slow corner, then hold at both
+# Slew and load of the restitched scan nets
+repair_design
+
+# Setup at the slow corner, then hold at both. The hold margin is small,
+# because hold is repaired again on global-route and extracted wires, and
+# each ps of margin here buffered a few hundred scan inputs.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement -verbose
 

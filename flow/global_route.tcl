@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage 4_2_cts_repair {slow fast}
 set_dont_use $dont_use_cells
+unset_dont_use $hold_delay_cells
 set ::clock_tree_built 1
 read_flow_constraints
 
@@ -22,9 +23,11 @@ global_route -verbose -congestion_report_file [file join $report_dir congestion.
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin 5
-# Hold is repaired 15 ps past its limit on global-route estimates, since
-# extracted wires moved a scan input's hold by over 10 ps at the fast corner.
-repair_timing -hold -hold_margin 15
+# Hold is repaired 5 ps past its limit on global-route estimates. The
+# extracted wires move some scan inputs' hold by over 10 ps at the fast
+# corner, and those are repaired again after detailed routing, on the
+# extraction, rather than buffering every scan input here.
+repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -53,6 +53,12 @@ set dont_use_cells {
 }
 set synthesis_dont_use_cells [concat $dont_use_cells SDF*]
 
+# Hold delay cells
+# The HB cells fall under the small-cell pattern above, but one of them
+# gives the hold delay of three or four buffers in less area, so the
+# stages that repair hold free them again.
+set hold_delay_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # Special cells
 set tap_cell       TAPCELL_ASAP7_75t_L
 set site_name      asap7sc7p5t

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage 5_2_route {slow fast}
 set_dont_use $dont_use_cells
+unset_dont_use $hold_delay_cells
 set ::clock_tree_built 1
 read_flow_constraints
 set_routing_layers -signal M2-M7 -clock M2-M7
