@@ -94,8 +94,8 @@ foreach path [concat [glob -nocomplain [file join $constraints *.sdc]] $extra_sd
 }
 
 if {[llength $limit_lines] == 0} {
-    puts "clock_slew: no set_max_transition -clock_path in [file join $constraints *.sdc], so no clock-path limit is set"
-    puts "clock_slew_over 0 no limit set, nothing to measure"
+    puts "clock_slew: no set_max_transition -clock_path in [file join $constraints *.sdc]"
+    puts "clock_slew not applicable: the constraints set no clock-path transition limit, so no slew was measured"
     exit 0
 }
 puts "clock_slew: clock-path transition limits"
