@@ -14,7 +14,8 @@ the design, with its memories, pipelines, floorplan, power grid, clock tree,
 scan and ECOs. The interface document is complete enough to verify the block
 from. The integration notes give what the SoC and its software must provide.
 The design review table records the faults found in the plan and how each
-is covered.
+is covered. The test plan lists the testbench runs, their checks and the
+coverage and mutant figures of the last run.
 
 .. list-table::
    :header-rows: 1
@@ -34,3 +35,6 @@ is covered.
        physical integration, hand-off views
    * - `Djembe-PTW Design Review <design_review.html>`_
      - findings of the plan review with their fixes and covers
+   * - `Djembe-PTW Test Plan <test_plan.html>`_
+     - testbench structure, runs, checks, coverage and mutant figures,
+       former survivors

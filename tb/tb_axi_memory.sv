@@ -125,10 +125,18 @@ module tb_axi_memory (
       if (random == null)
         random = new(env.seed * 11 + 19);
       axi_arready <= !random.chance(env.address_stall_pct);
+
+      // Second beats of listed lines wait until the list is cleared
+      env.beats_withheld = 0;
+      for (int id = 0; id < 32; id++)
+        if (pending[id].size() > 0 && next_beat[id] == 1 && env.held_lines.exists(pending[id][0].address[39:6]))
+          env.beats_withheld++;
+
       if (!presenting) begin
         candidates.delete();
         for (int id = 0; id < 32; id++)
-          if (pending[id].size() > 0 && pending[id][0].ready_cycle <= env.cycle)
+          if (pending[id].size() > 0 && pending[id][0].ready_cycle <= env.cycle &&
+              !(next_beat[id] == 1 && env.held_lines.exists(pending[id][0].address[39:6])))
             candidates.push_back(id);
         if (candidates.size() > 0 && !random.chance(env.beat_gap_pct)) begin
           choice = candidates[random.below(candidates.size())];

@@ -47,6 +47,8 @@ class tb_env;
   int              reads_outstanding;
   int              interleaved_beats;
   int              line_reads [bit [33:0]];
+  bit              held_lines [bit [33:0]];   // second beat withheld while listed
+  int              beats_withheld;
 
   // Register ring
   tb_ring_access   ring_queue[$];

@@ -61,6 +61,7 @@ package tb_pkg;
   localparam int    TLB_SETS                  = 256;
   localparam int    TLB_WAYS                  = 4;
   localparam int    EVENT_QUEUE_DEPTH         = 4;
+  localparam int    WALK_SLOTS                = 24;
   localparam real   RESET_MINIMUM_NS          = 80.0;
   localparam real   RING_PERIOD_NS            = 10.0;
 
@@ -71,6 +72,11 @@ package tb_pkg;
   // A reset pulse longer than one ring_clk period is sampled by both domains,
   // so it is taken as the shortest valid reset of either pin
   localparam real   RESET_SHORT_NS            = 12.0;
+
+  // Shortest reset of either pin that the specification allows, and the
+  // fastest clk for which it derives the holds of the register bridge
+  localparam real   RESET_SPECIFIED_NS        = 20.0;
+  localparam real   CORE_PERIOD_FASTEST_NS    = 0.55;
 
   // A domain leaves reset this many of its own clock edges after the pin rises
   localparam int    RING_RELEASE_EDGES        = 3;

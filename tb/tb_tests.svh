@@ -420,6 +420,69 @@ task automatic check_short_ring_resets(int trials);
 endtask
 
 // ----------------------------------------------------------------------------
+// Bridge holds at the fastest core clock
+// ----------------------------------------------------------------------------
+// At the fastest clk the core half's hold is shortest in time, and a pulse that
+// falls just after a ring edge clears the ring half's request toggle as late as
+// it can. Every pulse falls with the toggle high, left so by a write to
+// LOOKUPS; that write must not be taken for a new request and performed again
+// after the reset. Ring resets come first, so that the translations they count
+// still find their contexts.
+task automatic check_fast_clock_resets(int trials);
+  int        accesses;
+  int        lookups;
+  bit        core_side;
+  real       length_ns;
+  bit [31:0] value;
+  real       normal_period_ns;
+
+  wait_idle(50_000);
+  normal_period_ns = core_period_ns;
+  @(posedge clk);
+  core_period_ns = CORE_PERIOD_FASTEST_NS;
+  ring_reset_pulse(RESET_SPECIFIED_NS);
+  ring_cycles(40);
+
+  // Each access served since the last reset flips the request toggle
+  accesses = 0;
+  for (int trial = 0; trial < trials; trial++) begin
+    core_side = trial >= trials / 2;
+    length_ns = (trial % 2 == 0) ? RESET_SHORT_NS + real'(env.random.below(4000)) / 1000.0 : RESET_SPECIFIED_NS;
+    value     = 32'(env.random.next()) | 32'h100;
+    if (accesses % 2 == 1) begin
+      register_write(REG_CONTROL, 32'h1);
+      accesses++;
+    end
+    register_write(REG_LOOKUPS, value);
+    accesses++;
+    lookups = 0;
+    if (!core_side) begin
+      lookups = 1 + int'(env.random.below(3));
+      repeat (lookups)
+        stimulus.send_page(stimulus.pick(stimulus.normal_pages), 1'b1);
+      wait_idle(20_000);
+    end
+
+    @(posedge ring_clk);
+    #(0.1 + real'(env.random.below(2400)) / 1000.0);
+    if (core_side)
+      core_reset_pulse(length_ns);
+    else
+      ring_reset_pulse(length_ns);
+    ring_cycles(40);
+    if (core_side)
+      wait_front_end_ready(CLEAR_SWEEP_CYCLES + 100);
+    expect_register(REG_LOOKUPS, core_side ? 32'h0 : value + 32'(lookups), 32'hFFFF_FFFF);
+    accesses = 1;
+  end
+
+  @(posedge clk);
+  core_period_ns = normal_period_ns;
+  configure_contexts();
+  register_write(REG_CONTROL, 32'h1);
+endtask
+
+// ----------------------------------------------------------------------------
 // Translation: hits, misses, merges and every fault kind
 // ----------------------------------------------------------------------------
 task automatic test_translate();
@@ -1061,6 +1124,7 @@ task automatic test_reset_both();
     wait_idle(100_000);
   end
   check_short_ring_resets(16);
+  check_fast_clock_resets(16);
   check_contexts();
 
   // Ring forwarding: a request for a node further on, and a response
@@ -1133,6 +1197,52 @@ task automatic test_axi_errors();
     fail($sformatf("scenario not reached: only %0d interleaved beats", env.interleaved_beats));
   if (env.scoreboard.status_count[STATUS_BUS_ERROR] < 40)
     fail("scenario not reached: too few bus errors");
+  check_walks_go_on();
+endtask
+
+// ----------------------------------------------------------------------------
+// Walks that go on from the beat holding their entry
+// ----------------------------------------------------------------------------
+// Every slot walks a page of the guest-only context whose leaf entry lies in
+// beat 0 of its line, and the second beat of each leaf line is withheld. A
+// walk needs nothing after its leaf entry, so every response must leave while
+// those beats are still due. The long read latency keeps all slots busy at once.
+task automatic check_walks_go_on();
+  tb_context_setup setup;
+  tb_page          pages[$];
+  bit [47:0]       gva;
+  bit [39:0]       leaf;
+  int              responses;
+  int              waited;
+
+  setup = stimulus.contexts[4];
+  env.set_backpressure(0, 0, 0, 0, 0);
+  env.set_latency(40, 60);
+  wait_idle(50_000);
+  for (int index = 0; index < WALK_SLOTS; index++) begin
+    gva     = stimulus.region_gva(setup);
+    gva[14] = 1'b0;
+    pages.push_back(stimulus.add_page(setup, gva, "first beat"));
+    leaf = env.tables.guest_entry_address(setup, gva, 1);
+    env.held_lines[leaf[39:6]] = 1'b1;
+  end
+
+  responses = env.scoreboard.responses;
+  foreach (pages[index])
+    stimulus.send_page(pages[index], 1'b1);
+  waited = 0;
+  while (env.scoreboard.responses < responses + pages.size() && waited < 5000) begin
+    @(posedge clk);
+    waited++;
+  end
+  if (env.scoreboard.responses < responses + pages.size())
+    fail($sformatf("%0d of %0d walks ended while the second beats of their leaf lines were withheld",
+                   env.scoreboard.responses - responses, pages.size()));
+  else if (env.beats_withheld != pages.size())
+    fail($sformatf("scenario not reached: %0d second beats withheld at the last response, expected %0d",
+                   env.beats_withheld, pages.size()));
+  env.held_lines.delete();
+  wait_idle(50_000);
 endtask
 
 // ----------------------------------------------------------------------------
