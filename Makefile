@@ -337,6 +337,41 @@ $(addsuffix -source,$(REVISIONS)): %-source:
 -include eco/eco.mk flow/handoff.mk
 
 # ----------------------------------------------------------------------------
+# Reports for the run records
+# ----------------------------------------------------------------------------
+
+# Ten worst setup and hold paths of each mode at the slow and fast corners,
+# on the sign-off command's extracted parasitics of the last whole run, and
+# hold buffers by the endpoints that they delay
+SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
+REPORT_DB   ?= $(FLOW_DIR)/6_final.odb
+REPORT_OUT  ?= $(FLOW_DIR)/reports
+
+.PHONY: worst-paths hold-buffers layout-maps
+
+worst-paths:
+	mkdir -p $(REPORT_OUT)
+	for scene in "slow SS" "fast FF"; do set -- $$scene; \
+	    for mode in func shift; do \
+	        PATHS_CORNER=$$1 PATHS_MODE=$$mode PATHS_DB=$(REPORT_DB) PATHS_SPEF=$(SIGNOFF_DIR)/parasitics/$$2.spef \
+	        PATHS_REPORT=$(REPORT_OUT)/paths_$${mode}_$$1.txt $(call run_layout,flow/report_worst_paths.tcl,$(REPORT_OUT)/paths_$${mode}_$$1.log) || exit 1; \
+	        cat $(REPORT_OUT)/paths_$${mode}_$$1.txt; \
+	    done; \
+	done
+
+hold-buffers:
+	mkdir -p $(REPORT_OUT)
+	HOLD_DB=$(REPORT_DB) $(call run_layout,flow/report_hold_buffers.tcl,$(REPORT_OUT)/hold_buffers.log)
+	grep -A40 '^Endpoint class' $(REPORT_OUT)/hold_buffers.log
+
+# Placement, cell density and VSS drop of the final layout
+layout-maps:
+	mkdir -p $(REPORT_OUT)
+	python3 flow/layout_maps.py --def $(FLOW_DIR)/6_final.def --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
+	    --placement $(REPORT_OUT)/placement.png --density $(REPORT_OUT)/density.png --tile 5.4 \
+	    --drop $(REPORT_OUT)/drop_vss.png --voltage $(SIGNOFF_DIR)/ir/VSS.voltage.csv --ground
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 

@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 # Tree
 # ----------------------------------------------------------------------------
 
-# LVT buffers, the flavour of the registers. Skew is bounded well inside
+# LVT buffers, the base flavour of the clock network. Skew is bounded well inside
 # the 80 ps target, so that the builder does not spend it on timing. The
 # clock pin slew limit of 60 ps holds at the typical corner; the tree is
 # built for 45 ps at the slow one, with leaf clusters of at most 24 sinks

@@ -5,19 +5,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage 2_2_pins slow
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set core  [$block getCoreArea]
-set core_bottom [expr {[$core yMin] / double($dbu)}]
-
-# Height of the macro row above the core's south edge
-set row_height 0.0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] == [$core yMin]} {
-        set row_height [expr {max($row_height, [[$inst getBBox] yMax] / double($dbu) - $core_bottom)}]
-    }
-}
-
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -36,21 +23,23 @@ add_pdn_stripe -layer M1 -width 0.018 -followpins
 add_pdn_stripe -layer M2 -width 0.018 -followpins
 
 # Straps
-# M7 repeats at the pitch of M5 and M6, so that every 16.7 um macro has at
+# The 18 nm rails are the largest resistance between a cell and the mesh:
+# a strong clock buffer at a row end 10 um from the next M5 strap of its
+# net dropped 16 mV. M5 therefore crosses the rails every 5.4 um for each
+# net. M7 repeats at the pitch of M6, so that every 16.7 um macro has at
 # least one M7 strap of each net to carry its current up to the mesh.
-add_pdn_stripe -layer M5 -width 0.120 -pitch 10.80 -offset 2.70
+add_pdn_stripe -layer M5 -width 0.120 -pitch 5.40 -offset 1.35
 add_pdn_stripe -layer M6 -width 0.288 -pitch 10.80 -offset 2.70
 add_pdn_stripe -layer M7 -width 0.544 -pitch 10.80 -offset 5.40
 
 # Supply mesh
-# M8 runs at twice the density over the macro row, where the eight
-# 256x128 macros draw near twice the band's current per area. A pair of
-# straps every 8.8 um covers the band; a second pair, 4.4 um further, is added
-# over the row. M9 straps alternate every 4 um, so that each 16 um bump pad
-# lies over two straps of its net.
+# A VDD and VSS pair of M8 straps every 8.8 um covers the whole core. A
+# second, denser set over the macro row was asked of the grid generator in
+# an earlier version of this script and silently dropped, since it keeps one
+# strap set per layer of a grid, so the routed runs have the uniform mesh
+# and meet the drop limit with it. M9 straps alternate every 4 um, so that
+# each 16 um bump pad lies over two straps of its net.
 add_pdn_stripe -layer M8 -width 1.200 -spacing 1.000 -pitch 8.80 -offset 2.00
-add_pdn_stripe -layer M8 -width 1.200 -spacing 1.000 -pitch 8.80 -offset 6.40 \
-    -number_of_straps [expr {int(ceil(($row_height - 6.4) / 8.8))}]
 add_pdn_stripe -layer M9 -width 1.600 -pitch 8.00 -offset 2.00
 
 # Vias

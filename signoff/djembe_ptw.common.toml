@@ -2,6 +2,10 @@
 # djembe_ptw.common.toml : modes, macros, scan and crossings of every revision
 # ----------------------------------------------------------------------------
 
+# The gate-level runs of the flat netlist (a millisecond of the register
+# bridge test takes about 19 minutes) need twice the tools' time-outs.
+patience = 2
+
 # Modes
 [[mode]]
 name = "func"
