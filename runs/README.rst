@@ -24,10 +24,13 @@ r02     ``r02_first_route``       GDS     n/r     n/r   n/r     n/r       n/r   
 r03     ``r03_walk_slots_24``     GDS     +51.2   0     -0.7    0         0     9,084
 r04     ``r04_hold_on_extract``   GDS     +51.2   0     +12.9   0         0     9,105
 r05     ``r05_eco1_trial``        synth   n/r     n/r   n/r     n/r       n/r   n/r
+r06     ``r06_hold_causes``       GDS     +57.2   0     +10.5   0         0     8,765
+r07     ``r07_rail_straps``       GDS     +69.3   0     +12.6   0         0     8,719
 ======  ========================  ======  ======  ====  ======  ========  ====  =====
 
 The mark n/r stands for a figure that the run did not record. Run r02 was
-judged by the clock tree alone, and run r05 by its cell count.
+judged by the clock tree alone, and run r05 by its cell count. Run r06
+failed the sign-off on static drop and was followed by r07, which passed.
 
 The sign-off figures of the last run are also kept in ``signoff.csv`` when a
 whole run is recorded.
