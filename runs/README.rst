@@ -24,8 +24,8 @@ r02     ``r02_first_route``       GDS     n/r     n/r   n/r     n/r       n/r   
 r03     ``r03_walk_slots_24``     GDS     +51.2   0     -0.7    0         0     9,084
 r04     ``r04_hold_on_extract``   GDS     +51.2   0     +12.9   0         0     9,105
 r05     ``r05_eco1_trial``        synth   n/r     n/r   n/r     n/r       n/r   n/r
-r06     ``r06_hold_causes``       GDS     +57.2   0     +10.5   0         0     8,765
-r07     ``r07_rail_straps``       GDS     +69.3   0     +12.6   0         0     8,719
+r06     ``r06_hold_causes``       GDS     +57.2   0     +10.5   n/r       0     8,765
+r07     ``r07_rail_straps``       GDS     +69.3   0     +12.6   1         0     8,719
 ======  ========================  ======  ======  ====  ======  ========  ====  =====
 
 The mark n/r stands for a figure that the run did not record. Run r02 was
