@@ -198,6 +198,8 @@ CLOCK_DEF          ?= $(FLOW_DIR)/6_final.def
 CLOCK_EXTRA_SDC    ?=
 VT_NETLIST         ?= $(FLOW_DIR)/6_final.v
 UTIL_FLOORPLAN_DEF ?= $(FLOW_DIR)/2_1_floorplan.def
+UTIL_PLACED_DEF    ?= $(PLACED_DEF)
+UTIL_NETLIST       ?= $(SYNTH_DIR)/$(TOP).v
 XPROP_NETLIST      ?= $(SYNTH_DIR)/$(TOP).v
 SCAN_NETLIST       ?= $(FLOW_DIR)/6_final.v
 SCAN_REPORT        ?= $(FLOW_DIR)/reports/scan_chains.txt
@@ -230,7 +232,7 @@ check-vt: | $(FINAL_STAMP)
 
 check-utilization: | $(PLACE_STAMP)
 	mkdir -p $(OWN_RUN_DIR)
-	CHECK_FLOORPLAN_DEF=$(UTIL_FLOORPLAN_DEF) CHECK_PLACED_DEF=$(PLACED_DEF) CHECK_NETLIST=$(SYNTH_DIR)/$(TOP).v \
+	CHECK_FLOORPLAN_DEF=$(UTIL_FLOORPLAN_DEF) CHECK_PLACED_DEF=$(UTIL_PLACED_DEF) CHECK_NETLIST=$(UTIL_NETLIST) \
 	    openroad -no_init -exit checks/utilization.tcl > $(OWN_RUN_DIR)/utilization.log 2>&1; \
 	    $(call show_log,$(OWN_RUN_DIR)/utilization.log)
 
@@ -299,13 +301,32 @@ include model/model.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off of the routed base and the project's own checks. Every
-# check runs, and the target fails if any of them failed.
-signoff: | $(FINAL_STAMP)
+# The whole sign-off of the base and of each revision, with the release
+# bars, each followed by the project's own checks on that layout, and then
+# the hand-off views of all three. Every step runs, and the target fails if
+# any of them failed.
+SIGNOFF_FLAGS ?= --release --record
+
+signoff:
 	status=0; \
-	signoff run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory final || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own || status=1; \
+	for revision in $(REVISIONS); do \
+	    $(MAKE) --no-print-directory $$revision-layout $$revision-equivalence $$revision-supply || status=1; \
+	    signoff run signoff/$(TOP)_$$revision.toml $(SIGNOFF_FLAGS) || status=1; \
+	    $(MAKE) --no-print-directory check-own-$$revision || status=1; \
+	done; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
+
+# Own checks on a revision's layout, in a folder of their own
+$(addprefix check-own-,$(REVISIONS)): check-own-%:
+	$(MAKE) --no-print-directory check-own OWN_RUN_DIR=$(CHECK_DIR)/$* \
+	    CLOCK_DEF=$(BUILD)/$*/flow/6_final.def VT_NETLIST=$(BUILD)/$*/flow/6_final.v \
+	    UTIL_PLACED_DEF=$(BUILD)/$*/flow/6_final.def UTIL_NETLIST=$(BUILD)/$*/synth/$(TOP).v \
+	    XPROP_NETLIST=$(BUILD)/$*/synth/$(TOP).v SCAN_NETLIST=$(BUILD)/$*/flow/6_final.v \
+	    SCAN_REPORT=$(BUILD)/$*/flow/reports/scan_chains.txt
 
 # Function checks that need only the sources, of the base and of each
 # revision's patched copy
