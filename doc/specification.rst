@@ -1061,86 +1061,83 @@ period on the clock of the chain they serve.
 10.1 Outline
 ------------
 
-The outline is a 3:2 rectangle, wide east to west, sized so that the
-standard cells after synthesis and the macros fill 46% of the core. It is
-fixed at RTL freeze. The derivation below is the planning derivation, made
-with an estimate of 8,000 um2 of standard cells. The frozen outline is
-derived in the same way from the synthesized netlist, so its size differs
-from the planning size.
+The outline is a 3:2 rectangle, wide east to west, fixed at RTL freeze. The
+floorplan script sizes it from the synthesized netlist so that the standard
+cells and the macros fill 46% of the core. The die has the 3:2 ratio, eight
+rows lie between core and die on every side, and the core is rounded to
+whole rows (0.27 um) and sites (0.054 um). The frozen netlist, with 24 walk
+slots, holds 40,762 cells, which are 40,753 standard cells and the nine
+macros. The derivation from it is given below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 56 22 22
 
    * - Quantity
      - Value
      - Source
-   * - Eight 256x128 macros, 16.72 um x 84.0 um
-     - 11,236 um2
+   * - Standard cells, 40,753
+     - 6,940.0 um2
+     - cell views
+   * - Eight 256x128 macros, 8 x 16.72 um x 84.0 um
+     - 11,235.8 um2
      - macro view
    * - One 64x256 macro, 33.25 um x 46.8 um
-     - 1,556 um2
+     - 1,556.1 um2
      - macro view
-   * - Standard cells
-     - 8,000 um2
-     - planning estimate
-   * - Core area, (8,000 + 12,792) / 0.46
-     - 45,200 um2
+   * - Core area, (6,940.0 + 12,791.9) / 0.46
+     - 42,895.5 um2
      - derived
-   * - Core width, root of 1.5 x 45,200
-     - 260.4 um
+   * - Margin, 8 rows of 0.27 um
+     - 2.16 um
+     - chosen
+   * - Die height H, from (1.5 H - 4.32)(H - 4.32) = 42,895.5
+     - 172.71 um
      - derived
-   * - Core height, width / 1.5
-     - 173.6 um
+   * - Core height, (172.71 - 4.32) / 0.27 = 623.7, rounded to 624 rows
+     - 168.48 um
      - derived
-   * - Area left for standard cells, 45,200 - 12,792
-     - 32,408 um2
+   * - Core width, 42,895.5 / 168.48 / 0.054 = 4,714.9, rounded to 4,715
+       sites
+     - 254.61 um
      - derived
-   * - Standard-cell density in that area
-     - 25%
-     - derived
-   * - Core snapped to whole rows (0.27 um) and sites (0.054 um)
-     - 260.3 um x 173.6 um
-     - derived
-   * - Die, with 8 rows (2.16 um) between core and die on each side
-     - 264.7 um x 177.9 um
-     - derived
-
-The floorplan script computes the outline in the same way from the
-synthesized netlist's cell and macro areas. The margin of 8 rows puts the
-core corner on both the row grid and the M4 track grid, so the macros' M4
-pins land on tracks. The low density is intended. Routing around the macro field is bound by the
-wide read buses, so the free area is spent on tracks rather than cells.
-
-The RTL is frozen at 24 walk slots. The outline fixed from the frozen
-netlist is given in the table below. The synthesized netlist holds 40,753
-cells, and with the macros they fill 46.00% of the core.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Quantity
-     - Frozen value
-   * - Die, width x height
-     - 258.93 um x 172.80 um (ratio 1.498)
-   * - Die area
-     - 44,743 um2
-   * - Core area
+   * - Core, 254.61 um x 168.48 um
      - 42,897 um2
+     - derived
+   * - Die, 258.93 um x 172.80 um (ratio 1.498)
+     - 44,743 um2
+     - derived
+   * - Utilization, 19,731.9 / 42,896.7
+     - 46.00%
+     - derived
+   * - Row area left by the macros, halos and cut rows
+     - 29,033 um2
+     - floorplan database
+   * - Standard-cell density in those rows, 6,940 / 29,033
+     - 24%
+     - derived
+
+The margin of 8 rows puts the core corner on both the row grid and the M4
+track grid (0.048 um), so the macros' M4 pins land on tracks. The low density
+is intended. Routing around the macro field is bound by the wide read buses,
+so the free area is spent on tracks rather than cells.
 
 10.2 Macro row
 --------------
 
-The macros stand in one row flush with the south edge, in data-flow order
-from west to east: TLB ways 0 and 1, TLB ways 2 and 3, guest walk cache ways
-0 and 1, host walk cache ways 0 and 1, and the line buffer. Each macro stands
-with its 84 um side north to south. The two macros of a pair face each other
-across a pin channel, the west one mirrored (MY) and the east one unmirrored
-(R0). The line buffer is mirrored (MY) so that its pins face a channel
-against the east edge. Each macro is placed on the M4 and M5 track grid, with halos of 1 um on
-its back and top and none on its pin face. The row budget at the derived
-width is given below.
+The macros stand in one row flush with the south edge of the core, in
+data-flow order from west to east: TLB ways 0 and 1, TLB ways 2 and 3, guest
+walk cache ways 0 and 1, host walk cache ways 0 and 1, and the line buffer.
+Each macro stands with its 84 um side north to south. The two macros of a
+pair face each other across a pin channel, the west one mirrored (MY) and the
+east one unmirrored (R0). The line buffer is mirrored (MY) so that its pins
+face a channel against the east edge. Each macro has halos of 1 um on its
+back and top and none on its pin face.
+
+A macro's west edge is snapped up to a grid of 0.432 um from the core
+corner. That step is a multiple of both the M5 track pitch (0.048 um) and the
+site width (0.054 um), so rows and their rails end at a macro edge. The row
+budget at the frozen core width is given below.
 
 .. list-table::
    :header-rows: 1
@@ -1150,61 +1147,70 @@ width is given below.
      - Width (um)
      - Source
    * - Eight 256x128 macros, 8 x 16.72
-     - 133.8
+     - 133.760
      - macro view
    * - Line buffer
-     - 33.3
+     - 33.250
      - macro view
-   * - Four pair channels, 4 x 16
-     - 64.0
+   * - Four pair channels of 16.0 um, each snapped to 16.112
+     - 64.448
      - chosen
-   * - Halo of 1 um at the west edge and at both backs of the four
-       back-to-back joints
-     - 9.0
+   * - Halo of 1 um at the west edge, snapped to 1.296
+     - 1.296
      - chosen
-   * - Line buffer channel, at least 12.3 (256 escapes at 0.048 um)
-     - 20.3
+   * - Four back-to-back joints of two 1 um halos, each snapped to 2.288
+     - 9.152
+     - chosen
+   * - Row, from the core's west edge to the line buffer's east edge
+     - 241.906
+     - derived
+   * - Line buffer channel, 254.610 - 241.906
+     - 12.704
      - derived remainder
    * - Total
-     - 260.3
-     - snapped core width
+     - 254.610
+     - frozen core width
 
-The line buffer channel keeps 8.0 um beyond its minimum, less the few
-nanometres that snapping each macro to the track grid takes. The row without
-that channel takes 240.1 um, so the line buffer stays in the row while the
-core is at least 252.4 um wide. The stock halo of
-10 um on every side would need 347 um and cannot be used, so the halo is
-about 1 um on macro backs and none on pin faces. If the frozen width leaves
-the line buffer channel under 12.3 um, the line buffer moves into the
-north-east corner of the logic band. The floorplan scripts repeat this
-budget from the frozen width.
+The line buffer stays in the row while its channel is at least 12.0 um,
+which holds for a core of 253.9 um or more. The frozen channel of 12.70 um
+holds 264 M5 tracks, one for each of the 256 read data pins that leave the
+macro's lower 12.3 um, with 8 to spare. With a narrower channel the line
+buffer would move, unmirrored, into the north-east corner of the logic band
+with its pins facing west. The stock halo of 10 um on every side would need
+347 um (167.0 um of macros and 9 x 20 um of halos) and cannot be used.
+
+Rows stop one site short of each pin face and 1 um above the macros. Row
+pieces narrower than 11 um, in the joints and at the west edge, are dropped,
+and the back halos that face open rows are cut out of them. Tap cells are
+placed at 20 um in a checkerboard and at both ends of every row.
 
 Each pair channel holds that pair's tag compare, payload registers and
 write-data drivers, so only hits and short payloads leave it. The line
-buffer channel holds the AXI R register and the 256-to-64 entry
-select beside the R pins.
+buffer channel holds the AXI R register and the 256-to-64 entry select beside
+the R pins.
 
 10.3 Logic band
 ---------------
 
-The logic band above the row is 173.6 - 84.0 = 89.6 um tall, 88.6 um above
-the macros' 1 um top halo. It holds, from west to
-east, the intake, invalidation engine and response queue, then the slot
-table and replay queue at the centre, then the walker and checker above the
-walk caches, and the AR issue at the east. The event queue and the register
-ring sit under their north pins. The 64x256 stands 46.8 um tall, so the
-37.2 um above it in the row joins the band.
+The logic band above the row is 168.48 - 84.0 = 84.48 um tall, 83.48 um
+above the macros' 1 um top halo. It holds, from west to east, the intake,
+invalidation engine and response queue, then the slot table and replay queue
+at the centre, then the walker and checker above the walk caches, and the AR
+request stage at the east. The event queue and the register ring sit under
+their north pins. The 64x256 stands 46.8 um tall, so the 37.2 um above it in
+the row joins the band.
 
 10.4 Pins
 ---------
 
-The pins of each interface lie on the edge spans below. Spans are given from
-the die's south-west corner, for the derived die of 264.7 um x 177.9 um,
-and the counts come from the port list.
+The pins of each interface lie on the edge spans below. Spans are measured
+from the die's south-west corner, on the die of 258.93 um x 172.80 um. The
+macro row ends 86.16 um above the die's south edge, and the die's mid-height
+is 86.40 um. The counts come from the port list.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 10 34
+   :widths: 30 14 8 48
 
    * - Interface
      - Edge
@@ -1213,47 +1219,86 @@ and the counts come from the port list.
    * - Front-end request and response, invalidation
      - west
      - 326
-     - from 5 um above the macro row to 5 um below the top, about 82 um
+     - 91.16 um to 167.80 um (76.6 um), from 5 um above the macro row to
+       5 um below the top
    * - AXI AR
-     - east, upper half
+     - east
      - 72
-     - from mid-height plus 1 um to 5 um below the top
+     - 87.40 um to 167.80 um (80.4 um), from mid-height plus 1 um to 5 um
+       below the top
    * - AXI R
-     - east, lower half
+     - east
      - 266
-     - from 5 um to mid-height less 1 um, about 83 um
+     - 5.00 um to 85.40 um (80.4 um), from 5 um to mid-height less 1 um
    * - Event
      - north
      - 130
-     - 10% to 44% of the width
+     - 25.89 um to 113.93 um, 10% to 44% of the width
    * - ``rst_n``, ``ring_rst_n``, ``ring_clk``
      - north
      - 3
-     - 44% to 56% of the width
+     - 113.93 um to 145.00 um, 44% to 56% of the width
    * - ``clk``
      - north
      - 1
-     - centre, on M5
+     - 129.47 um, the centre, on M5
    * - Ring
      - north
      - 18
-     - 56% to 66% of the width
+     - 145.00 um to 170.89 um, 56% to 66% of the width
    * - Scan
      - north
      - 35
-     - 66% to 95% of the width
+     - 170.89 um to 245.98 um, 66% to 95% of the width
 
 The south edge carries no pins. Horizontal pins are on M4 and M6 and
-vertical pins on M5. The west edge needs 326 pins in about 82 um, one pin
-per 0.25 um, which the two horizontal layers together hold at their minimum
-spacing. The R pins need one per 0.31 um.
+vertical pins on M5, at least two tracks apart (0.096 um on M4 and M5,
+0.128 um on M6). The west edge needs one pin per 0.235 um, and its span
+offers about 800 places on M4 and 600 on M6. The R pins need one per
+0.30 um.
+
+10.5 Placement and routing
+--------------------------
+
+Global placement is timing-driven, with a target density of 0.60 and one site
+of padding on each side of every cell. The standard cells fill about a
+quarter of the row area (section 10.1), so they spread well under full rows,
+which leaves the router room around the channel mouths. Every switching port
+gets a buffer, so that each port sees one known driver or load, and the clock
+ports are left to the tree. After the scan chains and the spare gates are
+added, slew, load and fanout are repaired, which also gives ``scan_en`` its
+buffer tree, and the cells are legalized. The final layout holds
+49,016 standard cells of 8,718.7 um2 in run r07, fill, decap and taps
+excluded.
+
+Signal and clock nets are routed on M2 to M7. M1 carries only cell pins and
+rails, and M8 and M9 carry the supply mesh. The global router keeps back part
+of each layer's capacity for cell pins, rails and the grid's via stacks, as
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Layer
+     - Capacity kept back
+   * - M2
+     - 50%
+   * - M3
+     - 30%
+   * - M4 to M7
+     - 20%
+
+Gaps left in the rows after routing take decap cells, largest first from
+``DECAPx10`` down to ``DECAPx1``, and then fillers.
 
 11. Power grid and IR drop
 ==========================
 
 Standard-cell rails are on M1 and M2, with straps on M5 to M7 and a
-power-only mesh on M8 and M9. Signal routing stays on M1 to M7. The block's
-supply pins are its M9 straps. The grid is listed below.
+power-only mesh on M8 and M9. The block's supply pins are its M9 straps. The
+grid is listed below. Pitches are those of one net. The VDD and VSS straps
+of a layer alternate at half the pitch, except on M8, where they form pairs.
 
 .. list-table::
    :header-rows: 1
@@ -1266,8 +1311,8 @@ supply pins are its M9 straps. The grid is listed below.
      - 0.018 um, every row
      - standard-cell rails
    * - M5
-     - 0.120 um, 10.8 um
-     - straps over the band
+     - 0.120 um, 5.4 um
+     - straps outside the macros
    * - M5
      - 0.120 um, 3.2 um
      - straps over each macro, crossing its M4 supply stripes, five pairs
@@ -1276,15 +1321,26 @@ supply pins are its M9 straps. The grid is listed below.
      - 0.288 um, 10.8 um
      - straps
    * - M7
-     - 0.544 um, 21.6 um
-     - straps
+     - 0.544 um, 10.8 um
+     - straps, set off by 2.7 um from those of M6
    * - M8
-     - 1.2 um, a VDD and VSS pair every 8.8 um
-     - mesh, with a second pair 4.4 um further over the macro row
+     - 1.2 um, 8.8 um
+     - mesh, a VDD and VSS pair 1.0 um apart every 8.8 um over the whole
+       core
    * - M9
-     - 1.6 um, alternating every 4 um
-     - mesh and supply pins, so that each 16 um pad lies over two straps of
-       its net
+     - 1.6 um, 8.0 um
+     - mesh and supply pins, VDD and VSS alternating every 4 um, so that each
+       16 um pad lies over two straps of its net
+
+The M5 straps cross the 18 nm rails every 5.4 um for each net, because the
+rails are the largest resistance between a cell and the grid. At 10.8 um a
+strong clock buffer at a row end beside a macro dropped 2.27% of VDD in run
+r06. The M7 straps repeat at the pitch of M6, so that every 16.72 um wide
+256x128 has at least one M7 strap of each net over it to carry its current
+up to the mesh. At twice that pitch (21.6 um), the VSS drop over the macro
+row read 2.29% in run r04. The M6 to M7 and M8 to M9 via arrays use cut
+pitches of 0.078 um and 0.114 um, wider than the generated default, to keep
+the kit's cut spacing.
 
 The power density over the macro row is derived below from the IR model's
 macro powers.
@@ -1299,80 +1355,216 @@ macro powers.
    * - Power of the eight 256x128 macros, 8 x 6 mW
      - 48 mW
      - IR model
-   * - Area of the four pairs with channels, 4 x 49.44 um x 84 um
-     - 16,612 um2
+   * - Area of the four pairs with their channels, 4 x 49.55 um x 84 um
+     - 16,649 um2
      - derived
-   * - Density over the pairs
+   * - Density over the pairs, 48 mW / 16,649 um2
      - 2.9 W/mm2
      - derived
    * - Die density assumed for planning
      - 1.6 W/mm2
      - planning estimate
-   * - Block power at that density, 1.6 x 0.0452 mm2
+   * - Block power at that density, 1.6 x 0.0447 mm2
      - 72 mW
      - derived
    * - Standard-cell share, 72 - 48 - 3
      - 21 mW
      - derived
 
-The row draws 1.8 times the die average, so the M8 and M9 mesh is about
-twice as dense over the row as over the band. The standard-cell power is a
-planning allowance until the workload run gives the activity.
+The row draws 1.8 times the die average, which the M7 straps over each macro
+carry up to a mesh of uniform density. The standard-cell power is a planning
+allowance until the workload run gives the activity.
 
 For IR analysis the SoC's bump array is taken as one VDD and one VSS bump
-every 50 um in each direction, each over a 16 um pad. The feed points are the
-M9 strap segments under each pad. Over 264.7 um x 177.9 um this gives
-between 15 and 24 feed points per rail, depending on where the array falls
-on the block. Each 256x128 counts 6 mW and the 64x256 3 mW. Each
-rail may drop 2% of the supply. The drop is estimated on the floorplan
-before placement and measured on the routed layout. Since the SoC's own
-distribution adds its drop to the block's, the 2% is the block's share.
+every 50 um in each direction, each over a 16 um pad. The VDD array starts
+12.5 um from the die's south-west corner in both directions, and the VSS
+array is set off from it by half a pitch (37.5 um). A bump feeds the block
+through each M9 strap of its net under its pad, at the pad's middle and 6 um
+to either side along the strap. On the die of 258.93 um x 172.80 um, 5 x 4 =
+20 VDD bumps and 5 x 3 = 15 VSS bumps fall on the block, each over two straps,
+which gives 120 VDD and 90 VSS feed points. Each 256x128 counts 6 mW and the
+64x256 3 mW. Each rail may drop 2% of the supply, and the drop is measured on
+the routed layout by the sign-off run (1.28% for VDD and 1.85% for VSS in
+run r07). Since the SoC's own distribution adds its drop to the
+block's, the 2% is the block's share.
 
 12. Clock tree
 ==============
 
-The ``clk`` tree runs a trunk from the pin at the centre of the north edge
-to the centre of the band, then leaves down into the channels. The macro
-clock pins hang on the register tree, with no separate macro tree. The
-farthest sinks, in the south-west and south-east corners, lie about 130 um
-across and 176 um down from the pin, 306 um in all, so the trunk uses a wide
-rule on M6 and M7,
-and registers in the channels sit near the channel mouths. The targets are
-listed below.
+12.1 Tree
+---------
+
+The ``clk`` tree is built from the pin at the centre of the north edge over
+the registers of the whole core. The farthest row sites, at the south end of
+the line buffer channel, lie 127 um across and 171 um down from the pin,
+about 298 um in all. The first two levels below the root buffer therefore
+take a wide rule, with twice the width on M6 and M7 and twice the spacing on
+M2 to M7, which keeps the trunk's delay and coupling low. The ``ring_clk``
+tree is local to the ring node and the ring half of the bridge under the
+north pins, and its first two levels take the same rule. The tree builder
+works with the settings below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 60
+
+   * - Setting
+     - Value
+   * - Clock buffers
+     - ``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12f``, LVT
+   * - Root buffer
+     - ``BUFx16f``, LVT
+   * - Skew bound
+     - 40 ps
+   * - Slew target, slow corner
+     - 45 ps
+   * - Leaf clusters
+     - at most 24 sinks within 30 um
+   * - Wide rule
+     - first two levels below the root buffer
+
+The skew bound is half the target, so that the builder does not spend skew
+on timing. The clock buffers are LVT. The registers keep the flavour that
+synthesis chose, mostly RVT, and SLVT may take at most 25% of cells.
+
+12.2 Macro clocks
+-----------------
+
+The macro clock pins leave the clock net while the tree is built, because the
+builder would otherwise give the SRAMs a tree of their own, balanced against
+the registers only coarsely. Afterwards each macro joins the net one level
+above the register leaf nearest its clock pin, among the ungated leaves of
+its own clock. A macro is therefore clocked one tree buffer, about 20 ps,
+ahead of the registers around it. Its inputs need 50 ps of hold in the macro
+view, while its address, data and read paths have setup slack to spare, so
+the earlier edge trades setup slack for hold buffers. A macro's clock pin and
+its wire load a net about as much as a dozen registers, so no two macros
+share a leaf or the net above one. Long clock wires then get a buffer.
+
+12.3 Targets
+------------
+
+The targets and the results of the sign-off run are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
 
    * - Quantity
      - Limit
      - Corner
+     - Measured
    * - Insertion delay, macro clock pins included
      - 350 ps
      - slow
+     - 285.9 ps at the latest sink, 227 ps mean (run r07)
    * - Skew, macro clock pins included
      - 80 ps
      - slow
+     - 70.0 ps (run r07, own check; sign-off 58.6 ps)
 
-Port registers sit at the mean arrival of the tree, because port budgets
-count from it. The ``ring_clk`` tree is local to the ring node and the ring
-half of the bridge under the north pins. LVT is the base flavour for
-registers and clock buffers. SLVT may be used on critical paths up to 25% of
-cells, and RVT is free for recovery.
+The builder's bound of 40 ps and the macros' advance of one buffer leave
+about 20 ps of the skew target for routing. Port registers sit at the mean
+arrival of the tree, because port budgets count from it.
+
+12.4 Timing repair behind the tree
+----------------------------------
+
+Setup and hold are repaired three times after the tree, at the slow corner
+for setup and at both corners for hold. The functional mode is timed with
+``scan_en`` left free, so that shift paths through the scan inputs are also
+repaired. The hold margins are small, because margin adds buffers on many
+scan inputs whose hold is judged again on extracted wires after routing. The
+margins of each step are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - Step
+     - Wires
+     - Setup margin
+     - Hold margin
+   * - After the clock tree
+     - placement estimate
+     - 10 ps
+     - 5 ps
+   * - After global routing
+     - global-route estimate
+     - 5 ps
+     - 5 ps
+   * - After detailed routing
+     - extracted
+     - none
+     - 5 ps
+
+The delay cells ``HB1xp67`` to ``HB4xp67`` fall under the small-cell pattern
+kept out of synthesis and placement, and these three steps free them again,
+because one of them gives the hold delay of three or four buffers in less
+area. The hold buffers added after detailed routing are routed in place. The
+final layout of run r07 holds 1,486 hold buffers and delay cells. Its worst
+setup slack is +69.3 ps at the slow corner and its worst hold slack +12.6 ps
+at the fast corner.
 
 13. Scan
 ========
 
-Every register is a scan flop of the ``SDFH`` family, which has only a QN
-output, so the data inverts at every flop of a chain. The core domain has
-16 chains and the ring domain one, stitched after a first placement by
-location. No chain mixes clocks, and no chain ends on the first stage of a
-synchronizer. Every clock gate is an ``ICGx`` cell with SE on ``scan_en``.
-The scan ports are declared in the RTL with ``scan_out`` tied low, and the
-flop swap and the stitch are scripted stages on the database.
+13.1 Chains
+-----------
 
-Each core chain holds 709 or 710 flops and the ring chain 212, so one load
-of the core chains takes about 7.1 us at the 10 ns shift clock.
+Every register is a scan flop of the ``SDFH`` family, which has only a QN
+output, so the data inverts at every flop of a chain. After the floorplan,
+every ``DFFHQNx`` flop is replaced by the ``SDFHx`` flop of the same drive
+and flavour, which takes its name, so that registers still pair with the RTL.
+Every clock gate is an ``ICGx`` cell with SE on ``scan_en``. The scan ports
+are declared in the RTL with ``scan_out`` tied low, and the flop swap and the
+stitch are scripted stages on the database.
+
+The frozen netlist has 13,582 flops, 13,370 on ``clk`` and 212 on
+``ring_clk``. The core domain has 16 chains and the ring domain one, cut into
+nearly equal lengths as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Flops per chain
+   * - 0 to 15
+     - ``clk``
+     - 835 or 836 (13,370 / 16 = 835.6)
+   * - 16
+     - ``ring_clk``
+     - 212
+
+One load of the core chains takes 836 shift cycles, 8.36 us at the 10 ns
+shift clock. No chain mixes clocks. The stages of a synchronizer stay
+together in stage order, so that no chain ends on a first stage and every
+stage but the last feeds only the next one. Each scan output is the last
+flop's QN gated by ``scan_en`` in an ``AND2x2``, so that it stays low in
+functional operation, as the RTL ties it.
+
+13.2 Order
+----------
+
+The chains are first stitched after global placement, by location. The flops
+of each clock are taken in a serpentine over 48 horizontal bands of 3.6 um,
+and the sequence is cut into chains.
+
+The clock tree does not follow that order, so consecutive flops often sit on
+different leaves, and a capture flop whose leaf is later than its launch
+flop's needs hold delay on its scan input. The chains are therefore cut again
+leaf by leaf after the tree is built. The flops of each clock are grouped by
+the net at their clock pins, which is a tree leaf or a clock gate's output.
+The leaves are taken in a serpentine over 21.6 um bands by their centres, and
+the flops of a leaf in a serpentine over 1.35 um bands. The sequence is cut
+again into the same 17 chains of nearly equal length, with the same ports and
+clocks. Each chain then holds whole leaves but at its ends, and most scan
+inputs are fed from a flop on the same leaf. Each scan output gate moves to
+its chain's new last flop, and the chain report is rewritten. The scan inputs
+fed from a flop on another clock net numbered 9,894 before the reorder and
+1,170 after it in run r07.
 
 14. ECO provisions
 ==================
@@ -1395,11 +1587,122 @@ The base design carries the provisions below so that each ECO stays within
   matches, built as a tree of logarithmic depth. ECO 1 adds the region
   matches behind them, so an exact match still wins when several slots
   match one region.
-* Spare gates sit near the slot table and near each SRAM write-enable driver,
-  with placement room left around them.
+* Spare gates stand in 11 groups at the slot table and at the SRAM
+  write-enable drivers, with placement room left around them.
 
-The base carries no part of ECO 2. New flops join existing clock leaves and
-scan chains. Both ECO revisions start from the base independently.
+The spare gate groups are listed below. The base holds 130 spare gates and
+19 tie cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 10 33 33
+
+   * - Group
+     - Groups
+     - Gates each
+     - Place
+     - Reason
+   * - ``slot_merge``
+     - 1
+     - 38
+     - mean location of the cells on ``slot_region_match``,
+       ``slot_page_match`` and ``slot_guest_past_level2_net``
+     - ECO 1's region-qualified merge compare and second encoder
+   * - ``slot_allocate``
+     - 1
+     - 38
+     - mean location of the allocation registers (free-slot one-hots,
+       ``valid_q``, ``any_free_q``, ``second_found_q``)
+     - ECO 1's merge-or-allocate select, and ECO 2's per-slot no-fill
+       flags
+   * - ``we_`` and the macro's path, such as ``we_lookup_tlb_way0``
+     - 9
+     - 6
+     - the gate that drives each macro's write enable, behind any buffers
+     - ECO 2's hold of the TLB and walk-cache write enables
+
+The groups hold the gate kinds below, all RVT like most synthesized gates.
+In each group one ``TIELOx1`` serves at most 8 gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Kind
+     - Slot-table group
+     - Write-enable group
+     - Total
+   * - ``INVx1``
+     - 6
+     - 1
+     - 21
+   * - ``AND2x2``
+     - 6
+     - 2
+     - 30
+   * - ``OR2x2``
+     - 5
+     - 1
+     - 19
+   * - ``AO21x1``
+     - 4
+     - 1
+     - 17
+   * - ``AO221x1``
+     - 3
+     - 0
+     - 6
+   * - ``AO32x1``
+     - 3
+     - 0
+     - 6
+   * - ``OA332x1``
+     - 3
+     - 0
+     - 6
+   * - ``NOR2x1``
+     - 3
+     - 1
+     - 15
+   * - ``NAND2x1``
+     - 3
+     - 0
+     - 6
+   * - ``XOR2x2``
+     - 2
+     - 0
+     - 4
+   * - Gates
+     - 38
+     - 6
+     - 130
+   * - ``TIELOx1``
+     - 5
+     - 1
+     - 19
+
+The trial of ECO 1 on the frozen RTL added 36 cells to the slot table
+(run r05), and the two slot-table groups hold 76 gates, about twice that.
+ECO 2 adds 24 flops and about 40 gates on the write-enable paths, and the
+nine write-enable groups hold 54 gates. Both ECOs start from the base, so
+each can also draw on the groups that the other would use. A write-enable
+group stands at each of the nine macros, although ECO 2 holds only the eight
+enables of the TLB and the walk caches.
+
+Each group starts as a block of four gates a row at a pitch of 1.5 um at its
+anchor, and legalization moves the gates into the nearest free sites. Each
+spare keeps two free sites on either side in detailed placement, room that
+an ECO fills with new cells beside it. Every input is tied low and every
+output is left open. The gates, tie cells and tie nets are marked
+do-not-touch, so that repair leaves them alone until an ECO takes one.
+
+ECO 2's 24 no-fill flops are not spares. A spare flop would be marked
+do-not-touch like the spare gates, which stops the tree builder, and it would
+need a connection to the clock tree in the base. ECO 2 therefore adds each
+flag as a new scan flop on an existing leaf of ``clk`` near it, and splices it
+into the nearest existing ``clk`` chain. The chain report is rewritten with
+the new lengths. Apart from the spare gates, the base carries no part of
+ECO 2. Both ECO revisions start from the base independently.
 
 14.2 ECO 1, merge by 2 MB region
 --------------------------------
