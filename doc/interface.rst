@@ -376,6 +376,11 @@ queue, during a core reset and during the clearing sweep that follows it.
 Each accepted command gives exactly one completion record, except a command
 accepted in the reset window.
 
+In revision ``eco2`` the completion record also waits for every walk that
+was in flight at acceptance (section 6.2). ``inv_cmd_ready`` can then stay
+low for as long as such a walk takes, with its memory latency, its response
+held by ``fe_rsp_ready`` and its fault record held by ``evt_ready``.
+
 3.4 Events
 ----------
 
@@ -385,7 +390,9 @@ choice when both are waiting, so the order of a fault record and a
 completion record waiting at the same time is free, but a completion record
 waiting with fault records is queued after at most one of them. When several faulting
 walks wait for room, the lowest slot goes first, so the order of the fault
-records of different walks is free too. The consumer may hold ``evt_ready``
+records of different walks is free too. In revision ``eco2`` a completion
+record follows the fault records of the walks that were in flight at its
+command's acceptance. The consumer may hold ``evt_ready``
 low for any time. Faulting walks then keep their slots, and the block backs
 up as listed in section 6.1.
 
@@ -411,7 +418,8 @@ of it is still due. The fabric never returns a beat for an ID without an
 outstanding read, and the block's behaviour after such a beat is not
 defined. The block never writes memory. The number of reads of each kind of
 walk is given in the Djembe-PTW Specification (section 3.3, two-dimensional
-walk).
+walk). A walk that needs no read, such as one with both stages disabled, is
+answered however long ``axi_arready`` stays low, in whichever slot it runs.
 
 3.6 Register ring
 -----------------
@@ -896,6 +904,11 @@ below.
    * - A request that attached to a walk that faults
      - It is replayed, misses and walks again. Each faulting walk gives its
        own fault record, so one page can give several records.
+   * - A request that attached to a walk in flight when a command was
+       accepted, in revision ``eco2``
+     - It is replayed when that walk ends, misses and starts a new walk, to
+       which the other attached requests attach. The page is walked twice,
+       and these requests get the translation of the second walk.
    * - A request whose translation is replaced before its replay
      - The replay misses and starts a walk.
    * - Two fills of one page
@@ -951,10 +964,21 @@ been sampled. The outcome of each case is listed below.
        completion record with the translation it read, and requests that
        merged with it receive that translation. Software must drain walks
        before invalidating.
-   * - A walk in flight at A, with ECO 2
-     - It returns its translation to its first requester but fills nothing,
-       and the completion record waits until it has ended and that response
-       has been sampled.
+   * - A walk in flight at A, in revision ``eco2``
+     - It returns its translation to its first requester but writes
+       nothing into the TLB after A or into the walk caches after A + 1,
+       and the completion
+       record waits until it has ended and that response has been sampled.
+       A later request for its page misses and walks again, unless the
+       walk's TLB write came before A, and a later walk that would have used
+       its walk-cache entries reads memory instead. A walk counts as in
+       flight from the third edge after its first request was accepted. The
+       outcome at each edge around the walk's end is given in the
+       Djembe-PTW Specification (section 14.3, ECO 2).
+   * - A walk-cache fill still waiting for its cache's port in the cycle
+       after A, in revision ``eco2``
+     - It is dropped, whatever walk it came from, which costs only a later
+       miss.
    * - A fill of a fresh walk into a set not yet swept
      - The sweep removes the entry if it lies in the scope.
    * - A second command while one is active
@@ -969,7 +993,8 @@ A checker can hold the rule as follows. After the completion record of a
 command has been offered, a response with status 0 for a (DID, PASID, page)
 inside the scope carries a translation read from the page tables after A.
 In this stepping the exception is a translation from a walk that was in
-flight at A, or from a later hit on an entry that such a walk filled.
+flight at A, or from a later hit on an entry that such a walk filled. In
+revision ``eco2`` the rule holds without exception.
 
 6.3 Registers and ring
 ----------------------

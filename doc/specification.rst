@@ -1428,6 +1428,106 @@ responses, so the record also waits until it has been delivered
 command can fill a stale translation, so software need not drain walks. The
 change adds one flop per slot and about 40 gates on the write-enable paths.
 
+The flags are one new register of the slot table, listed below. It is
+clocked by the ungated ``clk`` like the slot valid bits and has their
+synchronous reset, so its flops can join the clock leaves and scan chains
+of those bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 22 50
+
+   * - Register
+     - Bits
+     - Clock and reset
+     - Content
+   * - ``u_slot_table.no_fill_q``
+     - 24
+     - ``clk``, cleared by the core reset
+     - bit s is the no-fill flag of slot s
+
+A command is accepted at an edge at which ``inv_cmd_valid`` and
+``inv_cmd_ready`` are both high. At every edge a flag takes the AND of two
+terms: the slot is busy after the edge, and the flag was set or a command is
+accepted at the edge. The first term is the next value of the slot's valid
+bit (busy and not released in the cycle before the edge, or allocated in
+it). A command therefore sets the flag of every slot that is busy and not
+being released, and of the slot allocated in the cycle that ends at the
+accepting edge. A flag is cleared at the edge that releases its slot, and by
+a core reset, which loses the command as in section 8.
+
+The flag acts at three points, each gated once. The write pass of the fill
+engine writes no TLB way while the flag of its slot is set, and the flag is
+read in the cycle in which the write pass is at L1. A walker step of a
+flagged slot sends no fill to either walk cache. A walk-cache fill that
+still waits for its cache's port in the cycle after acceptance, when the
+sweeps start, is dropped whatever walk it came from, because it may carry
+an entry read before the command and the sweep may already have passed its
+set when it is written. A dropped fill costs only a later miss. The write
+pass or fault pass of a flagged slot marks its response as it passes L3, and
+the command leaves its drain state only when no flag is set and no marked
+response remains. A flagged response that reaches L3 after the responses
+were marked at the end of the TLB sweep is therefore still delivered before
+the completion record.
+
+For one walk the edges are counted as in section 3.1 from the edge 0 that
+accepts its first request. A miss with a free slot allocates it at edge 3.
+Let W be the edge at which the walk's fill writes the TLB, at the end of the
+write pass's L1 cycle. The slot is released at edge W + 3, and with an empty
+response queue and ``fe_rsp_ready`` high the response is sampled at edge
+W + 4. The outcome of a command accepted at edge A is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 38 30
+
+   * - Edge A
+     - Flag
+     - Fills
+     - Completion record
+   * - A <= 2
+     - not set
+     - TLB and walk caches filled
+     - does not wait for the walk
+   * - 3 <= A <= W - 1
+     - set
+     - no TLB write after edge A, and no walk-cache write after edge A + 1
+     - waits for the release and the delivery of the response
+   * - W <= A <= W + 2
+     - set
+     - TLB written at W, before the TLB sweep reaches any set, so the sweep
+       removes the entry if it lies in the scope
+     - waits for the release and the delivery of the response
+   * - A >= W + 3
+     - not set
+     - as without a command
+     - does not wait for the walk
+
+A request attached to a flagged slot is replayed when the slot is released,
+misses and allocates a new slot, which only a later command can flag. The
+other requests attached to the flagged slot attach to the new walk and hit
+after its fill, so a page whose first walk was flagged is walked twice. A
+flagged walk that faults keeps its flag until its fault record is queued
+and its fault pass has passed L3, so the completion record follows the
+fault records of flagged walks, and ``evt_ready`` held low holds both. The
+next command can be accepted from the edge after the completion record is
+queued. Every earlier flag is clear by then, and the command flags the walks
+started since the previous acceptance that are still in flight.
+
+A synthesis of the patched RTL with the hierarchy kept (the synthesis
+script's count by unit, run for this revision and for the base) gives
+43,080 cells against the base's 42,987, 93 more, with 24 more registers.
+The units that the change touches gain 43 cells together, the flags
+included, while the units it does not touch also move, by up to 16 cells
+each and 50 in all, as synthesis rebuilds them. These figures therefore
+bound the change only roughly.
+
+The revision's testbench run ``+test=no_fill`` places a command at every
+edge around the allocation and the TLB write of a walk and checks the table
+above. Its reference model takes every covering completion, not only one
+after drained walks, as the point from which an old translation is an
+error.
+
 15. Protocol models
 ===================
 
@@ -1442,8 +1542,12 @@ message that a state does not expect as an error. The pipeline model covers
 L1 to L3 cycle by cycle, with the slot table, the replay queue, the response
 credits and the TLB port, and holds only the stalls and bypasses that
 section 3 states. Each model is set at the smallest size at which requests
-collide, listed below. ``make model`` runs both, at 8 threads, in about
-3 minutes, outside the continuous integration runs.
+collide, listed below. ``make model`` runs both models and the message
+model's ECO 2 configuration, cut down to two pages, outside the continuous
+integration runs. The run times below are those of one ``make model`` at
+4 threads, which took 6 minutes 45 seconds with the compiles, except the
+ECO 1 and full-size ECO 2 rows, which come from earlier runs by hand at
+8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -1457,7 +1561,7 @@ collide, listed below. ``make model`` runs both, at 8 threads, in about
      - 3 requests, 2 slots, 3 pages in one TLB set of 2 ways and one 2 MB
        region, 2 replay entries, 2 credits, 2 AXI IDs, an event queue of 1
      - 6,079,430
-     - 171 s
+     - 208 s
    * - Message, ECO 1
      - as above, with the region merge of section 14.2
      - 6,015,182
@@ -1466,15 +1570,22 @@ collide, listed below. ``make model`` runs both, at 8 threads, in about
      - as above, with the no-fill flag of section 14.3
      - 18,483,178
      - 831 s, run by hand
+   * - Message, ECO 2, cut down
+     - as above, with 2 pages instead of 3
+     - 4,361,890
+     - 152 s
    * - Pipeline
      - 2 slots, 3 pages, 2 ways, 2 replay entries, 6 credits, sweeps of 2
        clears
      - 672,660
-     - 12 s
+     - 29 s
 
-The ECO 2 run exceeds five minutes, so ``make model`` leaves it out, and the
-two ECO runs are made by hand with the revision switches of the message
-model. All four runs pass.
+The full-size ECO 2 run exceeds five minutes, so ``make model`` runs the ECO 2
+switch with two pages, and the ECO 1 run and the full-size ECO 2 run are made
+by hand with the revision switches of the message model. Every run passes.
+The cut-down ECO 2 run still reaches case 5 of section 15.4: with the
+flagged response left unmarked, or the completion not held for flagged
+slots, it fails the data property within 5 seconds.
 
 15.2 Properties
 ---------------
@@ -1574,7 +1685,7 @@ fixed each and the test that now reaches each case are listed below.
        completion record.
      - That response is added to the marked responses, and the record
        waits until no flagged slot remains (section 14.3).
-     - ECO 2 bench, not yet run
+     - ``+test=no_fill`` of revision ``eco2``
    * - 6
      - In the base, when software does not drain walks, a walk in flight at
        acceptance fills an old translation after the completion record.
@@ -1592,6 +1703,12 @@ The models leave out the parts below, which the testbench covers instead.
 * A walk is at most one table read and the leaf read, and only one table
   change is outstanding at a time.
 * Progress is reachability, not progress under fairness.
+* The ECO 2 run of ``make model`` has two pages, so no fill replaces an
+  entry in it, and a flagged walk meets a replacement only in the full-size
+  ECO 2 run made by hand. Its other sizes are those of the base run.
+* A walk-cache fill is written in the walker step that produced it, so the
+  fill that still waits for its cache's port when the sweeps start
+  (section 14.3) is not modelled.
 * The pipeline model has an abstract walker and no walk caches, and its
   sweep uses only the TLB port.
 * Throughput is not a model property. It was checked in a separate run by

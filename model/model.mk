@@ -4,20 +4,35 @@
 
 BUILD          ?= build
 MODEL_DIR      := $(BUILD)/model
-MODEL_NAMES    := ptw_message ptw_pipeline
+MODEL_NAMES    := ptw_message ptw_pipeline ptw_message_eco2
 MODEL_CFLAGS   := -O2 -mcx16
 MODEL_THREADS  := 8
 
 .PHONY: model
-.SECONDARY: $(foreach name,$(MODEL_NAMES),$(MODEL_DIR)/$(name).c $(MODEL_DIR)/$(name))
+.SECONDARY: $(foreach name,$(MODEL_NAMES),$(MODEL_DIR)/$(name).c $(MODEL_DIR)/$(name)) $(MODEL_DIR)/ptw_message_eco2.m
 
 model: $(foreach name,$(MODEL_NAMES),$(MODEL_DIR)/$(name).log)
 
 # Verifier sources
-$(MODEL_DIR)/%.c: model/%.m
+define run_rumur
 	@command -v rumur > /dev/null || { echo "rumur not found (Debian package rumur)"; exit 1; }
 	@mkdir -p $(MODEL_DIR)
 	rumur --threads $(MODEL_THREADS) --output $@ $<
+endef
+
+$(MODEL_DIR)/%.c: model/%.m
+	$(run_rumur)
+
+$(MODEL_DIR)/ptw_message_eco2.c: $(MODEL_DIR)/ptw_message_eco2.m
+	$(run_rumur)
+
+# ECO 2 run: the message model with the no-fill switch on, cut down to two
+# pages so that it ends within five minutes; the grep fails the run when the
+# constants no longer match
+$(MODEL_DIR)/ptw_message_eco2.m: model/ptw_message.m
+	@mkdir -p $(MODEL_DIR)
+	sed -e 's/^\(  NO_FILL_FLAG  *:\) false;/\1 true;/' -e 's/^\(  PAGES  *:\) 3;/\1 2;/' $< > $@
+	grep -q '^  NO_FILL_FLAG  *: true;' $@ && grep -q '^  PAGES  *: 2;' $@
 
 $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
 	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
