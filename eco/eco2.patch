@@ -227,13 +227,13 @@ index c4cf8ff..88111ee 100644
      endcase
      finish_run();
 diff --git a/tb/tb_pkg.sv b/tb/tb_pkg.sv
-index 79aab32..9cfecb3 100644
+index 906c38b..7e5c761 100644
 --- a/tb/tb_pkg.sv
 +++ b/tb/tb_pkg.sv
-@@ -61,6 +61,12 @@ package tb_pkg;
-   localparam int    TLB_SETS                  = 256;
+@@ -62,6 +62,12 @@ package tb_pkg;
    localparam int    TLB_WAYS                  = 4;
    localparam int    EVENT_QUEUE_DEPTH         = 4;
+   localparam int    WALK_SLOTS                = 24;
 +
 +  // A miss accepted at edge 0 allocates its slot at edge 3, and a fill writes
 +  // the TLB 4 edges before its response is sampled from an empty queue
@@ -334,7 +334,7 @@ index 6b85dc5..d2a5927 100644
  
    function void completion(bit [127:0] data, longint cycle);
 diff --git a/tb/tb_tests.svh b/tb/tb_tests.svh
-index 470a7fb..e05ec78 100644
+index 47b5854..4518040 100644
 --- a/tb/tb_tests.svh
 +++ b/tb/tb_tests.svh
 @@ -348,8 +348,9 @@ endtask
@@ -372,7 +372,7 @@ index 470a7fb..e05ec78 100644
    cycles(6000);
    env.event_hold = 1'b0;
    wait_idle(50_000);
-@@ -688,6 +690,7 @@ task automatic test_backpressure();
+@@ -751,6 +753,7 @@ task automatic test_backpressure();
      stimulus.send_page(stimulus.cold_page(stimulus.contexts[env.random.below(5)], 1'b0), 1'b1);
    stimulus.send_hits(100, 16'h0, 1'b0);
    wait_idle(200_000);
@@ -380,7 +380,7 @@ index 470a7fb..e05ec78 100644
  
    // Everything held at once, then released
    env.set_latency(5, 60);
-@@ -704,6 +707,35 @@ task automatic test_backpressure();
+@@ -767,6 +770,35 @@ task automatic test_backpressure();
    wait_idle(200_000);
  endtask
  
@@ -416,7 +416,7 @@ index 470a7fb..e05ec78 100644
  // ----------------------------------------------------------------------------
  // Fills against a stream of hits, one walk for each page
  // ----------------------------------------------------------------------------
-@@ -1215,3 +1247,392 @@ task automatic test_random();
+@@ -1325,3 +1357,392 @@ task automatic test_random();
    wait_idle(20_000);
    require_statuses(0, 7);
  endtask
