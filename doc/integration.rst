@@ -244,3 +244,68 @@ Liberty timing views for the slow and fast corners, the routed netlist, SPEF,
 the SDC of each mode, and the pin order. ``eco1`` awaits approval of the
 fault ordering it implies (a request merged by 2 MB region reports its own
 fault only after the first walk ends). ``eco2`` belongs to the next stepping.
+
+10. Fault ordering with ECO 1
+=============================
+
+With ECO 1 a miss can wait on a walk of its 2 MB region instead of starting
+its own walk at once. It waits when, at its merge step three cycles after
+acceptance, its GVA[47:21], PASID and DID equal those of a walk in flight
+whose guest walk has passed level 2, and no walk of its own page is in
+flight. When that walk ends, the waiting request is looked up
+again, misses, and starts its own walk. That walk usually finds the level-1
+guest table in the guest walk cache and reads only the level-1 guest entry
+and the final host translation, 1 to 5 reads instead of up to 24. Every
+request still receives the translation and the status it would receive
+without ECO 1. What changes is the order in which responses and fault
+records are delivered, and the latency of the waiting request. These orders
+are what the customer is asked to approve before ``eco1`` is taken.
+
+The outcomes at the ports are listed below for two requests A and B of one
+2 MB region, one PASID and one DID, to different pages, with B accepted while
+the walk of A is in flight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Case
+     - Without ECO 1
+     - With ECO 1
+   * - B accepted after the walk of A has passed guest level 2
+     - Two walks side by side. The responses of A and B leave in either
+       order.
+     - B's walk starts after A's walk has ended. B's response is delivered
+       after A's response.
+   * - As above, and B's own walk faults
+     - B's fault record and fault response may be delivered before A's
+       response.
+     - B's fault record and fault response are delivered after A's response,
+       and after A's fault record if A's walk faulted too.
+   * - As above, and A's walk faults
+     - B's walk does not depend on A's.
+     - B is looked up again after A's fault response, walks on its own and
+       receives its own translation or its own fault.
+   * - B accepted before the walk of A has passed guest level 2, B of
+       another PASID or DID, or a context with the guest stage disabled
+     - Two walks side by side.
+     - Unchanged, two walks side by side.
+   * - B of the same page as A
+     - B waits on A's walk.
+     - Unchanged, B waits on A's walk.
+
+B waits on one walk at most. When several walks of the region have passed
+level 2, B waits on the walk of its own page if there is one, otherwise on
+one of the others, and when it is looked up again it does not wait on a
+region walk a second time. Each faulting walk still gives exactly one fault
+record, carrying the GVA of the request that started it, so the number and
+the contents of the records do not change. The order of responses and
+records of requests that do not wait on each other stays free, as the
+Djembe-PTW Interface states.
+
+A request that waits on a region walk holds no walk slot. After that walk
+ends, it may still wait for a response credit before its own walk starts,
+for instance while the front end holds ``fe_rsp_ready`` low, and the busy
+slot count in STATUS can then read 0. With ECO 1, step 3 of the invalidation
+sequence of section 7.1 therefore also waits until the front end has
+received the response of every request that it had outstanding at step 1.

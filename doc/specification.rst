@@ -1412,7 +1412,40 @@ its page differs, and starts its own walk, which usually hits the guest walk
 cache and reads only the level-1 guest entry and the final host translation.
 Its fault, if any, is therefore reported after the first walk has finished,
 not in the order of arrival. The change is the region-qualified merge
-compare, about 60 cells.
+compare, about 80 cells.
+
+The region match is the one of section 3.2, made at L2 against the live
+slots and the allocating lookup. A slot's guest walk has passed level 2 from
+the walker step that gets a guest walk-cache hit, checks a guest level-2
+entry that points to a table, or finds a guest leaf at level 3 or 2, until
+the slot is allocated again. A walk with the guest stage disabled never
+passes level 2, and neither does the walk allocated by the lookup one stage
+ahead, so the region match through ``ahead_region_q`` never attaches. At L3
+the merge index is the lowest exact match if there is one, otherwise the
+lowest region match of a slot past level 2.
+
+Only a lookup from the front end attaches by region. A replay attaches only
+to a slot of its own page, so an attached request waits on one walk at most
+and then starts its own walk, as stated above. Without this rule a replay
+could attach again to another walk of the region that has passed level 2
+meanwhile, and a request could wait on several walks in turn. The rule takes
+one more input into the slot table, the replay flag of the lookup at L3.
+
+The order at the ports follows from the replay. The attached request's
+response is sampled after the response of the first requester of the slot it
+waited on, and its fault record, if its own walk faults, follows that
+response and the slot's own fault record. Every faulting walk still gives
+one fault record, so the number of records does not change. An attached
+request holds no slot while it waits. Once the slot is released its replay
+may wait for a response credit, and the busy slot count in STATUS can then
+read 0 before its walk has started.
+
+The merge logic alone, from the registered region and page matches and the
+level signals to the merge index and the merge decision, was synthesized at
+the slow corner for the base and for this revision. It has 68 cells in the
+base and 145 with ECO 1. The revision keeps the base's exact-match encoder
+and adds a second priority encoder over the region matches, whose index is
+taken when no slot matches exactly.
 
 14.3 ECO 2, no fill after invalidation
 --------------------------------------
@@ -1442,8 +1475,11 @@ message that a state does not expect as an error. The pipeline model covers
 L1 to L3 cycle by cycle, with the slot table, the replay queue, the response
 credits and the TLB port, and holds only the stalls and bypasses that
 section 3 states. Each model is set at the smallest size at which requests
-collide, listed below. ``make model`` runs both, at 8 threads, in about
-3 minutes, outside the continuous integration runs.
+collide, listed below. ``make model`` runs the message model, its ECO 1
+configuration and the pipeline model, outside the continuous integration
+runs. The times are the verifiers' own, from one ``make model`` with
+``MODEL_THREADS=4`` (the make file's default is 8 threads), except the ECO 2
+run.
 
 .. list-table::
    :header-rows: 1
@@ -1457,11 +1493,11 @@ collide, listed below. ``make model`` runs both, at 8 threads, in about
      - 3 requests, 2 slots, 3 pages in one TLB set of 2 ways and one 2 MB
        region, 2 replay entries, 2 credits, 2 AXI IDs, an event queue of 1
      - 6,079,430
-     - 171 s
+     - 196 s
    * - Message, ECO 1
      - as above, with the region merge of section 14.2
-     - 6,015,182
-     - run by hand
+     - 7,128,946
+     - 244 s
    * - Message, ECO 2
      - as above, with the no-fill flag of section 14.3
      - 18,483,178
@@ -1470,11 +1506,12 @@ collide, listed below. ``make model`` runs both, at 8 threads, in about
      - 2 slots, 3 pages, 2 ways, 2 replay entries, 6 credits, sweeps of 2
        clears
      - 672,660
-     - 12 s
+     - 24 s
 
-The ECO 2 run exceeds five minutes, so ``make model`` leaves it out, and the
-two ECO runs are made by hand with the revision switches of the message
-model. All four runs pass.
+The ECO 1 run is the message model with its switch ``REGION_ATTACH`` set,
+which ``model/model.mk`` writes into a copy under ``build/model``. The ECO 2
+run exceeds five minutes, so ``make model`` leaves it out, and it is made by
+hand with the switch ``NO_FILL_FLAG``. All four runs pass.
 
 15.2 Properties
 ---------------
@@ -1512,6 +1549,9 @@ The models rest on the choices below.
 * Two ways are the fewest in which one page can be held twice, and three
   pages in one set force a replacement. All pages lie in one 2 MB region, so
   the ECO 1 switch can attach by region.
+* Under the ECO 1 switch a lookup carries whether it is a replay, since only
+  a lookup from the front end attaches by region. The field is left
+  undefined without the switch, so the base run keeps its state count.
 * A walk is at most one table read and the leaf read, with each read carried
   by its AXI ID. This is enough for beats of different walks to meet and for
   a walk to be in flight across a table change.
@@ -1588,6 +1628,11 @@ fixed each and the test that now reaches each case are listed below.
 The models leave out the parts below, which the testbench covers instead.
 
 * They hold one TLB set and one domain, and invalidate by domain scope only.
+* The message model has one address space and one region, and a walk passes
+  level 2 with its table read. The PASID, DID and level conditions of the
+  region merge, the exact-first choice among several slots and the rule that
+  a request waits on one region walk at most are covered by the region tests
+  of the testbench.
 * They have no resets and no contexts, and a walk fault is one generic fault.
 * A walk is at most one table read and the leaf read, and only one table
   change is outstanding at a time.

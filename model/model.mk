@@ -4,7 +4,7 @@
 
 BUILD          ?= build
 MODEL_DIR      := $(BUILD)/model
-MODEL_NAMES    := ptw_message ptw_pipeline
+MODEL_NAMES    := ptw_message ptw_message_eco1 ptw_pipeline
 MODEL_CFLAGS   := -O2 -mcx16
 MODEL_THREADS  := 8
 
@@ -18,6 +18,14 @@ $(MODEL_DIR)/%.c: model/%.m
 	@command -v rumur > /dev/null || { echo "rumur not found (Debian package rumur)"; exit 1; }
 	@mkdir -p $(MODEL_DIR)
 	rumur --threads $(MODEL_THREADS) --output $@ $<
+
+# ECO 1 run: the message model with its region switch set
+$(MODEL_DIR)/ptw_message_eco1.c: model/ptw_message.m
+	@command -v rumur > /dev/null || { echo "rumur not found (Debian package rumur)"; exit 1; }
+	@mkdir -p $(MODEL_DIR)
+	sed 's/^\( *REGION_ATTACH *: *\)false;/\1true;/' $< > $(MODEL_DIR)/ptw_message_eco1.m
+	grep -q "REGION_ATTACH *: *true;" $(MODEL_DIR)/ptw_message_eco1.m
+	rumur --threads $(MODEL_THREADS) --output $@ $(MODEL_DIR)/ptw_message_eco1.m
 
 $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
 	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread

@@ -78,14 +78,17 @@ type
 
   PipeKind : enum { P_LOOKUP, P_PROBE, P_WRITE, P_DONE, P_CLEAR };
 
+  -- replayed tells a replay from a front-end lookup under the region switch,
+  -- since only a front-end lookup attaches by region
   PipeEntry : record
-    kind    : PipeKind;
-    request : Request;
-    slot    : SlotId;
-    hit     : boolean;
-    stale   : boolean;
-    way     : Way;
-    marked  : boolean;
+    kind     : PipeKind;
+    request  : Request;
+    slot     : SlotId;
+    hit      : boolean;
+    stale    : boolean;
+    way      : Way;
+    marked   : boolean;
+    replayed : boolean;
   end;
 
   -- stale is undefined for a fault response, which carries no translation
@@ -283,6 +286,9 @@ ruleset r : Request; p : Page do
     entry.request := r;
     entry.hit := false;
     entry.marked := false;
+    if REGION_ATTACH then
+      entry.replayed := false;
+    end;
     for w : Way do
       if tlb[w].valid & tlb[w].page = p then
         entry.hit := true;
@@ -308,6 +314,9 @@ ruleset r : Request do
     entry.request := r;
     entry.hit := false;
     entry.marked := false;
+    if REGION_ATTACH then
+      entry.replayed := true;
+    end;
     for w : Way do
       if tlb[w].valid & tlb[w].page = request[r].page then
         entry.hit := true;
@@ -362,10 +371,12 @@ begin
       end;
     end;
     if !found & REGION_ATTACH then
-      for s : SlotId do
-        if !found & slot_busy(s) & slot[s].past_l2 then
-          found := true;
-          target := s;
+      if !pipe[0].replayed then
+        for s : SlotId do
+          if !found & slot_busy(s) & slot[s].past_l2 then
+            found := true;
+            target := s;
+          end;
         end;
       end;
     end;
