@@ -4,7 +4,7 @@
 
 BUILD          ?= build
 MODEL_DIR      := $(BUILD)/model
-MODEL_NAMES    := ptw_message ptw_pipeline ptw_message_eco2
+MODEL_NAMES    := ptw_message ptw_message_eco1 ptw_pipeline ptw_message_eco2
 MODEL_CFLAGS   := -O2 -mcx16
 MODEL_THREADS  := 8
 
@@ -33,6 +33,14 @@ $(MODEL_DIR)/ptw_message_eco2.m: model/ptw_message.m
 	@mkdir -p $(MODEL_DIR)
 	sed -e 's/^\(  NO_FILL_FLAG  *:\) false;/\1 true;/' -e 's/^\(  PAGES  *:\) 3;/\1 2;/' $< > $@
 	grep -q '^  NO_FILL_FLAG  *: true;' $@ && grep -q '^  PAGES  *: 2;' $@
+
+# ECO 1 run: the message model with its region switch set
+$(MODEL_DIR)/ptw_message_eco1.c: model/ptw_message.m
+	@command -v rumur > /dev/null || { echo "rumur not found (Debian package rumur)"; exit 1; }
+	@mkdir -p $(MODEL_DIR)
+	sed 's/^\( *REGION_ATTACH *: *\)false;/\1true;/' $< > $(MODEL_DIR)/ptw_message_eco1.m
+	grep -q "REGION_ATTACH *: *true;" $(MODEL_DIR)/ptw_message_eco1.m
+	rumur --threads $(MODEL_THREADS) --output $@ $(MODEL_DIR)/ptw_message_eco1.m
 
 $(MODEL_DIR)/%: $(MODEL_DIR)/%.c
 	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
