@@ -303,19 +303,32 @@ include model/model.mk
 
 # The whole sign-off of the base and of each revision, with the release
 # bars, each followed by the project's own checks on that layout, and then
-# the hand-off views of all three. Every step runs, and the target fails if
-# any of them failed.
+# the hand-off views of all three. The sign-off runs follow one another,
+# while the revisions' layouts and proofs and the own checks run beside
+# them with their output in build/signoff_logs. Every step runs, and the
+# target fails if any of them failed.
 SIGNOFF_FLAGS ?= --release --record
+SIGNOFF_LOGS  := $(BUILD)/signoff_logs
 
 signoff:
+	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(MAKE) --no-print-directory final || status=1; \
+	( for revision in $(REVISIONS); do $(MAKE) --no-print-directory $$revision-layout || exit 1; done; \
+	  for revision in $(REVISIONS); do $(MAKE) --no-print-directory $$revision-equivalence $$revision-supply $$revision-frozen || exit 1; done \
+	) > $(SIGNOFF_LOGS)/revisions.log 2>&1 & revisions=$$!; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory check-own || status=1; \
+	$(MAKE) --no-print-directory check-own > $(SIGNOFF_LOGS)/check_own_base.log 2>&1 & own_base=$$!; \
+	wait $$revisions || status=1; \
+	grep -h '^eco_cones\|^eco_layout: \(added\|removed\|moved\|resized\|reused\|new\|after\)\|Verdict\|supply_wiring' $(SIGNOFF_LOGS)/revisions.log; \
+	own_revisions=""; \
 	for revision in $(REVISIONS); do \
-	    $(MAKE) --no-print-directory $$revision-layout $$revision-equivalence $$revision-supply || status=1; \
 	    signoff run signoff/$(TOP)_$$revision.toml $(SIGNOFF_FLAGS) || status=1; \
-	    $(MAKE) --no-print-directory check-own-$$revision || status=1; \
+	    $(MAKE) --no-print-directory check-own-$$revision > $(SIGNOFF_LOGS)/check_own_$$revision.log 2>&1 & own_revisions="$$own_revisions $$!"; \
+	done; \
+	for job in $$own_base $$own_revisions; do wait $$job || status=1; done; \
+	for name in base $(REVISIONS); do \
+	    echo "own checks, $$name:"; grep -hE '^[a-z_]+ .*(pass|FAIL)$$|not applicable' $(SIGNOFF_LOGS)/check_own_$$name.log; \
 	done; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
