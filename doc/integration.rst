@@ -75,9 +75,10 @@ no answer. After ``rst_n`` rises, the block clears its TLB and walk caches
 for 256 ``clk`` cycles, and ``fe_req_ready`` and ``inv_cmd_ready`` rise 259
 or 260 cycles after the pin. A core reset clears every register, so software
 writes the contexts again after it. The register ring answers status 1 for
-this walker until at most 80 ns after the later of the two resets ends. A ring reset
-of one walker drops every packet that passes its node, so the ring master
-must not count on an answer from any walker behind a node that is in reset.
+this walker until at most 80 ns after the later of the two resets ends. A
+ring reset of one walker drops every packet that passes its node, so the
+ring master must not count on an answer from any walker behind a node that
+is in reset.
 
 4. Port timing
 ==============
@@ -161,12 +162,14 @@ scan flop, and every clock gate is held open by ``scan_en``.
      - Content
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - ``clk``
-     - the core domain, stitched by location
+     - the core domain, stitched by clock-tree leaf and location
    * - ``scan_in[16]``, ``scan_out[16]``
      - ``ring_clk``
      - the ring node and the ring half of the register bridge
 
-Each core chain holds 709 or 710 flops and the ring chain 212.
+Each core chain holds 835 or 836 flops and the ring chain 212. In
+revision ``eco2`` the no-fill flops lengthen chains 4, 9 and 12 to 837 flops
+and chain 8 to 857 (section 9.7).
 
 Mode ``shift`` runs both clocks at 10 ns with ``scan_en`` high, and mode
 ``func`` requires ``scan_en`` low. The scan flops have only an inverted
@@ -224,26 +227,413 @@ block.
 8. Physical integration
 =======================
 
-The block is a 3:2 rectangle, wide east to west. Its planning size is
-260.3 um x 173.6 um of core and 264.7 um x 177.9 um of die, derived from 46%
-utilization in the Djembe-PTW Specification. The frozen size is derived in
-the same way from the synthesized netlist at RTL freeze, and each
-revision's LEF view gives it. Signals
-are routed on M1 to M7. M8 and M9 carry power only, and the block's supply pins are its M9
-straps. For IR analysis the SoC's bump array is taken as one VDD and one VSS
-bump every 50 um in each direction, each over a 16 um pad, feeding the M9
-strap segments under each pad. The block's static IR drop is held to 2% of
-the supply on each rail, and the SoC's own distribution adds its drop to
-that.
+The block is a 3:2 rectangle, wide east to west. Its die is 258.93 um x
+172.80 um around a core of 254.61 um x 168.48 um, sized at RTL freeze for
+46% utilization of the frozen netlist as derived in the Djembe-PTW
+Specification (section 10.1). Each revision's LEF view gives the same
+outline. Signal and clock nets are routed on M2 to M7, and M1 carries only
+cell pins and rails. M8 and M9 carry power only, and the block's supply pins
+are its M9 straps. For IR analysis the SoC's bump array is taken as one VDD
+and one VSS bump every 50 um in each direction, each over a 16 um pad that
+feeds the M9 straps of its net under it (Djembe-PTW Specification, section
+11). The block's static IR drop is held to 2% of the supply on each rail,
+and the SoC's own distribution adds its drop to that.
 
 9. Hand-off views
 =================
 
-Each revision (base, ``eco1`` and ``eco2``) is handed over as GDS, LEF,
-Liberty timing views for the slow and fast corners, the routed netlist, SPEF,
-the SDC of each mode, and the pin order. ``eco1`` awaits approval of the
-fault ordering it implies (a request merged by 2 MB region reports its own
-fault only after the first walk ends). ``eco2`` belongs to the next stepping.
+Each revision is handed over as one folder of views, written from its routed
+database by ``make handoff-base``, ``make handoff-eco1`` or
+``make handoff-eco2`` into ``build/handoff/<revision>``. ``make handoff``
+builds all three, and a revision whose routed database is missing fails. The
+same target reads every view back and fails on any error (section 9.8). The
+views are build output and are not kept in the repository. The figures of
+this section come from the hand-off run of the base layout that was signed
+off in run r07, and from that sign-off run where they say so.
+
+9.1 Files
+---------
+
+The files of a revision are listed below, with their sizes for the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - File
+     - Content
+     - Size (base)
+   * - ``djembe_ptw.gds``
+     - Final layout, one top cell ``djembe_ptw``. The SRAM macros appear as
+       their LEF pins and obstructions, since the kit has no drawn layout of
+       them.
+     - 82.9 MB
+   * - ``djembe_ptw.lef``
+     - Abstract of class BLOCK, 258.93 um x 172.80 um, with the signal pins
+       at the die edge, VDD and VSS as M9 straps, and obstructions on every
+       layer in use
+     - 2.0 MB
+   * - ``djembe_ptw.v``
+     - Routed netlist without fill, decap and tap cells, 49,025 instances
+       (nine of them SRAM macros)
+     - 6.7 MB
+   * - ``djembe_ptw.pg.v``
+     - Routed netlist of every placed cell with its supply connections,
+       167,785 instances (118,760 of them fill, decap and tap cells)
+     - 16.0 MB
+   * - ``djembe_ptw_slow.lib``, ``djembe_ptw_fast.lib``
+     - Liberty timing views at SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
+       libraries ``djembe_ptw_slow`` and ``djembe_ptw_fast``, cell
+       ``djembe_ptw``
+     - 2.1 MB, 2.2 MB
+   * - ``djembe_ptw_slow.spef``, ``djembe_ptw_fast.spef``
+     - Parasitics of the routed signal nets, extracted with the kit's rules
+     - 96.5 MB each
+   * - ``djembe_ptw_func.sdc``, ``djembe_ptw_shift.sdc``
+     - Constraints of the functional and scan shift modes, each flattened
+       into one file from the mode's constraint files
+     - 0.4 MB each
+   * - ``djembe_ptw.pins``
+     - Pin order (section 9.2)
+     - 56 kB
+   * - ``MANIFEST.sha256``
+     - SHA-256 checksum of each file above
+     - 1 kB
+
+Times and loads in the Liberty views and the constraints are in ps and fF,
+the kit's units. The SPEF files give ns, pF and ohms. The kit's extraction
+rules hold one model for every corner, as at sign-off, so the slow and the
+fast SPEF hold the same parasitics.
+
+The timing views were written one corner at a time, each in its own run, from
+the functional constraints without the drivers on the ports, because a
+driver on the clock port would be counted into every arc. ``scan_en`` was
+left free, so that the views also hold the checks and arcs of the scan ports
+for shift at the top. Both views hold the same 1,250 arcs, counted by pin
+pair and kind. The 106 pins without an arc are the 31 constant AXI4 outputs
+and the 75 request and command inputs that the block never reads.
+
+9.2 Pin order
+-------------
+
+The pin order file lists every signal pin of the abstract, one per line,
+in the columns below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Meaning
+   * - ``edge``
+     - ``west``, ``north``, ``east`` or ``south``
+   * - ``order``
+     - Position along the edge, from 1, counted from south to north on the
+       west and east edges and from west to east on the north and south edges
+   * - ``name``
+     - Port name, one bit per line
+   * - ``layer``
+     - Metal layer of the pin
+   * - ``x``, ``y``
+     - Pin centre in um from the die origin
+
+The pins of the base lie on the edges as listed below. The supply pins are
+not edge pins and are given in section 9.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 15 60
+
+   * - Edge
+     - Pins
+     - Layers
+     - Ports
+   * - west
+     - 326
+     - M4, M6
+     - front-end request and response, invalidation command
+   * - north
+     - 187
+     - M5
+     - event record, ``clk`` (at the middle of the edge), ``rst_n``,
+       ``ring_rst_n``, ``ring_clk``, register ring, scan
+   * - east
+     - 338
+     - M4, M6
+     - AXI4 read address and read data
+   * - south
+     - 0
+     -
+     -
+
+9.3 Clocks and resets
+---------------------
+
+The timing views give each clock's tree inside the block as clock tree path
+arcs, and every check and output delay against the clock pin. The table
+below lists the tree delays at zero input slew (the shorter of the rise and
+fall delays of the minimum arc and the longer of the maximum arc) and the
+minimum period that the views hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Clock
+     - Tree delay at SS, min and max
+     - Tree delay at FF, min and max
+     - Minimum period at SS
+     - Minimum period at FF
+   * - ``clk``
+     - 172 ps, 249 ps
+     - 104 ps, 151 ps
+     - 1,037 ps
+     - 586 ps
+   * - ``ring_clk``
+     - 71 ps, 83 ps
+     - 43 ps, 49 ps
+     - 758 ps
+     - 381 ps
+
+The sign-off run r07 measured the mean arrival of ``clk`` at the block's
+registers as 227.2 ps after the pin at SS and 131.8 ps at FF. The SoC's
+spine must deliver ``clk`` so that this mean arrival lines up with the
+neighbours' registers (section 2).
+
+``rst_n`` and ``ring_rst_n`` enter reset synchronizers only. The
+constraints bound each by a maximum delay of one core period that leaves out
+clock latency, with no hold check. A Liberty view cannot hold that
+exception, so its setup checks on the two resets count the clock latency.
+On the base they read 69 ps more slack than the netlist under the block's
+bound at SS and 43 ps more at FF. The top must set the same bound on the
+paths to these pins.
+
+9.4 Port budgets
+----------------
+
+The flat constraints give every port delay against the clock arrival at one
+register clock pin of the block (``-reference_pin``), which stands for the
+mean arrival of that clock at the block's registers. The pin was chosen
+with both corners loaded, as the register nearest the mean at every corner.
+For the base it is
+``u_walker.g_state[15].state_bank_q[82]$_SDFF_PP0_/CLK`` for ``clk`` and
+``u_ring_node.request_data[20]$_DFFE_PP_/CLK`` for ``ring_clk``. The
+sign-off picks the nearest register at each corner by itself, so port
+slacks timed with these files differ from the sign-off's by up to 0.95 ps at
+SS and 0.40 ps at FF. Paths from inputs read looser and paths to outputs
+tighter.
+
+The worst port slacks of the base in the functional mode, timed with the
+hand-off netlist, constraints and parasitics, are listed below. Each is the
+worst slack over the endpoints whose worst path starts or ends at a port of
+the interface.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Interface
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - Front end
+     - 116.5 ps
+     - 56.2 ps
+     - 361.7 ps
+     - 22.5 ps
+   * - Invalidation
+     - 100.0 ps
+     - 64.3 ps
+     - 337.6 ps
+     - 24.4 ps
+   * - Event
+     - 103.8 ps
+     - 69.7 ps
+     - 319.7 ps
+     - 31.4 ps
+   * - AXI4 read
+     - 70.0 ps
+     - 67.3 ps
+     - 252.5 ps
+     - 24.5 ps
+   * - Register ring
+     - 5,455.0 ps
+     - 48.3 ps
+     - 5,719.8 ps
+     - 15.6 ps
+   * - Scan
+     - 206.8 ps
+     - 37.5 ps
+     - 355.7 ps
+     - 12.5 ps
+
+At the top the block is timed through its Liberty views, with port delays
+counted from the clock edge at the block's pins. Timed so in a top of one
+instance, the views of the base read each port's slack at most 0.19 ps
+looser and up to 17.8 ps tighter than the netlist under the same
+constraints. The largest difference is the hold check of ``axi_rresp[0]``
+at SS, whose pin fans out to paths of different delay, while a view holds
+one arc for each pin and clock edge.
+
+9.5 Power and supply
+--------------------
+
+VDD and VSS are the block's M9 straps, 32 for each net, 1.6 um wide and
+running the height of the core. Each net's straps lie at an 8 um pitch, and
+the two nets alternate 4 um apart. The sign-off run r07 measured the figures
+below for the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Power on the workload test, typical corner
+     - 83.8 mW
+   * - of which the nine SRAM macros, at the specification's 6 mW and 3 mW
+     - 74.0 mW
+   * - of which leakage
+     - 1.2 mW
+   * - Static IR drop on VDD, bumps as in section 8
+     - 1.28% (9.0 mV)
+   * - Static IR drop on VSS, bumps as in section 8
+     - 1.85% (12.9 mV)
+
+The SoC's own drop adds to the block's, and the two together must stay
+within the budget that the SoC assigns to its levels.
+
+9.6 Figures that rest on typical-only views
+-------------------------------------------
+
+The SRAM macros ``fakeram_256x128`` and ``fakeram7_64x256`` have typical
+Liberty views only. The sign-off and every hand-off step use them at both
+corners, with their cell delays derated by 10% where the standard cells take
+5%. The figures below are therefore estimates.
+
+* Timing of every path into and out of the macros inside the block, and the
+  minimum periods of the timing views (section 9.3), which cover those
+  paths. In the base no input reaches a macro pin and no output is reached
+  from one, so the port slacks of section 9.4 and the port arcs of the views
+  do not rest on them.
+* The macros' share of the power in section 9.5, which is the
+  specification's figure and not a view's, and the IR drop that follows
+  from it.
+
+9.7 Revisions
+-------------
+
+Each ECO is a script on the routed base of run r07 with macros, clock tree,
+power grid and pins frozen. Pins, outline, clock tree and power grid are
+therefore the same in all three revisions. The frozen table of each
+revision's sign-off configuration and the supply wiring check
+(``make ecoN-supply``) compare them with the base. The netlists, GDS,
+parasitics, timing views and constraint files change with the cells of the
+ECO. The differences between the revisions are listed below.
+Cell counts are those of the layout step of each revision against the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Item
+     - base
+     - ``eco1``
+     - ``eco2``
+   * - Change
+     - netlist frozen at 24 walk slots
+     - a miss to the same 2 MB region, PASID and domain attaches to a slot
+       whose guest walk has passed level 2 (merge compare, Djembe-PTW
+       Specification, section 14.2)
+     - an invalidation accepted during walks sets a per-slot no-fill flag
+       that holds the SRAM write enables low (Djembe-PTW Specification,
+       section 14.3)
+   * - Cells added
+     - none
+     - 293 (277 of the edit and 16 of the timing repair), no flop among
+       them
+     - 127 (the edit's 24 no-fill flops and 100 gates, and 3 cells of the
+       timing repair)
+   * - Cells removed
+     - none
+     - 215
+     - 20
+   * - Cells resized in place
+     - none
+     - 391
+     - 28
+   * - Spare gates reused
+     - none
+     - 48
+     - 21
+   * - Scan chains
+     - 0 to 15 of 835 or 836 flops, 16 of 212
+     - as the base
+     - chains 4, 9 and 12 of 837 flops and chain 8 of 857, each new flop on
+       an existing ``clk`` leaf, others as the base
+   * - Pins, outline, clock tree, power grid
+     - as frozen
+     - as the base
+     - as the base
+   * - Status
+     - signed off in run r07
+     - awaits approval of the fault ordering it implies (section 10)
+     - belongs to the next stepping
+
+The sign-off figures of the revisions themselves are recorded with their
+runs, r08 for ``eco1`` and r09 for ``eco2``, which are being written. The
+figures of this section are those of the base only.
+
+9.8 Read-back
+-------------
+
+``make handoff-<revision>`` reads its views back once they are written, and
+fails on any error, including a check that cannot run. The checks and the
+results of the base are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Check
+     - Condition
+     - Base
+   * - Abstract and timing views in OpenROAD, in a top of one instance
+     - Class BLOCK at the frozen outline, the pin order equal to the
+       abstract's pins in layer and centre, both views with the same arcs,
+       every pin linked, every output's clock-to-output shorter at FF than
+       at SS
+     - 851 pins linked, 263 outputs faster at FF
+   * - Netlist, constraints and parasitics in OpenSTA at SS and FF, in both
+       modes
+     - GDS and DEF equal to the sign-off's inputs, every loaded net
+       annotated, every sign-off endpoint timed, port paths within 3 ps of
+       the sign-off's slack, other paths within 0.05 ps
+     - 57,452 endpoints, ports within 0.95 ps at SS and 0.40 ps at FF,
+       others within 0.001 ps
+   * - Timing views against the netlist at the ports, SS and FF
+     - No port slack more than 1 ps looser than the netlist's, nor more than
+       25 ps tighter, the two resets aside (section 9.3)
+     - 0.19 ps looser and 17.8 ps tighter at most
+   * - GDS in KLayout
+     - One top cell ``djembe_ptw``, bounding box equal to the die at the
+       origin
+     - 258.930 um x 172.800 um
+   * - Checksums
+     - Every file equal to its manifest entry after the read-back
+     - pass
+
+The 3 ps on port paths allows for the reference register of section 9.4.
+Paths between registers read the same views and parasitics as the sign-off
+and differ only by rounding. The hand-off of the base took 266 s on four
+threads.
+
+``make handoff-fails`` gives each read-back a bad input (the GDS of a cell
+library, a fast view copied from the slow one, and front-end budgets 4 ps
+longer than the specification's) and passes only if each check rejects it.
+It was run on the views of the base layout built before run r07, where every
+check rejected its fault, and has not been run on the views of run r07.
 
 10. Fault ordering with ECO 1
 =============================
@@ -252,10 +642,10 @@ With ECO 1 a miss can wait on a walk of its 2 MB region instead of starting
 its own walk at once. It waits when, at its merge step three cycles after
 acceptance, its GVA[47:21], PASID and DID equal those of a walk in flight
 whose guest walk has passed level 2, and no walk of its own page is in
-flight. When that walk ends, the waiting request is looked up
-again, misses, and starts its own walk. That walk usually finds the level-1
-guest table in the guest walk cache and reads only the level-1 guest entry
-and the final host translation, 1 to 5 reads instead of up to 24. Every
+flight. When that walk ends, the waiting request is looked up again, misses,
+and starts its own walk. That walk usually finds the level-1 guest table in
+the guest walk cache and reads only the level-1 guest entry and the final
+host translation, 1 to 5 reads instead of up to 24. Every
 request still receives the translation and the status it would receive
 without ECO 1. What changes is the order in which responses and fault
 records are delivered, and the latency of the waiting request. These orders
@@ -297,7 +687,7 @@ the walk of A is in flight.
 B waits on one walk at most. When several walks of the region have passed
 level 2, B waits on the walk of its own page if there is one, otherwise on
 one of the others, and when it is looked up again it does not wait on a
-region walk a second time. Each faulting walk still gives exactly one fault
+region walk a second time. Each faulting walk still gives one fault
 record, carrying the GVA of the request that started it, so the number and
 the contents of the records do not change. The order of responses and
 records of requests that do not wait on each other stays free, as the
@@ -305,7 +695,7 @@ Djembe-PTW Interface states.
 
 A request that waits on a region walk holds no walk slot. After that walk
 ends, it may still wait for a response credit before its own walk starts,
-for instance while the front end holds ``fe_rsp_ready`` low, and the busy
+for example while the front end holds ``fe_rsp_ready`` low, and the busy
 slot count in STATUS can then read 0. With ECO 1, step 3 of the invalidation
 sequence of section 7.1 therefore also waits until the front end has
 received the response of every request that it had outstanding at step 1.

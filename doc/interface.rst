@@ -904,6 +904,16 @@ below.
    * - A request that attached to a walk that faults
      - It is replayed, misses and walks again. Each faulting walk gives its
        own fault record, so one page can give several records.
+   * - A miss from the front end to the 2 MB region, PASID and DID of a
+       walk in flight whose guest walk has passed level 2, with no walk of
+       its own page in flight, in revision ``eco1`` only
+     - It attaches to that walk, and when the walk ends it is replayed,
+       misses and starts its own walk. Its response follows the response of
+       the request that started that walk. If its own walk faults, its fault
+       record follows that response and that walk's fault record, if there
+       is one. A replay attaches only to a walk of its own page, so a
+       request waits on one region walk at most. In the base and in ``eco2``
+       the two requests walk side by side and their order is free.
    * - A request that attached to a walk in flight when a command was
        accepted, in revision ``eco2``
      - It is replayed when that walk ends, misses and starts a new walk, to

@@ -240,3 +240,416 @@ reason why the third remains.
        new free in that cycle, and in every other cycle the two agree.
      - None. It stays a survivor, because no check written from the
        interface can tell the two apart.
+
+6. Revision eco1
+================
+
+Revision ``eco1`` attaches a miss to a walk of its 2 MB region (Specification
+14.2). ``make eco1-source`` applies ``eco/eco1.patch`` to a copy of the RTL,
+the testbench and the design description, and its bench keeps the twelve
+base runs. The bench takes at most twelve runs, so the region tests share the
+fourth run, ``+test=fill_race,region_merge +seed=4``, and follow the
+fill-race test in it. Each region test can also run alone under its own
+``+test`` argument, and ``region_merge`` runs them all in the order of the
+table below. Every case walks a 2 MB region that no walk cache holds yet,
+with no backpressure and a fixed read latency of 40 cycles, so that the step
+a walk has reached is seen at the read port.
+
+6.1 Region tests
+----------------
+
+The region tests are listed below. Integration refers to the Djembe-PTW
+Integration Notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Test
+     - What it checks
+     - Rules
+   * - ``region_level2``
+     - A second request to the region of a walk, sent back to back after
+       the walk's level 4, level 3 and level 2 guest reads (data not yet
+       back), in a guest-only context and in a host-only context, starts its
+       own walk. This is seen as the level 3 guest line read twice, or as its
+       first host read before the first response. Sent once the level 2
+       entry was checked, or after the first read of a walk that hit the
+       guest walk cache, it waits. It then has no level 3 read of its own,
+       and its level 1 read and its response follow the first response. The
+       cases before and after level 2 are repeated with the first walk in
+       each of the 24 slots (23 for the case before), the slots below it
+       held by walks of an absent context whose fault records wait behind a
+       held event port, and the walk's read ID is checked against the slot.
+     - Specification 14.1, 14.2
+   * - ``region_space``
+     - After the first walk has passed level 2, requests of the same region
+       under another PASID of the domain and under another domain walk at
+       once (first read before the first response), while a request of the
+       same address space waits.
+     - Specification 14.2
+   * - ``region_exact_first``
+     - Two walks of one region, both past level 2, the lower slot with the
+       longer walk. A request for the upper slot's page is answered after
+       that walk and before the lower slot's walk ends, and its page is
+       walked once.
+     - Specification 3.2, 14.1
+   * - ``region_fault_order``
+     - The attached request's own walk faults (guest level 1 entry not
+       present), with the first walk clean and with it faulting too. Its
+       response and its fault record come after the first response and
+       after the first walk's fault record. One walk from the top.
+     - Specification 14.2, Integration 10
+   * - ``region_fault_replay``
+     - The first walk faults after level 2. The request attached by region
+       is replayed, walks on its own from the guest walk cache and gets its
+       translation after the fault response. A request attached exactly to
+       the faulting walk walks again and gives a second fault record.
+     - Specification 3.2, 14.2
+   * - ``region_replay_walk``
+     - The attached request waits on the lower of two region walks, which
+       ends first. Its replay starts its own walk while the other walk still
+       runs, so a replay never attaches by region.
+     - Specification 14.2
+   * - ``region_drain``
+     - Four responses held at the port and the front end idle. After the
+       first walk's response the attached request's replay finds no credit,
+       and STATUS reads 0 busy slots before its walk has started. Its walk
+       follows once the port is released.
+     - Integration 10
+
+The checks of section 3 still act in every run of the revision, and so do
+the base checks of each test, for example one walk per page in the
+fill-race test, the read counts of Specification 3.3, the 5-cycle hit bound
+and the invalidation order.
+
+6.2 Runs against other RTL
+--------------------------
+
+Each RTL below was run with the revision's testbench as
+``+test=region_merge +seed=13``, unless another run is named, before the
+every-slot cases of ``region_level2`` were added. The results are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RTL
+     - Result
+   * - ``eco1`` patch
+     - ``BENCH PASS``
+   * - Base, without the region merge
+     - ``BENCH FAIL``, 11 errors: ``region_level2`` at the steps that attach
+       (3), ``region_space`` (1), ``region_fault_order`` (4),
+       ``region_fault_replay`` (1), ``region_drain`` (2)
+   * - ``eco1`` without the replay condition (the trial patch of run r05)
+     - ``BENCH FAIL``, 1 error in ``region_replay_walk``
+   * - ``eco1`` with the merge index taken from the region matches alone
+     - ``BENCH FAIL``, 1 error in ``+test=region_exact_first +seed=13``,
+       where the request waited on the lower slot
+
+6.3 Results
+-----------
+
+The figures below come from the run ``function_eco1`` (``make
+function-eco1``), the sign-off command with the groups lock, design, bench,
+coverage and mutants on the revision's patched sources. All 12 runs passed,
+and together they took 20.1 s of simulation. The workload run measured a
+lookup rate of 100% and a longest hit latency of 5 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Measured
+     - Bar
+   * - Line coverage
+     - 100% (1,236 of 1,236)
+     - at least 90%
+   * - Branch coverage
+     - 99.8% (549 of 550)
+     - at least 90%
+   * - Mutants of all modules caught
+     - 96.7% (29 of 30)
+     - at least 85%
+   * - Mutants of control logic caught
+     - 100% (20 of 20)
+     - at least 70%
+
+The one branch not reached is the ``else`` at ``rtl/ptw_ring_node.sv`` line
+167, as in the base. One more mutant of the draw was proved equivalent and
+replaced.
+
+In the revision's first function run, three mutants in the new logic
+survived. They were an index step of the region encoder inverted (22),
+slot 4's level signal not cleared at allocation (102) and slot 19's level
+signal inverted in the walker step (104). The every-slot cases of
+``region_level2`` were written for them, and in ``function_eco1`` the run
+``+test=fill_race,region_merge +seed=4`` catches all three.
+
+The mutant not caught is listed below. It stays in as a miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - No.
+     - Change
+     - Why no test catches it
+   * - 13
+     - The clock gate of context 11's guest root word takes the inverted
+       clock, so a write to that word lands half a cycle early.
+     - It changes only which value a walk reads from a context written in
+       the same cycle, which Interface 6.1 leaves free, so no bench from the
+       ports can see it (section 5).
+
+6.4 Region merges in the core reset run
+---------------------------------------
+
+The trial patch of run r05, with the second encoder and without the replay
+condition, gave 3,329 region merges in ``+test=core_reset +seed=5``. To
+explain them, that run was repeated at 1.111 ns with an analysis monitor
+bound into the design, which is not part of the project. The monitor counted
+the merges taken by region match alone, recorded the L3 pass of each, and
+followed every request so merged up to its response. The trial patch gave
+the same 3,329 merges with the base testbench and with the revision's
+testbench, which leaves this test unchanged. The counts are compared with
+those of the ``eco1`` patch below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Trial patch
+     - ``eco1`` patch
+   * - Region merges
+     - 3,329
+     - 653
+   * - of front-end lookups
+     - 7
+     - 653
+   * - of replays
+     - 3,322
+     - 0
+   * - Requests merged
+     - 413
+     - 653
+   * - Merges in the region of the every-set pages
+     - 3,315
+     - 648
+   * - Mean wait from the first merge to the response
+     - 808 cycles
+     - 613 cycles
+   * - Longest wait
+     - 2,027 cycles
+     - 1,418 cycles
+   * - End of the run (base 127 us)
+     - 134 us
+     - 127 us
+
+Nearly all merges fell in one region (DID 0x0011, PASID 0x00100,
+GVA[47:21] 0x0c9a7c0), which holds the 256 pages, one for each set, that the
+test requests back to back after each core reset. Such a burst fills all 24
+slots before any walk passes guest level 2. The next misses park until a
+slot is free, and the replay queue then holds the front end off. Under the
+trial patch each parked request that was replayed found another walk of the
+region past level 2 and attached to it, and after that walk it was replayed
+and attached again. Of the 413 requests, 357 were merged 7 times or more,
+one of them 22 times.
+
+None of the merges changed an outcome. All 413 requests were answered with
+status 0 and the reference model's translation, and the scoreboard took no
+earlier view of memory. Between each request's first region merge and its
+response there was no page-table change, no context write, no accepted
+invalidation and no core reset, so a walk started at once, as in the base,
+would have read the same entries. No region merge went to a slot whose walk
+had already faulted, and no merged request was dropped by a core reset. Only
+the order and the latency changed.
+
+The chained merges differ from Specification 14.2, under which the attached
+request starts its own walk after the first one. The ``eco1`` patch
+therefore lets only a front-end lookup attach by region, and
+``region_replay_walk`` checks it (the trial patch fails it). With the patch
+every merged request was merged once and answered with status 0, and no
+change fell in its window. The other eleven base runs have 0 to 13 region
+merges each with the patch. In one of them (``+test=random +seed=10``) an
+invalidation was accepted between a request's region merge and its response,
+with no table change, and the request got its translation.
+
+7. Revision eco2
+================
+
+Revision ``eco2`` sets a no-fill flag on each walk in flight when an
+invalidation is accepted (Specification 14.3). ``make eco2-source`` applies
+``eco/eco2.patch`` to a copy of the RTL, the testbench and the design
+description. The revision's bench keeps the twelve base runs but
+``+test=invalidate +seed=12``, whose place ``+test=no_fill +seed=12`` takes.
+
+7.1 No-fill run
+---------------
+
+``+test=no_fill +seed=12`` runs the parts listed below. Each part sends each
+page once, so that every request owns its walk, and the scoreboard then
+requires every request pending at a command's acceptance to be answered
+before the completion record is offered. The attached part lifts that rule
+while it runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Part
+     - What it checks
+     - Rules
+   * - window
+     - A command of another domain (DID 0x0055) at every edge around the
+       allocation and the TLB write of a guest-only walk, at a read latency
+       of 3 cycles. The walk must fill exactly when the command is accepted
+       before edge 3, or at the TLB write edge or later, which is seen as a
+       hit or a new walk on the next lookup. Five timings must each be
+       reached: the edge before the allocation, the allocation edge, 1 to 5
+       edges before the write, 0 to 2 edges after it, and after the release.
+     - Specification 14.3 (flag set and clear edges, outcome table)
+   * - walk cache
+     - A walk's level 2 guest entry is changed just after the walk has read
+       it, and a command of the walk's domain follows at twelve successive
+       delays. The page and a page of the same 2 MB region (guest walk cache
+       set 0) must then return the new translation. Then an entry of the
+       scope in the last set (255) must be cleared by the sweep, so its page
+       walks again with 4 reads.
+     - Specification 5, 14.3 (walk-cache fill dropped when the sweeps
+       start), Interface 6.2 without exception
+   * - in flight
+     - A nested walk inside the scope reads its level 2 guest entry, the
+       entry changes, four walks of other domains start, and the command
+       follows. After the completion, a region neighbour of the nested walk
+       outside the scope takes 24 reads and those of the guest-only walks 4
+       (no walk-cache fill). The neighbour inside the scope hits no guest
+       walk-cache entry and gets the new translation, and every walked page
+       walks again.
+     - Interface 6.2 (walk in flight at acceptance), Specification 14.3
+       (completion waits for flagged responses)
+   * - attached
+     - Three pages with four requests each, the command 5 cycles after the
+       last acceptance. Every page's level 1 line is read exactly twice, and
+       the page hits afterwards.
+     - Interface 6.1 (request attached to a flagged walk), Specification
+       14.3
+   * - back to back
+     - Two commands queued together. Walks started before the first, and
+       walks started after it that are still in flight when the second is
+       accepted, must all walk again. The second group must be flagged by the
+       second command.
+     - Specification 14.3 (command right after a completion)
+   * - backpressure
+     - Four walks at a read latency of 400 cycles end after the TLB sweep,
+       with ``fe_rsp_ready`` held low. STATUS must show no busy slot and the
+       command active, and no completion may be offered until the held
+       responses are sampled.
+     - Specification 14.3 (flagged response marked at L3), 15.4 (case 5)
+   * - counters
+     - LOOKUPS and FAULTS against the scoreboard, walks within misses.
+     - Interface 5.3
+   * - reset
+     - A core reset with six flagged walks and the command pending.
+       Afterwards every page walks once and then hits, and a new command
+       flags the walks in flight again.
+     - Specification 8.2, 14.3
+
+7.2 Base runs under the revision's reference
+--------------------------------------------
+
+The scoreboard of the revision predicts ``eco2`` in every run, with the
+changes below.
+
+* Every completion retires the covered table changes made before its
+  command's acceptance, not only a completion after drained walks, so an old
+  translation after any completion is an error (Interface 6.2).
+* A response to a request that was pending at some command's acceptance does
+  not make its page a certain hit, because its walk may have been flagged.
+* The event fairness check of ``+test=backpressure`` sends its faults after
+  the command is accepted, so that they are not flagged and the completion
+  may follow at most one waiting fault (Interface 3.4).
+
+``+test=backpressure`` also gains one check. With ``axi_arready`` held low
+and the AR queue full behind twelve walks, two walks with both stages
+disabled, in slots 12 and 16, must both be answered within 400 cycles
+(Interface 3.5). It was written for two mutants that survived the
+revision's draw, a slot-12 read-step term stuck at 1 in the walker and bit 4
+of the completion index stuck at 0 in the slot table's guard. Both fail it
+in a separate simulator build, and the ``eco2`` RTL passes it.
+
+7.3 Runs against RTL with one part of the change removed
+--------------------------------------------------------
+
+The revision's bench was run in a separate simulator build on the base RTL
+and on six copies of the ``eco2`` RTL, each with one part of the change
+removed. ``+test=no_fill`` failed on every one of them, with the first
+error listed below. ``+test=invalidate +seed=2``, ``+test=random +seed=10``
+and ``+seed=11``, ``+test=backpressure +seed=3`` and ``+test=workload
++seed=9`` passed on all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - RTL
+     - First error of ``+test=no_fill``
+   * - Base
+     - window: command 3 edges after acceptance, lookup afterwards a hit
+       instead of a walk
+   * - Flag not set at allocation
+     - window: the same trial
+   * - Walk-cache fill not dropped
+     - walk cache: old translation after completion
+   * - Flagged response not marked
+     - backpressure: completion offered before the held responses
+   * - Walker fills not gated
+     - walk cache: old translation after completion
+   * - Completion not held
+     - back to back: completion before a response of a flagged walk
+   * - TLB write not gated
+     - window: lookup a hit instead of a walk
+
+7.4 Results
+-----------
+
+The figures below come from the run ``function_eco2`` (``make
+function-eco2``) of the rebased patch, the sign-off command with the groups
+lock, design, bench, coverage and mutants on the revision's patched sources.
+All 12 runs passed, and together they took 23.3 s of simulation. The
+workload run measured a lookup rate of 100% and a longest hit latency of 5
+cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Measured
+     - Bar
+   * - Line coverage
+     - 100% (1,242 of 1,242)
+     - at least 90%
+   * - Branch coverage
+     - 99.8% (550 of 551)
+     - at least 90%
+   * - Mutants of all modules caught
+     - 96.7% (29 of 30)
+     - at least 85%
+   * - Mutants of control logic caught
+     - 100% (20 of 20)
+     - at least 70%
+
+The one branch not reached is the ``else`` at ``rtl/ptw_ring_node.sv`` line
+167, as in the base. One more mutant of the draw was proved equivalent and
+replaced. Of the two mutants behind the check of section 7.2, the read-step
+term (93) is caught by ``+test=axi_errors +seed=8`` and the completion index
+(109) by ``+test=backpressure +seed=3``. No mutant of the draw falls in the
+no-fill logic, and the RTL copies of section 7.3 stand in for that.
+
+The mutant not caught is survivor 13, the same as in the base and in
+``eco1``. It stays in as a miss for the reason given in section 6.3.

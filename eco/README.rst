@@ -6,12 +6,13 @@
 Djembe-PTW changes
 ==================
 
+1. Revisions
+============
+
 Each revision after the base is one patch of its RTL and testbench changes,
-for ``patch -p1`` from the project's root. ``make eco1-source`` and
-``make eco2-source`` apply a patch to a copy of ``rtl/``, ``tb/`` and
-``design.json`` under ``build/eco1/source`` or ``build/eco2/source`` and
-write ``build/eco1/design.json`` or ``build/eco2/design.json`` with the
-copy's paths. The base sources are never changed by a revision.
+for ``patch -p1`` from the project's root. The base sources are never
+changed by a revision, so that make still rebuilds the base's routed
+database from them. The revisions are listed below.
 
 =========  =====================  ==============================================
 Revision   Patch                  Change
@@ -19,3 +20,85 @@ Revision   Patch                  Change
 eco1       ``eco1.patch``         merge by 2 MB region (specification 14.2)
 eco2       ``eco2.patch``         no fill after invalidation (specification 14.3)
 =========  =====================  ==============================================
+
+Both revisions start from the routed base independently. Macros, clock tree,
+power grid, pins and outline stay as they are, and each revision adds or
+moves at most 300 cells.
+
+2. Flow of a revision
+=====================
+
+A revision is built by the make targets below, in this order. N stands for
+the revision, 1 or 2, and every output lies under ``build/ecoN``. A target
+first runs the steps before it whose inputs have changed.
+
+=========================  ====================================================
+Make target                Step
+=========================  ====================================================
+``ecoN-source``            copy ``rtl/``, ``tb/`` and ``design.json`` to
+                           ``build/ecoN/source``, apply the patch to the copy
+                           and write ``build/ecoN/design.json`` with the
+                           copy's paths
+``ecoN-synth``             synthesize the patched copy with the base's script
+                           and settings
+``ecoN-edit``              copy the routed base, then find the edit with
+                           ``flow/eco_cones.py`` and write it as an odb script
+``ecoN-layout``            apply the edit to the copy of the base with
+                           ``flow/eco_layout.tcl``, route, fill and write the
+                           GDS
+``ecoN-equivalence``       prove the routed netlist equal to the patched RTL
+``ecoN-supply``            compare the supply wiring with the base's
+``ecoN-frozen``            compare the frozen table of the layout with the
+                           committed one
+``function-ecoN``          sign-off groups lock, design, bench, coverage and
+                           mutants on the patched sources
+=========================  ====================================================
+
+``flow/eco_cones.py`` compares the netlist of the routed base with the new
+synthesis by SAT sweeping, with ``scan_en`` at 0. Every register input,
+clock-gate enable, macro input and output port whose function differs or
+stays unproved is a changed point. For each changed point the script
+rewires base pins to existing nets where the proof allows, and otherwise
+copies the new netlist's cone. A copied cell takes a free spare gate of the
+same cell, in any threshold flavour, within 20 um (Manhattan distance) of
+its estimated place. Cells left without loads are removed, and registers
+that only the new netlist has are added. The edited netlist is then proved
+equal to the new one. Points that still differ are copied whole and the
+search is repeated, and the step fails if they still differ after four
+attempts.
+
+``flow/eco_layout.tcl`` legalizes only the new cells and holds every base
+cell in place. A new register joins the clock leaf of the nearest register
+on the same clock root, and is spliced into the scan chain ahead of the
+nearest register of the same clock. The wires of every net whose pins
+changed are dropped and routed again. Timing repair may size and buffer the
+new cells, while base cells on the changed nets may only change their
+threshold voltage. The step reports the base cells that left their place
+after each stage, and the cells added, removed, moved and resized against
+the base.
+
+3. Frozen table
+===============
+
+The layout step writes the revision's ``[frozen]`` table to
+``build/ecoN/flow/frozen.toml``. It names the routed base's DEF as the
+start, keeps ports, pins, pin order, outline, clock tree and placement and
+the layers M8, M9, V7 and V8, and excepts the cells that the change removes
+and its new registers. The table is kept as
+``signoff/djembe_ptw_ecoN.frozen.toml``, which the revision's sign-off
+configuration includes. ``make ecoN-frozen`` fails when the layout's table
+differs from the committed one, and ``make ecoN-frozen-update`` copies it
+after review.
+
+``make ecoN-supply`` compares every supply wire and via of the revision with
+the base's DEF. ``make check-supply-fails`` shows that this check rejects a
+routed base with one strap moved.
+
+4. Sign-off
+===========
+
+Each revision has its own sign-off configuration,
+``signoff/djembe_ptw_ecoN.toml``, with the base's limits. ``make signoff``
+builds both revisions' layouts, proofs, supply and frozen checks beside the
+base's sign-off, then signs off each revision and runs the project's own
+checks on its layout with ``make check-own-ecoN``.
