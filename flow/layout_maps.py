@@ -110,7 +110,9 @@ def read_def(path):
     return die, components
 
 
-def cell_class(name, master):
+def cell_class(name, master, highlight=()):
+    if highlight and name.startswith(tuple(highlight)):
+        return "changed"
     if master.startswith("fakeram"):
         return "macro"
     if master.startswith(("FILLER", "DECAP", "TAPCELL")):
@@ -133,6 +135,7 @@ COLOURS = {
     "hold":     (235, 150, 40),
     "clock":    (220, 40, 40),
     "spare":    (250, 250, 60),
+    "changed":  (240, 60, 240),
 }
 
 
@@ -140,10 +143,10 @@ def placement_picture(args, die, components, sizes):
     scale = args.width / (die[2] - die[0])
     height = int((die[3] - die[1]) * scale) + 1
     canvas = Canvas(args.width, height, (15, 15, 20))
-    order = ["macro", "logic", "register", "hold", "clock", "spare"]
+    order = ["macro", "logic", "register", "hold", "clock", "spare", "changed"]
     for kind in order:
         for name, master, x, y, orient in components:
-            if cell_class(name, master) != kind or master not in sizes:
+            if cell_class(name, master, args.highlight) != kind or master not in sizes:
                 continue
             w, h = sizes[master]
             if orient in ("R90", "R270", "MXR90", "MYR90"):
@@ -224,6 +227,8 @@ def main():
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--tile", type=float, default=2.16)
     parser.add_argument("--placement")
+    parser.add_argument("--highlight", nargs="*", default=[],
+                        help="name prefixes of cells drawn in magenta, such as a change's new cells")
     parser.add_argument("--density")
     parser.add_argument("--drop")
     parser.add_argument("--voltage")
