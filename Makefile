@@ -301,31 +301,47 @@ include model/model.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off of the base and of each revision, with the release
+# The whole sign-off of the base and of each revision with the release
 # bars, each followed by the project's own checks on that layout, and then
-# the hand-off views of all three. The sign-off runs follow one another,
-# while the revisions' layouts and proofs and the own checks run beside
-# them with their output in build/signoff_logs. Every step runs, and the
-# target fails if any of them failed.
-SIGNOFF_FLAGS ?= --release --record
-SIGNOFF_LOGS  := $(BUILD)/signoff_logs
+# the hand-off views of all three. A release run compares its figures with
+# runs/signoff.csv and may not write it, so each revision's figures are
+# first recorded by a run of the recorded groups alone, beside the base's
+# release run; the base's record comes from its own last whole run. Only
+# one whole run goes at a time. Layouts, proofs, record runs and own checks
+# run beside them with their output in build/signoff_logs. Every step runs,
+# and the target fails if any of them failed.
+SIGNOFF_FLAGS  ?= --release
+RECORD_GROUPS  := lock,design,bench,size,placement,routing,power,slack,constrained,exceptions
+SIGNOFF_LOGS   := $(BUILD)/signoff_logs
 
 signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(MAKE) --no-print-directory final || status=1; \
-	( for revision in $(REVISIONS); do $(MAKE) --no-print-directory $$revision-layout || exit 1; done; \
-	  for revision in $(REVISIONS); do $(MAKE) --no-print-directory $$revision-equivalence $$revision-supply $$revision-frozen || exit 1; done \
-	) > $(SIGNOFF_LOGS)/revisions.log 2>&1 & revisions=$$!; \
+	( for revision in $(REVISIONS); do \
+	      $(MAKE) --no-print-directory $$revision-layout $$revision-equivalence $$revision-supply $$revision-frozen \
+	          > $(SIGNOFF_LOGS)/layout_$$revision.log 2>&1 || exit 1; \
+	      signoff run signoff/$(TOP)_$$revision.toml --only $(RECORD_GROUPS) --record \
+	          --out $(BUILD)/signoff/record_$$revision > $(SIGNOFF_LOGS)/record_$$revision.log 2>&1 || exit 1; \
+	      touch $(SIGNOFF_LOGS)/recorded_$$revision; \
+	  done ) & revisions=$$!; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own > $(SIGNOFF_LOGS)/check_own_base.log 2>&1 & own_base=$$!; \
-	wait $$revisions || status=1; \
-	grep -h '^eco_cones\|^eco_layout: \(added\|removed\|moved\|resized\|reused\|new\|after\)\|Verdict\|supply_wiring' $(SIGNOFF_LOGS)/revisions.log; \
 	own_revisions=""; \
 	for revision in $(REVISIONS); do \
-	    signoff run signoff/$(TOP)_$$revision.toml $(SIGNOFF_FLAGS) || status=1; \
-	    $(MAKE) --no-print-directory check-own-$$revision > $(SIGNOFF_LOGS)/check_own_$$revision.log 2>&1 & own_revisions="$$own_revisions $$!"; \
+	    while [ ! -e $(SIGNOFF_LOGS)/recorded_$$revision ] && kill -0 $$revisions 2>/dev/null; do sleep 20; done; \
+	    grep -h '^eco_cones\|^eco_layout: \(added\|removed\|moved\|resized\|reused\|new\|after\)\|Verdict\|supply' \
+	        $(SIGNOFF_LOGS)/layout_$$revision.log; \
+	    tail -n 3 $(SIGNOFF_LOGS)/record_$$revision.log; \
+	    if [ -e $(SIGNOFF_LOGS)/recorded_$$revision ]; then \
+	        signoff run signoff/$(TOP)_$$revision.toml $(SIGNOFF_FLAGS) || status=1; \
+	        $(MAKE) --no-print-directory check-own-$$revision > $(SIGNOFF_LOGS)/check_own_$$revision.log 2>&1 & \
+	        own_revisions="$$own_revisions $$!"; \
+	    else \
+	        echo "$$revision: layout or record run failed, see $(SIGNOFF_LOGS)"; status=1; \
+	    fi; \
 	done; \
+	wait $$revisions || status=1; \
 	for job in $$own_base $$own_revisions; do wait $$job || status=1; done; \
 	for name in base $(REVISIONS); do \
 	    echo "own checks, $$name:"; grep -hE '^[a-z_]+ .*(pass|FAIL)$$|not applicable' $(SIGNOFF_LOGS)/check_own_$$name.log; \
