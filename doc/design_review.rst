@@ -188,3 +188,68 @@ The findings, their fixes and their covers are listed below.
      - Fixed. A fill probes the set and then writes it, and the slot stays
        matchable until its write has passed L3.
      - ``+test=fill_race``, pipeline model.
+
+3. Review of the revisions
+==========================
+
+Each revision's patch had one review by a reviewer who had no part in it and
+who worked from the requirements, the specification and the patch alone,
+with concrete cases run through the patched RTL and, for some, short
+simulations. The findings are listed below. A finding that names no fix is
+kept open here and in the test plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - E2-1
+     - With a memory latency of 800 cycles, a miss accepted two edges before
+       an invalidation command is not flagged, as section 14.3 states, so
+       its completion comes before the walk's response. The bench's
+       completion check then reports a completion offered before that
+       response, although the design meets the specification.
+     - low
+     - Open. The bench's completion check should judge only requests
+       accepted at least three edges before the command; no seed of the
+       revision's runs reaches the case.
+     - Not yet covered; a trial with the command one and two edges after
+       the request and a walk longer than the sweep is needed.
+   * - E2-2
+     - A command accepted in the two edges after a fill has written the TLB
+       still flags the slot, but the page is already in the TLB, so an
+       attached request's replay hits instead of walking again.
+     - low
+     - None needed for order: a pending hit is marked at the sweep's end
+       and is delivered before the completion. Section 14.3 and hazard 8
+       state "walked twice" and "fills nothing" too broadly; to be reworded.
+     - ``+test=no_fill`` (order); the W to W+2 commands are not yet in it.
+   * - E2-3
+     - The TLB replacement counter advances on a flagged write pass that
+       writes nothing, and a walk-cache fill that writes in the cycle the
+       sweep starts does not toggle that cache's counter.
+     - low
+     - None needed: only the hit rate is touched. The behaviour is to be
+       stated in section 14.3.
+     - None.
+   * - E2-4
+     - No run flags a walk that faults, so nothing checks that the
+       completion follows the fault records of flagged walks. Worked by the
+       reviewer with six flagged faulting walks and ``evt_ready`` low: the
+       order held (six faults, the completion, then the attached request's
+       fault).
+     - low
+     - Open as a test gap.
+     - Reviewer's case only; not yet in ``+test=no_fill``.
+   * - E2-5
+     - The window trial of ``+test=no_fill`` with seed 12 misses the edges
+       W+1, W-5 and W-7 around the TLB write, though section 14.3 says it
+       places a command at every edge.
+     - low
+     - Open as a test gap: the delay should be adjusted by the measured
+       offset until every edge from W-6 to W+3 is reached.
+     - Not yet covered.
