@@ -207,6 +207,66 @@ kept open here and in the test plan.
      - Severity
      - Fix or reason for none
      - Cover
+   * - E1-1
+     - The event queue is full and ``evt_ready`` is held low. Walk A passes
+       guest level 2 and then faults at level 1, so it keeps its slot until
+       its record leaves. 24 misses to other pages of A's region then attach
+       to A and fill the replay queue, and 4 hits in other regions behind
+       them wait: none of the 28 is answered in 4,000 cycles, with one slot
+       busy. The base answers all 28.
+     - medium
+     - Open: nothing is lost, and progress returns when ``evt_ready`` rises.
+       The fix, a region attach only to a slot whose walk has not finished
+       (``!finished_q``), is not in the revision that was signed off, and
+       needs a new revision of the patch and a new sign-off. Until then
+       hazard 7 holds for eco1 with this wait.
+     - Reviewer's case ``region_event_hold``; not yet in the bench.
+   * - E1-2
+     - 24 misses to distinct pages of one region arrive back to back while
+       its walk is past level 2. They fill the replay queue, ``fe_req_ready``
+       is low for 428 cycles with at most 8 slots busy, and the last of 8
+       hits behind them is answered after 1,429 cycles against 857 in the
+       base (with 12 misses eco1 is faster: 863 against 984).
+     - medium
+     - Open: a region attach only while the replay queue holds fewer than
+       8 entries (about 5 gates) is proposed; sections 3.2 and 14.2 do not
+       yet state the behaviour.
+     - Reviewer's case ``region_stream``; not yet in the bench.
+   * - E1-3
+     - A guest walk that ends in a 2 MB leaf at level 2, or a 1 GB leaf at
+       level 3, counts as past level 2, so a second page of the region
+       attaches, but there is no guest walk-cache entry for it to reuse: it
+       saves no read and waits about 200 cycles longer.
+     - medium
+     - Open: setting the level signal only for a level-2 entry that points
+       to a table is proposed (one gate in the walker).
+     - Not yet covered; ``+test=region_level2`` has 4 KB leaves only.
+   * - E1-4
+     - No region run covers an invalidation while a request is attached, a
+       core reset with attached requests, or a full replay queue of region
+       waiters. The reviewer simulated all three, and each holds.
+     - low
+     - None needed in the RTL.
+     - Reviewer's cases only; ``region_invalidate``, ``region_reset`` and
+       ``region_full`` are not yet in the bench.
+   * - E1-5
+     - The level signal is registered, so a lookup attaches from the cycle
+       after the walker step, not from the step as section 14.2 reads. A
+       sweep of 31 send offsets found the switch exactly there, with every
+       translation correct.
+     - low
+     - Section 14.2 to say "from the cycle after the walker step".
+     - Reviewer's sweep; the bench brackets the point by about 40 cycles.
+   * - E1-6
+     - A request attached by region holds no slot, so the STATUS busy count
+       can read 0 while it waits. A driver that drains by polling that count
+       before an invalidation can let its walk start afterwards with a guest
+       walk-cache entry read before the table change.
+     - low
+     - Integration notes section 10 requires the drain of step 3 to wait
+       for every request the front end had outstanding under eco1, not for
+       a busy count of 0.
+     - ``+test=region_drain``.
    * - E2-1
      - With a memory latency of 800 cycles, a miss accepted two edges before
        an invalidation command is not flagged, as section 14.3 states, so
