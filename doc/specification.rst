@@ -1719,7 +1719,7 @@ compare, about 80 cells.
 
 The region match is the one of section 3.2, made at L2 against the live
 slots and the allocating lookup. A slot's guest walk has passed level 2 from
-the walker step that gets a guest walk-cache hit, checks a guest level-2
+the cycle after the walker step that gets a guest walk-cache hit, checks a guest level-2
 entry that points to a table, or finds a guest leaf at level 3 or 2, until
 the slot is allocated again. A walk with the guest stage disabled never
 passes level 2, and neither does the walk allocated by the lookup one stage
@@ -1842,7 +1842,10 @@ W + 4. The outcome of a command accepted at edge A is listed below.
 A request attached to a flagged slot is replayed when the slot is released,
 misses and allocates a new slot, which only a later command can flag. The
 other requests attached to the flagged slot attach to the new walk and hit
-after its fill, so a page whose first walk was flagged is walked twice. A
+after its fill, so a page whose first walk was flagged is walked twice,
+unless the command was accepted in the two edges after the flagged walk's
+TLB write, when the page is already in the TLB and the replay hits (review
+finding E2-2; the order of responses and the completion still holds). A
 flagged walk that faults keeps its flag until its fault record is queued
 and its fault pass has passed L3, so the completion record follows the
 fault records of flagged walks, and ``evt_ready`` held low holds both. The
