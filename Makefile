@@ -311,7 +311,7 @@ include model/model.mk
 # run beside them with their output in build/signoff_logs. Every step runs,
 # and the target fails if any of them failed.
 SIGNOFF_FLAGS  ?= --release
-RECORD_GROUPS  := lock,design,bench,size,placement,routing,power,slack,constrained,exceptions
+RECORD_GROUPS  := lock,design,bench,size,placement,routing,power,slack,constrained,exceptions,frozen,goals
 SIGNOFF_LOGS   := $(BUILD)/signoff_logs
 
 signoff:
