@@ -14,3 +14,35 @@ djembe_ptw,setup_slack_ns,0.069272
 djembe_ptw,synth_cells,40753
 djembe_ptw,timed_endpoints,57475
 djembe_ptw,wire_length_um,493095
+djembe_ptw_eco1,bench_hit_latency_max_cycles,5
+djembe_ptw_eco1,bench_lookup_rate_pct,100
+djembe_ptw_eco1,cell_area_um2,8726.04
+djembe_ptw_eco1,changed_cells,293
+djembe_ptw_eco1,core_area_um2,42896.7
+djembe_ptw_eco1,die_area_um2,44743.1
+djembe_ptw_eco1,excepted_endpoints,356
+djembe_ptw_eco1,exceptions,8
+djembe_ptw_eco1,hold_slack_ns,0.009671
+djembe_ptw_eco1,max_delays_ns,11.111
+djembe_ptw_eco1,period_ns,1.111
+djembe_ptw_eco1,power_mw,83.8038
+djembe_ptw_eco1,setup_slack_ns,0.0594
+djembe_ptw_eco1,synth_cells,40857
+djembe_ptw_eco1,timed_endpoints,57475
+djembe_ptw_eco1,wire_length_um,499873
+djembe_ptw_eco2,bench_hit_latency_max_cycles,5
+djembe_ptw_eco2,bench_lookup_rate_pct,100
+djembe_ptw_eco2,cell_area_um2,8735.55
+djembe_ptw_eco2,changed_cells,127
+djembe_ptw_eco2,core_area_um2,42896.7
+djembe_ptw_eco2,die_area_um2,44743.1
+djembe_ptw_eco2,excepted_endpoints,356
+djembe_ptw_eco2,exceptions,8
+djembe_ptw_eco2,hold_slack_ns,0.011125
+djembe_ptw_eco2,max_delays_ns,11.111
+djembe_ptw_eco2,period_ns,1.111
+djembe_ptw_eco2,power_mw,83.8142
+djembe_ptw_eco2,setup_slack_ns,0.072561
+djembe_ptw_eco2,synth_cells,40790
+djembe_ptw_eco2,timed_endpoints,57571
+djembe_ptw_eco2,wire_length_um,498559
