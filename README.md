@@ -12,49 +12,62 @@ quadrant.
 
 The block is implemented flat as `djembe_ptw` in ASAP7 at 900 MHz, with nine
 SRAM macros (eight `fakeram_256x128` for the TLB and walk-cache ways, one
-`fakeram7_64x256` line buffer) and 40,753 synthesized standard cells.
+`fakeram7_64x256` line buffer) and 40,753 synthesized standard cells. Two
+functional changes after netlist freeze are revisions made by a script on the
+routed base: `eco1` attaches a miss to a walk of the same 2 MB region, and
+`eco2` stops walks that an invalidation overtook from filling the TLB and the
+walk caches.
 
-![Routed layout of djembe_ptw](runs/djembe_ptw_final.png)
+![Placed cells of the base: registers blue, logic green, hold cells orange, clock red, spares yellow](runs/r07_placement.png)
 
 ## Targets and results
 
-The table gives each target of the specification against its measured figure.
-The figures come from run `r04_hold_on_extract` (see `runs/`), on the commit
-that adds this table, read from the sign-off command's report unless the
-table names one of the project's own checks. That run of the whole sign-off
-command ended in SIGNOFF PASS, and every own check passed.
+The table gives each target of the specification against its measured figure
+for the three revisions. The base figures come from run `r07_rail_straps`
+(layout of commit 9e3bcb6), the revision figures from runs `r08_eco1` and
+`r09_eco2` (layouts of commit 0612ce3) and the release run `r10_release` (commit
+0c5be91), read from the sign-off command's report unless the table names one
+of the project's own checks.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock `clk`, setup at SS, 5% OCV, 33 ps uncertainty | 1.111 ns, slack >= 0 | +51 ps | sign-off timing |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +12.9 ps | sign-off timing |
-| Scan shift mode, both clocks at 10 ns | slack >= 0 | met, setup +4.6 ns | sign-off timing |
-| Ring clock `ring_clk` | 10 ns | met | sign-off timing |
-| Port budgets (fe 445 ps, inv and evt 500 ps, axi 610 ps, ring 4 ns) | as stated | met, port skew 16 ps | sign-off timing |
-| Clock insertion delay at SS, macros' clock pins counted | <= 350 ps | 253 ps at the latest sink, 217 ps mean | own `check-clock`, sign-off clocks |
-| Clock skew at SS | <= 80 ps | 35.9 ps (sign-off 31.6 ps) | own `check-clock`, sign-off clocks |
-| SLVT share of cells | <= 25% | 4.4% (LVT 7.1%, RVT 88.5%) | own `check-vt` |
-| Starting utilization, synthesized cells and macros over the core | 46% | 46.00% | own `check-utilization` |
-| Outline | 3:2 | die 258.93 x 172.80 um (1.498) | floorplan check |
-| Static IR drop per rail | <= 2% | 1.95% | sign-off ir |
-| Routing layers | signal M1 to M7, M8 and M9 supply | met | floorplan check, sign-off routing |
-| Lookup rate in back-to-back hits | 100% | 100% | bench `workload` |
-| Hit latency, accept to sample | <= 5 cycles | 5 | bench `workload`, assertion in every run |
-| DRC and LVS | clean | 0 violations beyond stock markers, LVS clean | sign-off decks |
+| Target | Limit | Base | eco1 | eco2 | Source |
+|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, 33 ps uncertainty, `clk` 1.111 ns | slack >= 0 | +69.3 ps | +59.4 ps | +72.6 ps | sign-off timing |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +12.6 ps | +9.7 ps | +11.1 ps | sign-off timing |
+| Scan shift mode, both clocks at 10 ns | slack >= 0 | setup +4.59 ns | met | met | sign-off timing |
+| Port budgets (fe 445 ps, inv and evt 500 ps, axi 610 ps, ring 4 ns) | as stated | met, port skew 22.8 ps | met | met | sign-off clocks |
+| Clock insertion delay at SS, macro clock pins counted | <= 350 ps | 285.9 ps latest, 227 ps mean | same tree | same tree | own `check-clock`, sign-off |
+| Clock skew at SS | <= 80 ps | 70.0 ps (sign-off 58.6 ps) | same tree | same tree | own `check-clock`, sign-off |
+| SLVT share of cells | <= 25% | 3.2% | 4.0% | 3.2% | own `check-vt` |
+| Starting utilization | 46% | 46.00% | 46.00% | 46.00% | own `check-utilization` |
+| Outline, 3:2 | 44,740 to 44,746 um2 | 258.93 x 172.80 um, 44,743 um2 | same | same | sign-off goals |
+| Static IR drop per rail | <= 2% | VDD 1.28%, VSS 1.85% | passed (figure lost, see r10) | VDD 1.28%, VSS 1.85% | sign-off ir |
+| Cells added or moved by a revision | <= 300 | n/a | 293 (0 moved) | 127 (0 moved) | sign-off goals |
+| Lookup rate in back-to-back hits | 100% | 100% | 100% | 100% | bench `workload` |
+| Hit latency, accept to sample | <= 5 cycles | 5 | 5 | 5 | bench, assertion in every run |
+| DRC and LVS | clean | clean | clean | clean | sign-off decks |
 
-Power on the workload is 83.9 mW at the typical corner. It counts the macros
-at the specification's 6 mW and 3 mW, so it is an estimate, and timing through
-the SRAMs rests on typical-only views derated by 10%.
+Power on the workload is 83.8 mW at the typical corner for the base. It counts
+the macros at the specification's 6 mW and 3 mW, so it is an estimate, and
+timing through the SRAMs rests on typical-only views derated by 10%.
 
 ## Status
 
-The base revision is signed off: the whole sign-off command gave SIGNOFF PASS
-on it in run r04, and `signoff/pending` is empty. The RTL is frozen at 24 walk
-slots, and the outline is fixed at 258.93 x 172.80 um. The two functional
-changes after netlist freeze (the region merge and the per-slot no-fill flag)
-are not yet made, so the job of three signed-off revisions and the hand-off
-views is still open. A trial of the region merge on the frozen RTL added 36
-cells to the slot table (run r05).
+The design is not released. The base is signed off: its release run from a
+fresh checkout of commit 0c5be91 (run r10) gave SIGNOFF PASS, and every own
+check passes. The release runs of `eco1` and `eco2` in the same run passed 29
+checks each and failed the record check alone, because the revisions' goal
+figure `changed_cells` was missing from `runs/signoff.csv`. It is recorded
+now and `make signoff` records it, and both items stand in
+`signoff/pending` until the next release run, which would make this release
+1.0. The hand-off views of all three revisions were built and read back in
+run r10.
+
+Open beside that: three medium findings of the `eco1` review (progress while
+the event port is held, replay-queue use of a region stream, attach after a
+large-page leaf; `doc/design_review.rst`), which await the revision's
+approval; one surviving mutant of the sign-off draw, which changes only a
+same-cycle context read that the interface leaves free; and timing through
+the SRAMs, which rests on typical-only views.
 
 ## Building and testing
 
@@ -63,18 +76,21 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutants
-checks, then synthesis through global placement, the floorplan and scan check
-(and its demonstration on a bad input), the sign-off command's early checks on
-the placed design, and the equivalence proof of the placed netlist against the
-RTL. Other targets:
+checks on the base and on each revision's patched sources, then synthesis
+through global placement, the floorplan and scan check (and its demonstration
+on a bad input), the sign-off command's early checks on the placed design, and
+the equivalence proof of the placed netlist against the RTL. Its last line
+counts the steps that passed and failed. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make` | synthesis, floorplan, placement, clock tree, routing, fill and GDS |
-| `make signoff` | the whole sign-off of the routed base, then every own check |
+| `make` | synthesis, floorplan, placement, spare gates, clock tree, routing, fill and GDS of the base |
+| `make signoff` | base, `eco1` and `eco2` to GDS, each revision's figures recorded, the release sign-off of all three, every own check on each layout, and the hand-off views |
+| `make eco1-layout`, `make eco2-layout` | a revision built on the routed base (`eco/README.rst`) |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and pin order of each revision, each read back |
 | `make check-own` | clock tree, clock slew, Vt mix, utilization, X and scan checks |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`; not in CI) |
-| `make units` | cell count by unit, from a synthesis that keeps the hierarchy |
+| `make worst-paths`, `make hold-buffers` | reports kept in the run records |
 
 Each stage saves its database under `build/` and is redone only when the
 content of its inputs changes.
@@ -83,9 +99,10 @@ content of its inputs changes.
 
 The project needs the `signoff` command (the project's sign-off), the
 synthesis, layout, simulation and equivalence tools described with their
-versions in `tools/README.rst`, OpenROAD (pictures and own checks), KLayout
-(GDS merge), Verilator, and the ASAP7 platform of OpenROAD-flow-scripts under
-`$FLOW_HOME`.
+versions in `tools/README.rst`, OpenROAD (extraction and flat constraints of
+the hand-off, pictures and own checks), KLayout (GDS merge and read-back),
+Verilator, Python 3 with ABC of Yosys (the revision edit), and the ASAP7
+platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 ## Layout of the repository
 
@@ -96,10 +113,11 @@ versions in `tools/README.rst`, OpenROAD (pictures and own checks), KLayout
 | `tb/` | self-checking top-level testbench and reference model |
 | `model/` | Murphi models of the merge, replay and invalidation rules |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | floorplan, grid, scan, placement, clock tree, routing and fill stages |
+| `flow/` | floorplan, grid, scan, spare, placement, clock tree, routing, fill, revision and hand-off stages |
+| `eco/` | the two revisions' patches and their flow |
 | `checks/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and the open items |
-| `doc/` | specification, interface, integration notes and design review |
+| `signoff/` | sign-off configurations of the three revisions, locked limits and the open items |
+| `doc/` | specification, interface, integration notes, test plan and design review |
 | `runs/` | table and records of the layout runs |
 | `tools/` | tool invocations, synthesis script and tool versions |
 | `tests/cases/` | bad inputs on which the own checks are seen to fail |
