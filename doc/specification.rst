@@ -1910,11 +1910,11 @@ from an earlier run by hand at 8 threads.
      - 3 requests, 2 slots, 3 pages in one TLB set of 2 ways and one 2 MB
        region, 2 replay entries, 2 credits, 2 AXI IDs, an event queue of 1
      - 6,079,430
-     - MODELTIME(message)
+     - 204 s
    * - Message, ECO 1
      - as above, with the region merge of section 14.2
      - 7,128,946
-     - MODELTIME(eco1)
+     - 249 s
    * - Message, ECO 2
      - as above, with the no-fill flag of section 14.3
      - 18,483,178
@@ -1922,12 +1922,12 @@ from an earlier run by hand at 8 threads.
    * - Message, ECO 2, cut down
      - as above, with 2 pages instead of 3
      - 4,361,890
-     - MODELTIME(eco2)
+     - 144 s
    * - Pipeline
      - 2 slots, 3 pages, 2 ways, 2 replay entries, 6 credits, sweeps of 2
        clears
      - 672,660
-     - MODELTIME(pipeline)
+     - 27 s
 
 The ECO 1 run is the message model with its switch ``REGION_ATTACH`` set,
 and the ECO 2 run the message model with its switch ``NO_FILL_FLAG`` set and
