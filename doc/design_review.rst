@@ -293,8 +293,8 @@ kept open here and in the test plan.
        writes nothing, and a walk-cache fill that writes in the cycle the
        sweep starts does not toggle that cache's counter.
      - low
-     - None needed: only the hit rate is touched. The behaviour is to be
-       stated in section 14.3.
+     - None needed: only the hit rate is touched. Section 14.3 states the
+       behaviour.
      - None.
    * - E2-4
      - No run flags a walk that faults, so nothing checks that the

@@ -1807,11 +1807,15 @@ engine writes no TLB way while the flag of its slot is set, and the flag is
 read in the cycle in which the write pass is at L1. A walker step of a
 flagged slot sends no fill to either walk cache. A walk-cache fill that
 still waits for its cache's port in the cycle after acceptance, when the
-sweeps start, is dropped whatever walk it came from, because it may carry
-an entry read before the command and the sweep may already have passed its
-set when it is written. A dropped fill costs only a later miss. The write
-pass or fault pass of a flagged slot marks its response as it passes L3, and
-the command leaves its drain state only when no flag is set and no marked
+sweeps start, is dropped whatever walk it came from, because it may carry an
+entry read before the command and the sweep may already have passed its set
+when it is written. A dropped fill costs only a later miss. The TLB set's
+replacement counter still advances on a flagged write pass that writes no
+way, and a walk-cache fill written in the cycle in which the sweeps start
+does not advance that cache's counter (review finding E2-3); either touches
+only which way a later fill replaces, never a translation. The write pass or
+fault pass of a flagged slot marks its response as it passes L3, and the
+command leaves its drain state only when no flag is set and no marked
 response remains. A flagged response that reaches L3 after the responses
 were marked at the end of the TLB sweep is therefore still delivered before
 the completion record.
