@@ -76,7 +76,8 @@ then wrote 293 for eco1 and 127 for eco2, and the record groups of
 ``make signoff`` now include them. A second release run of eco1 was started
 and stopped unfinished, for lack of time, which also emptied eco1's report
 folder; its figures below come from the first run's printed lines. Both
-misses stand in ``signoff/pending`` until the next release runs.
+misses stood in ``signoff/pending`` until the next release runs, and run
+r11 passed both.
 
 The figures of the three release runs are listed below.
 

@@ -23,11 +23,11 @@ walk caches.
 ## Targets and results
 
 The table gives each target of the specification against its measured figure
-for the three revisions. The base figures come from run `r07_rail_straps`
-(layout of commit 9e3bcb6), the revision figures from runs `r08_eco1` and
-`r09_eco2` (layouts of commit 0612ce3) and the release run `r10_release` (commit
-0c5be91), read from the sign-off command's report unless the table names one
-of the project's own checks.
+for the three revisions. Every figure comes from the release run
+`r11_release_1_0`, which built all three from a clean checkout of commit
+dbc1c68, and is read from the sign-off command's report unless the table names
+one of the project's own checks. The layouts are those of runs
+`r07_rail_straps`, `r08_eco1` and `r09_eco2`.
 
 | Target | Limit | Base | eco1 | eco2 | Source |
 |---|---|---|---|---|---|
@@ -40,7 +40,7 @@ of the project's own checks.
 | SLVT share of cells | <= 25% | 3.2% | 4.0% | 3.2% | own `check-vt` |
 | Starting utilization | 46% | 46.00% | 46.00% | 46.00% | own `check-utilization` |
 | Outline, 3:2 | 44,740 to 44,746 um2 | 258.93 x 172.80 um, 44,743 um2 | same | same | sign-off goals |
-| Static IR drop per rail | <= 2% | VDD 1.28%, VSS 1.85% | passed (figure lost, see r10) | VDD 1.28%, VSS 1.85% | sign-off ir |
+| Static IR drop per rail | <= 2% | VDD 1.28%, VSS 1.85% | VDD 1.28%, VSS 1.85% | VDD 1.28%, VSS 1.85% | sign-off ir |
 | Cells added or moved by a revision | <= 300 | n/a | 293 (0 moved) | 127 (0 moved) | sign-off goals |
 | Lookup rate in back-to-back hits | 100% | 100% | 100% | 100% | bench `workload` |
 | Hit latency, accept to sample | <= 5 cycles | 5 | 5 | 5 | bench, assertion in every run |
@@ -52,22 +52,20 @@ timing through the SRAMs rests on typical-only views derated by 10%.
 
 ## Status
 
-The design is not released. The base is signed off: its release run from a
-fresh checkout of commit 0c5be91 (run r10) gave SIGNOFF PASS, and every own
-check passes. The release runs of `eco1` and `eco2` in the same run passed 29
-checks each and failed the record check alone, because the revisions' goal
-figure `changed_cells` was missing from `runs/signoff.csv`. It is recorded
-now and `make signoff` records it, and both items stand in
-`signoff/pending` until the next release run, which would make this release
-1.0. The hand-off views of all three revisions were built and read back in
-run r10.
+Release 1.0 is commit dbc1c68. Its `make signoff` from a clean checkout (run
+r11) gave SIGNOFF PASS with `--release` on the base, `eco1` and `eco2`, every
+own check passed on each layout, and the hand-off views of all three were
+built and read back. Nothing stands in `signoff/pending`. Later commits change
+only documents and run records.
 
-Open beside that: three medium findings of the `eco1` review (progress while
-the event port is held, replay-queue use of a region stream, attach after a
-large-page leaf; `doc/design_review.rst`), which await the revision's
-approval; one surviving mutant of the sign-off draw, which changes only a
-same-cycle context read that the interface leaves free; and timing through
-the SRAMs, which rests on typical-only views.
+Known limitations of the release: three medium findings of the `eco1` review
+(progress while the event port is held, replay-queue use of a region stream,
+attach after a large-page leaf; `doc/design_review.rst`) are not fixed, and
+the revision's attach rule awaits the lead customer's approval
+(`doc/integration.rst`, section 10). One mutant of the sign-off draw survives
+in all three, since it changes only a same-cycle context read that the
+interface leaves free (`doc/test_plan.rst`, section 5). Timing through the
+SRAMs rests on typical-only views with a 10% derate.
 
 ## Building and testing
 
@@ -116,7 +114,7 @@ platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `flow/` | floorplan, grid, scan, spare, placement, clock tree, routing, fill, revision and hand-off stages |
 | `eco/` | the two revisions' patches and their flow |
 | `checks/` | the project's own checks |
-| `signoff/` | sign-off configurations of the three revisions, locked limits and the open items |
+| `signoff/` | sign-off configurations of the three revisions and the locked limits |
 | `doc/` | specification, interface, integration notes, test plan and design review |
 | `runs/` | table and records of the layout runs |
 | `tools/` | tool invocations, synthesis script and tool versions |
