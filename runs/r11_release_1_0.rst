@@ -15,7 +15,9 @@ commit differs from that of run r10 only in removing the two pending record
 rows of the revisions, so nothing was open at ``--release``. The layouts are
 those of runs r07, r08 and r09: the three final DEFs have the checksums of
 run r10, and the base's GDS compares equal to run r10's in KLayout (its bytes
-differ only in the header's date).
+differ only in the header's date). Their pictures are those of the
+earlier records (``r07_placement.png``, ``r07_density.png``, ``r07_drop_vdd.png``,
+``r07_drop_vss.png``, ``r08_eco1_placement.png``, ``r09_eco2_placement.png``).
 
 The steps and their results are listed below.
 
