@@ -313,3 +313,13 @@ kept open here and in the test plan.
      - Open as a test gap: the delay should be adjusted by the measured
        offset until every edge from W-6 to W+3 is reached.
      - Not yet covered.
+
+After release 1.0 a trial revision of the eco1 patch took the three fixes
+proposed for E1-1 to E1-3, in ``ptw_slot_table.sv``, ``ptw_lookup.sv`` and
+``ptw_walker.sv``. The sign-off command's function groups passed on it
+(bench 16 of 16, coverage, and mutants with survivor 13 alone). Its
+synthesis, however, differed from the routed base at 3,693 of 15,385
+compared points, and the revision edit redrove about 4,700 nets and then
+stopped on a combinational loop, so the fixes do not yet make an ECO within
+300 cells with the current edit script. The three findings therefore stay
+open for a later revision.
