@@ -314,12 +314,26 @@ kept open here and in the test plan.
        offset until every edge from W-6 to W+3 is reached.
      - Not yet covered.
 
-After release 1.0 a trial revision of the eco1 patch took the three fixes
-proposed for E1-1 to E1-3, in ``ptw_slot_table.sv``, ``ptw_lookup.sv`` and
-``ptw_walker.sv``. The sign-off command's function groups passed on it
-(bench 16 of 16, coverage, and mutants with survivor 13 alone). Its
-synthesis, however, differed from the routed base at 3,693 of 15,385
-compared points, and the revision edit redrove about 4,700 nets and then
-stopped on a combinational loop, so the fixes do not yet make an ECO within
-300 cells with the current edit script. The three findings therefore stay
-open for a later revision.
+After release 1.0 a trial revision of the eco1 patch
+(``eco/eco1_review.patch``) took the three fixes proposed for E1-1 to E1-3:
+a region attach only to a slot whose walk has not finished and only while
+the replay queue holds fewer than 8 entries (``ptw_slot_table.sv``), and the
+level signal no longer set by a guest leaf (``ptw_walker.sv``). It adds the
+directed tests ``region_event_hold``, ``region_stream``, ``region_level2``
+with 2 MB and 1 GB leaves, ``region_invalidate``, ``region_reset`` and
+``region_full`` to the region run. On the released eco1 RTL the first three
+fail (none of 28 requests answered in 4,000 cycles, ``fe_req_ready`` low for
+424 cycles, a level-4 read 27 cycles after the first response) and the other
+three pass. On the trial RTL all six pass, and the sign-off command's
+function groups pass (bench 16 of 16, lines 100%, branches 99.8%, 29 of 30
+and 20 of 20 mutants, survivor 13 alone).
+
+The trial does not yet make an ECO. Its synthesis differs from the routed
+base at 3,693 of 15,385 compared points (eco1: 2,840), and the revision edit
+redrove about 4,700 nets and stopped on a combinational loop through cells of
+the ``fault_record_q`` path, since the edit script has no guard against
+rewiring into a loop. Measured alone, the E1-3 fix edits 262 cells and the
+E1-1 fix 457, over the 300-cell goal, while a cheaper form of E1-2 (attach
+only while one of the replay queue's lower 8 entries is free) edits 298.
+The three findings therefore stay open, and sections 3.2 and 14.2 of the
+specification describe the released behaviour.
