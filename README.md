@@ -56,7 +56,8 @@ Release 1.0 is commit dbc1c68. Its `make signoff` from a clean checkout (run
 r11) gave SIGNOFF PASS with `--release` on the base, `eco1` and `eco2`, every
 own check passed on each layout, and the hand-off views of all three were
 built and read back. Nothing stands in `signoff/pending`. Later commits change
-only documents and run records.
+only documents, run records and a trial patch under `eco/` that the default
+build does not use.
 
 Known limitations of the release: three medium findings of the `eco1` review
 (progress while the event port is held, replay-queue use of a region stream,
