@@ -274,11 +274,11 @@ kept open here and in the test plan.
        completion check then reports a completion offered before that
        response, although the design meets the specification.
      - low
-     - Open. The bench's completion check should judge only requests
-       accepted at least three edges before the command; no seed of the
-       revision's runs reaches the case.
-     - Not yet covered; a trial with the command one and two edges after
-       the request and a walk longer than the sweep is needed.
+     - Fixed in the testbench: the completion check judges a pending miss
+       only when it was accepted at least three edges before the command.
+     - ``+test=no_fill``, long walk part (commands 1, 2 and 3 edges after
+       the request, 800-cycle reads). The previous check fails it at 1 and
+       2 edges.
    * - E2-2
      - A command accepted in the two edges after a fill has written the TLB
        still flags the slot, but the page is already in the TLB, so an
@@ -286,8 +286,10 @@ kept open here and in the test plan.
      - low
      - None needed for order: a pending hit is marked at the sweep's end
        and is delivered before the completion. Section 14.3 and hazard 8
-       state "walked twice" and "fills nothing" too broadly; to be reworded.
-     - ``+test=no_fill`` (order); the W to W+2 commands are not yet in it.
+       now state the outcome from W to W + 2, as do Interface 6.1 and
+       Integration Notes section 7.1.
+     - ``+test=no_fill``, window part (W, W + 1 and W + 2, alone and with
+       one request attached).
    * - E2-3
      - The TLB replacement counter advances on a flagged write pass that
        writes nothing, and a walk-cache fill that writes in the cycle the
@@ -303,16 +305,19 @@ kept open here and in the test plan.
        order held (six faults, the completion, then the attached request's
        fault).
      - low
-     - Open as a test gap.
-     - Reviewer's case only; not yet in ``+test=no_fill``.
+     - None needed in the RTL.
+     - ``+test=no_fill``, faults part.
    * - E2-5
      - The window trial of ``+test=no_fill`` with seed 12 misses the edges
        W+1, W-5 and W-7 around the TLB write, though section 14.3 says it
        places a command at every edge.
      - low
-     - Open as a test gap: the delay should be adjusted by the measured
-       offset until every edge from W-6 to W+3 is reached.
-     - Not yet covered.
+     - Fixed in the testbench: each trial corrects its delay by the offset
+       it measured, and the part fails when an edge from W-6 to W+3 is not
+       reached. W-5 is reached only with the replay queue full, because
+       with an idle front end the command's first sweep pass moves the
+       write one edge later.
+     - ``+test=no_fill``, window part.
 
 After release 1.0 a trial revision of the eco1 patch
 (``eco/eco1_review.patch``) took the three fixes proposed for E1-1 to E1-3:

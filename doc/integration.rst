@@ -197,8 +197,9 @@ walks before invalidating, in the order below.
    ended.
 4. Issue the invalidation command and wait for its completion record.
 
-The next stepping takes ECO 2, after which an invalidation makes walks in
-flight fill nothing and waits for them, and step 3 can be left out.
+The next stepping takes ECO 2, after which an invalidation keeps walks in
+flight from filling the TLB after it is accepted, or the walk caches from
+the next cycle, and waits for them, and step 3 can be left out.
 
 7.2 Contexts and configuration
 ------------------------------

@@ -918,7 +918,10 @@ below.
        accepted, in revision ``eco2``
      - It is replayed when that walk ends, misses and starts a new walk, to
        which the other attached requests attach. The page is walked twice,
-       and these requests get the translation of the second walk.
+       and these requests get the translation of the second walk. When the
+       command was accepted in the cycle of the walk's TLB write or in the
+       two cycles after it, the page is already in the TLB, so the replays
+       hit before the completion record and the page is walked once.
    * - A request whose translation is replaced before its replay
      - The replay misses and starts a walk.
    * - Two fills of one page

@@ -801,7 +801,9 @@ the outcome that the design gives and the testbench checks.
    * - 8
      - An invalidation arrives while walks are in flight.
      - Base: those walks may fill stale translations after completion
-       (section 5). ECO 2: they fill nothing, and completion waits for them.
+       (section 5). ECO 2: they write nothing into the TLB after the
+       command's acceptance or into the walk caches after the next edge, and
+       completion waits for them.
    * - 9
      - Each reset alone in mid-traffic and in every cycle of a bridge
        transfer, and an access in the first cycle after it.
@@ -1766,13 +1768,14 @@ taken when no slot matches exactly.
 Each slot gets a no-fill flag, set when an invalidation is accepted while the
 slot is in flight or in the same cycle as its allocation. A flagged walk
 still returns its translation to its first requester, but its write enables
-to the TLB and both walk caches are held low. Requests attached to it are
-replayed, miss and walk again. The completion record is held until no
+to the TLB and both walk caches are held low while the flag is set. Requests
+attached to it are replayed when it ends, and they miss and walk again unless
+its TLB write came before the flag. The completion record is held until no
 flagged slot remains. The response of a flagged walk is added to the marked
-responses, so the record also waits until it has been delivered
-(section 15.4). After a completion no walk that started before the
-command can fill a stale translation, so software need not drain walks. The
-change adds one flop per slot and about 40 gates on the write-enable paths.
+responses, so the record also waits until it has been delivered (section
+15.4). After a completion no walk that started before the command can fill a
+stale translation, so software need not drain walks. The change adds one flop
+per slot and about 40 gates on the write-enable paths.
 
 The flags are one new register of the slot table, listed below. It is
 clocked by the ungated ``clk`` like the slot valid bits and has their
@@ -1853,19 +1856,19 @@ W + 4. The outcome of a command accepted at edge A is listed below.
      - as without a command
      - does not wait for the walk
 
-A request attached to a flagged slot is replayed when the slot is released,
-misses and allocates a new slot, which only a later command can flag. The
-other requests attached to the flagged slot attach to the new walk and hit
-after its fill, so a page whose first walk was flagged is walked twice,
-unless the command was accepted in the two edges after the flagged walk's
-TLB write, when the page is already in the TLB and the replay hits (review
-finding E2-2; the order of responses and the completion still holds). A
-flagged walk that faults keeps its flag until its fault record is queued
-and its fault pass has passed L3, so the completion record follows the
-fault records of flagged walks, and ``evt_ready`` held low holds both. The
-next command can be accepted from the edge after the completion record is
-queued. Every earlier flag is clear by then, and the command flags the walks
-started since the previous acceptance that are still in flight.
+A request attached to a flagged slot is replayed when the slot is released.
+If the command was accepted before the walk's TLB write, the replay misses
+and allocates a new slot, which only a later command can flag, and the other
+requests attached to the flagged slot attach to the new walk and hit after
+its fill, so the page is walked twice. If the command was accepted from edge
+W to edge W + 2, the page is already in the TLB, so the replays hit before
+the completion record and the page is walked once (review finding E2-2). A
+flagged walk that faults keeps its flag until its fault record is queued and
+its fault pass has passed L3, so the completion record follows the fault
+records of flagged walks, and ``evt_ready`` held low holds both. The next
+command can be accepted from the edge after the completion record is queued.
+Every earlier flag is clear by then, and the command flags the walks started
+since the previous acceptance that are still in flight.
 
 A synthesis of the patched RTL with the hierarchy kept (the synthesis
 script's count by unit, run for this revision and for the base) gives

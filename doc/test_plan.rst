@@ -493,9 +493,15 @@ description. The revision's bench keeps the twelve base runs but
 
 ``+test=no_fill +seed=12`` runs the parts listed below. Each part sends each
 page once, so that every request owns its walk, and the scoreboard then
-requires every request pending at a command's acceptance to be answered
-before the completion record is offered. The attached part lifts that rule
-while it runs.
+requires a pending request to be answered before the completion record is
+offered when it was accepted at least three edges before the command, the
+allocation edge of Specification 14.3. A miss accepted one or two edges
+before the command allocates its slot after acceptance and is not flagged,
+so the record need not wait for it (review finding E2-1). A certain hit
+pending at acceptance must be answered first, as in the base. Window trials
+with requests attached to a walk, the attached part and the faults part lift
+the rule while they run, and the window trials and the faults part check the
+order themselves.
 
 .. list-table::
    :header-rows: 1
@@ -505,14 +511,40 @@ while it runs.
      - What it checks
      - Rules
    * - window
-     - A command of another domain (DID 0x0055) at every edge around the
-       allocation and the TLB write of a guest-only walk, at a read latency
-       of 3 cycles. The walk must fill exactly when the command is accepted
-       before edge 3, or at the TLB write edge or later, which is seen as a
-       hit or a new walk on the next lookup. Five timings must each be
-       reached: the edge before the allocation, the allocation edge, 1 to 5
-       edges before the write, 0 to 2 edges after it, and after the release.
-     - Specification 14.3 (flag set and clear edges, outcome table)
+     - A command of another domain (DID 0x0055) around the allocation and
+       the TLB write of a guest-only walk, at a read latency of 3 cycles, in
+       one trial per command: 0 to 7 edges after the request's acceptance,
+       and every edge from W - 6 to W + 3. Since the command's sweep takes
+       turns at L1 with the fill and the write moves by a cycle from walk to
+       walk, each trial is timed from the walk's level 1 read and corrects
+       the delay by the offset it measured. A command at W - 5 gives the
+       sweep's first pass L1 at W - 3, which hands the next turn to the
+       front end in the write's only arbitration cycle, so with an idle
+       front end the write moves one edge later. That edge is reached with
+       16 requests attached to the walk, whose full replay queue takes the
+       front end out of the turns. W, W + 1 and W + 2 are then reached again
+       with one request attached. The walk must fill exactly when the
+       command is accepted before edge 3, or at the TLB write or later, which
+       is seen as a hit or a new walk on the next lookup. The response of a
+       flagged walk must come before the completion record. With requests
+       attached, the page must be walked twice when nothing was filled and
+       once otherwise, and from W to W + 2 every response of the page must
+       come before the completion record. The part fails when the edge
+       before the allocation, the allocation edge or an edge from W - 6 to
+       W + 3 is not reached, or W to W + 2 with one request attached.
+     - Specification 14.3 (flag set and clear edges, outcome table,
+       attached requests), review findings E2-2 and E2-5
+   * - long walk
+     - A command of another domain 1, 2 and 3 edges after a miss, at a read
+       latency of 800 cycles, so that the walk (3,265 to 3,267 cycles from
+       request to response) outlasts the sweep (1,285 cycles from command to
+       completion record). After the commands 1 and 2 edges after the
+       request the completion record must come before the walk's response,
+       and the page must hit afterwards. After the command 3 edges after it
+       the completion record must follow the response, and the page walks
+       again.
+     - Specification 14.3 (flag from the allocation edge), review finding
+       E2-1
    * - walk cache
      - A walk's level 2 guest entry is changed just after the walk has read
        it, and a command of the walk's domain follows at twelve successive
@@ -538,6 +570,19 @@ while it runs.
        the page hits afterwards.
      - Interface 6.1 (request attached to a flagged walk), Specification
        14.3
+   * - faults
+     - Six walks of a nested context whose guest entries are absent at
+       levels 4 to 1 or carry reserved bits at levels 4 and 3, at a read
+       latency of 100 cycles, and a second request attached to the level 1
+       walk, which ends last. A command follows 5 cycles after the last
+       acceptance, with ``evt_ready`` held low for 3,000 cycles. The records
+       on ``evt_*`` after the command must be the six fault records in any
+       order, then the completion record, then the fault record of the
+       attached request's own walk, which starts at the last release and
+       reads memory again. The six responses must come before the
+       completion record.
+     - Interface 3.4, 6.2, Specification 14.3 (fault records of flagged
+       walks), review finding E2-4
    * - back to back
      - Two commands queued together. Walks started before the first, and
        walks started after it that are still in flight when the second is
@@ -585,44 +630,74 @@ in a separate simulator build, and the ``eco2`` RTL passes it.
 7.3 Runs against RTL with one part of the change removed
 --------------------------------------------------------
 
-The revision's bench was run in a separate simulator build on the base RTL
-and on six copies of the ``eco2`` RTL, each with one part of the change
-removed. ``+test=no_fill`` failed on every one of them, with the first
-error listed below. ``+test=invalidate +seed=2``, ``+test=random +seed=10``
-and ``+seed=11``, ``+test=backpressure +seed=3`` and ``+test=workload
-+seed=9`` passed on all of them.
+The revision's bench, with the long walk and faults parts and the window
+part as described in section 7.1, was run in a separate simulator build on
+the base RTL and on seven copies of the ``eco2`` RTL, each with one part of
+the change removed or moved. ``+test=no_fill +seed=12`` failed on every one
+of them, with the first error and the failing parts listed below.
+``+test=invalidate +seed=2``, ``+test=random +seed=10`` and ``+seed=11``,
+``+test=backpressure +seed=3`` and ``+test=workload +seed=9`` passed on all
+of them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 24 42 34
 
    * - RTL
      - First error of ``+test=no_fill``
+     - Parts that fail
    * - Base
      - window: command 3 edges after acceptance, lookup afterwards a hit
        instead of a walk
+     - all but counters
    * - Flag not set at allocation
      - window: the same trial
+     - window, long walk
    * - Walk-cache fill not dropped
      - walk cache: old translation after completion
+     - walk cache
    * - Flagged response not marked
      - backpressure: completion offered before the held responses
+     - backpressure
    * - Walker fills not gated
      - walk cache: old translation after completion
+     - walk cache, in flight
    * - Completion not held
-     - back to back: completion before a response of a flagged walk
+     - long walk: completion offered before the response of the walk
+       accepted 3 edges before the command
+     - long walk, faults, back to back, backpressure
    * - TLB write not gated
      - window: lookup a hit instead of a walk
+     - window, long walk, in flight, attached, back to back, backpressure,
+       reset
+   * - Flag also taken from a command in its accepting cycle
+     - window: command at W, lookup afterwards a walk instead of a hit
+     - window (W alone and with one request attached)
+
+Without the completion wait the faults part sees four fault records, then
+the completion record, then the other two, and two responses of flagged
+walks after the completion record.
+
+Two copies of the bench were run on the ``eco2`` RTL to see the new checks
+fail once. With the previous completion rule, which judged every request
+accepted before the command, the long walk part fails at the commands 1 and
+2 edges after the request, whose unflagged walks are answered after the
+completion record as Specification 14.3 allows. Without the trials with a
+full replay queue, the window part fails because no command lands at W - 5.
 
 7.4 Results
 -----------
 
-The figures below come from the run ``function_eco2`` (``make
-function-eco2``) of the rebased patch, the sign-off command with the groups
-lock, design, bench, coverage and mutants on the revision's patched sources.
-All 12 runs passed, and together they took 23.3 s of simulation. The
-workload run measured a lookup rate of 100% and a longest hit latency of 5
-cycles.
+The figures below come from the run ``function_eco2_tests``, the sign-off
+command with the groups lock, design, bench, coverage and mutants on the
+revision's sources patched with the testbench of section 7.1. The RTL part of
+that patch is byte for byte that of ``eco/eco2.patch``. All 12 runs passed,
+and together they took 20.7 s of simulation, against 23.3 s in
+``function_eco2`` before the long walk and faults parts were added. The
+figure moves with the machine's load, and a second run of the bench group
+alone (``bench_eco2_tests``) took 27.5 s. The no-fill run simulates 141 us,
+against 111 us before. The workload run measured a lookup rate of 100% and a
+longest hit latency of 5 cycles.
 
 .. list-table::
    :header-rows: 1

@@ -227,10 +227,10 @@ index c4cf8ff..88111ee 100644
      endcase
      finish_run();
 diff --git a/tb/tb_pkg.sv b/tb/tb_pkg.sv
-index 906c38b..7e5c761 100644
+index 906c38b..e6a9704 100644
 --- a/tb/tb_pkg.sv
 +++ b/tb/tb_pkg.sv
-@@ -62,6 +62,12 @@ package tb_pkg;
+@@ -62,6 +62,13 @@ package tb_pkg;
    localparam int    TLB_WAYS                  = 4;
    localparam int    EVENT_QUEUE_DEPTH         = 4;
    localparam int    WALK_SLOTS                = 24;
@@ -239,12 +239,13 @@ index 906c38b..7e5c761 100644
 +  // the TLB 4 edges before its response is sampled from an empty queue
 +  localparam int    NO_FILL_ALLOCATION_EDGE   = 3;
 +  localparam int    WRITE_TO_SAMPLE_EDGES     = 4;
++  localparam int    REPLAY_QUEUE_ENTRIES      = 16;
 +
    localparam real   RESET_MINIMUM_NS          = 80.0;
    localparam real   RING_PERIOD_NS            = 10.0;
  
 diff --git a/tb/tb_scoreboard.svh b/tb/tb_scoreboard.svh
-index 6b85dc5..d2a5927 100644
+index 6b85dc5..38e7008 100644
 --- a/tb/tb_scoreboard.svh
 +++ b/tb/tb_scoreboard.svh
 @@ -32,6 +32,7 @@ class tb_outstanding;
@@ -255,22 +256,25 @@ index 6b85dc5..d2a5927 100644
  endclass
  
  class tb_invalidation;
-@@ -75,6 +76,14 @@ class tb_scoreboard;
+@@ -74,6 +75,17 @@ class tb_scoreboard;
+   bit [63:0]      set_members [256][$];
    bit [11:0]      hit_watch[$];
    bit [3:0]       event_kinds[$];
- 
++  bit [11:0]      event_tags[$];
++
 +  // Directed tests that send each page once, with a free slot for each,
-+  // set owners_only: every request then owns its walk, and every request
-+  // pending at a command's acceptance must be answered before its completion
++  // set owners_only: every request then owns its walk, and every miss
++  // accepted from the slot's allocation edge before a command's acceptance
++  // must be answered before its completion
 +  bit             owners_only;
 +  bit             keep_history;
 +  tb_outstanding  history[$];
 +  longint         command_cycles[$];
-+
++  longint         completion_cycles[$];
+ 
    // Statistics
    int             status_count [16];
-   int             fault_seen [8][2][4];
-@@ -117,6 +126,8 @@ class tb_scoreboard;
+@@ -117,6 +129,8 @@ class tb_scoreboard;
    endfunction
  
    function void finish(bit [11:0] tag);
@@ -279,7 +283,7 @@ index 6b85dc5..d2a5927 100644
      outstanding.delete(tag);
      tag_busy[tag] = 1'b0;
    endfunction
-@@ -289,7 +300,10 @@ class tb_scoreboard;
+@@ -289,7 +303,10 @@ class tb_scoreboard;
          $display("  late hit tag %03h sampled at edge %0d, %0d cycles after acceptance", tag, cycle, latency);
      end
  
@@ -291,7 +295,15 @@ index 6b85dc5..d2a5927 100644
        note_fill(entry.request);
  
      // Walk faults also give an event
-@@ -396,8 +410,10 @@ class tb_scoreboard;
+@@ -335,6 +352,7 @@ class tb_scoreboard;
+     if (data[127:115] != 13'h0)
+       fail($sformatf("event %032h has bits 127:115 set", data));
+     event_kinds.push_back(data[3:0]);
++    event_tags.push_back(data[3:0] == EVENT_INVALIDATION ? 12'(data[114:107]) : data[22:11]);
+     case (data[3:0])
+       EVENT_WALK_FAULT:   fault_event(data);
+       EVENT_INVALIDATION: completion(data, cycle);
+@@ -396,8 +414,10 @@ class tb_scoreboard;
      record.command      = command;
      record.accept_cycle = cycle;
      record.drained      = 1'b1;
@@ -302,11 +314,12 @@ index 6b85dc5..d2a5927 100644
          record.pending_tags.push_back(tag);
          if (!outstanding[tag].certain_hit)
            record.drained = 1'b0;
-@@ -418,11 +434,18 @@ class tb_scoreboard;
+@@ -418,22 +438,31 @@ class tb_scoreboard;
        return;
      record         = invalidations[0];
      record.offered = 1'b1;
 -    if (!record.drained)
++    completion_cycles.push_back(cycle);
 +
 +    // Walks in flight at acceptance fill nothing, so every covered change
 +    // made before acceptance is gone once the record is offered
@@ -316,14 +329,21 @@ index 6b85dc5..d2a5927 100644
 +    if (!record.drained && !owners_only)
        return;
  
-     // Responses that could carry a removed translation leave first
+-    // Responses that could carry a removed translation leave first
 -    strict_completions++;
++    // Responses that could carry a removed translation leave first. A miss
++    // accepted less than NO_FILL_ALLOCATION_EDGE edges before the command
++    // allocates its slot after acceptance, so its walk is not flagged and
++    // the record need not wait for it.
 +    if (record.drained)
 +      strict_completions++;
      foreach (record.pending_tags[index]) begin
        tag = record.pending_tags[index];
        if (outstanding.exists(tag) && !outstanding[tag].responded &&
-@@ -431,9 +454,6 @@ class tb_scoreboard;
+-          outstanding[tag].accept_cycle < record.accept_cycle)
++          (outstanding[tag].certain_hit ? outstanding[tag].accept_cycle < record.accept_cycle
++                                        : outstanding[tag].accept_cycle + NO_FILL_ALLOCATION_EDGE <= record.accept_cycle))
+         fail($sformatf("completion of invalidation %02h offered at edge %0d before the response of %s accepted at edge %0d",
                         record.command.tag, cycle, describe_request(outstanding[tag].request),
                         outstanding[tag].accept_cycle));
      end
@@ -334,7 +354,7 @@ index 6b85dc5..d2a5927 100644
  
    function void completion(bit [127:0] data, longint cycle);
 diff --git a/tb/tb_tests.svh b/tb/tb_tests.svh
-index 47b5854..4518040 100644
+index 47b5854..e73f9d3 100644
 --- a/tb/tb_tests.svh
 +++ b/tb/tb_tests.svh
 @@ -348,8 +348,9 @@ endtask
@@ -416,7 +436,7 @@ index 47b5854..4518040 100644
  // ----------------------------------------------------------------------------
  // Fills against a stream of hits, one walk for each page
  // ----------------------------------------------------------------------------
-@@ -1325,3 +1357,392 @@ task automatic test_random();
+@@ -1325,3 +1357,646 @@ task automatic test_random();
    wait_idle(20_000);
    require_statuses(0, 7);
  endtask
@@ -424,15 +444,35 @@ index 47b5854..4518040 100644
 +// ----------------------------------------------------------------------------
 +// No fill after invalidation
 +// ----------------------------------------------------------------------------
++function automatic bit same_page(tb_outstanding entry, tb_page page);
++  return entry.request.gva[47:12] == page.gva[47:12] && entry.request.did == page.setup.did &&
++         entry.request.pasid == page.setup.pasid;
++endfunction
++
 +// The last entry of the history for a page, once its request has finished
 +function automatic tb_outstanding latest_entry(tb_page page);
 +  for (int index = env.scoreboard.history.size() - 1; index >= 0; index--)
-+    if (env.scoreboard.history[index].request.gva[47:12] == page.gva[47:12] &&
-+        env.scoreboard.history[index].request.did == page.setup.did &&
-+        env.scoreboard.history[index].request.pasid == page.setup.pasid)
++    if (same_page(env.scoreboard.history[index], page))
 +      return env.scoreboard.history[index];
 +  fail($sformatf("no finished request for page %012h of did %04h", page.gva, page.setup.did));
 +  return null;
++endfunction
++
++// The finished request for a page that was accepted first, which owns the
++// page's first walk
++function automatic tb_outstanding first_entry(tb_page page);
++  tb_outstanding first;
++
++  // Cleared at every call, since the sign-off's simulator was seen to keep
++  // the handle of the previous call
++  first = null;
++  foreach (env.scoreboard.history[index])
++    if (same_page(env.scoreboard.history[index], page) &&
++        (first == null || env.scoreboard.history[index].accept_cycle < first.accept_cycle))
++      first = env.scoreboard.history[index];
++  if (first == null)
++    fail($sformatf("no finished request for page %012h of did %04h", page.gva, page.setup.did));
++  return first;
 +endfunction
 +
 +// A request that owns its walk and whose response meets an empty queue with
@@ -488,56 +528,193 @@ index 47b5854..4518040 100644
 +                   what, page.gva, page.setup.did, reads, expected ? "a new walk" : "a hit"));
 +endtask
 +
++// One walk of a fresh guest-only page, with attached requests to it if
++// asked, and a command of another domain. The command is sent delay edges
++// after the requests, or after the walk's read of its level 1 entry when
++// from_leaf is set, since the steps before that read vary by a cycle or
++// two. The command's edge is returned against the first request's
++// acceptance and against the TLB write.
++task automatic window_trial(int delay, int attached, bit from_leaf, output tb_page page,
++                            output tb_outstanding owner, output int allocation_offset, output int write_offset);
++  bit [39:0] line;
++  longint    command;
++
++  page = stimulus.cold_page(stimulus.contexts[4], 1'b1);
++  line = env.tables.guest_entry_address(page.setup, page.gva, 1);
++  wait_idle(20_000);
++  env.scoreboard.owners_only = (attached == 0);
++  repeat (attached + 1)
++    stimulus.send_page(page, 1'b0);
++  if (from_leaf)
++    while (env.line_read_count(line) == 0)
++      @(posedge clk);
++  repeat (delay)
++    @(posedge clk);
++  stimulus.send_invalidation(SCOPE_DOMAIN, stimulus.contexts[5], 48'h0);
++  wait_idle(20_000);
++  env.scoreboard.owners_only = 1'b1;
++
++  owner             = first_entry(page);
++  command           = env.scoreboard.command_cycles[$];
++  allocation_offset = int'(command - owner.accept_cycle);
++  write_offset      = int'(command - (owner.response_cycle - WRITE_TO_SAMPLE_EDGES));
++endtask
++
++// The outcome of one window trial. A walk flagged before its TLB write
++// fills nothing, one flagged from the write to the release has already
++// filled, and either way the completion record waits for its response.
++// Attached requests replay at the release, so the page is walked twice
++// only when nothing was filled, and from the write to the release the
++// replays hit before the completion record.
++task automatic check_window_trial(tb_page page, tb_outstanding owner, int allocation_offset, int write_offset,
++                                  int attached);
++  longint completion;
++  string  what;
++  int     walks;
++  bit     filled;
++  bit     after_write;
++
++  what        = $sformatf("command %0d edges after acceptance, %0d after the TLB write, %0d requests attached",
++                          allocation_offset, write_offset, attached);
++  filled      = !walk_flagged(owner);
++  after_write = write_offset >= 0 && write_offset <= 2;
++  completion  = env.scoreboard.completion_cycles[$];
++  walks       = env.line_read_count(env.tables.guest_entry_address(page.setup, page.gva, 1));
++  if (walks != ((attached != 0 && !filled) ? 2 : 1))
++    fail($sformatf("%s: page walked %0d times, expected %0d", what, walks, (attached != 0 && !filled) ? 2 : 1));
++  if ((!filled || after_write) && owner.response_cycle >= completion)
++    fail($sformatf("%s: completion record offered at edge %0d, not after the walk's response at edge %0d",
++                   what, completion, owner.response_cycle));
++  if (after_write)
++    foreach (env.scoreboard.history[index])
++      if (same_page(env.scoreboard.history[index], page) && env.scoreboard.history[index].response_cycle >= completion)
++        fail($sformatf("%s: a request of the page answered at edge %0d, after the completion record at edge %0d",
++                       what, env.scoreboard.history[index].response_cycle, completion));
++  expect_rewalk(page, !filled && attached == 0, what);
++endtask
++
++function automatic string write_edge(int offset);
++  if (offset < 0)
++    return $sformatf("W%0d", offset);
++  return $sformatf("W+%0d", offset);
++endfunction
++
++// Misses of up to two edges are corrected one edge at a time, since the
++// write itself moves by a cycle from trial to trial
++function automatic int next_step(int miss);
++  if (miss > 2 || miss < -2)
++    return miss;
++  return (miss > 0) - (miss < 0);
++endfunction
++
 +// A command of another domain at every edge around the allocation and the
-+// TLB write of one walk; the walk fills only outside that span
++// TLB write of one walk, at a read latency of 3 cycles. The sweep's passes
++// take turns at L1 with the fill and can move the TLB write, so each trial
++// corrects the delay by the offset it measured until the command lands on
++// the edge sought.
 +task automatic check_no_fill_window();
 +  tb_page        page;
-+  tb_outstanding entry;
-+  longint        command;
-+  int            reads;
-+  int            duration;
++  tb_outstanding owner;
++  int            delay[3];
++  int            series;
 +  int            allocation_offset;
 +  int            write_offset;
 +  int            reached[string];
++  int            alone_reached[int];
++  int            full_reached[int];
++  int            attached_reached[int];
 +
 +  env.set_backpressure(0, 0, 0, 0, 0);
 +  env.set_latency(3, 3);
-+  page = stimulus.cold_page(stimulus.contexts[4], 1'b1);
-+  lookup_reads(page, reads);
-+  entry    = latest_entry(page);
-+  duration = int'(entry.response_cycle - entry.accept_cycle);
 +
-+  for (int delay = 0; delay <= duration; delay++) begin
-+    if (delay > 6 && delay < duration - 14)
-+      continue;
-+    page = stimulus.cold_page(stimulus.contexts[4], 1'b1);
-+    wait_idle(20_000);
-+    send_and_wait(page);
-+    repeat (delay)
-+      @(posedge clk);
-+    stimulus.send_invalidation(SCOPE_DOMAIN, stimulus.contexts[5], 48'h0);
-+    wait_idle(20_000);
-+    entry             = latest_entry(page);
-+    command           = env.scoreboard.command_cycles[$];
-+    allocation_offset = int'(command - entry.accept_cycle);
-+    write_offset      = int'(command - (entry.response_cycle - WRITE_TO_SAMPLE_EDGES));
-+    expect_rewalk(page, walk_flagged(entry),
-+                  $sformatf("command %0d edges after acceptance, %0d after the TLB write", allocation_offset, write_offset));
++  // Around the allocation
++  for (int early = 0; early <= 7; early++) begin
++    window_trial(early, 0, 1'b0, page, owner, allocation_offset, write_offset);
++    check_window_trial(page, owner, allocation_offset, write_offset, 0);
 +    if (allocation_offset == NO_FILL_ALLOCATION_EDGE - 1)
 +      reached["edge before the allocation"]++;
 +    if (allocation_offset == NO_FILL_ALLOCATION_EDGE)
 +      reached["allocation edge"]++;
-+    if (write_offset >= -5 && write_offset < 0)
-+      reached["between probe and write"]++;
-+    if (write_offset >= 0 && write_offset <= 2)
-+      reached["after the write, slot busy"]++;
-+    if (write_offset > 2)
-+      reached["after the release"]++;
 +  end
++
++  // Around the TLB write. A command five edges before the write gives the
++  // sweep's first pass L1 at W - 3, which hands the next turn to the front
++  // end in the write's only arbitration cycle, so the write moves one edge
++  // later. With the replay queue full the front end takes no turn, so an
++  // edge not reached alone is tried with that many requests attached.
++  delay = '{16, 16, 16};
++  for (int target = -6; target <= 3; target++)
++    for (int attempt = 0; attempt < 14 && !alone_reached.exists(target) && !full_reached.exists(target); attempt++) begin
++      series = (attempt < 8) ? 0 : 1;
++      window_trial(delay[series] + target, series ? REPLAY_QUEUE_ENTRIES : 0, 1'b1, page, owner,
++                   allocation_offset, write_offset);
++      check_window_trial(page, owner, allocation_offset, write_offset, series ? REPLAY_QUEUE_ENTRIES : 0);
++      if (series)
++        full_reached[write_offset]++;
++      else
++        alone_reached[write_offset]++;
++      delay[series] += next_step(target - write_offset);
++    end
++
++  // From the TLB write to the release, with one request attached
++  for (int target = 0; target <= 2; target++)
++    for (int attempt = 0; attempt < 8 && !attached_reached.exists(target); attempt++) begin
++      window_trial(delay[2] + target, 1, 1'b1, page, owner, allocation_offset, write_offset);
++      check_window_trial(page, owner, allocation_offset, write_offset, 1);
++      attached_reached[write_offset]++;
++      delay[2] += next_step(target - write_offset);
++    end
++
 +  foreach (reached[name])
 +    $display("NO-FILL window %s: %0d trials", name, reached[name]);
-+  if (reached.size() != 5)
-+    fail($sformatf("scenario not reached: only %0d of 5 command timings around a walk", reached.size()));
++  for (int target = -6; target <= 3; target++) begin
++    $display("NO-FILL window %s: %0d trials alone, %0d with the replay queue full, %0d with one request attached",
++             write_edge(target), alone_reached.exists(target) ? alone_reached[target] : 0,
++             full_reached.exists(target) ? full_reached[target] : 0,
++             attached_reached.exists(target) ? attached_reached[target] : 0);
++    if (!alone_reached.exists(target) && !full_reached.exists(target))
++      fail($sformatf("scenario not reached: no command at %s around the TLB write", write_edge(target)));
++    if (target >= 0 && target <= 2 && !attached_reached.exists(target))
++      fail($sformatf("scenario not reached: no command at W+%0d with a request attached", target));
++  end
++  if (reached.size() != 2)
++    fail($sformatf("scenario not reached: only %0d of 2 command edges around the allocation", reached.size()));
++endtask
++
++// A command one, two and three edges after a miss whose walk outlasts the
++// sweep, at a read latency of 800 cycles. The walk is flagged only from its
++// allocation edge, so after the first two commands the completion record
++// comes before the walk's response and the page is filled, while the third
++// completion waits for the response.
++task automatic check_no_fill_long_walk();
++  tb_page        page;
++  tb_outstanding owner;
++  int            delay;
++  int            allocation_offset;
++  int            write_offset;
++  int            reached[int];
++
++  env.set_backpressure(0, 0, 0, 0, 0);
++  delay = 0;
++  for (int target = 1; target <= NO_FILL_ALLOCATION_EDGE; target++)
++    for (int attempt = 0; attempt < 4 && !reached.exists(target); attempt++) begin
++      env.set_latency(800, 800);
++      window_trial(delay + target, 0, 1'b0, page, owner, allocation_offset, write_offset);
++      env.set_latency(3, 3);
++      check_window_trial(page, owner, allocation_offset, write_offset, 0);
++      if (allocation_offset < NO_FILL_ALLOCATION_EDGE && env.scoreboard.completion_cycles[$] >= owner.response_cycle)
++        fail($sformatf("scenario not reached: completion record at edge %0d after the response at edge %0d of a walk accepted %0d edges before the command",
++                       env.scoreboard.completion_cycles[$], owner.response_cycle, allocation_offset));
++      $display("NO-FILL long walk: request at edge %0d, command at edge %0d, completion record at edge %0d, response at edge %0d",
++               owner.accept_cycle, env.scoreboard.command_cycles[$], env.scoreboard.completion_cycles[$],
++               owner.response_cycle);
++      reached[allocation_offset]++;
++      delay += target - allocation_offset;
++    end
++
++  for (int target = 1; target <= NO_FILL_ALLOCATION_EDGE; target++)
++    if (!reached.exists(target))
++      fail($sformatf("scenario not reached: no command %0d edges after the request of a long walk", target));
 +endtask
 +
 +// A command of the walk's own domain just after the walk read its level 2
@@ -686,6 +863,101 @@ index 47b5854..4518040 100644
 +  env.scoreboard.owners_only = 1'b1;
 +endtask
 +
++// Six walks that fault, flagged by a command while evt_ready is low, and a
++// second request attached to the walk that ends last. The completion record
++// must follow the six fault records and the six responses. The attached
++// request is replayed when the last slot is released and walks again at a
++// read latency of 100 cycles, so its own fault record follows the
++// completion.
++task automatic check_no_fill_faults();
++  tb_page        pages[$];
++  tb_outstanding owners[$];
++  tb_outstanding attached;
++  bit [11:0]     expected[$];
++  bit [11:0]     tag;
++  longint        command;
++  longint        completion;
++  longint        accepted;
++  int            first;
++  int            completions;
++  string         order;
++
++  // Guest entries absent at levels 4 to 1 and reserved bits at levels 4
++  // and 3 of a nested context; the absent level 1 entry takes the most reads
++  env.scoreboard.owners_only = 1'b0;
++  env.set_backpressure(0, 0, 0, 0, 0);
++  env.set_latency(100, 100);
++  wait_idle(20_000);
++  for (int index = 0; index < 6; index++)
++    pages.push_back(stimulus.fault_pages[index]);
++
++  env.event_hold = 1'b1;
++  first          = env.scoreboard.event_kinds.size();
++  completions    = env.scoreboard.completions;
++  accepted       = env.requests_accepted;
++  foreach (pages[index])
++    stimulus.send_page(pages[index], 1'b0);
++  stimulus.send_page(pages[3], 1'b0);
++  while (env.requests_accepted < accepted + 7)
++    @(posedge clk);
++  cycles(5);
++  invalidate_now(SCOPE_DOMAIN, stimulus.contexts[5]);
++  command = env.scoreboard.command_cycles[$];
++  cycles(3000);
++  if (evt_valid !== 1'b1 || env.scoreboard.completions != completions)
++    fail($sformatf("scenario not reached: event valid %b and %0d completions with the event port held",
++                   evt_valid, env.scoreboard.completions - completions));
++  env.event_hold = 1'b0;
++  wait_idle(50_000);
++  env.scoreboard.owners_only = 1'b1;
++
++  foreach (pages[index]) begin
++    owners.push_back(first_entry(pages[index]));
++    if (owners[index].accept_cycle + NO_FILL_ALLOCATION_EDGE > command || owners[index].response_cycle <= command)
++      fail($sformatf("scenario not reached: faulting walk accepted at edge %0d and answered at edge %0d, command at edge %0d",
++                     owners[index].accept_cycle, owners[index].response_cycle, command));
++  end
++  attached = latest_entry(pages[3]);
++  if (attached == owners[3])
++    fail("scenario not reached: no request attached to the faulting walk at level 1");
++  foreach (owners[index])
++    if (owners[index].response_cycle > owners[3].response_cycle)
++      fail("scenario not reached: the walk with the attached request did not end last");
++
++  // Six fault records in any order, the completion, then the replay's fault
++  completion = env.scoreboard.completion_cycles[$];
++  order      = "";
++  for (int index = first; index < env.scoreboard.event_kinds.size(); index++)
++    if (env.scoreboard.event_kinds[index] == EVENT_INVALIDATION)
++      order = {order, " completion"};
++    else
++      order = {order, $sformatf(" %03h", env.scoreboard.event_tags[index])};
++  $display("NO-FILL faults: records after the command:%s, attached request %03h", order, attached.request.tag);
++  foreach (owners[index]) begin
++    expected.push_back(owners[index].request.tag);
++    if (owners[index].response_cycle >= completion)
++      fail($sformatf("completion record offered at edge %0d before the response of a flagged faulting walk at edge %0d",
++                     completion, owners[index].response_cycle));
++  end
++  if (env.scoreboard.event_kinds.size() != first + 8) begin
++    fail($sformatf("%0d event records after the command, expected 8", env.scoreboard.event_kinds.size() - first));
++    return;
++  end
++  for (int index = 0; index < 6; index++) begin
++    tag = env.scoreboard.event_tags[first + index];
++    if (env.scoreboard.event_kinds[first + index] != EVENT_WALK_FAULT || !(tag inside {expected}))
++      fail($sformatf("event record %0d after the command is kind %0d tag %03h, expected the fault of a flagged walk",
++                     index, env.scoreboard.event_kinds[first + index], tag));
++  end
++  if (env.scoreboard.event_kinds[first + 6] != EVENT_INVALIDATION)
++    fail($sformatf("event record 6 after the command is kind %0d, expected the completion record",
++                   env.scoreboard.event_kinds[first + 6]));
++  if (env.scoreboard.event_kinds[first + 7] != EVENT_WALK_FAULT ||
++      env.scoreboard.event_tags[first + 7] != attached.request.tag)
++    fail($sformatf("event record 7 after the command is kind %0d tag %03h, expected the fault of the attached request %03h",
++                   env.scoreboard.event_kinds[first + 7], env.scoreboard.event_tags[first + 7], attached.request.tag));
++endtask
++
 +// A second command accepted as the first completes flags the walks that
 +// started between the two. The reads are slower than the TLB sweep, about
 +// 1300 cycles, so that the first command waits for its flagged walks.
@@ -801,9 +1073,11 @@ index 47b5854..4518040 100644
 +  env.scoreboard.owners_only  = 1'b1;
 +  env.scoreboard.keep_history = 1'b1;
 +  check_no_fill_window();
++  check_no_fill_long_walk();
 +  check_no_fill_walk_cache();
 +  check_no_fill_walks();
 +  check_no_fill_attached();
++  check_no_fill_faults();
 +  check_no_fill_back_to_back();
 +  check_no_fill_backpressure();
 +  check_counters();
