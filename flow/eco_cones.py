@@ -331,6 +331,12 @@ def read_verilog(path):
 CONSTANTS = {"1'b0": 0, "1'b1": 1}
 
 
+class CombinationalLoop(Exception):
+    def __init__(self, label, cycle):
+        super().__init__('%s: combinational loop through %s' % (label, ' '.join(cycle[:5])))
+        self.cycle = cycle
+
+
 class Design:
     def __init__(self, netlist, cells, label):
         self.label = label
@@ -381,6 +387,18 @@ class Design:
                 self.outputs.extend(bits)
         self.order = self._topological_order()
 
+    def _cycle(self, stuck):
+        # Walk back along drivers inside the stuck cells until one repeats
+        node = min(stuck)
+        seen = {}
+        path = []
+        while node not in seen:
+            seen[node] = len(path)
+            path.append(node)
+            node = next(source[0] for source in (self.driver.get(net) for net in self.input_nets(node))
+                        if source and source[0] in stuck)
+        return path[seen[node]:]
+
     def _range(self, port):
         high, low = self.netlist.ranges[port]
         step = -1 if high >= low else 1
@@ -419,8 +437,7 @@ class Design:
                 if pending[user] == 0:
                     ready.append(user)
         if len(order) != len(combinational):
-            stuck = [name for name in combinational if pending[name] > 0][:5]
-            raise SystemExit('%s: combinational loop through %s' % (self.label, ' '.join(stuck)))
+            raise CombinationalLoop(self.label, self._cycle({name for name in combinational if pending[name] > 0}))
         return order
 
     def outputs_of(self, name):
@@ -739,6 +756,7 @@ class Rectifier:
         self.classes_new = classes_new
         self.shapes = shapes
         self.frozen = set()
+        self.unhoisted = set()
         self.hints = {}
         self.forced = set()
         self.group_cache = {}
@@ -1210,7 +1228,7 @@ class Rectifier:
             for net, loads in by_net.items():
                 targets = {self.edits[load] for load in loads}
                 source = self.logic_driver(self.base, net)
-                if len(targets) != 1 or not source or net in self.base.outputs:
+                if len(targets) != 1 or not source or net in self.base.outputs or net in self.unhoisted:
                     continue
                 if len(loads) != len(self.base.loads.get(net, [])):
                     continue
@@ -1898,9 +1916,15 @@ def main():
 
     shapes = Shapes()
     forced = set()
-    for attempt in range(4):
+    held = set()
+    unhoisted = set()
+    attempt = 0
+    loops = 0
+    while True:
         rectifier = Rectifier(base, new, classes_base, classes_new, shapes)
         rectifier.forced = forced
+        rectifier.frozen = set(held)
+        rectifier.unhoisted = set(unhoisted)
         rectifier.solve(changed, log)
         patch = Patch(rectifier, new_flops, places)
         connections = {load: patch.realize(realization, places.get(load[0]))
@@ -1909,16 +1933,34 @@ def main():
         estimate = cell_places(patch, connections, flops, base, places)
         reused = take_spares(patch, estimate, places, masters, args.spares, args.spare_reach)
         edited = edited_netlist(base.netlist, connections, patch.cells, set(), flops)
-        removed = unloaded(Design(edited, cells, 'edited'), [args.spares])
+        try:
+            removed = unloaded(Design(edited, cells, 'edited'), [args.spares])
+        except CombinationalLoop as loop:
+            # A base net whose new function is copied from a cone that reads
+            # the same net closes a loop. A redriven net on the loop keeps
+            # its gate and its new function is cloned, and a buffer tree on
+            # it takes the new function at its loads, not at its input.
+            nets = set()
+            for name in loop.cycle:
+                if name in base.kind and name in base.pins:
+                    nets |= set(base.outputs_of(name))
+            loops += 1
+            if not (nets - held - unhoisted) or loops > 100:
+                raise SystemExit('eco_cones: %s, and no base net on it left to hold' % loop)
+            log('loop: %d cells, holding %s' % (len(loop.cycle), ' '.join(sorted(nets - held - unhoisted))))
+            held |= {net for net in nets if net in rectifier.pairs}
+            unhoisted |= nets
+            continue
         edited = edited_netlist(base.netlist, connections, patch.cells, removed, flops)
         edited_design = Design(edited, cells, 'edited')
         _, _, left, _ = equivalence(edited_design, new, args.work, args.abc, log, classes=False)
         if not left:
             break
+        attempt += 1
+        if attempt == 4:
+            raise SystemExit('eco_cones: the edit does not prove equal to the new netlist')
         log('proof: %d points still differ, copied whole next: %s' % (len(left), ' '.join(left[:8])))
         forced |= set(left)
-    else:
-        raise SystemExit('eco_cones: the edit does not prove equal to the new netlist')
 
     counts = {
         'added': len(patch.cells) - len(reused) + len(flops),
