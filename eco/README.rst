@@ -71,7 +71,10 @@ its estimated place. Cells left without loads are removed, and registers
 that only the new netlist has are added. The edited netlist is then proved
 equal to the new one. Points that still differ are copied whole and the
 search is repeated, and the step fails if they still differ after four
-attempts.
+attempts. Where a redriven base net would read itself through a copied cone,
+the edited netlist has a combinational loop. The script then keeps the gates
+of the base nets on that loop, clones their new function instead, and
+searches again.
 
 ``flow/eco_layout.tcl`` legalizes only the new cells and holds every base
 cell in place. A new register joins the clock leaf of the nearest register
