@@ -217,10 +217,10 @@ kept open here and in the test plan.
      - medium
      - Open: nothing is lost, and progress returns when ``evt_ready`` rises.
        The fix, a region attach only to a slot whose walk has not finished
-       (``!finished_q``), is not in the revision that was signed off, and
-       needs a new revision of the patch and a new sign-off. Until then
-       hazard 7 holds for eco1 with this wait.
-     - Reviewer's case ``region_event_hold``; not yet in the bench.
+       (``!finished_q``), does not fit the revision's bound of 300 cells
+       (see below), so hazard 7 holds for eco1 with this wait.
+     - ``region_event_hold`` in ``eco/eco1_tests_only.patch``, which fails
+       on the released RTL and is kept out of the revision's bench.
    * - E1-2
      - 24 misses to distinct pages of one region arrive back to back while
        its walk is past level 2. They fill the replay queue, ``fe_req_ready``
@@ -229,9 +229,10 @@ kept open here and in the test plan.
        base (with 12 misses eco1 is faster: 863 against 984).
      - medium
      - Open: a region attach only while the replay queue holds fewer than
-       8 entries (about 5 gates) is proposed; sections 3.2 and 14.2 do not
-       yet state the behaviour.
-     - Reviewer's case ``region_stream``; not yet in the bench.
+       8 entries (about 5 gates) is proposed but does not fit the bound
+       (see below). Sections 3.2 and 14.2 describe the released behaviour.
+     - ``region_stream`` in ``eco/eco1_tests_only.patch``, which fails on
+       the released RTL.
    * - E1-3
      - A guest walk that ends in a 2 MB leaf at level 2, or a 1 GB leaf at
        level 3, counts as past level 2, so a second page of the region
@@ -239,16 +240,19 @@ kept open here and in the test plan.
        saves no read and waits about 200 cycles longer.
      - medium
      - Open: setting the level signal only for a level-2 entry that points
-       to a table is proposed (one gate in the walker).
-     - Not yet covered; ``+test=region_level2`` has 4 KB leaves only.
+       to a table is proposed (one gate in the walker). Alone it would fit
+       the bound, but the two findings above would not.
+     - The large-leaf cases of ``region_level2`` in
+       ``eco/eco1_tests_only.patch``, which fail on the released RTL. The
+       revision's ``region_level2`` has 4 KB leaves only.
    * - E1-4
      - No region run covers an invalidation while a request is attached, a
        core reset with attached requests, or a full replay queue of region
        waiters. The reviewer simulated all three, and each holds.
      - low
      - None needed in the RTL.
-     - Reviewer's cases only; ``region_invalidate``, ``region_reset`` and
-       ``region_full`` are not yet in the bench.
+     - ``region_invalidate``, ``region_full`` and ``region_reset`` in the
+       eco1 run ``+test=fill_race,region_merge +seed=4``.
    * - E1-5
      - The level signal is registered, so a lookup attaches from the cycle
        after the walker step, not from the step as section 14.2 reads. A
@@ -333,12 +337,73 @@ three pass. On the trial RTL all six pass, and the sign-off command's
 function groups pass (bench 16 of 16, lines 100%, branches 99.8%, 29 of 30
 and 20 of 20 mutants, survivor 13 alone).
 
+The three tests of E1-4 pass on the released RTL, so they were moved into
+the testbench part of ``eco/eco1.patch``, whose RTL part is unchanged, and
+run in the region run of eco1 (run ``function_eco1_tests``: bench 16 of 16,
+lines 100%, branches 99.8%, 29 of 30 and 20 of 20 mutants, survivor 13
+alone). ``eco/eco1_tests_only.patch`` now holds only the three tests that
+fail, for E1-1 to E1-3, and the trial patch's testbench is eco1's with it
+applied.
+
 The trial does not yet make an ECO. Its synthesis differs from the routed
 base at 3,693 of 15,385 compared points (eco1: 2,840), and the revision edit
 redrove about 4,700 nets and stopped on a combinational loop through cells of
-the ``fault_record_q`` path, since the edit script has no guard against
-rewiring into a loop. Measured alone, the E1-3 fix edits 262 cells and the
+the ``fault_record_q`` path, since the edit script then had no guard
+against rewiring into a loop. Measured alone, the E1-3 fix edits 262 cells and the
 E1-1 fix 457, over the 300-cell goal, while a cheaper form of E1-2 (attach
 only while one of the replay queue's lower 8 entries is free) edits 298.
 The three findings therefore stay open, and sections 3.2 and 14.2 of the
 specification describe the released behaviour.
+
+The edit script was then given a guard against such loops (``eco/README.rst``,
+section 2), and the fixes were measured again in other forms against the
+routed base with the release's synthesis script and settings. The table gives
+the cells that each edit adds before timing repair, which added 16 more in
+eco1. Each edit but the last was proved equal to its synthesized RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 18 20
+
+   * - RTL
+     - Synthesized cells
+     - Cells added by the edit
+   * - eco1 as released
+     - 40,857
+     - 277
+   * - E1-3 alone
+     - 40,782
+     - 262
+   * - E1-2 alone, attach while a lower replay entry is free
+     - 41,202
+     - 298
+   * - E1-1 alone, ``!finished_q`` in the slot table's region attach
+     - 40,779
+     - 457
+   * - E1-1 alone, the level flag cleared when the walk finishes
+     - 40,852
+     - 3,221
+   * - E1-1 alone, ``!finished_q`` on the kept net
+       ``slot_guest_past_level2_net``
+     - 40,964
+     - 429
+   * - All three, E1-1 as the cleared level flag (18 loops broken)
+     - 40,704
+     - 417
+   * - All three, E1-1 on the kept net
+     - 40,852
+     - 415
+   * - All three as in ``eco1_review.patch``
+     - 40,908
+     - no edit: one counter bit still differs after four attempts
+
+Every form of E1-1 is well over the bound. The region logic of eco1 has no
+counterpart in the base, so the edit copies all of it from the new netlist,
+and each RTL change moves the mapping of that logic. The kept-net form adds
+24 gates of function, but its synthesis has 107 cells more than eco1's and
+its edit 152 more. A mapping of the copied logic alone for area, with the
+same cells, gave 591 cells in place of the 467 that the edit of the kept-net
+form with all three fixes placed (its 415 added and 52 reused spares), so it
+gains nothing. E1-1 to E1-3 stay open, with E1-3 alone the only fix that
+would fit. The trial synthesized netlists and edits are not kept in the
+repository.

@@ -317,6 +317,30 @@ Integration Notes.
        and STATUS reads 0 busy slots before its walk has started. Its walk
        follows once the port is released.
      - Integration 10
+   * - ``region_invalidate``
+     - A request waits on the region walk when, after the walk's level 1
+       read, the region's level 1 guest table is moved and a domain command
+       is accepted. The waiting request is answered after the first response
+       and gets the translation of the moved table, because its own walk
+       starts after the command.
+     - Specification 5, 14.2
+   * - ``region_full``
+     - Slots 0 to 21 are held as in ``region_level2`` and the region walk
+       takes slot 22. Once it has passed level 2, 24 misses of the region
+       fill the replay queue and hold ``fe_req_ready`` low for at least
+       80 cycles. Every request is answered through the two slots left, and
+       every page is walked once.
+     - Specification 3.2, 14.2
+   * - ``region_reset``
+     - A core reset of the minimum length while a request waits on the
+       region walk, after the walk's level 1 read. Neither request is
+       answered after the reset, and both pages sent again are walked and
+       answered once each.
+     - Specification 8.2, 14.2
+
+The last three tests cover finding E1-4 of the Djembe-PTW Design Review.
+The directed tests of findings E1-1 to E1-3 fail on the released RTL, so they
+are kept out of the bench in ``eco/eco1_tests_only.patch`` (section 6.3).
 
 The checks of section 3 still act in every run of the revision, and so do
 the base checks of each test, for example one walk per page in the
@@ -328,8 +352,9 @@ and the invalidation order.
 
 Each RTL below was run with the revision's testbench as
 ``+test=region_merge +seed=13``, unless another run is named, before the
-every-slot cases of ``region_level2`` were added. The results are listed
-below.
+every-slot cases of ``region_level2`` were added. The last four rows were
+run alone with the current testbench, to see each E1-4 test fail. The
+results are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -348,15 +373,34 @@ below.
    * - ``eco1`` with the merge index taken from the region matches alone
      - ``BENCH FAIL``, 1 error in ``+test=region_exact_first +seed=13``,
        where the request waited on the lower slot
+   * - Base, without the region merge
+     - ``BENCH FAIL`` in ``+test=region_invalidate +seed=13`` and in
+       ``+test=region_reset +seed=13``, 1 error each: the scenario is not
+       reached, because the second page walks at once. ``BENCH PASS`` in
+       ``+test=region_full +seed=13``, where parked requests fill the queue
+   * - ``eco1`` with the guest walk cache left out of invalidations
+     - ``BENCH FAIL`` in ``+test=region_invalidate +seed=13``, 1 error: the
+       waiting request got the translation of the old table
+   * - ``eco1`` with the replay queue kept through every core reset after
+       the first
+     - ``BENCH FAIL`` in ``+test=region_reset +seed=13``, 1 error: a
+       response after the reset for a request accepted before it
+   * - ``eco1`` with replay-queue entry 15 never replayed
+     - ``BENCH FAIL`` in ``+test=region_full +seed=13``, 3 errors: 23 of 24
+       requests answered, one page never walked, the block not idle
 
 6.3 Results
 -----------
 
-The figures below come from the run ``function_eco1`` (``make
-function-eco1``), the sign-off command with the groups lock, design, bench,
-coverage and mutants on the revision's patched sources. All 12 runs passed,
-and together they took 20.1 s of simulation. The workload run measured a
-lookup rate of 100% and a longest hit latency of 5 cycles.
+The figures below come from the run ``function_eco1_tests``, the sign-off
+command with the groups of ``make function-eco1`` (lock, design, bench,
+coverage and mutants) on the revision's patched sources, which include the
+three tests of E1-4. All 12 runs passed, and together they took 31.4 s
+of simulation beside the coverage and mutant runs, against the 40 s allowed.
+With the bench group alone (run ``bench_eco1_tests``) they took 21.0 s. The
+workload run measured a lookup rate of 100% and a longest hit latency of
+5 cycles. In the region run ``region_full`` held ``fe_req_ready`` low for at
+most 424 cycles and had its 24 requests answered in 3,718 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -386,8 +430,8 @@ In the revision's first function run, three mutants in the new logic
 survived. They were an index step of the region encoder inverted (22),
 slot 4's level signal not cleared at allocation (102) and slot 19's level
 signal inverted in the walker step (104). The every-slot cases of
-``region_level2`` were written for them, and in ``function_eco1`` the run
-``+test=fill_race,region_merge +seed=4`` catches all three.
+``region_level2`` were written for them, and in ``function_eco1_tests`` the
+run ``+test=fill_race,region_merge +seed=4`` catches all three.
 
 The mutant not caught is listed below. It stays in as a miss.
 
@@ -404,6 +448,37 @@ The mutant not caught is listed below. It stays in as a miss.
      - It changes only which value a walk reads from a context written in
        the same cycle, which Interface 6.1 leaves free, so no bench from the
        ports can see it (section 5).
+
+The directed tests of findings E1-1 to E1-3 stay out of the bench, in
+``eco/eco1_tests_only.patch`` for ``patch -p1`` on top of ``eco/eco1.patch``.
+Each was run alone with ``+seed=13`` on the released RTL and fails with the
+errors listed below. They stay as misses until a revision takes the
+fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Test
+     - Finding
+     - Errors on the released RTL
+   * - ``region_event_hold``
+     - E1-1
+     - 0 of 28 requests answered within 4,000 cycles while the faulting walk
+       holds its slot
+   * - ``region_stream``
+     - E1-2
+     - ``fe_req_ready`` low for 424 cycles in a row under 24 misses of the
+       region, at most 16 allowed, and the last hit answered 40 cycles after
+       the region walk's response
+   * - ``region_level2``, 2 MB and 1 GB leaves
+     - E1-3
+     - second walk's level 4 guest read 27 cycles after the first response,
+       at both leaf levels
+
+With the patch applied, ``+test=fill_race,region_merge +seed=4`` gives
+``BENCH FAIL`` with 5 errors of the same kinds, and the three tests of E1-4
+still pass in it.
 
 6.4 Region merges in the core reset run
 ---------------------------------------

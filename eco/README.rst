@@ -22,10 +22,11 @@ eco2       ``eco2.patch``         no fill after invalidation (specification 14.3
 =========  =====================  ==============================================
 
 Two further patches are trials and not revisions. ``eco1_review.patch`` is
-eco1 with the fixes proposed for review findings E1-1 to E1-3 and six
-directed tests, built with ``make REVISIONS=eco1_review eco1_review-edit``.
-``eco1_tests_only.patch`` holds those tests alone, for ``patch -p1`` on top of
-``eco1.patch``. Neither is signed off (``doc/design_review.rst``, section 3).
+eco1 with the fixes proposed for review findings E1-1 to E1-3 and their
+three directed tests, built with ``make REVISIONS=eco1_review
+eco1_review-edit``. ``eco1_tests_only.patch`` holds those three tests alone,
+for ``patch -p1`` on top of ``eco1.patch``, and they fail on the released
+RTL. Neither is signed off (``doc/design_review.rst``, section 3).
 
 Both revisions start from the routed base independently. Macros, clock tree,
 power grid, pins and outline stay as they are, and each revision adds or

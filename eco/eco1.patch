@@ -131,7 +131,7 @@ index e7772fb..2359296 100644
    assign park_valid   = decide_new && !free_found;
    assign alloc_onehot = {WALK_SLOTS{alloc_valid}} & (use_first ? first_onehot_q : second_onehot_q);
 diff --git a/tb/tb.sv b/tb/tb.sv
-index c4cf8ff..c479961 100644
+index c4cf8ff..d04fefc 100644
 --- a/tb/tb.sv
 +++ b/tb/tb.sv
 @@ -64,6 +64,7 @@ module tb;
@@ -142,7 +142,7 @@ index c4cf8ff..c479961 100644
  
    bit              settings_ready;
  
-@@ -474,22 +475,42 @@ module tb;
+@@ -474,22 +475,45 @@ module tb;
    // --------------------------------------------------------------------------
    // Run
    // --------------------------------------------------------------------------
@@ -165,6 +165,9 @@ index c4cf8ff..c479961 100644
 +      "region_fault_replay": test_region_fault_replay();
 +      "region_replay_walk":  test_region_replay_walk();
 +      "region_drain":        test_region_drain();
++      "region_invalidate":   test_region_invalidate();
++      "region_full":         test_region_full();
++      "region_reset":        test_region_reset();
 +      "region_merge":        test_region_merge();
 +      default:               fail($sformatf("no test named %s", name));
 +    endcase
@@ -336,7 +339,7 @@ index 6b85dc5..70af555 100644
      if (entry.responded) begin
        if (entry.response_status != status)
 diff --git a/tb/tb_tests.svh b/tb/tb_tests.svh
-index 47b5854..b14b90d 100644
+index 47b5854..6d3089b 100644
 --- a/tb/tb_tests.svh
 +++ b/tb/tb_tests.svh
 @@ -44,6 +44,7 @@ task automatic power_on();
@@ -347,7 +350,7 @@ index 47b5854..b14b90d 100644
  endtask
  
  // Counters since the last core reset, with the block idle
-@@ -1325,3 +1326,486 @@ task automatic test_random();
+@@ -1325,3 +1326,664 @@ task automatic test_random();
    wait_idle(20_000);
    require_statuses(0, 7);
  endtask
@@ -784,6 +787,166 @@ index 47b5854..b14b90d 100644
 +      end
 +endtask
 +
++// Responses sampled so far for a page
++function automatic int page_responses(tb_page page);
++  bit [71:0] key;
++  key = tb_scoreboard::page_key(page_request(page));
++  if (!env.scoreboard.response_cycles.exists(key))
++    return 0;
++  return env.scoreboard.response_cycles[key].size();
++endfunction
++
++// Pages that have a response more than the count taken before
++function automatic int pages_answered(tb_page pages[$], int answered_before[$]);
++  int answered;
++  answered = 0;
++  foreach (pages[index])
++    if (page_responses(pages[index]) > answered_before[index])
++      answered++;
++  return answered;
++endfunction
++
++// The region's last-level guest table moves and the domain is invalidated
++// while a request waits on the region walk. Its own walk starts after the
++// command, so it must read the moved table and get the new translation.
++task automatic region_invalidate();
++  tb_context_setup setup;
++  bit [47:0]       base;
++  tb_page          first;
++  tb_page          second;
++  int              accepted;
++  int              old_results;
++  int              top_reads;
++  longint          command_cycle;
++  longint          first_response;
++  longint          second_response;
++
++  setup  = stimulus.contexts[0];
++  base   = stimulus.region_gva(setup);
++  first  = region_page(setup, base, 0);
++  second = region_page(setup, base, 1);
++  top_reads = env.line_read_count(guest_line(first, 3));
++  stimulus.send_page(first, 1'b0);
++  wait_past_level2(first, 1);
++  stimulus.send_page(second, 1'b0);
++  wait_line_read(guest_line(first, 1), "of the first walk's level 1 guest entry");
++
++  stimulus.retarget_table(setup, base);
++  accepted = env.invalidations_accepted;
++  stimulus.send_invalidation(SCOPE_DOMAIN, setup, base);
++  while (env.invalidations_accepted == accepted)
++    @(posedge clk);
++  command_cycle = env.cycle;
++  while (page_responses(first) == 0)
++    @(posedge clk);
++  old_results = env.scoreboard.old_results;
++  top_reads   = env.line_read_count(guest_line(first, 3)) - top_reads;
++  wait_idle(50_000);
++
++  first_response  = env.scoreboard.response_cycle(page_request(first));
++  second_response = env.scoreboard.response_cycle(page_request(second));
++  if (top_reads != 1 || command_cycle >= first_response || second_response <= first_response)
++    fail($sformatf("scenario not reached: region %07h, level 3 reads %0d before the first response, command accepted at edge %0d, first response at %0d, waiting request answered at %0d",
++                   base[47:21], top_reads, command_cycle, first_response, second_response));
++  else if (env.scoreboard.old_results != old_results)
++    fail($sformatf("region %07h: request that waited on the walk across the command got the translation of the old table",
++                   base[47:21]));
++endtask
++
++// A core reset while a request waits on a region walk ends both without a
++// response, and after the reset both pages are walked and answered
++task automatic region_reset();
++  tb_context_setup setup;
++  bit [47:0]       base;
++  tb_page          first;
++  tb_page          second;
++  int              top_reads;
++
++  setup  = stimulus.contexts[0];
++  base   = stimulus.region_gva(setup);
++  first  = region_page(setup, base, 0);
++  second = region_page(setup, base, 1);
++  top_reads = env.line_read_count(guest_line(first, 3));
++  stimulus.send_page(first, 1'b0);
++  wait_past_level2(first, 1);
++  stimulus.send_page(second, 1'b0);
++  wait_line_read(guest_line(first, 1), "of the first walk's level 1 guest entry");
++  top_reads = env.line_read_count(guest_line(first, 3)) - top_reads;
++  if (top_reads != 1 || page_responses(first) != 0 || page_responses(second) != 0)
++    fail($sformatf("scenario not reached: region %07h, level 3 reads %0d and %0d responses before the core reset",
++                   base[47:21], top_reads, page_responses(first) + page_responses(second)));
++
++  core_reset_pulse(RESET_MINIMUM_NS);
++  wait_front_end_ready(CLEAR_SWEEP_CYCLES + 100);
++  configure_contexts();
++  cycles(1000);
++  if (page_responses(first) != 0 || page_responses(second) != 0)
++    fail($sformatf("region %07h: response after the core reset for a request accepted before it", base[47:21]));
++
++  stimulus.send_page(first, 1'b0);
++  wait_past_level2(first, 1);
++  stimulus.send_page(second, 1'b0);
++  wait_idle(50_000);
++  if (page_responses(first) != 1 || page_responses(second) != 1)
++    fail($sformatf("region %07h after the core reset: %0d and %0d responses, expected one each", base[47:21],
++                   page_responses(first), page_responses(second)));
++endtask
++
++// Slots 0 to 21 are held, the region walk takes slot 22, and 24 misses of
++// its region fill the replay queue, partly as region waiters and partly
++// parked for want of a slot. All of them must be answered through the two
++// slots left, each page walked once, while the held slots stay held.
++task automatic region_full();
++  tb_context_setup setup;
++  bit [47:0]       base;
++  tb_page          first;
++  tb_page          pages[$];
++  int              answered_before[$];
++  int              low;
++  int              longest;
++  int              waited;
++
++  setup = stimulus.contexts[0];
++  base  = stimulus.region_gva(setup);
++  first = region_page(setup, base, 0);
++  for (int index = 1; index <= WALK_SLOTS; index++)
++    pages.push_back(region_page(setup, base, index));
++  foreach (pages[index])
++    answered_before.push_back(page_responses(pages[index]));
++
++  hold_low_slots(WALK_SLOTS - 2);
++  stimulus.send_page(first, 1'b0);
++  wait_past_level2(first, 1);
++  foreach (pages[index])
++    stimulus.send_page(pages[index], 1'b0);
++
++  low     = 0;
++  longest = 0;
++  waited  = 0;
++  while (pages_answered(pages, answered_before) < pages.size() && waited < 20_000) begin
++    @(posedge clk);
++    waited++;
++    low     = (fe_req_ready === 1'b1) ? 0 : low + 1;
++    longest = (low > longest) ? low : longest;
++  end
++  $display("  region full: fe_req_ready low for at most %0d cycles, %0d requests answered in %0d cycles",
++           longest, pages_answered(pages, answered_before), waited);
++  if (pages_answered(pages, answered_before) < pages.size())
++    fail($sformatf("region %07h: %0d of %0d requests answered through two slots within 20000 cycles",
++                   base[47:21], pages_answered(pages, answered_before), pages.size()));
++  if (env.first_read_id(guest_line(first, 3)) != WALK_SLOTS - 2)
++    fail($sformatf("scenario not reached: region walk in slot %0d, not %0d", env.first_read_id(guest_line(first, 3)),
++                   WALK_SLOTS - 2));
++  if (longest < 2 * REGION_LATENCY)
++    fail($sformatf("scenario not reached: fe_req_ready low for at most %0d cycles, so the replay queue never filled", longest));
++  foreach (pages[index])
++    if (env.line_read_count(guest_line(pages[index], 1)) != 1)
++      fail($sformatf("region %07h: page %012h walked %0d times", base[47:21], pages[index].gva,
++                     env.line_read_count(guest_line(pages[index], 1))));
++  env.event_hold = 1'b0;
++  wait_idle(50_000);
++endtask
++
 +task automatic test_region_level2();
 +  region_start();
 +  for (int step = 0; step <= 5; step++)
@@ -825,6 +988,21 @@ index 47b5854..b14b90d 100644
 +  region_drain();
 +endtask
 +
++task automatic test_region_invalidate();
++  region_start();
++  region_invalidate();
++endtask
++
++task automatic test_region_full();
++  region_start();
++  region_full();
++endtask
++
++task automatic test_region_reset();
++  region_start();
++  region_reset();
++endtask
++
 +task automatic test_region_merge();
 +  test_region_level2();
 +  test_region_space();
@@ -833,4 +1011,7 @@ index 47b5854..b14b90d 100644
 +  test_region_fault_replay();
 +  test_region_replay_walk();
 +  test_region_drain();
++  test_region_invalidate();
++  test_region_full();
++  test_region_reset();
 +endtask

@@ -1,34 +1,22 @@
 diff -ruN eco1/tb/tb.sv review/tb/tb.sv
 --- eco1/tb/tb.sv
 +++ review/tb/tb.sv
-@@ -494,6 +494,11 @@
+@@ -494,6 +494,8 @@
        "region_fault_replay": test_region_fault_replay();
        "region_replay_walk":  test_region_replay_walk();
        "region_drain":        test_region_drain();
 +      "region_event_hold":   test_region_event_hold();
 +      "region_stream":       test_region_stream();
-+      "region_invalidate":   test_region_invalidate();
-+      "region_full":         test_region_full();
-+      "region_reset":        test_region_reset();
-       "region_merge":        test_region_merge();
-       default:               fail($sformatf("no test named %s", name));
-     endcase
+       "region_invalidate":   test_region_invalidate();
+       "region_full":         test_region_full();
+       "region_reset":        test_region_reset();
 diff -ruN eco1/tb/tb_tests.svh review/tb/tb_tests.svh
 --- eco1/tb/tb_tests.svh
 +++ review/tb/tb_tests.svh
-@@ -1759,6 +1759,322 @@
-       end
- endtask
+@@ -1768,6 +1768,22 @@
+   return env.scoreboard.response_cycles[key].size();
+ endfunction
  
-+// Responses sampled so far for a page
-+function automatic int page_responses(tb_page page);
-+  bit [71:0] key;
-+  key = tb_scoreboard::page_key(page_request(page));
-+  if (!env.scoreboard.response_cycles.exists(key))
-+    return 0;
-+  return env.scoreboard.response_cycles[key].size();
-+endfunction
-+
 +// Ordinary pages in sets that never held more pages than ways, filled now,
 +// so that each of them hits
 +task automatic certain_hits(int count, output tb_page hits[$]);
@@ -45,16 +33,13 @@ diff -ruN eco1/tb/tb_tests.svh review/tb/tb_tests.svh
 +                     hits[index].gva, hits[index].setup.did));
 +endtask
 +
-+// Pages that have a response more than the count taken before
-+function automatic int pages_answered(tb_page pages[$], int answered_before[$]);
-+  int answered;
-+  answered = 0;
-+  foreach (pages[index])
-+    if (page_responses(pages[index]) > answered_before[index])
-+      answered++;
-+  return answered;
-+endfunction
-+
+ // Pages that have a response more than the count taken before
+ function automatic int pages_answered(tb_page pages[$], int answered_before[$]);
+   int answered;
+@@ -1778,6 +1794,146 @@
+   return answered;
+ endfunction
+ 
 +// A walk that ends in a guest leaf at level 2 (2 MB) or at level 3 (1 GB)
 +// leaves no guest walk-cache entry for the region, so a request for another
 +// page behind the same leaf starts its own walk at once
@@ -195,151 +180,10 @@ diff -ruN eco1/tb/tb_tests.svh review/tb/tb_tests.svh
 +                   base[47:21], last_hit, first_response));
 +endtask
 +
-+// The region's last-level guest table moves and the domain is invalidated
-+// while a request waits on the region walk. Its own walk starts after the
-+// command, so it must read the moved table and get the new translation.
-+task automatic region_invalidate();
-+  tb_context_setup setup;
-+  bit [47:0]       base;
-+  tb_page          first;
-+  tb_page          second;
-+  int              accepted;
-+  int              old_results;
-+  int              top_reads;
-+  longint          command_cycle;
-+  longint          first_response;
-+  longint          second_response;
-+
-+  setup  = stimulus.contexts[0];
-+  base   = stimulus.region_gva(setup);
-+  first  = region_page(setup, base, 0);
-+  second = region_page(setup, base, 1);
-+  top_reads = env.line_read_count(guest_line(first, 3));
-+  stimulus.send_page(first, 1'b0);
-+  wait_past_level2(first, 1);
-+  stimulus.send_page(second, 1'b0);
-+  wait_line_read(guest_line(first, 1), "of the first walk's level 1 guest entry");
-+
-+  stimulus.retarget_table(setup, base);
-+  accepted = env.invalidations_accepted;
-+  stimulus.send_invalidation(SCOPE_DOMAIN, setup, base);
-+  while (env.invalidations_accepted == accepted)
-+    @(posedge clk);
-+  command_cycle = env.cycle;
-+  while (page_responses(first) == 0)
-+    @(posedge clk);
-+  old_results = env.scoreboard.old_results;
-+  top_reads   = env.line_read_count(guest_line(first, 3)) - top_reads;
-+  wait_idle(50_000);
-+
-+  first_response  = env.scoreboard.response_cycle(page_request(first));
-+  second_response = env.scoreboard.response_cycle(page_request(second));
-+  if (top_reads != 1 || command_cycle >= first_response || second_response <= first_response)
-+    fail($sformatf("scenario not reached: region %07h, level 3 reads %0d before the first response, command accepted at edge %0d, first response at %0d, waiting request answered at %0d",
-+                   base[47:21], top_reads, command_cycle, first_response, second_response));
-+  else if (env.scoreboard.old_results != old_results)
-+    fail($sformatf("region %07h: request that waited on the walk across the command got the translation of the old table",
-+                   base[47:21]));
-+endtask
-+
-+// A core reset while a request waits on a region walk ends both without a
-+// response, and after the reset both pages are walked and answered
-+task automatic region_reset();
-+  tb_context_setup setup;
-+  bit [47:0]       base;
-+  tb_page          first;
-+  tb_page          second;
-+  int              top_reads;
-+
-+  setup  = stimulus.contexts[0];
-+  base   = stimulus.region_gva(setup);
-+  first  = region_page(setup, base, 0);
-+  second = region_page(setup, base, 1);
-+  top_reads = env.line_read_count(guest_line(first, 3));
-+  stimulus.send_page(first, 1'b0);
-+  wait_past_level2(first, 1);
-+  stimulus.send_page(second, 1'b0);
-+  wait_line_read(guest_line(first, 1), "of the first walk's level 1 guest entry");
-+  top_reads = env.line_read_count(guest_line(first, 3)) - top_reads;
-+  if (top_reads != 1 || page_responses(first) != 0 || page_responses(second) != 0)
-+    fail($sformatf("scenario not reached: region %07h, level 3 reads %0d and %0d responses before the core reset",
-+                   base[47:21], top_reads, page_responses(first) + page_responses(second)));
-+
-+  core_reset_pulse(RESET_MINIMUM_NS);
-+  wait_front_end_ready(CLEAR_SWEEP_CYCLES + 100);
-+  configure_contexts();
-+  cycles(1000);
-+  if (page_responses(first) != 0 || page_responses(second) != 0)
-+    fail($sformatf("region %07h: response after the core reset for a request accepted before it", base[47:21]));
-+
-+  stimulus.send_page(first, 1'b0);
-+  wait_past_level2(first, 1);
-+  stimulus.send_page(second, 1'b0);
-+  wait_idle(50_000);
-+  if (page_responses(first) != 1 || page_responses(second) != 1)
-+    fail($sformatf("region %07h after the core reset: %0d and %0d responses, expected one each", base[47:21],
-+                   page_responses(first), page_responses(second)));
-+endtask
-+
-+// Slots 0 to 21 are held, the region walk takes slot 22, and 24 misses of
-+// its region fill the replay queue, partly as region waiters and partly
-+// parked for want of a slot. All of them must be answered through the two
-+// slots left, each page walked once, while the held slots stay held.
-+task automatic region_full();
-+  tb_context_setup setup;
-+  bit [47:0]       base;
-+  tb_page          first;
-+  tb_page          pages[$];
-+  int              answered_before[$];
-+  int              low;
-+  int              longest;
-+  int              waited;
-+
-+  setup = stimulus.contexts[0];
-+  base  = stimulus.region_gva(setup);
-+  first = region_page(setup, base, 0);
-+  for (int index = 1; index <= WALK_SLOTS; index++)
-+    pages.push_back(region_page(setup, base, index));
-+  foreach (pages[index])
-+    answered_before.push_back(page_responses(pages[index]));
-+
-+  hold_low_slots(WALK_SLOTS - 2);
-+  stimulus.send_page(first, 1'b0);
-+  wait_past_level2(first, 1);
-+  foreach (pages[index])
-+    stimulus.send_page(pages[index], 1'b0);
-+
-+  low     = 0;
-+  longest = 0;
-+  waited  = 0;
-+  while (pages_answered(pages, answered_before) < pages.size() && waited < 20_000) begin
-+    @(posedge clk);
-+    waited++;
-+    low     = (fe_req_ready === 1'b1) ? 0 : low + 1;
-+    longest = (low > longest) ? low : longest;
-+  end
-+  $display("  region full: fe_req_ready low for at most %0d cycles, %0d requests answered in %0d cycles",
-+           longest, pages_answered(pages, answered_before), waited);
-+  if (pages_answered(pages, answered_before) < pages.size())
-+    fail($sformatf("region %07h: %0d of %0d requests answered through two slots within 20000 cycles",
-+                   base[47:21], pages_answered(pages, answered_before), pages.size()));
-+  if (env.first_read_id(guest_line(first, 3)) != WALK_SLOTS - 2)
-+    fail($sformatf("scenario not reached: region walk in slot %0d, not %0d", env.first_read_id(guest_line(first, 3)),
-+                   WALK_SLOTS - 2));
-+  if (longest < 2 * REGION_LATENCY)
-+    fail($sformatf("scenario not reached: fe_req_ready low for at most %0d cycles, so the replay queue never filled", longest));
-+  foreach (pages[index])
-+    if (env.line_read_count(guest_line(pages[index], 1)) != 1)
-+      fail($sformatf("region %07h: page %012h walked %0d times", base[47:21], pages[index].gva,
-+                     env.line_read_count(guest_line(pages[index], 1))));
-+  env.event_hold = 1'b0;
-+  wait_idle(50_000);
-+endtask
-+
- task automatic test_region_level2();
-   region_start();
-   for (int step = 0; step <= 5; step++)
-@@ -1766,6 +2082,8 @@
+ // The region's last-level guest table moves and the domain is invalidated
+ // while a request waits on the region walk. Its own walk starts after the
+ // command, so it must read the moved table and get the new translation.
+@@ -1926,6 +2082,8 @@
    region_after_step(stimulus.contexts[4], 3);
    region_after_step(stimulus.contexts[4], 4);
    region_host_only();
@@ -348,7 +192,7 @@ diff -ruN eco1/tb/tb_tests.svh review/tb/tb_tests.svh
    region_every_slot();
  endtask
  
-@@ -1800,6 +2118,31 @@
+@@ -1960,6 +2118,16 @@
    region_drain();
  endtask
  
@@ -362,31 +206,15 @@ diff -ruN eco1/tb/tb_tests.svh review/tb/tb_tests.svh
 +  region_stream();
 +endtask
 +
-+task automatic test_region_invalidate();
-+  region_start();
-+  region_invalidate();
-+endtask
-+
-+task automatic test_region_full();
-+  region_start();
-+  region_full();
-+endtask
-+
-+task automatic test_region_reset();
-+  region_start();
-+  region_reset();
-+endtask
-+
- task automatic test_region_merge();
-   test_region_level2();
-   test_region_space();
-@@ -1808,4 +2151,9 @@
+ task automatic test_region_invalidate();
+   region_start();
+   region_invalidate();
+@@ -1983,6 +2151,8 @@
    test_region_fault_replay();
    test_region_replay_walk();
    test_region_drain();
 +  test_region_event_hold();
 +  test_region_stream();
-+  test_region_invalidate();
-+  test_region_full();
-+  test_region_reset();
- endtask
+   test_region_invalidate();
+   test_region_full();
+   test_region_reset();
