@@ -30,14 +30,17 @@ r08     ``r08_eco1``              GDS     +59.4   0     +9.7    n/r       0     
 r09     ``r09_eco2``              GDS     +72.6   0     +11.1   n/r       0     8,736
 r10     ``r10_release``           GDS     +69.3   0     +12.6   1         0     8,719
 r11     ``r11_release_1_0``       GDS     +69.3   0     +12.6   1         0     8,719
+r12     ``r12_release_1_1``       GDS     +69.3   0     +12.6   1         0     8,719
 ======  ========================  ======  ======  ====  ======  ========  ====  =====
 
 The mark n/r stands for a figure that the run did not record. Run r02 was
 judged by the clock tree alone, and run r05 by its cell count. Run r06
 failed the sign-off on static drop and was followed by r07, which passed.
 Runs r08 and r09 are the revisions (their slack from the release run), and
-runs r10 and r11 the release sign-offs of all three, whose rows give the base.
-Run r11, from a clean checkout of commit dbc1c68, is release 1.0.
+runs r10 to r12 the release sign-offs of all three, whose rows give the base.
+Run r11, from a clean checkout of commit dbc1c68, is release 1.0, and run
+r12, from a clean checkout of commit 820bf6d with the revisions' added
+tests, is release 1.1.
 
 The sign-off figures of the last run are also kept in ``signoff.csv`` when a
 whole run is recorded.

@@ -24,10 +24,11 @@ walk caches.
 
 The table gives each target of the specification against its measured figure
 for the three revisions. Every figure comes from the release run
-`r11_release_1_0`, which built all three from a clean checkout of commit
-dbc1c68, and is read from the sign-off command's report unless the table names
+`r12_release_1_1`, which built all three from a clean checkout of commit
+820bf6d, and is read from the sign-off command's report unless the table names
 one of the project's own checks. The layouts are those of runs
-`r07_rail_straps`, `r08_eco1` and `r09_eco2`.
+`r07_rail_straps`, `r08_eco1` and `r09_eco2`, and run r11 (release 1.0,
+commit dbc1c68) gave the same figures.
 
 | Target | Limit | Base | eco1 | eco2 | Source |
 |---|---|---|---|---|---|
@@ -52,21 +53,26 @@ timing through the SRAMs rests on typical-only views derated by 10%.
 
 ## Status
 
-Release 1.0 is commit dbc1c68. Its `make signoff` from a clean checkout (run
-r11) gave SIGNOFF PASS with `--release` on the base, `eco1` and `eco2`, every
+Release 1.1 is commit 820bf6d. Its `make signoff` from a clean checkout (run
+r12) gave SIGNOFF PASS with `--release` on the base, `eco1` and `eco2`, every
 own check passed on each layout, and the hand-off views of all three were
-built and read back. Nothing stands in `signoff/pending`. Later commits change
-only documents, run records and a trial patch under `eco/` that the default
-build does not use.
+built and read back. Nothing stands in `signoff/pending`. Against release 1.0
+(commit dbc1c68) it adds directed tests to both revisions' benches, for review
+findings E1-4, E2-1, E2-2, E2-4 and E2-5, and a guard against combinational
+loops in the revision edit. The three layouts are unchanged. Later commits
+change only documents and run records.
 
 Known limitations of the release: three medium findings of the `eco1` review
 (progress while the event port is held, replay-queue use of a region stream,
-attach after a large-page leaf; `doc/design_review.rst`) are not fixed, and
-the revision's attach rule awaits the lead customer's approval
-(`doc/integration.rst`, section 10). One mutant of the sign-off draw survives
-in all three, since it changes only a same-cycle context read that the
-interface leaves free (`doc/test_plan.rst`, section 5). Timing through the
-SRAMs rests on typical-only views with a 10% derate.
+attach after a large-page leaf; `doc/design_review.rst`) are not fixed, since
+no form of their fixes measured so far fits the revision's bound of 300 cells
+together, and their three directed tests, which fail on the released RTL, are
+kept in `eco/eco1_tests_only.patch` as listed misses. The revision's attach
+rule awaits the lead customer's approval (`doc/integration.rst`, section 10).
+One mutant of the sign-off draw survives in all three, since it changes only a
+same-cycle context read that the interface leaves free (`doc/test_plan.rst`,
+section 5). Timing through the SRAMs rests on typical-only views with a 10%
+derate.
 
 ## Building and testing
 
