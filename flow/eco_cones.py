@@ -1862,6 +1862,127 @@ def write_edit(path, title, patch, connections, flops, removed, reused, estimate
 
 
 # ----------------------------------------------------------------------------
+# Registers of both netlists
+# ----------------------------------------------------------------------------
+
+REGISTER_FORM_RE = re.compile(r'\$_[A-Z0-9_]+$')
+
+
+def pair_register_names(base_netlist, new_netlist, cells):
+    # A register's name ends in the form that synthesis gave it (such as
+    # $_SDFFE_PP0P_), which a change elsewhere can alter. A new register
+    # whose name differs from one base register only there takes its name.
+    def registers(netlist):
+        return [name for name, instance in netlist.instances.items()
+                if cells.get(instance.cell) is not None and cells[instance.cell].kind == 'flop']
+
+    stems = {}
+    for name in registers(base_netlist):
+        stems.setdefault(REGISTER_FORM_RE.sub('', name), []).append(name)
+    renamed = 0
+    for name in registers(new_netlist):
+        if name in base_netlist.instances:
+            continue
+        others = stems.get(REGISTER_FORM_RE.sub('', name), [])
+        if len(others) != 1 or others[0] in new_netlist.instances:
+            continue
+        instance = new_netlist.instances.pop(name)
+        instance.name = others[0]
+        new_netlist.instances[others[0]] = instance
+        renamed += 1
+    return renamed
+
+
+# ----------------------------------------------------------------------------
+# Splices: base nets whose loads take a kept net of the revision
+# ----------------------------------------------------------------------------
+
+def read_splice(path, new):
+    # Each line names two kept nets of the revised RTL, whole or bit by bit:
+    # one whose function the base has, and the one that takes its place at
+    # the loads of the base nets that carry it
+    def bits(name):
+        if name in new.driver:
+            return [name]
+        found = []
+        pattern = re.compile(re.escape(name) + r'\[(\d+)\]$')
+        for net in new.driver:
+            match = pattern.match(net)
+            if match:
+                found.append((int(match.group(1)), net))
+        return [net for index, net in sorted(found)]
+
+    pairs = []
+    points = []
+    with open(path) as stream:
+        for number, line in enumerate(stream, 1):
+            words = line.split('#', 1)[0].split()
+            if not words:
+                continue
+            if words[0] == 'points' and len(words) == 2:
+                points.append(words[1])
+                continue
+            if words[0] != 'splice' or len(words) != 3:
+                raise SystemExit('splice: %s:%d: "splice OLD NEW" or "points PATTERN" expected' % (path, number))
+            words = words[1:]
+            old, target = bits(words[0]), bits(words[1])
+            if not old or len(old) != len(target):
+                raise SystemExit('splice: %s:%d: %s (%d bits) and %s (%d bits) do not pair in the new netlist'
+                                 % (path, number, words[0], len(old), words[1], len(target)))
+            pairs.append((words[0], words[1], list(zip(old, target))))
+    return pairs, points
+
+
+def splice_edits(base, new, classes_base, classes_new, pairs, log):
+    # The loads of every base net in the class of the old net take the new
+    # net, with the polarity of the class. A net driven by a buffer or an
+    # inverter of another such net keeps its loads: the tree follows its root.
+    by_class = {}
+    for net, (cls, negated) in classes_base.items():
+        by_class.setdefault(cls, []).append((net, negated))
+    edits = {}
+    for old_name, new_name, bits in pairs:
+        nets = 0
+        for old, target in bits:
+            entry = classes_new.get(old)
+            members = by_class.get(entry[0], []) if entry else []
+            members = [(net, negated) for net, negated in members if net not in CONSTANTS]
+            if not members:
+                raise SystemExit('splice: no base net carries %s' % old)
+            member_nets = {net for net, negated in members}
+            for net, negated in members:
+                source = base.driver.get(net)
+                if source and source[0] and base.kind.get(source[0]) in ('logic', 'assign') \
+                        and len(base.input_nets(source[0])) == 1 and base.input_nets(source[0])[0] in member_nets:
+                    continue
+                nets += 1
+                for load in base.loads.get(net, []):
+                    if load in edits:
+                        raise SystemExit('splice: pin %s/%s reached twice' % load)
+                    edits[load] = ('copy', target, negated ^ entry[1])
+        log('splice: %s takes %s at the loads of %d base nets' % (old_name, new_name, nets))
+    return edits
+
+
+def fanout_nets(base, loads):
+    # Base nets whose function follows the reconnected pins, up to registers
+    tainted = set()
+    stack = [name for name, pin in loads if name]
+    seen = set()
+    while stack:
+        name = stack.pop()
+        if name in seen:
+            continue
+        seen.add(name)
+        if base.kind.get(name) not in ('logic', 'assign'):
+            continue
+        for net in base.outputs_of(name):
+            tainted.add(net)
+            stack.extend(load for load, pin in base.loads.get(net, []) if load)
+    return tainted
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -1880,6 +2001,7 @@ def main():
     parser.add_argument('--spares', default='spare_*')
     parser.add_argument('--spare-reach', type=float, default=20.0)
     parser.add_argument('--title', default='eco_edit.tcl')
+    parser.add_argument('--splice', help='kept nets of the revision that take the loads of base nets')
     args = parser.parse_args()
     started = time.time()
 
@@ -1889,8 +2011,12 @@ def main():
     cells = read_liberty(args.liberty)
     prepare_cells(cells)
     DONT_USE.extend(args.dont_use)
-    base = Design(read_verilog(args.base), cells, 'base')
-    new = Design(read_verilog(args.new), cells, 'new')
+    base_netlist = read_verilog(args.base)
+    new_netlist = read_verilog(args.new)
+    renamed = pair_register_names(base_netlist, new_netlist, cells)
+    base = Design(base_netlist, cells, 'base')
+    new = Design(new_netlist, cells, 'new')
+    log('read: %d registers of the new netlist take the name of the base register they stand for' % renamed)
     places, masters = read_places(args.def_path)
     log('read: base %d cells, new %d cells, %d placed instances (%.0f s)'
         % (len(base.kind), len(new.kind), len(places), time.time() - started))
@@ -1915,6 +2041,31 @@ def main():
             new_flops[name] = NewFlop(new, name, root)
 
     shapes = Shapes()
+
+    # Splices first; the cones then rectify the points that they leave
+    splices = {}
+    points = None
+    if args.splice:
+        pairs, points = read_splice(args.splice, new)
+        splices = splice_edits(base, new, classes_base, classes_new, pairs, log)
+        tainted = fanout_nets(base, splices)
+        classes_base = {net: entry for net, entry in classes_base.items() if net not in tainted}
+        log('splice: %d pins reconnected, %d base nets follow them' % (len(splices), len(tainted)))
+        rectifier = Rectifier(base, new, classes_base, classes_new, shapes)
+        rectifier.solve([], lambda text: None)
+        patch = Patch(rectifier, new_flops, places)
+        connections = {load: patch.realize(realization, places.get(load[0]))
+                       for load, realization in sorted(splices.items())}
+        flops = [(flop, patch.new_net(flop.data)) for flop in new_flops.values()]
+        edited = edited_netlist(base.netlist, connections, patch.cells, set(), flops)
+        removed = unloaded(Design(edited, cells, 'edited'), [args.spares])
+        edited = edited_netlist(base.netlist, connections, patch.cells, removed, flops)
+        _, _, changed, _ = equivalence(Design(edited, cells, 'edited'), new, args.work, args.abc, log, classes=False)
+        others = [key for key in changed if not any(fnmatch_name(key, pattern) for pattern in points)]
+        changed = [key for key in changed if key in base_points and key not in others]
+        log('splice: %d cells; %d compared points still differ, %d of them named for the cones'
+            % (len(patch.cells), len(changed) + len(others), len(changed)))
+
     forced = set()
     held = set()
     unhoisted = set()
@@ -1928,7 +2079,11 @@ def main():
         rectifier.solve(changed, log)
         patch = Patch(rectifier, new_flops, places)
         connections = {load: patch.realize(realization, places.get(load[0]))
-                       for load, realization in sorted(rectifier.edits.items())}
+                       for load, realization in sorted(splices.items())}
+        for load, realization in sorted(rectifier.edits.items()):
+            if load in connections:
+                raise SystemExit('eco_cones: pin %s/%s is both spliced and rectified' % load)
+            connections[load] = patch.realize(realization, places.get(load[0]))
         flops = [(flop, patch.new_net(flop.data)) for flop in new_flops.values()]
         estimate = cell_places(patch, connections, flops, base, places)
         reused = take_spares(patch, estimate, places, masters, args.spares, args.spare_reach)
@@ -1954,6 +2109,16 @@ def main():
         edited = edited_netlist(base.netlist, connections, patch.cells, removed, flops)
         edited_design = Design(edited, cells, 'edited')
         _, _, left, _ = equivalence(edited_design, new, args.work, args.abc, log, classes=False)
+        if points is not None:
+            # Apart from the named points, a spliced netlist keeps the
+            # base's own choices for values that the RTL leaves open, so it
+            # is proved against the RTL and not against the new netlist here
+            others = sorted(key for key in left if not any(fnmatch_name(key, pattern) for pattern in points))
+            left = [key for key in left if key not in others]
+            with open('%s/points_left_to_rtl_proof.txt' % args.work, 'w') as stream:
+                stream.write(''.join(key + '\n' for key in others))
+            log('splice: %d compared points differ from the new netlist and are left to the proof '
+                'against the RTL (%s/points_left_to_rtl_proof.txt)' % (len(others), args.work))
         if not left:
             break
         attempt += 1
@@ -1968,6 +2133,7 @@ def main():
         'reused': len(reused),
         'resized': 0,
         'reconnected': len(connections),
+        'spliced': len(splices),
         'new_registers': len(flops),
         'changed_points': len(changed),
         'redriven_nets': len([net for net, partner in rectifier.pairs.items() if partner[0] != 'inside']),
