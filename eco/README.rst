@@ -21,12 +21,8 @@ eco1       ``eco1.patch``         merge by 2 MB region (specification 14.2)
 eco2       ``eco2.patch``         no fill after invalidation (specification 14.3)
 =========  =====================  ==============================================
 
-Two further patches are trials and not revisions. ``eco1_review.patch`` is
-eco1 with the fixes proposed for review findings E1-1 to E1-3 and their
-three directed tests, built with ``make REVISIONS=eco1_review
-eco1_review-edit``. ``eco1_tests_only.patch`` holds those three tests alone,
-for ``patch -p1`` on top of ``eco1.patch``, and they fail on the released
-RTL. Neither is signed off (``doc/design_review.rst``, section 3).
+Eco1 also has ``eco1.splice``, which names the kept nets that carry its
+change (section 3).
 
 Both revisions start from the routed base independently. Macros, clock tree,
 power grid, pins and outline stay as they are, and each revision adds or
@@ -62,20 +58,26 @@ Make target                Step
 =========================  ====================================================
 
 ``flow/eco_cones.py`` compares the netlist of the routed base with the new
-synthesis by SAT sweeping, with ``scan_en`` at 0. Every register input,
+synthesis by SAT sweeping, with ``scan_en`` at 0. Registers are paired by
+name. A register of the new netlist whose name differs from one base
+register only in the form that synthesis appends (such as
+``$_SDFFE_PP0P_``) stands for that register. Every register input,
 clock-gate enable, macro input and output port whose function differs or
-stays unproved is a changed point. For each changed point the script
-rewires base pins to existing nets where the proof allows, and otherwise
-copies the new netlist's cone. A copied cell takes a free spare gate of the
-same cell, in any threshold flavour, within 20 um (Manhattan distance) of
-its estimated place. Cells left without loads are removed, and registers
-that only the new netlist has are added. The edited netlist is then proved
-equal to the new one. Points that still differ are copied whole and the
-search is repeated, and the step fails if they still differ after four
-attempts. Where a redriven base net would read itself through a copied cone,
-the edited netlist has a combinational loop. The script then keeps the gates
-of the base nets on that loop, clones their new function instead, and
-searches again.
+stays unproved is a changed point.
+
+The edit is taken from the change, in two parts. The splices of section 3
+come first. The changed points that they leave are then rectified cone by
+cone: for each point the script rewires base pins to existing nets where
+the proof allows, and otherwise copies the new netlist's cone. A copied cell
+takes a free spare gate of the same cell, in any threshold flavour, within
+20 um (Manhattan distance) of its estimated place. Cells left without loads
+are removed, and registers that only the new netlist has are added. The
+edited netlist is then proved equal to the new one, register by register.
+Points that still differ are copied whole and the search is repeated, and
+the step fails if they still differ after four attempts. Where a redriven
+base net would read itself through a copied cone, the edited netlist has a
+combinational loop. The script then keeps the gates of the base nets on that
+loop, clones their new function instead, and searches again.
 
 ``flow/eco_layout.tcl`` legalizes only the new cells and holds every base
 cell in place. A new register joins the clock leaf of the nearest register
@@ -87,7 +89,34 @@ threshold voltage. The step reports the base cells that left their place
 after each stage, and the cells added, removed, moved and resized against
 the base.
 
-3. Frozen table
+3. Splices
+==========
+
+The merge decision of eco1 reaches most of the slot table, the replay queue
+and the walker within one cycle, so 2,840 register inputs change when only
+the merge vector does. Rectified cone by cone, each of those was matched
+against a new mapping of the same logic, and the edit grew with the mapping
+(277 cells for release 1.1, and 262 to 3,221 for forms of the review fixes,
+``doc/design_review.rst`` section 3). A change inside combinational logic is
+therefore written at kept nets (``(* keep *)``), and ``ecoN.splice`` names
+them in pairs, as below.
+
+.. code-block:: text
+
+   splice u_slot_table.slot_page_match u_slot_table.slot_merge_term
+
+The first net of a pair has the same function in the base and the revision.
+The loads of every base net that carries it, found by the sweep, take the
+second net instead, whose cone is copied from the new synthesis down to nets
+that the base has. A buffer tree on such a net keeps its place and takes the
+new function at its input. The base logic behind those loads stays as it is,
+so the edit is the size of the new logic. Eco1 writes its region term into
+the slot table's kept page match of each slot, which the base keeps for this
+change (specification 14.1), and its level-2 mark beside the walker's kept
+``reached_level2``. Eco2 names no splice: its change sits at register inputs
+and new registers, where the cones copy only the new function.
+
+4. Frozen table
 ===============
 
 The layout step writes the revision's ``[frozen]`` table to
@@ -104,7 +133,7 @@ after review.
 the base's DEF. ``make check-supply-fails`` shows that this check rejects a
 routed base with one strap moved.
 
-4. Sign-off
+5. Sign-off
 ===========
 
 Each revision has its own sign-off configuration,
