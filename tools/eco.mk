@@ -13,7 +13,9 @@ endef
 # As run_equivalence for the base, on the revision's sources and final
 # netlist. The hints lead from the RTL through the stages of the revision's
 # synthesis to its netlist, which the edit was proved equal to register by
-# register. eqcheck refuses links, so it runs in the real folder.
+# register; its registers take the base's names where the edit kept a base
+# flop under another form suffix. eqcheck refuses links, so it runs in the
+# real folder.
 # $(1) revision folder, $(2) RTL files, $(3) real path of the proof folder
 define run_eco_equivalence
 	rm -rf $(3) && mkdir -p $(3)/ref $(3)/impl
@@ -22,6 +24,7 @@ define run_eco_equivalence
 	$(call run_eco_layout,$(1),flow/eco_netlist.tcl,$(3)/impl.log,ECO_NETLIST=$(3)/impl/impl.v)
 	cp -r $(1)/synth/stages $(3)/impl/stages
 	cp $(1)/synth/$(TOP).v $(3)/impl/stages/synth.v
+	python3 flow/rename_registers.py $(1)/edit/register_names.txt $(3)/impl/stages/*.v
 	sed -i 's/^guide \(.*\)$$/middle synth synth.v $(TOP)\nguide \1 synth/' $(3)/impl/stages/hints.lec
 	printf '%s\n' \
 	    "input_paths:" \
