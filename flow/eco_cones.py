@@ -1879,7 +1879,7 @@ def pair_register_names(base_netlist, new_netlist, cells):
     stems = {}
     for name in registers(base_netlist):
         stems.setdefault(REGISTER_FORM_RE.sub('', name), []).append(name)
-    renamed = 0
+    renamed = []
     for name in registers(new_netlist):
         if name in base_netlist.instances:
             continue
@@ -1889,8 +1889,8 @@ def pair_register_names(base_netlist, new_netlist, cells):
         instance = new_netlist.instances.pop(name)
         instance.name = others[0]
         new_netlist.instances[others[0]] = instance
-        renamed += 1
-    return renamed
+        renamed.append((name, others[0]))
+    return sorted(renamed)
 
 
 # ----------------------------------------------------------------------------
@@ -2002,6 +2002,7 @@ def main():
     parser.add_argument('--spare-reach', type=float, default=20.0)
     parser.add_argument('--title', default='eco_edit.tcl')
     parser.add_argument('--splice', help='kept nets of the revision that take the loads of base nets')
+    parser.add_argument('--register-names', help='file of the new netlist\'s registers that took a base name')
     args = parser.parse_args()
     started = time.time()
 
@@ -2014,9 +2015,12 @@ def main():
     base_netlist = read_verilog(args.base)
     new_netlist = read_verilog(args.new)
     renamed = pair_register_names(base_netlist, new_netlist, cells)
+    if args.register_names:
+        with open(args.register_names, 'w') as stream:
+            stream.write(''.join('%s %s\n' % pair for pair in renamed))
     base = Design(base_netlist, cells, 'base')
     new = Design(new_netlist, cells, 'new')
-    log('read: %d registers of the new netlist take the name of the base register they stand for' % renamed)
+    log('read: %d registers of the new netlist take the name of the base register they stand for' % len(renamed))
     places, masters = read_places(args.def_path)
     log('read: base %d cells, new %d cells, %d placed instances (%.0f s)'
         % (len(base.kind), len(new.kind), len(places), time.time() - started))
@@ -2043,24 +2047,35 @@ def main():
     shapes = Shapes()
 
     # Splices first; the cones then rectify the points that they leave
+    changed_before = len(changed)
     splices = {}
     points = None
     if args.splice:
         pairs, points = read_splice(args.splice, new)
         splices = splice_edits(base, new, classes_base, classes_new, pairs, log)
         tainted = fanout_nets(base, splices)
-        classes_base = {net: entry for net, entry in classes_base.items() if net not in tainted}
         log('splice: %d pins reconnected, %d base nets follow them' % (len(splices), len(tainted)))
-        rectifier = Rectifier(base, new, classes_base, classes_new, shapes)
-        rectifier.solve([], lambda text: None)
-        patch = Patch(rectifier, new_flops, places)
-        connections = {load: patch.realize(realization, places.get(load[0]))
-                       for load, realization in sorted(splices.items())}
-        flops = [(flop, patch.new_net(flop.data)) for flop in new_flops.values()]
-        edited = edited_netlist(base.netlist, connections, patch.cells, set(), flops)
-        removed = unloaded(Design(edited, cells, 'edited'), [args.spares])
-        edited = edited_netlist(base.netlist, connections, patch.cells, removed, flops)
-        _, _, changed, _ = equivalence(Design(edited, cells, 'edited'), new, args.work, args.abc, log, classes=False)
+
+        # The splices' cones stop only at base nets that keep their function
+        splice_classes = {net: entry for net, entry in classes_base.items() if net not in tainted}
+        splice_rectifier = Rectifier(base, new, splice_classes, classes_new, shapes)
+        splice_rectifier.solve([], lambda text: None)
+
+        def splice_patch():
+            patch = Patch(splice_rectifier, new_flops, places)
+            connections = {load: patch.realize(realization, places.get(load[0]))
+                           for load, realization in sorted(splices.items())}
+            return patch, connections
+
+        # The rest is matched against the spliced netlist, whose base nets
+        # past the splices carry their new function
+        patch, connections = splice_patch()
+        edited = edited_netlist(base.netlist, connections, patch.cells, set(),
+                                [(flop, "1'b0") for flop in new_flops.values()])
+        edited_design = Design(edited, cells, 'spliced')
+        classes_base, classes_new, changed, _ = equivalence(edited_design, new, args.work, args.abc, log)
+        classes_base = {net: entry for net, entry in classes_base.items()
+                        if net in base.driver or net in base.loads}
         others = [key for key in changed if not any(fnmatch_name(key, pattern) for pattern in points)]
         changed = [key for key in changed if key in base_points and key not in others]
         log('splice: %d cells; %d compared points still differ, %d of them named for the cones'
@@ -2078,8 +2093,12 @@ def main():
         rectifier.unhoisted = set(unhoisted)
         rectifier.solve(changed, log)
         patch = Patch(rectifier, new_flops, places)
-        connections = {load: patch.realize(realization, places.get(load[0]))
-                       for load, realization in sorted(splices.items())}
+        connections = {}
+        if splices:
+            first, connections = splice_patch()
+            patch.cells = first.cells
+            patch.nets = first.nets
+            patch.counter = first.counter
         for load, realization in sorted(rectifier.edits.items()):
             if load in connections:
                 raise SystemExit('eco_cones: pin %s/%s is both spliced and rectified' % load)
@@ -2135,7 +2154,8 @@ def main():
         'reconnected': len(connections),
         'spliced': len(splices),
         'new_registers': len(flops),
-        'changed_points': len(changed),
+        'changed_points': changed_before,
+        'points_for_cones': len(changed),
         'redriven_nets': len([net for net, partner in rectifier.pairs.items() if partner[0] != 'inside']),
     }
     write_edit(args.edit, args.title, patch, connections, flops, removed, reused, estimate, counts)

@@ -45,7 +45,8 @@ commit dbc1c68) gave the same figures.
 | Cells added or moved by a revision | <= 300 | n/a | 293 (0 moved) | 127 (0 moved) | sign-off goals |
 | Lookup rate in back-to-back hits | 100% | 100% | 100% | 100% | bench `workload` |
 | Hit latency, accept to sample | <= 5 cycles | 5 | 5 | 5 | bench, assertion in every run |
-| DRC and LVS | clean | clean | clean | clean | sign-off decks |
+| DRC, the flow's deck on 94 of the die's 468 windows | clean | clean | clean | clean | sign-off drc |
+| LVS as a trace of metal and vias to every cell pin, no device extracted, macros as black boxes | clean | clean | clean | clean | sign-off lvs |
 
 Power on the workload is 83.8 mW at the typical corner for the base. It counts
 the macros at the specification's 6 mW and 3 mW, so it is an estimate, and
