@@ -195,8 +195,10 @@ The findings, their fixes and their covers are listed below.
 Each revision's patch had one review by a reviewer who had no part in it and
 who worked from the requirements, the specification and the patch alone,
 with concrete cases run through the patched RTL and, for some, short
-simulations. The findings are listed below. A finding that names no fix is
-kept open here and in the test plan.
+simulations. The eco1 patch had a second review of the same kind once it
+had taken the fixes of E1-1 to E1-3, with its cases traced by hand and none
+simulated. Its findings are E1-7 to E1-11. The findings are listed below. A
+finding that names no fix is kept open here and in the test plan.
 
 .. list-table::
    :header-rows: 1
@@ -215,12 +217,14 @@ kept open here and in the test plan.
        them wait: none of the 28 is answered in 4,000 cycles, with one slot
        busy. The base answers all 28.
      - medium
-     - Open: nothing is lost, and progress returns when ``evt_ready`` rises.
-       The fix, a region attach only to a slot whose walk has not finished
-       (``!finished_q``), does not fit the revision's bound of 300 cells
-       (see below), so hazard 7 holds for eco1 with this wait.
-     - ``region_event_hold`` in ``eco/eco1_tests_only.patch``, which fails
-       on the released RTL and is kept out of the revision's bench.
+     - Fixed in eco1. A slot whose walk has finished takes no region attach
+       (``!finished_q`` in each slot's region term of the merge vector), so
+       later misses of the region walk on their own while the record waits.
+       Requests that attached before the walk ended still wait (E1-7).
+       Specification 14.2 and hazard 7 state the outcome.
+     - ``region_event_hold`` in the eco1 run
+       ``+test=fill_race,region_merge +seed=4``. It fails on eco1 as
+       released (Djembe-PTW Test Plan, section 6.2).
    * - E1-2
      - 24 misses to distinct pages of one region arrive back to back while
        its walk is past level 2. They fill the replay queue, ``fe_req_ready``
@@ -228,23 +232,28 @@ kept open here and in the test plan.
        hits behind them is answered after 1,429 cycles against 857 in the
        base (with 12 misses eco1 is faster: 863 against 984).
      - medium
-     - Open: a region attach only while the replay queue holds fewer than
-       8 entries (about 5 gates) is proposed but does not fit the bound
-       (see below). Sections 3.2 and 14.2 describe the released behaviour.
-     - ``region_stream`` in ``eco/eco1_tests_only.patch``, which fails on
-       the released RTL.
+     - Fixed in eco1. No lookup attaches by region while entries 0 to 7 of
+       the replay queue are all valid (``lower_full_q``, a flop), and a
+       replay never attaches by region, as before. A waiter takes the first
+       free entry, so region waiters hold only entries 0 to 7, entries 8 to
+       15 stay for other misses, and those misses take free slots.
+       Specification 14.2 and hazard 12 state the outcome.
+     - ``region_stream`` in the eco1 run
+       ``+test=fill_race,region_merge +seed=4``. It fails on eco1 as
+       released (Djembe-PTW Test Plan, section 6.2).
    * - E1-3
      - A guest walk that ends in a 2 MB leaf at level 2, or a 1 GB leaf at
        level 3, counts as past level 2, so a second page of the region
        attaches, but there is no guest walk-cache entry for it to reuse: it
        saves no read and waits about 200 cycles longer.
      - medium
-     - Open: setting the level signal only for a level-2 entry that points
-       to a table is proposed (one gate in the walker). Alone it would fit
-       the bound, but the two findings above would not.
-     - The large-leaf cases of ``region_level2`` in
-       ``eco/eco1_tests_only.patch``, which fail on the released RTL. The
-       revision's ``region_level2`` has 4 KB leaves only.
+     - Fixed in eco1. A guest leaf step does not mark the slot past
+       level 2 (``level2_mark = reached_level2 && !guest_leaf`` in the
+       walker), so a miss behind a 2 MB or 1 GB leaf walks at once.
+       Specification 14.2 and hazard 13 state the outcome.
+     - The 2 MB and 1 GB leaf cases of ``region_level2`` in the eco1 run
+       ``+test=fill_race,region_merge +seed=4``. They fail on eco1 as
+       released (Djembe-PTW Test Plan, section 6.2).
    * - E1-4
      - No region run covers an invalidation while a request is attached, a
        core reset with attached requests, or a full replay queue of region
@@ -271,6 +280,101 @@ kept open here and in the test plan.
        for every request the front end had outstanding under eco1, not for
        a busy count of 0.
      - ``+test=region_drain``.
+   * - E1-7
+     - The event queue is full and ``evt_ready`` is held low. Walk A has
+       checked a level-2 guest entry that points to a table and still has
+       its level-1 table translation and level-1 guest read to do, about
+       200 cycles at a 40-cycle read latency. Misses to up to 8 other
+       mapped pages of the region attach to A meanwhile, because A has not
+       finished. A's level-1 guest entry is not present, so A faults and
+       keeps its slot until its record leaves. Its waiters are replayed
+       only after ``evt_ready`` rises, where the base answers them with
+       status 0 while ``evt_ready`` is low. A lookup at L3 in the cycle of
+       A's faulting step attaches as well, since ``finished_q`` rises one
+       edge later at the earliest.
+     - medium
+     - Open in this revision. The fix is a per-slot pulse at the end of a
+       faulting walk that makes the slot's waiters eligible for replay
+       (about 30 gates). It changes the fault order that awaits the
+       customer's approval (Integration Notes, section 10), so it is to be
+       taken with that approval. Hazard 7 states the present outcome.
+     - None in the bench. The cover to add is a variant of
+       ``region_event_hold``: 4 records queued and ``evt_ready`` held low,
+       the level-1 guest entry of page 0 not present, page 0 sent on
+       ``fe_req_*``, and pages 1 to 8 of the region sent as soon as the
+       walk has passed level 2. All 8 must leave on ``fe_rsp_*`` with
+       status 0 within 4,000 cycles while ``evt_ready`` stays low, each
+       after the read of its own level-1 entry on ``axi_ar*``. This test
+       is not written yet.
+   * - E1-8
+     - The patch as first changed picked the lowest slot over page and
+       region matches alike, so an exact match lost its priority. In
+       ``region_exact_first`` the long walk holds slot a and the short walk
+       of another page of the region a higher slot b, both past level 2. A
+       repeat of the short walk's page waits on slot a, is replayed after
+       the long walk and hits, so it is answered after the long walk, and
+       the test fails. A request whose own page is in flight then waits on
+       another page's walk of up to 9 dependent reads, and the fault order
+       put to the customer no longer covers only requests of other pages.
+     - medium
+     - Fixed in eco1. The slot table's flag ``exact_found_q``, loaded from
+       the next state of the four match registers, closes the region term
+       whenever a slot matches the page, so an exact match always wins and
+       the single pick stays (Specification 3.2, 14.2).
+     - ``region_exact_first`` in the eco1 run
+       ``+test=fill_race,region_merge +seed=4``, which passes. It fails on
+       the first form (Djembe-PTW Test Plan, section 6.2).
+   * - E1-9
+     - The region term adds more than one gate level to the one-cycle merge
+       path. Counted from the kept nets, ``region_open`` (fanout 24, with a
+       buffer stage), an AND3 with the level and finished flags and the OR2
+       of ``slot_merge_term`` stand ahead of the encoder, 2 to 3 levels
+       more than the base. Behind the decision, the replay queue's write,
+       ``valid_next`` and the 8-input AND into ``lower_full_q`` add 2 more.
+       At 20 to 30 ps a level this is an estimated 100 to 150 ps at SS,
+       against the base's worst setup slack of +69.3 ps (Specification
+       12.4). ``exact_found_q`` takes ``alloc_onehot`` into its D input, so
+       it ends the same path.
+     - low, high if the sign-off timing of eco1 shows the path negative
+     - None in the RTL. Every input of the region term is a flop
+       (``l3_replay_q``, ``lower_full_q``, ``exact_found_q``, the level and
+       finished flags), and the path is timed and repaired in the layout
+       step of eco1.
+     - Layout step of eco1 and its sign-off timing at SS, worst path from
+       the L3 flops through ``merge_first`` to ``valid_q``,
+       ``lower_full_q``, ``exact_found_q`` and the slot valid bits.
+       Release run, PLACEHOLDER: worst setup slack of that path in ps.
+   * - E1-10
+     - A region attach saves no read once the slot's region entry is in
+       the guest walk cache. This holds for a walk that started with a
+       guest walk-cache hit, and for one that has filled the cache and has
+       only its level-1 read and final host walk left. The waiter waits for
+       those reads and the fill passes, is replayed and makes the reads it
+       would have made at once. Its latency roughly doubles.
+     - low (performance)
+     - None in the RTL. The level condition keeps the wording of the change,
+       once the slot's guest walk has passed level 2. Specification 14.2
+       states the cost.
+     - ``region_level2``, the request sent after the first read of a walk
+       that hit the guest walk cache (step 5 of ``region_after_step``). It
+       measures the attach: no level-3 read of its own, and its level-1
+       read and response after the first walk's response.
+   * - E1-11
+     - The protocol model's ECO 1 configuration still held the region merge
+       as first written, with no finished-slot rule and no bound on region
+       waiters. At the model's size a region attach to a finished slot, or
+       one while the replay queue's lower-half entry is held, was allowed
+       in the model and refused in the RTL, so the passing run said nothing
+       of the revision's order and progress.
+     - low
+     - Fixed in the model. Under its ECO 1 switch a lookup joins the slot of
+       its page when there is one. Only otherwise may it join a slot by
+       region, which must not have finished, and only while fewer than half
+       the replay entries are held. An invariant checks that region waiters
+       hold at most half the queue (Specification 15.1 to 15.3).
+     - ``make model``, ECO 1 configuration: 7,383,732 states in 273 s, no
+       error. With the region attach allowed while fewer than 2 entries
+       are held, it fails the invariant within a second.
    * - E2-1
      - With a memory latency of 800 cycles, a miss accepted two edges before
        an invalidation command is not flagged, as section 14.3 states, so
@@ -324,10 +428,11 @@ kept open here and in the test plan.
      - ``+test=no_fill``, window part.
 
 After release 1.0 a trial revision of the eco1 patch
-(``eco/eco1_review.patch``) took the three fixes proposed for E1-1 to E1-3:
-a region attach only to a slot whose walk has not finished and only while
-the replay queue holds fewer than 8 entries (``ptw_slot_table.sv``), and the
-level signal no longer set by a guest leaf (``ptw_walker.sv``). It adds the
+(``eco1_review.patch``, no longer kept) took the three fixes proposed for
+E1-1 to E1-3: a region attach only to a slot whose walk has not finished
+and only while the replay queue holds fewer than 8 entries
+(``ptw_slot_table.sv``), and the level signal no longer set by a guest leaf
+(``ptw_walker.sv``). It adds the
 directed tests ``region_event_hold``, ``region_stream``, ``region_level2``
 with 2 MB and 1 GB leaves, ``region_invalidate``, ``region_reset`` and
 ``region_full`` to the region run. On the released eco1 RTL the first three
@@ -341,9 +446,9 @@ The three tests of E1-4 pass on the released RTL, so they were moved into
 the testbench part of ``eco/eco1.patch``, whose RTL part is unchanged, and
 run in the region run of eco1 (run ``function_eco1_tests``: bench 16 of 16,
 lines 100%, branches 99.8%, 29 of 30 and 20 of 20 mutants, survivor 13
-alone). ``eco/eco1_tests_only.patch`` now holds only the three tests that
-fail, for E1-1 to E1-3, and the trial patch's testbench is eco1's with it
-applied.
+alone). The three tests of E1-1 to E1-3 stayed out of the bench as listed
+misses until the revision took the fixes, and they now run in the same
+region run.
 
 The trial does not yet make an ECO. Its synthesis differs from the routed
 base at 3,693 of 15,385 compared points (eco1: 2,840), and the revision edit
@@ -352,8 +457,6 @@ the ``fault_record_q`` path, since the edit script then had no guard
 against rewiring into a loop. Measured alone, the E1-3 fix edits 262 cells and the
 E1-1 fix 457, over the 300-cell goal, while a cheaper form of E1-2 (attach
 only while one of the replay queue's lower 8 entries is free) edits 298.
-The three findings therefore stay open, and sections 3.2 and 14.2 of the
-specification describe the released behaviour.
 
 The edit script was then given a guard against such loops (``eco/README.rst``,
 section 2), and the fixes were measured again in other forms against the
@@ -404,6 +507,10 @@ and each RTL change moves the mapping of that logic. The kept-net form adds
 its edit 152 more. A mapping of the copied logic alone for area, with the
 same cells, gave 591 cells in place of the 467 that the edit of the kept-net
 form with all three fixes placed (its 415 added and 52 reused spares), so it
-gains nothing. E1-1 to E1-3 stay open, with E1-3 alone the only fix that
-would fit. The trial synthesized netlists and edits are not kept in the
+gains nothing. The trial synthesized netlists and edits are not kept in the
 repository.
+
+PLACEHOLDER, edit figures: the cells that the edit of eco1 adds with the
+three fixes and the exact-match flag as now taken, at the kept nets
+``slot_merge_term``, ``level2_mark`` and the next-state match nets of the
+slot table, with its three registers, against the 300-cell bound.

@@ -545,8 +545,10 @@ Cell counts are those of the layout step of each revision against the base.
    * - Change
      - netlist frozen at 24 walk slots
      - a miss to the same 2 MB region, PASID and domain attaches to a slot
-       whose guest walk has passed level 2 (merge compare, Djembe-PTW
-       Specification, section 14.2)
+       whose guest walk has passed level 2 and has not finished, while no
+       slot walks its own page and one of the replay queue's entries 0 to 7
+       is free (merge compare, walker level mark and three new flags,
+       Djembe-PTW Specification, section 14.2)
      - an invalidation accepted during walks sets a per-slot no-fill flag
        that holds the SRAM write enables low (Djembe-PTW Specification,
        section 14.3)
@@ -642,15 +644,19 @@ check rejected its fault, and has not been run on the views of run r07.
 With ECO 1 a miss can wait on a walk of its 2 MB region instead of starting
 its own walk at once. It waits when, at its merge step three cycles after
 acceptance, its GVA[47:21], PASID and DID equal those of a walk in flight
-whose guest walk has passed level 2, and no walk of its own page is in
-flight. When that walk ends, the waiting request is looked up again, misses,
-and starts its own walk. That walk usually finds the level-1 guest table in
-the guest walk cache and reads only the level-1 guest entry and the final
-host translation, 1 to 5 reads instead of up to 24. Every
-request still receives the translation and the status it would receive
-without ECO 1. What changes is the order in which responses and fault
-records are delivered, and the latency of the waiting request. These orders
-are what the customer is asked to approve before ``eco1`` is taken.
+whose guest walk has passed level 2 and which has not yet found its
+translation or its fault, no walk of its own page is in flight, and one of
+the first 8 of the replay queue's 16 entries is free. A waiting request
+takes the lowest free entry, so requests waiting on a region walk never hold
+more than 8 entries. A walk whose guest walk ends in a 2 MB or 1 GB leaf
+never counts as past level 2. When that walk ends, the waiting request is
+looked up again, misses, and starts its own walk. That walk usually finds
+the level-1 guest table in the guest walk cache and reads only the level-1
+guest entry and the final host translation, 1 to 5 reads instead of up to
+24. Every request still receives the translation and the status it would
+receive without ECO 1. What changes is the order in which responses and
+fault records are delivered, and the latency of the waiting request. These
+orders are what the customer is asked to approve before ``eco1`` is taken.
 
 The outcomes at the ports are listed below for two requests A and B of one
 2 MB region, one PASID and one DID, to different pages, with B accepted while
@@ -663,7 +669,8 @@ the walk of A is in flight.
    * - Case
      - Without ECO 1
      - With ECO 1
-   * - B accepted after the walk of A has passed guest level 2
+   * - B accepted after the walk of A has passed guest level 2 and before
+       it has found its translation or its fault
      - Two walks side by side. The responses of A and B leave in either
        order.
      - B's walk starts after A's walk has ended. B's response is delivered
@@ -677,21 +684,30 @@ the walk of A is in flight.
      - B's walk does not depend on A's.
      - B is looked up again after A's fault response, walks on its own and
        receives its own translation or its own fault.
+   * - B accepted after the walk of A has faulted, A's fault record held
+       in the event queue while ``evt_ready`` is low
+     - B walks on its own and is answered while ``evt_ready`` stays low,
+       unless its own walk faults.
+     - Unchanged. A walk that has found its translation or its fault takes
+       no waiting request of another page, so only the requests that began
+       to wait on A before it faulted wait for ``evt_ready``.
    * - B accepted before the walk of A has passed guest level 2, B of
-       another PASID or DID, or a context with the guest stage disabled
+       another PASID or DID, a context with the guest stage disabled, a
+       guest walk of A that ends in a 2 MB or 1 GB leaf, or entries 0 to 7
+       of the replay queue all held at B's merge step
      - Two walks side by side.
      - Unchanged, two walks side by side.
    * - B of the same page as A
      - B waits on A's walk.
      - Unchanged, B waits on A's walk.
 
-B waits on one walk at most. When several walks of the region have passed
-level 2, B waits on the walk of its own page if there is one, otherwise on
-one of the others, and when it is looked up again it does not wait on a
-region walk a second time. Each faulting walk still gives one fault
-record, carrying the GVA of the request that started it, so the number and
-the contents of the records do not change. The order of responses and
-records of requests that do not wait on each other stays free, as the
+B waits on one region walk at most. When several walks of the region have
+passed level 2, B waits on the walk of its own page if there is one,
+otherwise on the one in the lowest slot, and when it is looked up again it
+does not wait on a region walk a second time. Each faulting walk still gives
+one fault record, carrying the GVA of the request that started it, so the
+number and the contents of the records do not change. The order of responses
+and records of requests that do not wait on each other stays free, as the
 Djembe-PTW Interface states.
 
 A request that waits on a region walk holds no walk slot. After that walk

@@ -880,7 +880,15 @@ tagged by DID alone.
 ---------------
 
 The outcome wherever two requests meet on one page or resource is listed
-below.
+below. In revision ``eco1`` a walk has passed guest level 2 from the cycle
+after it hits the guest walk cache or checks a level-2 guest entry that points
+to a table. Such a walk has passed level 2 by the time it issues the read that
+follows its level-2 guest read. A walk has ended from the second cycle after
+the walker step that finds its translation or its fault. The replay queue
+has 16 entries, and a request that misses and waits on a walk or on a free
+slot takes the lowest free entry at its merge step, three cycles after its
+acceptance, and holds it until its replay is granted. The exact cycles are
+given in the Djembe-PTW Specification (section 14.2, ECO 1).
 
 .. list-table::
    :header-rows: 1
@@ -905,15 +913,38 @@ below.
      - It is replayed, misses and walks again. Each faulting walk gives its
        own fault record, so one page can give several records.
    * - A miss from the front end to the 2 MB region, PASID and DID of a
-       walk in flight whose guest walk has passed level 2, with no walk of
-       its own page in flight, in revision ``eco1`` only
+       walk in flight, with no walk of its own page in flight, in revision
+       ``eco1`` only, when that walk has passed guest level 2 and has not
+       ended, and one of the replay queue's entries 0 to 7 is free
      - It attaches to that walk, and when the walk ends it is replayed,
        misses and starts its own walk. Its response follows the response of
        the request that started that walk. If its own walk faults, its fault
        record follows that response and that walk's fault record, if there
        is one. A replay attaches only to a walk of its own page, so a
-       request waits on one region walk at most. In the base and in ``eco2``
-       the two requests walk side by side and their order is free.
+       request waits on one region walk at most. When several walks qualify,
+       it waits on the one in the lowest slot, whose reads carry the lowest
+       ARID. In the base and in ``eco2`` the two requests walk side by side
+       and their order is free.
+   * - As above in ``eco1``, but a walk of the miss's own page is also in
+       flight
+     - The miss attaches to the walk of its own page, as in the base,
+       whichever slots the two walks hold.
+   * - As above in ``eco1``, but the walk has ended with its translation or
+       a fault
+     - The miss starts its own walk, as in the base. A faulted walk whose
+       record waits while ``evt_ready`` is low therefore holds only the
+       requests of its own page and those that attached to it before it
+       ended, and later misses to its region walk on their own meanwhile.
+   * - As above in ``eco1``, but entries 0 to 7 of the replay queue are all
+       held
+     - The miss starts its own walk, or waits for a free slot as in the
+       base. A request that attaches by region always takes one of entries
+       0 to 7, so requests waiting on a region walk never hold more than 8
+       of the 16 entries, and entries 8 to 15 stay for other misses.
+   * - As above in ``eco1``, but the walk's guest walk ends in a 2 MB leaf
+       at level 2 or a 1 GB leaf at level 3
+     - The walk never counts as past level 2, so the miss starts its own
+       walk, as in the base.
    * - A request that attached to a walk in flight when a command was
        accepted, in revision ``eco2``
      - It is replayed when that walk ends, misses and starts a new walk, to

@@ -238,6 +238,14 @@ queue, waiting on any free slot. The merge index comes from an exact-first
 priority encoder, built as a tree of logarithmic depth, which takes the
 lowest exact match.
 
+In revision ``eco1`` the same encoder takes a merge vector in place of the
+exact matches. A slot's bit is set by its exact match, or by a region match
+with a walk that a miss from the front end may join (section 14.2). Region
+bits are set only when no slot matches exactly, so an exact match always
+wins, and among region matches the lowest slot is taken. When the vector is
+empty the index is 0, as in the base, and a parked request waits on any free
+slot.
+
 Only one lookup reaches L3 per cycle. A slot allocated at L3 is not yet in
 the L2 comparison of the lookup one stage behind, so that lookup is compared
 with the allocating lookup directly at L2. Its region and page results are
@@ -797,7 +805,11 @@ the outcome that the design gives and the testbench checks.
        slots, and once slots and replay-queue room run out,
        ``fe_req_ready`` stays low until ``evt_ready`` rises. A completion
        record waiting with fault records is queued after at most one of
-       them.
+       them. Under ECO 1 a finished walk takes no region attach, so misses
+       to other pages of its region that arrive after it has faulted walk
+       on their own and, unless they fault too, are answered while
+       ``evt_ready`` is low. Requests that attached by region before it
+       finished, at most 8, wait for its release.
    * - 8
      - An invalidation arrives while walks are in flight.
      - Base: those walks may fill stale translations after completion
@@ -818,6 +830,21 @@ the outcome that the design gives and the testbench checks.
      - A hit that read a swept set still waits in the response queue when
        the sweep ends.
      - It is delivered before the completion record is queued.
+   * - 12
+     - Under ECO 1, misses to many pages of one 2 MB region arrive back to
+       back while a walk of the region is past guest level 2.
+     - A miss attaches by region only while one of the replay queue's
+       entries 0 to 7 is free. Every waiter takes the lowest free entry, so
+       region waiters hold only entries 0 to 7, and entries 8 to 15 stay for
+       other misses. The other misses allocate slots and walk, or park for a
+       free slot, as in the base. A replay never attaches by region, so a
+       request waits on one region walk at most.
+   * - 13
+     - Under ECO 1, a miss of the region of a walk whose guest walk ended in
+       a 2 MB or 1 GB leaf.
+     - The walk never counts as past level 2, so the miss starts its own
+       walk at once. Waiting would save no read, because such a walk leaves
+       no guest walk-cache entry for the region.
 
 7. Clocks and crossings
 =======================
@@ -1596,8 +1623,10 @@ The base design carries the provisions below so that each ECO stays within
 * Each slot has a signal that is high once its guest walk has passed level 2,
   kept as the net ``slot_guest_past_level2_net``.
 * The merge index comes from an exact-first priority encoder over the exact
-  matches, built as a tree of logarithmic depth. ECO 1 adds the region
-  matches behind them, so an exact match still wins when several slots
+  matches, built as a tree of logarithmic depth. ECO 1 feeds its region
+  terms into the same encoder at each slot's kept page match, so the encoder
+  of the frozen netlist is reused. The region terms are open only while no
+  slot matches exactly, so an exact match still wins when several slots
   match one region.
 * Spare gates stand in 11 groups at the slot table and at the SRAM
   write-enable drivers, with placement room left around them.
@@ -1619,7 +1648,7 @@ The spare gate groups are listed below. The base holds 130 spare gates and
      - 38
      - mean location of the cells on ``slot_region_match``,
        ``slot_page_match`` and ``slot_guest_past_level2_net``
-     - ECO 1's region-qualified merge compare and second encoder
+     - ECO 1's region terms of the merge compare
    * - ``slot_allocate``
      - 1
      - 38
@@ -1719,32 +1748,146 @@ ECO 2. Both ECO revisions start from the base independently.
 14.2 ECO 1, merge by 2 MB region
 --------------------------------
 
-A miss that matches a slot's GVA to the same 2 MB region, with the same PASID
-and DID, attaches to that slot once the slot's guest walk has passed level 2,
-instead of starting a walk. An exact match still wins over a region match.
-The attached request is replayed when the slot is released, misses because
-its page differs, and starts its own walk, which usually hits the guest walk
-cache and reads only the level-1 guest entry and the final host translation.
-Its fault, if any, is therefore reported after the first walk has finished,
-not in the order of arrival. The change is the region-qualified merge
-compare, about 80 cells.
+A miss from the front end that matches a slot's GVA to the same 2 MB region,
+with the same PASID and DID, attaches to that slot once the slot's guest
+walk has passed level 2, instead of starting a walk. An exact match still
+wins over a region match. The attached request is replayed when the slot is
+released, misses because its page differs, and starts its own walk, which
+usually hits the guest walk cache and reads only the level-1 guest entry and
+the final host translation. Its fault, if any, is therefore reported after
+the first walk has finished, not in the order of arrival. The change is the
+region term of the merge compare in the slot table, the level mark in the
+walker, and three flags held in flops, which are listed at the end of this
+section.
 
 The region match is the one of section 3.2, made at L2 against the live
-slots and the allocating lookup. A slot's guest walk has passed level 2 from
-the cycle after the walker step that gets a guest walk-cache hit, checks a guest level-2
-entry that points to a table, or finds a guest leaf at level 3 or 2, until
-the slot is allocated again. A walk with the guest stage disabled never
-passes level 2, and neither does the walk allocated by the lookup one stage
-ahead, so the region match through ``ahead_region_q`` never attaches. At L3
-the merge index is the lowest exact match if there is one, otherwise the
-lowest region match of a slot past level 2.
+slots and the allocating lookup. A miss at L3 attaches to a slot by region
+only when every condition below holds in that cycle.
 
-Only a lookup from the front end attaches by region. A replay attaches only
-to a slot of its own page, so an attached request waits on one walk at most
-and then starts its own walk, as stated above. Without this rule a replay
-could attach again to another walk of the region that has passed level 2
-meanwhile, and a request could wait on several walks in turn. The rule takes
-one more input into the slot table, the replay flag of the lookup at L3.
+* No slot matches the miss exactly.
+* The lookup is from the front end, not a replay.
+* The lower half of the replay queue (entries 0 to 7 of 16) is not full.
+* The slot's guest walk has passed level 2.
+* The slot has not finished.
+
+The slot table picks once, and takes the lowest slot that matches the miss
+exactly or, when none does, the lowest slot that meets these conditions. A
+miss whose page is walked in one slot therefore attaches to that slot even
+when a lower slot of its region has passed level 2.
+
+Whether any slot matches exactly is held in the slot table's flag
+``exact_found_q``. It is loaded at every edge, reset included, from the
+next-state values of the four match registers of section 3.2 (``region_q``,
+``ahead_region_q``, ``page_q`` and ``ahead_page_q``), so in every cycle it
+equals the OR of the exact matches of the lookup at L3. The flag is a flop
+so that the region term reads only flops. An OR of all 24 exact matches
+ahead of the pick would lengthen the one-cycle merge path.
+
+A slot's guest walk has passed level 2 from the cycle after the walker step
+that gets a guest walk-cache hit or checks a guest level-2 entry that points
+to a table, until the slot is allocated again. A step that finds a guest
+leaf does not set the signal. A walk that ends in a 2 MB leaf at level 2 or
+a 1 GB leaf at level 3 leaves no guest walk-cache entry, so a request that
+waited on it would save no read. A 4 KB leaf at level 1 always follows a
+level-2 entry that points to a table, which has already set the signal. A
+walk with the guest stage disabled never passes level 2, and neither does
+the walk allocated by the lookup one stage ahead, so the region match
+through ``ahead_region_q`` never attaches.
+
+The level condition is the one that ECO 1 asks for, and a region attach
+saves no read once the slot's region entry is in the guest walk cache. This
+is the case for a walk that started with a guest walk-cache hit, and for a
+walk that has filled the cache after translating its level-1 table address
+and has only its level-1 read and final host walk left. A request that
+attaches to such a walk waits for that read, up to 4 host reads and the fill
+passes, and is then replayed. It then makes the same reads that it would
+have made at once, one guest read and the final host walk. Its latency
+roughly doubles, and its replay takes one more turn at L1.
+
+A slot has finished from the second cycle after the walker step that ends its
+walk with a translation or a fault (``finished_q``), until it is allocated
+again. A miss at L3 in the cycle after that step can still attach to it by
+region, and then waits for its release like an exact match. Without this
+condition a faulted walk whose record waits behind a full event queue would
+gather region waiters until ``evt_ready`` rises, and they would hold the
+replay queue meanwhile.
+
+Every waiter, by page, by region or for a free slot, is written into the
+lowest free entry of the replay queue. A region attach is made only while
+one of entries 0 to 7 is free, so a region waiter always lands in entries 0
+to 7, and region waiters never hold more than 8 of the 16 entries. Entries
+8 to 15 stay for other misses, and a stream of misses to one region takes
+free slots instead of filling the queue and holding ``fe_req_ready`` low.
+The replay queue's flag ``lower_full_q`` is loaded at every edge, reset
+included, with the AND of the next-state valid bits of entries 0 to 7. It is
+0 after reset and equals the AND of the valid bits of entries 0 to 7 in
+every cycle. It counts
+every kind of entry, the one written by the lookup one stage ahead, and an
+entry whose replay is granted in that cycle.
+
+A replay attaches only to a slot of its own page, so an attached request
+waits on one region walk at most and then attaches to the walk of its own
+page or starts its own walk, as stated above.
+Without this rule a replay could attach again to another walk of the region
+that has passed level 2 meanwhile, and a request could wait on several
+walks in turn.
+
+The slot table makes one pick over a merge vector, with one bit per slot.
+Its terms are formed from the kept nets of section 14.1 as listed below,
+for each slot ``s``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Net
+     - Function
+   * - ``region_open``
+     - ``!exact_found_q && !decide_replay && !replay_lower_full``
+   * - ``slot_merge_term[s]``
+     - ``slot_page_match[s] || (region_open &&
+       slot_guest_past_level2_net[s] && !finished_q[s])``
+   * - ``merge_match[s]``
+     - ``slot_region_match[s] && slot_merge_term[s]``
+   * - ``level2_mark`` (walker)
+     - ``reached_level2 && !guest_leaf``
+
+The base's encoder takes ``merge_match`` in place of the exact matches and
+gives the merge index, and a miss merges when any bit is set. On a park the
+vector is empty and the merge index is 0, as in the base. The walker's level
+flags are set from ``level2_mark`` in place of ``reached_level2``.
+``slot_merge_term`` takes the place of ``slot_page_match`` at the AND that
+feeds the encoder, and both new nets are kept through synthesis, so that the
+edit on the routed base reuses the compare and the encoder of the frozen
+netlist.
+
+All three inputs of ``region_open`` come from flops, so that the region
+term of the merge path starts at registers. The three registers that ECO 1
+adds, and the ports that carry two of them to the slot table, are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Register and port
+     - Module
+     - Function
+   * - ``l3_replay_q``, port ``decide_replay``
+     - ``ptw_lookup``
+     - loaded with ``l2_kind_q == PASS_REPLAY`` beside ``l3_kind_q``, so it
+       equals ``l3_kind_q == PASS_REPLAY``, the lookup at L3 being a
+       replay. Reset to 0.
+   * - ``lower_full_q``, port ``lower_full`` to ``replay_lower_full``
+     - ``ptw_replay_queue``
+     - the AND of the next-state valid bits of entries 0 to 7, loaded at
+       every edge, reset included
+   * - ``exact_found_q``
+     - ``ptw_slot_table``
+     - the OR over all slots of ``(region_next | ahead_region_next) &
+       (page_next | ahead_page_next)``, the next-state values of the match
+       registers, kept through synthesis, loaded at every edge, reset
+       included
 
 The order at the ports follows from the replay. The attached request's
 response is sampled after the response of the first requester of the slot it
@@ -1754,13 +1897,6 @@ one fault record, so the number of records does not change. An attached
 request holds no slot while it waits. Once the slot is released its replay
 may wait for a response credit, and the busy slot count in STATUS can then
 read 0 before its walk has started.
-
-The merge logic alone, from the registered region and page matches and the
-level signals to the merge index and the merge decision, was synthesized at
-the slow corner for the base and for this revision. It has 68 cells in the
-base and 145 with ECO 1. The revision keeps the base's exact-match encoder
-and adds a second priority encoder over the region matches, whose index is
-taken when no slot matches exactly.
 
 14.3 ECO 2, no fill after invalidation
 --------------------------------------
@@ -1917,11 +2053,11 @@ from an earlier run by hand at 8 threads.
      - 3 requests, 2 slots, 3 pages in one TLB set of 2 ways and one 2 MB
        region, 2 replay entries, 2 credits, 2 AXI IDs, an event queue of 1
      - 6,079,430
-     - 204 s
+     - 210 s
    * - Message, ECO 1
      - as above, with the region merge of section 14.2
-     - 7,128,946
-     - 249 s
+     - 7,383,732
+     - 273 s
    * - Message, ECO 2
      - as above, with the no-fill flag of section 14.3
      - 18,483,178
@@ -1929,12 +2065,12 @@ from an earlier run by hand at 8 threads.
    * - Message, ECO 2, cut down
      - as above, with 2 pages instead of 3
      - 4,361,890
-     - 144 s
+     - 153 s
    * - Pipeline
      - 2 slots, 3 pages, 2 ways, 2 replay entries, 6 credits, sweeps of 2
        clears
      - 672,660
-     - 27 s
+     - 26 s
 
 The ECO 1 run is the message model with its switch ``REGION_ATTACH`` set,
 and the ECO 2 run the message model with its switch ``NO_FILL_FLAG`` set and
@@ -1942,7 +2078,9 @@ two pages instead of three. ``model/model.mk`` writes both copies under
 ``build/model``. The full-size ECO 2 run exceeds five minutes, so it is made
 by hand. Every run passes. The cut-down ECO 2 run still reaches case 5 of
 section 15.4: with the flagged response left unmarked, or the completion not
-held for flagged slots, it fails the data property within 5 seconds.
+held for flagged slots, it fails the data property within 5 seconds. With
+the region attach allowed while fewer than 2 replay entries are held, the
+ECO 1 run fails the replay-queue property within a second.
 
 15.2 Properties
 ---------------
@@ -1963,6 +2101,9 @@ The properties that the models check are listed below.
        translation survives a completion whose scope covers it.
    * - Order
      - The completion record follows every marked response.
+   * - Replay queue
+     - Under the ECO 1 switch, requests that wait on a walk of another page
+       hold at most half the replay queue.
    * - Progress
      - No deadlock, and every state can reach a state in which every
        request is answered.
@@ -1983,6 +2124,28 @@ The models rest on the choices below.
 * Under the ECO 1 switch a lookup carries whether it is a replay, since only
   a lookup from the front end attaches by region. The field is left
   undefined without the switch, so the base run keeps its state count.
+* Under the ECO 1 switch a lookup at L3 that finds a slot walking its page
+  joins that slot, as in the base. Only when no slot walks the page may a
+  lookup from the front end join a slot by region, and then it may take any
+  slot that meets the conditions of section 14.2. The slots are a scalarset
+  and have no order, so the model cannot name the lowest one, and a free
+  choice covers the lowest-slot pick under every numbering of the slots.
+  Without the switch only the slot of the page qualifies, so the base run
+  keeps its state count.
+* The ECO 1 switch also takes the rule of the finished slot from section
+  14.2. A slot has finished once its leaf read has returned or its walk has
+  failed.
+* The message model's replay queue holds requests without entry positions,
+  so the RTL's rule, a free entry in the lower half (at 2 entries, entry 0
+  free), cannot be written in it. The model keeps a count rule instead: a
+  lookup attaches by region only while fewer than half of the 2 entries,
+  that is none, are held by a parked or ready request. This rule is the
+  stricter of the two, since entry 0 is free whenever no entry is held,
+  while the RTL also attaches with entry 0 free and entry 1 held. Both
+  rules keep region waiters to half the queue, which is what stops them
+  from filling it, and an invariant of the model checks that bound. A full
+  queue with one region waiter and one other waiter is still reached, with
+  the region waiter written first.
 * A walk is at most one table read and the leaf read, with each read carried
   by its AXI ID. This is enough for beats of different walks to meet and for
   a walk to be in flight across a table change.
@@ -2061,9 +2224,16 @@ The models leave out the parts below, which the testbench covers instead.
 * They hold one TLB set and one domain, and invalidate by domain scope only.
 * The message model has one address space and one region, and a walk passes
   level 2 with its table read. The PASID, DID and level conditions of the
-  region merge, the exact-first choice among several slots and the rule that
-  a request waits on one region walk at most are covered by the region tests
-  of the testbench.
+  region merge, the choice of the lowest slot among several region matches
+  and the rule that a request waits on one region walk at most are covered
+  by the region tests of the testbench.
+* The message model has no large leaves. Every walk reads a table entry,
+  which marks it past level 2, and then a 4 KB leaf, so the rule that a
+  guest leaf does not mark the slot has no case in it. The large-leaf cases
+  of ``region_level2`` cover that rule.
+* The message model takes each step in one rule, so a slot counts as
+  finished in the same step that ends its walk. The cycle after that step,
+  in which the RTL can still attach a miss by region, is not modelled.
 * They have no resets and no contexts, and a walk fault is one generic fault.
 * A walk is at most one table read and the leaf read, and only one table
   change is outstanding at a time.

@@ -281,6 +281,11 @@ Integration Notes.
        each of the 24 slots (23 for the case before), the slots below it
        held by walks of an absent context whose fault records wait behind a
        held event port, and the walk's read ID is checked against the slot.
+       A walk that ends in a 2 MB guest leaf at level 2, and one that ends
+       in a 1 GB guest leaf at level 3, never count as past level 2. A
+       request for another page behind the same leaf, sent after the leaf
+       read and one more read, starts its own walk, seen as its level 4
+       guest read before the first response.
      - Specification 14.1, 14.2
    * - ``region_space``
      - After the first walk has passed level 2, requests of the same region
@@ -293,7 +298,7 @@ Integration Notes.
        longer walk. A request for the upper slot's page is answered after
        that walk and before the lower slot's walk ends, and its page is
        walked once.
-     - Specification 3.2, 14.1
+     - Specification 3.2, 14.1, 14.2
    * - ``region_fault_order``
      - The attached request's own walk faults (guest level 1 entry not
        present), with the first walk clean and with it faulting too. Its
@@ -317,6 +322,20 @@ Integration Notes.
        and STATUS reads 0 busy slots before its walk has started. Its walk
        follows once the port is released.
      - Integration 10
+   * - ``region_event_hold``
+     - The event queue is filled and its port held. The region walk passes
+       level 2 and faults at level 1, so it keeps its slot.
+       Two read latencies later, misses to 24 other pages of the region and
+       4 hits elsewhere are sent. All 28 must be answered within 4,000
+       cycles while the port stays held, and the faulting walk must not be
+       answered before the port is released.
+     - Specification 6 (hazard 7), 14.2, Integration 10
+   * - ``region_stream``
+     - Once the region walk has passed level 2, 24 misses to other pages of
+       the region are sent back to back, followed by 8 hits.
+       ``fe_req_ready`` must not stay low for more than 16 cycles in a row,
+       and the last hit must be answered before the region walk's response.
+     - Specification 6 (hazard 12), 14.2
    * - ``region_invalidate``
      - A request waits on the region walk when, after the walk's level 1
        read, the region's level 1 guest table is moved and a domain command
@@ -327,9 +346,10 @@ Integration Notes.
    * - ``region_full``
      - Slots 0 to 21 are held as in ``region_level2`` and the region walk
        takes slot 22. Once it has passed level 2, 24 misses of the region
-       fill the replay queue and hold ``fe_req_ready`` low for at least
-       80 cycles. Every request is answered through the two slots left, and
-       every page is walked once.
+       fill the replay queue, partly as region waiters and partly parked for
+       want of a slot, and hold ``fe_req_ready`` low for at least 80 cycles.
+       Every request is answered through the two slots left, and every page
+       is walked once.
      - Specification 3.2, 14.2
    * - ``region_reset``
      - A core reset of the minimum length while a request waits on the
@@ -338,9 +358,12 @@ Integration Notes.
        answered once each.
      - Specification 8.2, 14.2
 
-The last three tests cover finding E1-4 of the Djembe-PTW Design Review.
-The directed tests of findings E1-1 to E1-3 fail on the released RTL, so they
-are kept out of the bench in ``eco/eco1_tests_only.patch`` (section 6.3).
+The findings of the Djembe-PTW Design Review are covered as follows:
+E1-1 by ``region_event_hold``, E1-2 by ``region_stream``, E1-3 by the
+large-leaf cases of ``region_level2``, E1-4 by the last three tests, E1-8 by
+``region_exact_first``, and E1-10 by the case of ``region_level2`` after a
+guest walk-cache hit. Finding E1-7 is open, and the test that the review
+gives for it is not in the bench.
 
 The checks of section 3 still act in every run of the revision, and so do
 the base checks of each test, for example one walk per page in the
@@ -352,9 +375,14 @@ and the invalidation order.
 
 Each RTL below was run with the revision's testbench as
 ``+test=region_merge +seed=13``, unless another run is named, before the
-every-slot cases of ``region_level2`` were added. The last four rows were
-run alone with the current testbench, to see each E1-4 test fail. The
-results are listed below.
+every-slot cases of ``region_level2`` were added. Four rows further down
+were run alone with a later testbench, to see each E1-4 test fail. The row
+of the revision as released in 1.0 and 1.1 was run with the tests of E1-1
+to E1-3 as they stand in the bench, to see each of them fail on the RTL
+that the revision had before it took the fixes. The last row is a form of
+the revision with the single merge pick and the lower-half flag but without
+the exact-match flag ``exact_found_q``, run with the bench as it stands.
+The results are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +390,7 @@ results are listed below.
 
    * - RTL
      - Result
-   * - ``eco1`` patch
+   * - ``eco1`` patch before the fixes of E1-1 to E1-3
      - ``BENCH PASS``
    * - Base, without the region merge
      - ``BENCH FAIL``, 11 errors: ``region_level2`` at the steps that attach
@@ -388,6 +416,24 @@ results are listed below.
    * - ``eco1`` with replay-queue entry 15 never replayed
      - ``BENCH FAIL`` in ``+test=region_full +seed=13``, 3 errors: 23 of 24
        requests answered, one page never walked, the block not idle
+   * - ``eco1`` as released in 1.0 and 1.1, before the fixes of E1-1 to
+       E1-3
+     - ``BENCH FAIL`` in ``+test=region_event_hold +seed=13``: 0 of 28
+       requests answered within 4,000 cycles while the faulting walk holds
+       its slot. ``BENCH FAIL`` in ``+test=region_stream +seed=13``:
+       ``fe_req_ready`` low for 424 cycles in a row, against at most 16,
+       and the last hit answered 40 cycles after the region walk's
+       response. ``BENCH FAIL`` in ``+test=region_level2 +seed=13``: the
+       second walk's level 4 guest read 27 cycles after the first response,
+       at both leaf levels. In ``+test=fill_race,region_merge +seed=4`` the
+       three give 5 errors of the same kinds, and the tests of E1-4 pass.
+   * - ``eco1`` with the single merge pick and no priority for exact matches
+     - ``BENCH FAIL``, 1 error in ``region_exact_first``: the request for the
+       upper slot's page waited on the lower slot and was answered 7 cycles
+       after that slot's walk (edge 89,696 against 89,689). The same error
+       in ``+test=fill_race,region_merge +seed=4`` and alone in
+       ``+test=region_exact_first +seed=13``. Every other region test
+       passes, those of E1-1 to E1-3 included.
 
 6.3 Results
 -----------
@@ -395,12 +441,16 @@ results are listed below.
 The figures below come from the run ``function_eco1_tests``, the sign-off
 command with the groups of ``make function-eco1`` (lock, design, bench,
 coverage and mutants) on the revision's patched sources, which include the
-three tests of E1-4. All 12 runs passed, and together they took 31.4 s
-of simulation beside the coverage and mutant runs, against the 40 s allowed.
-With the bench group alone (run ``bench_eco1_tests``) they took 21.0 s. The
-workload run measured a lookup rate of 100% and a longest hit latency of
-5 cycles. In the region run ``region_full`` held ``fe_req_ready`` low for at
-most 424 cycles and had its 24 requests answered in 3,718 cycles.
+three tests of E1-4. That run was made before the revision took the fixes of
+E1-1 to E1-3, their three tests, the single merge pick and the exact-match
+flag, and no function run of the revision as it now stands is recorded here
+yet. All 12 runs
+passed, and together they took 31.4 s of simulation beside the coverage and
+mutant runs, against the 40 s allowed. With the bench group alone (run
+``bench_eco1_tests``) they took 21.0 s. The workload run measured a lookup
+rate of 100% and a longest hit latency of 5 cycles. In the region run
+``region_full`` held ``fe_req_ready`` low for at most 424 cycles and had its
+24 requests answered in 3,718 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -448,37 +498,6 @@ The mutant not caught is listed below. It stays in as a miss.
      - It changes only which value a walk reads from a context written in
        the same cycle, which Interface 6.1 leaves free, so no bench from the
        ports can see it (section 5).
-
-The directed tests of findings E1-1 to E1-3 stay out of the bench, in
-``eco/eco1_tests_only.patch`` for ``patch -p1`` on top of ``eco/eco1.patch``.
-Each was run alone with ``+seed=13`` on the released RTL and fails with the
-errors listed below. They stay as misses until a revision takes the
-fixes.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 10 64
-
-   * - Test
-     - Finding
-     - Errors on the released RTL
-   * - ``region_event_hold``
-     - E1-1
-     - 0 of 28 requests answered within 4,000 cycles while the faulting walk
-       holds its slot
-   * - ``region_stream``
-     - E1-2
-     - ``fe_req_ready`` low for 424 cycles in a row under 24 misses of the
-       region, at most 16 allowed, and the last hit answered 40 cycles after
-       the region walk's response
-   * - ``region_level2``, 2 MB and 1 GB leaves
-     - E1-3
-     - second walk's level 4 guest read 27 cycles after the first response,
-       at both leaf levels
-
-With the patch applied, ``+test=fill_race,region_merge +seed=4`` gives
-``BENCH FAIL`` with 5 errors of the same kinds, and the three tests of E1-4
-still pass in it.
 
 6.4 Region merges in the core reset run
 ---------------------------------------

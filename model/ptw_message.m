@@ -17,6 +17,7 @@ const
   EVENT_DEPTH   : 1;
   REGION_ATTACH : false;
   NO_FILL_FLAG  : false;
+  REGION_WAIT   : REPLAY_DEPTH / 2;
 
 -- ============================================================================
 -- Types
@@ -142,9 +143,77 @@ begin
   return count;
 end;
 
+-- Requests held in the replay queue, from the merge step up to the replay
+function replay_waiting() : 0..REQUESTS;
+var
+  count : 0..REQUESTS;
+begin
+  count := 0;
+  for r : Request do
+    if request[r].state = R_PARKED | request[r].state = R_READY then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
 function slot_busy(s : SlotId) : boolean;
 begin
   return slot[s].state != S_FREE;
+end;
+
+-- The walk has ended with its leaf or its fault
+function slot_finished(s : SlotId) : boolean;
+begin
+  return slot_busy(s)
+       & slot[s].state != S_LOOKUP
+       & slot[s].state != S_TABLE
+       & slot[s].state != S_LEAF;
+end;
+
+-- A busy slot walks the page of the lookup at L3
+function page_walked() : boolean;
+begin
+  return exists s : SlotId do
+    slot_busy(s) & slot[s].page = request[pipe[0].request].page
+  end;
+end;
+
+-- A slot that the lookup at L3 may join. Under the region switch a front-end
+-- lookup whose page no slot walks also joins an unfinished walk past level 2,
+-- while fewer than half the replay entries are held. The queue here has no
+-- entry positions, so this count stands for the RTL's free entry in the lower
+-- half and is the stricter rule.
+function merge_candidate(s : SlotId) : boolean;
+begin
+  if !slot_busy(s) then
+    return false;
+  end;
+  if slot[s].page = request[pipe[0].request].page then
+    return true;
+  end;
+  if REGION_ATTACH then
+    if !pipe[0].replayed & !page_walked() & replay_waiting() < REGION_WAIT then
+      return slot[s].past_l2 & !slot_finished(s);
+    end;
+  end;
+  return false;
+end;
+
+-- Parked on a walk of another page
+function region_waiters() : 0..REQUESTS;
+var
+  count : 0..REQUESTS;
+begin
+  count := 0;
+  for r : Request do
+    if request[r].state = R_PARKED & !isundefined(request[r].slot) then
+      if slot[request[r].slot].page != request[r].page then
+        count := count + 1;
+      end;
+    end;
+  end;
+  return count;
 end;
 
 function any_slot_busy() : boolean;
@@ -345,6 +414,7 @@ end;
 
 rule "L3 lookup"
   pipe_count > 0 & pipe[0].kind = P_LOOKUP
+  & (pipe[0].hit | !exists s : SlotId do merge_candidate(s) end)
 ==>
 var
   r      : Request;
@@ -362,52 +432,45 @@ begin
   else
     credits := credits + 1;
     found := false;
-
-    -- exact page first
     for s : SlotId do
-      if !found & slot_busy(s) & slot[s].page = page then
+      if !found & !slot_busy(s) then
         found := true;
         target := s;
       end;
     end;
-    if !found & REGION_ATTACH then
-      if !pipe[0].replayed then
-        for s : SlotId do
-          if !found & slot_busy(s) & slot[s].past_l2 then
-            found := true;
-            target := s;
-          end;
-        end;
-      end;
-    end;
-
     if found then
-      request[r].state := R_PARKED;
+      slot[target].state := S_LOOKUP;
+      slot[target].page := page;
+      slot[target].first := r;
+      slot[target].issued := false;
+      slot[target].past_l2 := false;
+      slot[target].no_fill := false;
+      request[r].state := R_OWNER;
       request[r].slot := target;
+      request[r].replay := false;
     else
-      for s : SlotId do
-        if !found & !slot_busy(s) then
-          found := true;
-          target := s;
-        end;
-      end;
-      if found then
-        slot[target].state := S_LOOKUP;
-        slot[target].page := page;
-        slot[target].first := r;
-        slot[target].issued := false;
-        slot[target].past_l2 := false;
-        slot[target].no_fill := false;
-        request[r].state := R_OWNER;
-        request[r].slot := target;
-        request[r].replay := false;
-      else
-        request[r].state := R_PARKED;
-        undefine request[r].slot;
-      end;
+      request[r].state := R_PARKED;
+      undefine request[r].slot;
     end;
   end;
   pipe_pop();
+end;
+
+-- Slots have no order here, so any slot that the lookup may join is taken
+ruleset s : SlotId do
+  rule "L3 merge"
+    pipe_count > 0 & pipe[0].kind = P_LOOKUP & !pipe[0].hit & merge_candidate(s)
+  ==>
+  var
+    r : Request;
+  begin
+    r := pipe[0].request;
+    assert request[r].state = R_PIPE "lookup for a request not in the pipe";
+    credits := credits + 1;
+    request[r].state := R_PARKED;
+    request[r].slot := s;
+    pipe_pop();
+  end;
 end;
 
 rule "L3 probe"
@@ -843,6 +906,9 @@ invariant "credits balance"
 
 invariant "replay room"
   replay_used() <= REPLAY_DEPTH;
+
+invariant "region waiters hold at most half the replay queue"
+  region_waiters() <= REGION_WAIT;
 
 -- ============================================================================
 -- Progress
