@@ -24,7 +24,7 @@ define run_eco_equivalence
 	$(call run_eco_layout,$(1),flow/eco_netlist.tcl,$(3)/impl.log,ECO_NETLIST=$(3)/impl/impl.v)
 	cp -r $(1)/synth/stages $(3)/impl/stages
 	cp $(1)/synth/$(TOP).v $(3)/impl/stages/synth.v
-	python3 flow/rename_registers.py $(1)/edit/register_names.txt $(3)/impl/stages/*.v
+	python3 flow/rename_registers.py $(1)/edit/register_names.txt $$(ls $(3)/impl/stages/*.v $(3)/impl/stages/*.txt $(3)/impl/stages/*.tsv 2>/dev/null)
 	sed -i 's/^guide \(.*\)$$/middle synth synth.v $(TOP)\nguide \1 synth/' $(3)/impl/stages/hints.lec
 	printf '%s\n' \
 	    "input_paths:" \
