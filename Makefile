@@ -397,7 +397,7 @@ SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
 REPORT_DB   ?= $(FLOW_DIR)/6_final.odb
 REPORT_OUT  ?= $(FLOW_DIR)/reports
 
-.PHONY: worst-paths hold-buffers layout-maps
+.PHONY: worst-paths path-pairs hold-buffers layout-maps
 
 worst-paths:
 	mkdir -p $(REPORT_OUT)
@@ -406,6 +406,20 @@ worst-paths:
 	        PATHS_CORNER=$$1 PATHS_MODE=$$mode PATHS_DB=$(REPORT_DB) PATHS_SPEF=$(SIGNOFF_DIR)/parasitics/$$2.spef \
 	        PATHS_REPORT=$(REPORT_OUT)/paths_$${mode}_$$1.txt $(call run_layout,flow/report_worst_paths.tcl,$(REPORT_OUT)/paths_$${mode}_$$1.log) || exit 1; \
 	        cat $(REPORT_OUT)/paths_$${mode}_$$1.txt; \
+	    done; \
+	done
+
+# Slack of listed paths in each mode at both corners, such as the worst paths
+# of an earlier run; PAIRS_LIST_mode_corner.txt holds a kind (setup or hold),
+# a start and an end point on each line
+path-pairs:
+	mkdir -p $(REPORT_OUT)
+	for scene in "slow SS" "fast FF"; do set -- $$scene; \
+	    for mode in func shift; do \
+	        PAIRS_CORNER=$$1 PAIRS_MODE=$$mode PAIRS_DB=$(REPORT_DB) PAIRS_SPEF=$(SIGNOFF_DIR)/parasitics/$$2.spef \
+	        PAIRS_LIST=$(PAIRS_LIST)_$${mode}_$$1.txt PAIRS_REPORT=$(REPORT_OUT)/pairs_$${mode}_$$1.txt \
+	        $(call run_layout,flow/report_path_pairs.tcl,$(REPORT_OUT)/pairs_$${mode}_$$1.log) || exit 1; \
+	        cat $(REPORT_OUT)/pairs_$${mode}_$$1.txt; \
 	    done; \
 	done
 
