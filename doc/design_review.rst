@@ -343,7 +343,11 @@ finding that names no fix is kept open here and in the test plan.
      - Layout step of eco1 and its sign-off timing at SS, worst path from
        the L3 flops through ``merge_first`` to ``valid_q``,
        ``lower_full_q``, ``exact_found_q`` and the slot valid bits.
-       Release run, PLACEHOLDER: worst setup slack of that path in ps.
+       In the release run r15 the region term's paths from
+       ``l3_replay_q`` and ``exact_found_q`` through the pick to the
+       walker's state gates and to ``lower_full_q`` have +114 to
+       +134 ps at SS, and the worst setup path of the revision, the L2
+       compare into ``exact_found_q``, +44.0 ps (``r13_eco1_splices``).
    * - E1-10
      - A region attach saves no read once the slot's region entry is in
        the guest walk cache. This holds for a walk that started with a
@@ -510,7 +514,18 @@ form with all three fixes placed (its 415 added and 52 reused spares), so it
 gains nothing. The trial synthesized netlists and edits are not kept in the
 repository.
 
-PLACEHOLDER, edit figures: the cells that the edit of eco1 adds with the
-three fixes and the exact-match flag as now taken, at the kept nets
-``slot_merge_term``, ``level2_mark`` and the next-state match nets of the
-slot table, with its three registers, against the 300-cell bound.
+The edit as now taken was derived from the change instead (run
+``r13_eco1_splices``, ``eco/README.rst`` section 3). The region term is
+written at each slot's kept page match and the level mark beside the
+walker's kept ``reached_level2``, and the edit script moves the loads of
+the base nets that carry those to copies of the new kept nets, so that the
+base's compare, pick and all the logic behind the merge decision stay as
+they are. It adds 56 gates and the 3 registers and reuses 4 spare gates,
+and with 3 cells of timing repair the layout adds 62 and moves none,
+against the bound of 300. The trials of run r13 showed two causes of large
+edits. Registers of the new synthesis can carry another form suffix in
+their names than the base's (62 of them in this revision), which the cone
+search took as new registers, and every register that the merge decision
+reaches within the cycle was matched against a new mapping of the same
+logic. Whether the first cause also acted in the trials above was not
+checked.

@@ -554,25 +554,26 @@ Cell counts are those of the layout step of each revision against the base.
        section 14.3)
    * - Cells added
      - none
-     - 293 (277 of the edit and 16 of the timing repair), no flop among
-       them
+     - 62 (the edit's 56 gates and 3 flags, and 3 cells of the timing
+       repair)
      - 127 (the edit's 24 no-fill flops and 100 gates, and 3 cells of the
        timing repair)
    * - Cells removed
      - none
-     - 215
+     - 2
      - 20
    * - Cells resized in place
      - none
-     - 391
+     - 30
      - 28
    * - Spare gates reused
      - none
-     - 48
+     - 4
      - 21
    * - Scan chains
      - 0 to 15 of 835 or 836 flops, 16 of 212
-     - as the base
+     - chain 8 of 839 flops, each new flop on an existing ``clk`` leaf,
+       others as the base
      - chains 4, 9 and 12 of 837 flops and chain 8 of 857, each new flop on
        an existing ``clk`` leaf, others as the base
    * - Pins, outline, clock tree, power grid
@@ -585,8 +586,8 @@ Cell counts are those of the layout step of each revision against the base.
      - belongs to the next stepping
 
 The sign-off figures of the revisions themselves are recorded with their
-runs, r08 for ``eco1`` and r09 for ``eco2``, which are being written. The
-figures of this section are those of the base only.
+runs, r13 for ``eco1``, r09 and r14 for ``eco2``, and the release run r15.
+The figures of this section are those of the base only.
 
 9.8 Read-back
 -------------

@@ -1421,7 +1421,7 @@ The grid freezes with the base, so the base keeps a margin for the two
 revisions. In run r07 the VSS drop is worst at the west TLB way's supply
 pins (1.85%, 0.15 points below the limit) and the VDD drop at a clock buffer
 in the line buffer's corner (1.28%). Each revision adds under 0.1 mW (eco1
-about 60 gates, eco2 24 flops and about 60 gates, at 0.2 uW a gate and
+3 flops and about 60 gates, eco2 24 flops and about 60 gates, at 0.2 uW a gate and
 1.1 uW a flop on the workload), 0.1% of the block's 83.8 mW, at the slot
 table and the write-enable drivers, away from both worst points. The margin
 for both revisions is therefore 0.15 points (1.1 mV) on VSS, and each

@@ -299,6 +299,16 @@ Integration Notes.
        that walk and before the lower slot's walk ends, and its page is
        walked once.
      - Specification 3.2, 14.1, 14.2
+   * - ``region_exact_window``
+     - A walk of a fresh region hits the guest walk cache and so passes
+       level 2 a few cycles after it takes its slot. Two misses to one new
+       page of the region follow back to back, at each delay from 7 to 16
+       cycles after the walk. Where the first miss walks in a slot of its
+       own, the second one's exact match comes only from the compare with
+       the allocation one stage ahead, and it must still be answered before
+       the region walk, with the page walked once. The sweep must show
+       exactly one change from own walk to region attach inside the window.
+     - Specification 3.2, 14.2
    * - ``region_fault_order``
      - The attached request's own walk faults (guest level 1 entry not
        present), with the first walk clean and with it faulting too. Its
@@ -361,8 +371,8 @@ Integration Notes.
 The findings of the Djembe-PTW Design Review are covered as follows:
 E1-1 by ``region_event_hold``, E1-2 by ``region_stream``, E1-3 by the
 large-leaf cases of ``region_level2``, E1-4 by the last three tests, E1-8 by
-``region_exact_first``, and E1-10 by the case of ``region_level2`` after a
-guest walk-cache hit. Finding E1-7 is open, and the test that the review
+``region_exact_first`` and ``region_exact_window``, and E1-10 by the case
+of ``region_level2`` after a guest walk-cache hit. Finding E1-7 is open, and the test that the review
 gives for it is not in the bench.
 
 The checks of section 3 still act in every run of the revision, and so do
@@ -434,6 +444,12 @@ The results are listed below.
        in ``+test=fill_race,region_merge +seed=4`` and alone in
        ``+test=region_exact_first +seed=13``. Every other region test
        passes, those of E1-1 to E1-3 included.
+   * - ``eco1`` with the ahead region term of ``exact_found_q`` held at 0
+       (mutant 21 of the draw), and with the ahead page term held at 0
+     - ``BENCH FAIL``, 1 error in ``+test=region_exact_window +seed=4`` and
+       in ``+test=fill_race,region_merge +seed=4``, for each: at a delay of
+       12 cycles the page walked in a slot of its own, but its second miss
+       waited on the region walk and was answered 7 cycles after it.
 
 6.3 Results
 -----------

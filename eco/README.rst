@@ -49,12 +49,19 @@ Make target                Step
 ``ecoN-layout``            apply the edit to the copy of the base with
                            ``flow/eco_layout.tcl``, route, fill and write the
                            GDS
-``ecoN-equivalence``       prove the routed netlist equal to the patched RTL
+``ecoN-equivalence``       prove the routed netlist equal to the patched RTL,
+                           with the revision's synthesis as the guide and its
+                           registers under the base's names
 ``ecoN-supply``            compare the supply wiring with the base's
 ``ecoN-frozen``            compare the frozen table of the layout with the
                            committed one
 ``function-ecoN``          sign-off groups lock, design, bench, coverage and
                            mutants on the patched sources
+``ecoN-units``             synthesize the patched copy with hierarchy kept, to
+                           count cells by unit against ``make units``
+``ecoN-resized``           the worst setup path at SS and hold path at FF
+                           through each resized cell, on the parasitics of the
+                           revision's last sign-off run
 =========================  ====================================================
 
 ``flow/eco_cones.py`` compares the netlist of the routed base with the new
@@ -115,6 +122,11 @@ the slot table's kept page match of each slot, which the base keeps for this
 change (specification 14.1), and its level-2 mark beside the walker's kept
 ``reached_level2``. Eco2 names no splice: its change sits at register inputs
 and new registers, where the cones copy only the new function.
+
+Spliced, eco1's edit adds 56 gates and 3 registers and reuses 4 spare
+gates, against 277 cells and 48 spare gates for release 1.1, and eco2's
+edit is byte for byte that of release 1.1 (runs ``r13_eco1_splices`` and
+``r14_eco2_method``).
 
 4. Frozen table
 ===============
