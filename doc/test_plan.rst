@@ -454,19 +454,11 @@ The results are listed below.
 6.3 Results
 -----------
 
-The figures below come from the run ``function_eco1_tests``, the sign-off
-command with the groups of ``make function-eco1`` (lock, design, bench,
-coverage and mutants) on the revision's patched sources, which include the
-three tests of E1-4. That run was made before the revision took the fixes of
-E1-1 to E1-3, their three tests, the single merge pick and the exact-match
-flag, and no function run of the revision as it now stands is recorded here
-yet. All 12 runs
-passed, and together they took 31.4 s of simulation beside the coverage and
-mutant runs, against the 40 s allowed. With the bench group alone (run
-``bench_eco1_tests``) they took 21.0 s. The workload run measured a lookup
-rate of 100% and a longest hit latency of 5 cycles. In the region run
-``region_full`` held ``fe_req_ready`` low for at most 424 cycles and had its
-24 requests answered in 3,718 cycles.
+The figures below come from the release run r15, the sign-off command with
+every group on the revision's patched sources of commit 735fb11. All 12
+runs passed, and together they took 26.3 s of simulation, against the 40 s
+allowed. The workload run measured a lookup rate of 100% and a longest hit
+latency of 5 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -476,10 +468,10 @@ rate of 100% and a longest hit latency of 5 cycles. In the region run
      - Measured
      - Bar
    * - Line coverage
-     - 100% (1,236 of 1,236)
+     - 100% (1,250 of 1,250)
      - at least 90%
    * - Branch coverage
-     - 99.8% (549 of 550)
+     - 99.8% (557 of 558)
      - at least 90%
    * - Mutants of all modules caught
      - 96.7% (29 of 30)
@@ -492,10 +484,13 @@ The one branch not reached is the ``else`` at ``rtl/ptw_ring_node.sv`` line
 167, as in the base. One more mutant of the draw was proved equivalent and
 replaced.
 
-In the revision's first function run, three mutants in the new logic
-survived. They were an index step of the region encoder inverted (22),
-slot 4's level signal not cleared at allocation (102) and slot 19's level
-signal inverted in the walker step (104). The every-slot cases of
+In a function run of the revision before ``region_exact_window`` was
+written, mutant 21, the ahead region term of ``exact_found_q`` held at 0,
+survived, and that test was written for it (section 6.2). In the revision's
+first function run, three mutants in the new logic survived. They were an
+index step of the region encoder inverted (22), slot 4's level signal not
+cleared at allocation (102) and slot 19's level signal inverted in the
+walker step (104). The every-slot cases of
 ``region_level2`` were written for them, and in ``function_eco1_tests`` the
 run ``+test=fill_race,region_merge +seed=4`` catches all three.
 
@@ -514,6 +509,19 @@ The mutant not caught is listed below. It stays in as a miss.
      - It changes only which value a walk reads from a context written in
        the same cycle, which Interface 6.1 leaves free, so no bench from the
        ports can see it (section 5).
+
+One weakness of a check is known. The large-leaf case of ``region_level2``
+times the second walk by its level-4 guest read, and that read waits for a
+host walk of the guest root's table address whenever the host walk cache
+has lost that entry. With seeds 2 and 7 of ``+test=fill_race,region_merge``,
+which sign-off does not run, the host walk cache misses there, the read
+comes 14 cycles after the first response although the second walk started
+at once (its first read 25 cycles after its acceptance, as for the first
+walk), and the check fails. Traces show the same edges with the first form
+of the fix, which dropped the level signal at a guest leaf. Timing the
+second walk by its first read after its acceptance would remove the
+dependence on the host walk cache. The check has not been changed yet, and
+the failure stays listed here.
 
 6.4 Region merges in the core reset run
 ---------------------------------------
