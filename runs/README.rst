@@ -31,6 +31,9 @@ r09     ``r09_eco2``              GDS     +72.6   0     +11.1   n/r       0     
 r10     ``r10_release``           GDS     +69.3   0     +12.6   1         0     8,719
 r11     ``r11_release_1_0``       GDS     +69.3   0     +12.6   1         0     8,719
 r12     ``r12_release_1_1``       GDS     +69.3   0     +12.6   1         0     8,719
+r13     ``r13_eco1_splices``      GDS     +44.0   0     +7.2    n/r       0     8,727
+r14     ``r14_eco2_method``       GDS     +72.6   0     +11.1   n/r       0     8,736
+r15     ``r15_release_1_2``       GDS     +69.3   0     +12.6   1         0     8,719
 ======  ========================  ======  ======  ====  ======  ========  ====  =====
 
 The mark n/r stands for a figure that the run did not record. Run r02 was
@@ -40,7 +43,10 @@ Runs r08 and r09 are the revisions (their slack from the release run), and
 runs r10 to r12 the release sign-offs of all three, whose rows give the base.
 Run r11, from a clean checkout of commit dbc1c68, is release 1.0, and run
 r12, from a clean checkout of commit 820bf6d with the revisions' added
-tests, is release 1.1.
+tests, is release 1.1. Runs r13 and r14 are the revisions as edited by the
+splicing script, eco1 with its review fixes, with their slack from the
+release run r15, which from a clean checkout of commit 735fb11 is release
+1.2.
 
 The sign-off figures of the last run are also kept in ``signoff.csv`` when a
 whole run is recorded.

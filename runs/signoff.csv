@@ -16,20 +16,20 @@ djembe_ptw,timed_endpoints,57475
 djembe_ptw,wire_length_um,493095
 djembe_ptw_eco1,bench_hit_latency_max_cycles,5
 djembe_ptw_eco1,bench_lookup_rate_pct,100
-djembe_ptw_eco1,cell_area_um2,8726.04
-djembe_ptw_eco1,changed_cells,293
+djembe_ptw_eco1,cell_area_um2,8726.9
+djembe_ptw_eco1,changed_cells,62
 djembe_ptw_eco1,core_area_um2,42896.7
 djembe_ptw_eco1,die_area_um2,44743.1
 djembe_ptw_eco1,excepted_endpoints,356
 djembe_ptw_eco1,exceptions,8
-djembe_ptw_eco1,hold_slack_ns,0.009671
+djembe_ptw_eco1,hold_slack_ns,0.007171
 djembe_ptw_eco1,max_delays_ns,11.111
 djembe_ptw_eco1,period_ns,1.111
-djembe_ptw_eco1,power_mw,83.8038
-djembe_ptw_eco1,setup_slack_ns,0.0594
-djembe_ptw_eco1,synth_cells,40857
-djembe_ptw_eco1,timed_endpoints,57475
-djembe_ptw_eco1,wire_length_um,499873
+djembe_ptw_eco1,power_mw,83.7826
+djembe_ptw_eco1,setup_slack_ns,0.043991
+djembe_ptw_eco1,synth_cells,40807
+djembe_ptw_eco1,timed_endpoints,57487
+djembe_ptw_eco1,wire_length_um,495007
 djembe_ptw_eco2,bench_hit_latency_max_cycles,5
 djembe_ptw_eco2,bench_lookup_rate_pct,100
 djembe_ptw_eco2,cell_area_um2,8735.55
