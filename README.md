@@ -24,25 +24,25 @@ walk caches.
 
 The table gives each target of the specification against its measured figure
 for the three revisions. Every figure comes from the release run
-`r12_release_1_1`, which built all three from a clean checkout of commit
-820bf6d, and is read from the sign-off command's report unless the table names
+`r15_release_1_2`, which built all three from a clean checkout of commit
+735fb11, and is read from the sign-off command's report unless the table names
 one of the project's own checks. The layouts are those of runs
-`r07_rail_straps`, `r08_eco1` and `r09_eco2`, and run r11 (release 1.0,
-commit dbc1c68) gave the same figures.
+`r07_rail_straps` (base), `r13_eco1_splices` (`eco1`) and `r09_eco2`. The
+base and `eco2` layouts have the DEF checksums of runs r11 and r12.
 
 | Target | Limit | Base | eco1 | eco2 | Source |
 |---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 33 ps uncertainty, `clk` 1.111 ns | slack >= 0 | +69.3 ps | +59.4 ps | +72.6 ps | sign-off timing |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +12.6 ps | +9.7 ps | +11.1 ps | sign-off timing |
+| Setup at SS, 5% OCV, 33 ps uncertainty, `clk` 1.111 ns | slack >= 0 | +69.3 ps | +44.0 ps | +72.6 ps | sign-off timing |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +12.6 ps | +7.2 ps | +11.1 ps | sign-off timing |
 | Scan shift mode, both clocks at 10 ns | slack >= 0 | setup +4.59 ns | met | met | sign-off timing |
 | Port budgets (fe 445 ps, inv and evt 500 ps, axi 610 ps, ring 4 ns) | as stated | met, port skew 22.8 ps | met | met | sign-off clocks |
 | Clock insertion delay at SS, macro clock pins counted | <= 350 ps | 285.9 ps latest, 227 ps mean | same tree | same tree | own `check-clock`, sign-off |
 | Clock skew at SS | <= 80 ps | 70.0 ps (sign-off 58.6 ps) | same tree | same tree | own `check-clock`, sign-off |
-| SLVT share of cells | <= 25% | 3.2% | 4.0% | 3.2% | own `check-vt` |
+| SLVT share of cells | <= 25% | 3.2% | 3.2% | 3.2% | own `check-vt` |
 | Starting utilization | 46% | 46.00% | 46.00% | 46.00% | own `check-utilization` |
 | Outline, 3:2 | 44,740 to 44,746 um2 | 258.93 x 172.80 um, 44,743 um2 | same | same | sign-off goals |
 | Static IR drop per rail | <= 2% | VDD 1.28%, VSS 1.85% | VDD 1.28%, VSS 1.85% | VDD 1.28%, VSS 1.85% | sign-off ir |
-| Cells added or moved by a revision | <= 300 | n/a | 293 (0 moved) | 127 (0 moved) | sign-off goals |
+| Cells added or moved by a revision | <= 300 | n/a | 62 (0 moved) | 127 (0 moved) | sign-off goals |
 | Lookup rate in back-to-back hits | 100% | 100% | 100% | 100% | bench `workload` |
 | Hit latency, accept to sample | <= 5 cycles | 5 | 5 | 5 | bench, assertion in every run |
 | DRC, the flow's deck on 94 of the die's 468 windows | clean | clean | clean | clean | sign-off drc |
@@ -54,26 +54,40 @@ timing through the SRAMs rests on typical-only views derated by 10%.
 
 ## Status
 
-Release 1.1 is commit 820bf6d. Its `make signoff` from a clean checkout (run
-r12) gave SIGNOFF PASS with `--release` on the base, `eco1` and `eco2`, every
+Release 1.2 is commit 735fb11. Its `make signoff` from a clean checkout (run
+r15) gave SIGNOFF PASS with `--release` on the base, `eco1` and `eco2`, every
 own check passed on each layout, and the hand-off views of all three were
-built and read back. Nothing stands in `signoff/pending`. Against release 1.0
-(commit dbc1c68) it adds directed tests to both revisions' benches, for review
-findings E1-4, E2-1, E2-2, E2-4 and E2-5, and a guard against combinational
-loops in the revision edit. The three layouts are unchanged. Later commits
-change only documents and run records.
+built and read back. Nothing stands in `signoff/pending`. Against release 1.1
+(commit 820bf6d) it changes `eco1` only:
 
-Known limitations of the release: three medium findings of the `eco1` review
-(progress while the event port is held, replay-queue use of a region stream,
-attach after a large-page leaf; `doc/design_review.rst`) are not fixed, since
-no form of their fixes measured so far fits the revision's bound of 300 cells
-together, and their three directed tests, which fail on the released RTL, are
-kept in `eco/eco1_tests_only.patch` as listed misses. The revision's attach
-rule awaits the lead customer's approval (`doc/integration.rst`, section 10).
-One mutant of the sign-off draw survives in all three, since it changes only a
-same-cycle context read that the interface leaves free (`doc/test_plan.rst`,
-section 5). Timing through the SRAMs rests on typical-only views with a 10%
-derate.
+- `eco1` takes the fixes of review findings E1-1 (no region attach to a
+  finished walk), E1-2 (no region attach while the lower half of the replay
+  queue is full) and E1-3 (a guest leaf does not count as past level 2), and
+  its bench the three directed tests and `region_exact_window`.
+- The revision edit is derived from the change: `eco/eco1.splice` names the
+  kept nets that carry it, and the edit script splices their new function
+  at the base nets that carry the old one (`eco/README.rst`, section 3). The
+  edit of `eco1` adds 62 cells (3 of them registers) and resizes 30, where
+  release 1.1 added 293 and resized 391. `eco2` goes through the same script
+  and its edit is byte for byte that of release 1.1.
+- The proof of a revision pairs registers across the form suffix that
+  synthesis adds to their names.
+
+Later commits change only documents, run records and report targets.
+
+Known limitations of the release: the attach rule of `eco1` awaits the lead
+customer's approval (`doc/integration.rst`, section 10), and review finding
+E1-7 (medium) is open.
+Requests that attached by region before the slot's walk faulted still wait
+for `evt_ready` while the event port is held, and its fix changes the fault
+order that awaits the lead customer's approval (`doc/design_review.rst`,
+`doc/integration.rst`, section 10). The large-leaf check of `region_level2`
+fails with two seeds that sign-off does not run, because it times the
+second walk by a read that depends on the host walk cache
+(`doc/test_plan.rst`, section 6.3). One mutant of the sign-off draw
+survives in all three, since it changes only a same-cycle context read that
+the interface leaves free (`doc/test_plan.rst`, section 5). Timing through
+the SRAMs rests on typical-only views with a 10% derate.
 
 ## Building and testing
 
@@ -86,7 +100,10 @@ checks on the base and on each revision's patched sources, then synthesis
 through global placement, the floorplan and scan check (and its demonstration
 on a bad input), the sign-off command's early checks on the placed design, and
 the equivalence proof of the placed netlist against the RTL. Its last line
-counts the steps that passed and failed. Other targets:
+counts the steps that passed and failed. On a clean clone of commit 1a86dee with an
+empty environment and home folder, `.ci/run` took 717 s of wall clock on this
+machine (15 cores) and ended `ci: 7 passed, 0 failed`, inside the 20 minutes
+that CI aims at, so its steps run one after another. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -96,7 +113,7 @@ counts the steps that passed and failed. Other targets:
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and pin order of each revision, each read back |
 | `make check-own` | clock tree, clock slew, Vt mix, utilization, X and scan checks |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`; not in CI) |
-| `make worst-paths`, `make hold-buffers` | reports kept in the run records |
+| `make worst-paths`, `make path-pairs`, `make hold-buffers`, `make eco1-resized`, `make eco1-units` | reports kept in the run records |
 
 Each stage saves its database under `build/` and is redone only when the
 content of its inputs changes.
