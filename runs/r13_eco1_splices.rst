@@ -28,9 +28,9 @@ the loads of the base nets that carry ``slot_page_match`` and
 The new registers' inputs are then matched against the spliced netlist, so
 they reuse the base's next-state nets of the match registers and of the
 replay queue. The edited netlist is proved equal to the revision's
-synthesis at every register, and eqcheck proved the routed netlist equal to
-the patched RTL (``make eco1-equivalence``: ``Verdict: EQUIVALENT`` in
-under a minute).
+synthesis at every register, and the equivalence check proved the routed
+netlist equal to the patched RTL (``make eco1-equivalence``: ``Verdict:
+EQUIVALENT`` in under a minute).
 
 2. Edit
 =======
@@ -322,8 +322,9 @@ the next one.
      - Match the new flops against the spliced netlist
    * - As released here
      - 59 cells, 62 with repair, +15.6 ps setup at SS in the flow
-     - eqcheck ran out of its budget at 1,290 s with 110 registers unpaired:
-       the register ladder still had the revision's names. With the ladder
+     - The equivalence check ran out of its budget at 1,290 s with 110
+       registers unpaired: the register ladder still had the revision's
+       names. With the ladder
        renamed as well, it proves in under a minute
 
 8. Not checked
