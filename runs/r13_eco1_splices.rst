@@ -324,8 +324,8 @@ the next one.
      - 59 cells, 62 with repair, +15.6 ps setup at SS in the flow
      - The equivalence check ran out of its budget at 1,290 s with 110
        registers unpaired: the register ladder still had the revision's
-       names. With the ladder
-       renamed as well, it proves in under a minute
+       names. With the ladder renamed as well, it proves in under a
+       minute
 
 8. Not checked
 ==============
