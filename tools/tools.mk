@@ -8,7 +8,7 @@ EQCHECK_WALL_S ?= 1800
 # Synthesis by gatesyn
 # $(1) output folder, $(2) 1 to keep the hierarchy for a count by unit
 define run_synthesis
-	DESIGN_TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/func.sdc \
+	DESIGN_TOP=$(TOP) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	SYNTH_DIR=$(1) SYNTH_THREADS=$(THREADS) SYNTH_BY_UNIT=$(2) \
 	gatesyn tools/synth.tcl > $(1)/synth.log 2>&1
 endef
@@ -16,7 +16,7 @@ endef
 # Layout stages by laypnr, which runs the OpenROAD scripts of flow/
 # $(1) stage script, $(2) log file
 define run_layout
-	FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_THREADS=$(THREADS) \
+	FLOW_BUILD=$(FLOW_DIR) FLOW_NETLIST=$(SYNTH_DIR)/$(TOP).v FLOW_THREADS=$(THREADS) FLOW_GRADE=$(GRADE) \
 	laypnr -exit $(1) > $(2) 2>&1
 endef
 
