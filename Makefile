@@ -5,18 +5,39 @@
 export FLOW_HOME ?= /opt/orfs/flow
 
 TOP        := djembe_ptw
+
+# Speed grades
+# The 900 MHz grade and its revisions build in build/. Another grade, named
+# by GRADE (make GRADE=g1000 ...), builds the base revision's function in a
+# folder of its own, from its own design description, mode constraints,
+# flow settings and sign-off configuration.
+GRADE      ?=
+ifeq ($(GRADE),)
 BUILD      := build
+DESIGN     := design.json
+NAME       := $(TOP)
+REVISIONS  := eco1 eco2
+else
+BUILD      := build/$(GRADE)
+DESIGN     := design_$(GRADE).json
+NAME       := $(TOP)_$(GRADE)
+REVISIONS  :=
+endif
+GRADES          := g1000
+MODE_SUFFIX     := $(if $(GRADE),_$(GRADE))
+FUNC_SDC        := constraints/func$(MODE_SUFFIX).sdc
+GRADE_SETTINGS  := $(wildcard flow/settings$(MODE_SUFFIX).tcl)
+CONFIG     := signoff/$(NAME).toml
+
 SYNTH_DIR  := $(BUILD)/synth
 UNITS_DIR  := $(BUILD)/synth_units
 FLOW_DIR   := $(BUILD)/flow
 CHECK_DIR  := $(BUILD)/check
-CONFIG     := signoff/$(TOP).toml
-REVISIONS  := eco1 eco2
 
 comma      := ,
 space      := $(subst ,, )
 
-RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES  := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 SDC_FILES  := $(wildcard constraints/*.sdc)
 SLOW_LIBS  := $(shell printf 'source flow/kit.tcl\nputs $$libs(slow)\n' | tclsh)
 KIT_LEFS   := $(shell printf 'source flow/kit.tcl\nputs [concat $$tech_lef $$cell_lefs $$macro_lefs]\n' | tclsh)
@@ -37,7 +58,7 @@ digest = $(shell cat $(1) 2>/dev/null | sha256sum | cut -c1-16)
 chain  = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c1-16)
 
 SYNTH_HASH     := $(call digest,$(RTL_FILES) $(SDC_FILES) flow/kit.tcl tools/synth.tcl tools/tools.mk)
-FLOORPLAN_HASH := $(call chain,$(SYNTH_HASH),flow/common.tcl flow/floorplan.tcl flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl flow/bumps.tcl)
+FLOORPLAN_HASH := $(call chain,$(SYNTH_HASH),flow/common.tcl $(GRADE_SETTINGS) flow/floorplan.tcl flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl flow/bumps.tcl)
 PLACE_HASH     := $(call chain,$(FLOORPLAN_HASH),flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_detail.tcl flow/report_place.tcl)
 EQUIV_HASH   := $(call chain,$(PLACE_HASH),tools/eq_netlist.tcl)
 CTS_HASH       := $(call chain,$(PLACE_HASH),flow/cts.tcl flow/scan_order.tcl flow/cts_repair.tcl)
@@ -217,13 +238,13 @@ check-own:
 
 check-clock: | $(FINAL_STAMP)
 	mkdir -p $(OWN_RUN_DIR)
-	CHECK_DEF=$(CLOCK_DEF) CHECK_EXTRA_SDC="$(CLOCK_EXTRA_SDC)" CHECK_SPEF=$(OWN_RUN_DIR)/clock_tree.spef \
+	CHECK_DEF=$(CLOCK_DEF) CHECK_SDC=$(FUNC_SDC) CHECK_EXTRA_SDC="$(CLOCK_EXTRA_SDC)" CHECK_SPEF=$(OWN_RUN_DIR)/clock_tree.spef \
 	    openroad -no_init -exit checks/clock_tree.tcl > $(OWN_RUN_DIR)/clock_tree.log 2>&1; \
 	    $(call show_log,$(OWN_RUN_DIR)/clock_tree.log)
 
 check-slew: | $(FINAL_STAMP)
 	mkdir -p $(OWN_RUN_DIR)
-	CHECK_DEF=$(CLOCK_DEF) CHECK_EXTRA_SDC="$(CLOCK_EXTRA_SDC)" CHECK_SPEF=$(OWN_RUN_DIR)/clock_slew.spef \
+	CHECK_DEF=$(CLOCK_DEF) CHECK_MODE_SUFFIX=$(MODE_SUFFIX) CHECK_EXTRA_SDC="$(CLOCK_EXTRA_SDC)" CHECK_SPEF=$(OWN_RUN_DIR)/clock_slew.spef \
 	    openroad -no_init -exit checks/clock_slew.tcl > $(OWN_RUN_DIR)/clock_slew.log 2>&1; \
 	    $(call show_log,$(OWN_RUN_DIR)/clock_slew.log)
 
@@ -301,15 +322,16 @@ include model/model.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off of the base and of each revision with the release
-# bars, each followed by the project's own checks on that layout, and then
-# the hand-off views of all three. A release run compares its figures with
-# runs/signoff.csv and may not write it, so each revision's figures are
-# first recorded by a run of the recorded groups alone, beside the base's
-# release run; the base's record comes from its own last whole run. Only
-# one whole run goes at a time. Layouts, proofs, record runs and own checks
-# run beside them with their output in build/signoff_logs. Every step runs,
-# and the target fails if any of them failed.
+# The whole sign-off of the base, of each revision and of each further
+# speed grade with the release bars, each followed by the project's own
+# checks on that layout, and then the hand-off views of all of them. A
+# release run compares its figures with runs/signoff.csv and may not write
+# it, so the figures of each revision and grade are first recorded by a run
+# of the recorded groups alone, beside the base's release run; the base's
+# record comes from its own last whole run. Only one whole run goes at a
+# time. Layouts, proofs, record runs and own checks run beside them with
+# their output in build/signoff_logs. Every step runs, and the target fails
+# if any of them failed.
 SIGNOFF_FLAGS  ?= --release
 RECORD_GROUPS  := lock,design,bench,size,placement,routing,power,slack,constrained,exceptions,frozen,goals
 SIGNOFF_LOGS   := $(BUILD)/signoff_logs
@@ -322,12 +344,18 @@ signoff:
 	      $(MAKE) --no-print-directory $$revision-layout $$revision-equivalence $$revision-supply $$revision-frozen \
 	          > $(SIGNOFF_LOGS)/layout_$$revision.log 2>&1 || exit 1; \
 	      signoff run signoff/$(TOP)_$$revision.toml --only $(RECORD_GROUPS) --record \
-	          --out $(BUILD)/signoff/record_$$revision > $(SIGNOFF_LOGS)/record_$$revision.log 2>&1 || exit 1; \
+	          --out build/signoff/record_$$revision > $(SIGNOFF_LOGS)/record_$$revision.log 2>&1 || exit 1; \
 	      touch $(SIGNOFF_LOGS)/recorded_$$revision; \
 	  done ) & revisions=$$!; \
+	( for grade in $(GRADES); do \
+	      $(MAKE) --no-print-directory GRADE=$$grade final > $(SIGNOFF_LOGS)/layout_$$grade.log 2>&1 || continue; \
+	      signoff run signoff/$(TOP)_$$grade.toml --only $(RECORD_GROUPS) --record \
+	          --out build/signoff/record_$$grade > $(SIGNOFF_LOGS)/record_$$grade.log 2>&1 || continue; \
+	      touch $(SIGNOFF_LOGS)/recorded_$$grade; \
+	  done ) & grades=$$!; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own > $(SIGNOFF_LOGS)/check_own_base.log 2>&1 & own_base=$$!; \
-	own_revisions=""; \
+	own_others=""; \
 	for revision in $(REVISIONS); do \
 	    while [ ! -e $(SIGNOFF_LOGS)/recorded_$$revision ] && kill -0 $$revisions 2>/dev/null; do sleep 20; done; \
 	    grep -h '^eco_cones\|^eco_layout: \(added\|removed\|moved\|resized\|reused\|new\|after\)\|Verdict\|supply' \
@@ -336,17 +364,31 @@ signoff:
 	    if [ -e $(SIGNOFF_LOGS)/recorded_$$revision ]; then \
 	        signoff run signoff/$(TOP)_$$revision.toml $(SIGNOFF_FLAGS) || status=1; \
 	        $(MAKE) --no-print-directory check-own-$$revision > $(SIGNOFF_LOGS)/check_own_$$revision.log 2>&1 & \
-	        own_revisions="$$own_revisions $$!"; \
+	        own_others="$$own_others $$!"; \
 	    else \
 	        echo "$$revision: layout or record run failed, see $(SIGNOFF_LOGS)"; status=1; \
 	    fi; \
 	done; \
+	for grade in $(GRADES); do \
+	    while [ ! -e $(SIGNOFF_LOGS)/recorded_$$grade ] && kill -0 $$grades 2>/dev/null; do sleep 20; done; \
+	    grep -h '^worst slack\|^tns\|GRT-9038\|violations are left' $(SIGNOFF_LOGS)/layout_$$grade.log | tail -n 6; \
+	    tail -n 3 $(SIGNOFF_LOGS)/record_$$grade.log; \
+	    if [ -e $(SIGNOFF_LOGS)/recorded_$$grade ]; then \
+	        signoff run signoff/$(TOP)_$$grade.toml $(SIGNOFF_FLAGS) || status=1; \
+	        $(MAKE) --no-print-directory GRADE=$$grade check-own > $(SIGNOFF_LOGS)/check_own_$$grade.log 2>&1 & \
+	        own_others="$$own_others $$!"; \
+	    else \
+	        echo "$$grade: layout or record run failed, see $(SIGNOFF_LOGS)"; status=1; \
+	    fi; \
+	done; \
 	wait $$revisions || status=1; \
-	for job in $$own_base $$own_revisions; do wait $$job || status=1; done; \
-	for name in base $(REVISIONS); do \
+	wait $$grades || status=1; \
+	for job in $$own_base $$own_others; do wait $$job || status=1; done; \
+	for name in base $(REVISIONS) $(GRADES); do \
 	    echo "own checks, $$name:"; grep -hE '^[a-z_]+ .*(pass|FAIL)$$|not applicable' $(SIGNOFF_LOGS)/check_own_$$name.log; \
 	done; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade handoff || status=1; done; \
 	exit $$status
 
 # Own checks on a revision's layout, in a folder of their own
@@ -366,6 +408,17 @@ function:
 
 $(addprefix function-,$(REVISIONS)): function-%: %-source
 	signoff run signoff/$(TOP)_$*.toml --only $(FUNCTION_GROUPS) --out $(BUILD)/signoff/function_$*
+
+# ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+
+# Any target of a grade by the grade's name, such as make g1000-final
+define grade_targets
+$(1)-%:
+	$$(MAKE) --no-print-directory GRADE=$(1) $$*
+endef
+$(foreach grade,$(GRADES),$(eval $(call grade_targets,$(grade))))
 
 # ----------------------------------------------------------------------------
 # Revisions after netlist freeze
@@ -393,11 +446,11 @@ $(addsuffix -source,$(REVISIONS)): %-source:
 # Ten worst setup and hold paths of each mode at the slow and fast corners,
 # on the sign-off command's extracted parasitics of the last whole run, and
 # hold buffers by the endpoints that they delay
-SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_DIR ?= build/signoff/$(NAME)
 REPORT_DB   ?= $(FLOW_DIR)/6_final.odb
 REPORT_OUT  ?= $(FLOW_DIR)/reports
 
-.PHONY: worst-paths path-pairs hold-buffers layout-maps
+.PHONY: worst-paths path-pairs path-classes hold-buffers layout-maps
 
 worst-paths:
 	mkdir -p $(REPORT_OUT)
@@ -422,6 +475,15 @@ path-pairs:
 	        cat $(REPORT_OUT)/pairs_$${mode}_$$1.txt; \
 	    done; \
 	done
+
+# Setup slack by class of path in the functional mode at the slow corner,
+# such as the 900 MHz base layout timed against a faster grade
+path-classes:
+	mkdir -p $(REPORT_OUT)
+	CLASSES_CORNER=slow CLASSES_MODE=func CLASSES_DB=$(REPORT_DB) CLASSES_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef \
+	CLASSES_REPORT=$(REPORT_OUT)/classes_func_slow.txt \
+	$(call run_layout,flow/report_path_classes.tcl,$(REPORT_OUT)/classes_func_slow.log)
+	cat $(REPORT_OUT)/classes_func_slow.txt
 
 hold-buffers:
 	mkdir -p $(REPORT_OUT)
@@ -450,7 +512,8 @@ picture: | $(PLACE_STAMP)
 
 # Every step runs, and the last line counts the steps that passed and
 # failed in this run.
-CI_STEPS := function $(addprefix function-,$(REVISIONS)) check-floorplan check-floorplan-fails early equivalence
+CI_STEPS := function $(addprefix function-,$(REVISIONS)) check-floorplan check-floorplan-fails early equivalence \
+            $(foreach grade,$(GRADES),$(addprefix $(grade)-,check-floorplan early equivalence))
 
 ci:
 	passed=0; failed=0; names=""; \

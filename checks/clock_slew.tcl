@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] clock_network.tcl]
 set def_path      [setting CHECK_DEF        build/flow/6_final.def]
 set spef_path     [setting CHECK_SPEF       build/check/clock_slew.spef]
 set constraints   [setting CHECK_CONSTRAINTS constraints]
+set mode_suffix   [setting CHECK_MODE_SUFFIX ""]
 set extra_sdc     [setting CHECK_EXTRA_SDC  ""]
 set corners       {slow fast typ}
 set modes         {func shift}
@@ -36,7 +37,7 @@ if {[info exists ::env(CHECK_SLEW_SCENE)]} {
         }
         sdc_set_max_transition {*}$args
     }
-    read_mode_constraints [file join $constraints $mode.sdc] $extra_sdc
+    read_mode_constraints [file join $constraints $mode$mode_suffix.sdc] $extra_sdc
     rename set_max_transition ""
     rename sdc_set_max_transition set_max_transition
 

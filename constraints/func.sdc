@@ -1,11 +1,21 @@
 # ----------------------------------------------------------------------------
-# func.sdc : functional mode, core clock at 900 MHz
+# func.sdc : functional mode, core clock at the grade's period
 # ----------------------------------------------------------------------------
 
 set mode_name         func
-set clk_period        1111.0
-set ring_clk_period   10000.0
 set here              [file dirname [info script]]
+
+# Grade
+# The 900 MHz grade reads this file directly. Another grade's mode file
+# names its grade first, and this file then takes that grade's budgets.
+if {![info exists clock_grade]} {
+    set clock_grade 900
+}
+source [file join $here grade_$clock_grade.sdc]
+unset clock_grade
+
+set clk_period        $grade_clk_period
+set ring_clk_period   10000.0
 
 source [file join $here clocks.sdc]
 

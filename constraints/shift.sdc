@@ -3,9 +3,19 @@
 # ----------------------------------------------------------------------------
 
 set mode_name         shift
+set here              [file dirname [info script]]
+
+# Grade
+# The 900 MHz grade reads this file directly. Another grade's mode file
+# names its grade first, and this file then takes that grade's budgets.
+if {![info exists clock_grade]} {
+    set clock_grade 900
+}
+source [file join $here grade_$clock_grade.sdc]
+unset clock_grade
+
 set clk_period        10000.0
 set ring_clk_period   10000.0
-set here              [file dirname [info script]]
 
 source [file join $here clocks.sdc]
 

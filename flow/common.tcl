@@ -10,6 +10,29 @@ set build_dir   $::env(FLOW_BUILD)
 set report_dir  [file join $build_dir reports]
 file mkdir $report_dir
 
+# Speed grade
+# The 900 MHz grade reads the plain mode constraints and the stage settings
+# as the stage scripts give them. Another grade reads its own mode files,
+# and its settings file changes the stage settings that it names.
+set grade       [expr {[info exists ::env(FLOW_GRADE)] ? $::env(FLOW_GRADE) : ""}]
+set mode_suffix [expr {$grade eq "" ? "" : "_$grade"}]
+
+proc mode_constraints {mode} {
+    return [file join constraints $mode$::mode_suffix.sdc]
+}
+
+proc grade_setting {name default} {
+    if {[info exists ::grade_settings($name)]} {
+        return $::grade_settings($name)
+    }
+    return $default
+}
+
+set grade_file  [file join [file dirname [info script]] settings$mode_suffix.tcl]
+if {$grade ne "" && [file exists $grade_file]} {
+    source $grade_file
+}
+
 # Physical views
 proc read_physical_views {} {
     read_lef $::tech_lef
@@ -63,7 +86,7 @@ proc save_stage {name} {
 # The flow times the functional mode with the scan enable left free, so that
 # shift paths through the scan flops also get hold repair.
 proc read_flow_constraints {} {
-    read_sdc constraints/func.sdc
+    read_sdc [mode_constraints func]
     unset_case_analysis [get_ports scan_en]
 
     # The scan enable also gates the scan outputs. In every mode it is held

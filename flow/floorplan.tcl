@@ -50,8 +50,16 @@ set b            [expr {-2 * $margin * ($aspect + 1)}]
 set c            [expr {4 * $margin * $margin - $core_area}]
 set die_height   [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 set core_height  [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
-set die_height   [expr {$core_height + 2 * $margin}]
 set core_width   [expr {round(($core_area / $core_height) / $site_width) * $site_width}]
+
+# A grade that takes the 900 MHz grade's place in the SoC floorplan gives
+# that core instead, and its starting utilization follows from it.
+set fixed_core   [grade_setting core_size {}]
+if {$fixed_core ne ""} {
+    lassign $fixed_core core_width core_height
+    set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+}
+set die_height   [expr {$core_height + 2 * $margin}]
 set die_width    [expr {$core_width + 2 * $margin}]
 
 initialize_floorplan \
@@ -60,8 +68,8 @@ initialize_floorplan \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source [file join $platform_dir openRoad make_tracks.tcl]
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100.0 * $utilization}]]
 
 # ----------------------------------------------------------------------------
 # Macro row

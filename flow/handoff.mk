@@ -4,7 +4,7 @@
 
 HANDOFF_DIR       := $(BUILD)/handoff
 HANDOFF_LIBERTY   := $(HANDOFF_DIR)/liberty
-HANDOFF_REVISIONS := base eco1 eco2
+HANDOFF_REVISIONS := base $(REVISIONS)
 HANDOFF_CORNERS   := slow fast
 HANDOFF_MODES     := func shift
 HANDOFF_THREADS   := 4
@@ -17,7 +17,7 @@ HANDOFF_PAIR_THREADS := 2
 HANDOFF_DB_base      ?= $(FLOW_DIR)
 HANDOFF_DB_eco1      ?= $(BUILD)/eco1/flow
 HANDOFF_DB_eco2      ?= $(BUILD)/eco2/flow
-HANDOFF_SIGNOFF_base ?= $(BUILD)/signoff/$(TOP)
+HANDOFF_SIGNOFF_base ?= build/signoff/$(NAME)
 HANDOFF_SIGNOFF_eco1 ?= $(BUILD)/signoff/$(TOP)_eco1
 HANDOFF_SIGNOFF_eco2 ?= $(BUILD)/signoff/$(TOP)_eco2
 
@@ -58,7 +58,7 @@ handoff_env = HANDOFF_DB=$(HANDOFF_DB_$(1)) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_$(
               HANDOFF_INSIDE_TOLERANCE_PS=$(HANDOFF_INSIDE_TOLERANCE_PS) \
               HANDOFF_MODEL_OPTIMISM_PS=$(HANDOFF_MODEL_OPTIMISM_PS) \
               HANDOFF_MODEL_PESSIMISM_PS=$(HANDOFF_MODEL_PESSIMISM_PS) \
-              HANDOFF_EXCEPTED_PORTS="$(HANDOFF_EXCEPTED_PORTS)"
+              HANDOFF_EXCEPTED_PORTS="$(HANDOFF_EXCEPTED_PORTS)" HANDOFF_MODE_SUFFIX="$(MODE_SUFFIX)"
 
 # Runs a command once for each word of $(1), as $$item, all at the same
 # time, and fails if any run failed

@@ -41,5 +41,5 @@ foreach corner $handoff_corners {
 # constraints set global variables of their own, so every path of this
 # script is fixed before they are read.
 set ::clock_tree_built 1
-read_sdc constraints/$handoff_mode.sdc
+read_sdc constraints/$handoff_mode$::env(HANDOFF_MODE_SUFFIX).sdc
 write_sdc -no_timestamp -digits 6 $sdc_path

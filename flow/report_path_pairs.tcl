@@ -12,7 +12,7 @@ read_timing_views $corner
 read_db $::env(PAIRS_DB)
 read_spef $::env(PAIRS_SPEF)
 set ::clock_tree_built 1
-read_sdc [file join constraints $mode.sdc]
+read_sdc [mode_constraints $mode]
 
 # A point is a pin (cell/pin) or a port
 proc point {name} {

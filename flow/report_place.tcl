@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set mode $::env(FLOW_MODE)
 load_stage 3_3_place slow
-read_sdc constraints/$mode.sdc
+read_sdc [mode_constraints $mode]
 estimate_parasitics -placement
 
 set report [file join $report_dir place_$mode.txt]

@@ -12,7 +12,7 @@ read_timing_views $corner
 read_db $::env(RESIZED_DB)
 read_spef $::env(RESIZED_SPEF)
 set ::clock_tree_built 1
-read_sdc [file join constraints func.sdc]
+read_sdc [mode_constraints func]
 
 set cells_file [open $::env(RESIZED_CELLS)]
 set names [split [string trim [read $cells_file]] "\n"]

@@ -12,7 +12,7 @@ read_timing_views $corner
 read_db $::env(PATHS_DB)
 read_spef $::env(PATHS_SPEF)
 set ::clock_tree_built 1
-read_sdc [file join constraints $mode.sdc]
+read_sdc [mode_constraints $mode]
 
 # Cells of a path, by master, without the clock network
 proc path_cells {path} {

@@ -1,19 +1,10 @@
 # ----------------------------------------------------------------------------
-# djembe_ptw.common.toml : modes, macros, scan and crossings of every revision
+# djembe_ptw.common.toml : macros, scan and crossings of every configuration
 # ----------------------------------------------------------------------------
 
 # The gate-level runs of the flat netlist (a millisecond of the register
 # bridge test takes about 19 minutes) need twice the tools' time-outs.
 patience = 2
-
-# Modes
-[[mode]]
-name = "func"
-sdc  = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
 
 # SRAM macros
 [[macro]]

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 include = ["signoff/djembe_ptw.limits.toml", "signoff/djembe_ptw.bumps.toml",
-           "signoff/djembe_ptw.common.toml"]
+           "signoff/djembe_ptw.common.toml",
+           "signoff/djembe_ptw.modes.toml"]
 design  = "design.json"
 
 # Layout files

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 include = ["signoff/djembe_ptw.limits.toml", "signoff/djembe_ptw.bumps.toml",
-           "signoff/djembe_ptw.common.toml", "signoff/djembe_ptw_eco2.frozen.toml"]
+           "signoff/djembe_ptw.common.toml",
+           "signoff/djembe_ptw.modes.toml", "signoff/djembe_ptw_eco2.frozen.toml"]
 name    = "djembe_ptw_eco2"
 design  = "build/eco2/design.json"
 

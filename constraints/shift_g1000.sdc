@@ -1,0 +1,6 @@
+# ----------------------------------------------------------------------------
+# shift_g1000.sdc : scan shift mode of the 1000 MHz grade
+# ----------------------------------------------------------------------------
+
+set clock_grade 1000
+source [file join [file dirname [info script]] shift.sdc]
