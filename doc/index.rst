@@ -8,16 +8,18 @@ implemented as the flat block ``djembe_ptw`` in ASAP7 at 900 MHz with
 macros. It translates a guest virtual address, under a PASID and a domain,
 into a host physical page through a four-way TLB, and walks guest and host
 tables in memory on a miss. The block is delivered as a base revision and
-two functional changes, ``eco1`` and ``eco2``.
+two functional changes, ``eco1`` and ``eco2``. A second speed grade,
+``djembe_ptw_g1000``, runs the base revision's function at 1000 MHz in the
+same outline and pins.
 
 The documents of this folder are listed below. The specification is the plan
 of the design, with its memories, pipelines, floorplan, power grid, clock
-tree, scan and ECOs. The interface document is complete enough to verify the
-block from. The integration notes give what the SoC and its software must
-provide, and the hand-off views of each revision. The design review table
-records the faults found in the plan and how each is covered. The test plan
-lists the testbench runs, their checks and the coverage and mutant figures
-of the base and of both revisions.
+tree, scan, ECOs and the 1000 MHz grade. The interface document is complete
+enough to verify the block from. The integration notes give what the SoC and
+its software must provide, and the hand-off views of each grade and revision.
+The design review table records the faults found in the plan and how each is
+covered. The test plan lists the testbench runs, their checks and the
+coverage and mutant figures of the base and of both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -28,14 +30,14 @@ of the base and of both revisions.
    * - `Djembe-PTW Specification <specification.html>`_
      - units, pipeline, walk, memories, invalidation, hazards, clocks,
        resets, modes, floorplan, power, clock tree, scan, ECOs, protocol
-       models
+       models, speed grade 1000 MHz
    * - `Djembe-PTW Interface <interface.html>`_
      - ports, handshakes, field layouts, register map, ordering and
        collisions, resets at the ports
    * - `Djembe-PTW Integration Notes <integration.html>`_
      - clocks, resets, port budgets, ring chaining, scan, software rules,
-       physical integration, hand-off views of each revision, fault ordering
-       with ECO 1
+       physical integration, hand-off views of each grade and revision,
+       fault ordering with ECO 1
    * - `Djembe-PTW Design Review <design_review.html>`_
      - findings of the plan review with their fixes and covers
    * - `Djembe-PTW Test Plan <test_plan.html>`_

@@ -42,6 +42,12 @@ block's insertion delay. The measured insertion delay is reported with each
 revision's timing views. Both clocks must run, in both modes, whenever a
 reset is to take effect, because both resets act synchronously.
 
+The 1000 MHz grade, ``djembe_ptw_g1000``, takes ``clk`` at 1000 MHz
+(1.000 ns in mode ``func``, 10 ns in shift) from the DDR5-8000 memory clock
+divided by four, again shared with the coherent fabric. ``ring_clk`` stays
+at 100 MHz, and the insertion delay and skew limits are the same
+(Djembe-PTW Specification, section 16.2).
+
 3. Resets
 =========
 
@@ -124,6 +130,12 @@ The remaining time is the period less the external delay and the 33 ps setup
 uncertainty. Every output leaves from a register and every input meets its
 first register after at most a few gates, so the neighbours see
 register-to-register paths on both sides.
+
+In the 1000 MHz grade each ``clk`` budget keeps its share of the period
+(Djembe-PTW Specification, section 16.3). The budgets are 401 ps for the
+front end, 450 ps for invalidation and event, and 549 ps for the AXI4 read
+port, which leave 566 ps, 517 ps and 418 ps in the block. The register ring
+keeps 4 ns and the scan ports 50% of the period.
 
 5. Register ring
 ================
@@ -240,6 +252,11 @@ feeds the M9 straps of its net under it (Djembe-PTW Specification, section
 11). The block's static IR drop is held to 2% of the supply on each rail,
 and the SoC's own distribution adds its drop to that.
 
+The 1000 MHz grade keeps the outline, the pin edges, the pin order and the
+bump feed points of the 900 MHz grade, and its IR limit of 2% per rail
+(Djembe-PTW Specification, section 16). Either grade therefore fits the same
+place in the SoC floorplan and the same bump map.
+
 9. Hand-off views
 =================
 
@@ -247,10 +264,12 @@ Each revision is handed over as one folder of views, written from its routed
 database by ``make handoff-base``, ``make handoff-eco1`` or
 ``make handoff-eco2`` into ``build/handoff/<revision>``. ``make handoff``
 builds all three, and a revision whose routed database is missing fails. The
-same target reads every view back and fails on any error (section 9.8). The
+1000 MHz grade has the base revision only, written by
+``make GRADE=g1000 handoff`` into ``build/g1000/handoff/base``. The same
+target reads every view back and fails on any error (section 9.8). The
 views are build output and are not kept in the repository. The figures of
-this section come from the hand-off run of the base layout that was signed
-off in run r07, and from that sign-off run where they say so.
+this section come from the hand-off run of the 900 MHz grade's base layout
+that was signed off in run r07, and from that sign-off run where they say so.
 
 9.1 Files
 ---------
@@ -313,6 +332,47 @@ left free, so that the views also hold the checks and arcs of the scan ports
 for shift at the top. Both views hold the same 1,250 arcs, counted by pin
 pair and kind. The 106 pins without an arc are the 31 constant AXI4 outputs
 and the 75 request and command inputs that the block never reads.
+
+The folders of each grade and revision are listed below. Each folder holds
+every file of the table above: GDS, LEF, Liberty slow and fast, netlist and
+power netlist, SPEF slow and fast, constraints of both modes, pin order and
+manifest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 26 22 30
+
+   * - Grade
+     - Revision
+     - Folder
+     - Views
+     - Sign-off configuration
+   * - 900 MHz
+     - base
+     - ``build/handoff/base``
+     - the files above
+     - ``signoff/djembe_ptw.toml``
+   * - 900 MHz
+     - ``eco1``
+     - ``build/handoff/eco1``
+     - the files above
+     - ``signoff/djembe_ptw_eco1.toml``
+   * - 900 MHz
+     - ``eco2``
+     - ``build/handoff/eco2``
+     - the files above
+     - ``signoff/djembe_ptw_eco2.toml``
+   * - 1000 MHz
+     - base
+     - ``build/g1000/handoff/base``
+     - the files above, with the same names
+     - ``signoff/djembe_ptw_g1000.toml``
+
+The Liberty and LEF views of the two grades have the same cell name,
+``djembe_ptw``, and the same pins, so an SoC uses one grade's set of views
+at a time. The LEF abstracts of the two grades have the same outline and
+pins. The sizes and figures of the 1000 MHz grade are recorded with its
+runs.
 
 9.2 Pin order
 -------------

@@ -46,6 +46,11 @@ Djembe-PTW Interface document, which a verification engineer can work from
 alone. This document gives the structure behind them. The integration rules
 are in the Djembe-PTW Integration Notes.
 
+The block has two speed grades. The figures of sections 1 to 15 are those of
+the 900 MHz grade, which is released as a base revision and two ECO
+revisions. The 1000 MHz grade, ``djembe_ptw_g1000``, has the base revision's
+function in the same outline and pins, and section 16 gives its targets.
+
 2. Units
 ========
 
@@ -2249,3 +2254,184 @@ The models leave out the parts below, which the testbench covers instead.
 * Throughput is not a model property. It was checked in a separate run by
   hand, with 1 slot, 5 replay entries and 6 credits, which showed 12
   acceptances in a row.
+
+16. Speed grade 1000 MHz
+========================
+
+16.1 Grade
+----------
+
+The block has a second speed grade, ``djembe_ptw_g1000``, for the SoC bin
+with DDR5-8000 memory. Its memory clock divided by four gives 1000 MHz to the
+core and to the coherent fabric, as DDR5-7200 gives the 900 MHz of sections 1
+to 15. The grade has the function of the base revision and no ECO revision.
+It is built from the same RTL with ``WALK_SLOTS`` at 24, in the same outline
+and with the same pin edges and pin order, so that it drops into the SoC
+floorplan in the place of the 900 MHz grade. The 900 MHz grade, with its
+revisions ``base``, ``eco1`` and ``eco2``, stays as released, and sections 1
+to 15 describe it. This section gives what the 1000 MHz grade changes.
+
+16.2 Targets
+------------
+
+The targets of the 1000 MHz grade are listed below against those of the
+900 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 900 MHz grade
+     - 1000 MHz grade
+   * - ``clk`` in mode ``func``
+     - 1.111 ns
+     - 1.000 ns
+   * - ``ring_clk`` in mode ``func``, and both clocks in mode ``shift``
+     - 10 ns
+     - 10 ns
+   * - Setup and hold uncertainty
+     - 33 ps and 8 ps
+     - 33 ps and 8 ps
+   * - On-chip variation
+     - 5%
+     - 5%
+   * - Corners
+     - SS and FF
+     - SS and FF
+   * - Port budget, front-end request and response
+     - 445 ps
+     - 401 ps
+   * - Port budget, invalidation and event
+     - 500 ps
+     - 450 ps
+   * - Port budget, AXI4 read
+     - 610 ps
+     - 549 ps
+   * - Port budget, register ring
+     - 4 ns
+     - 4 ns
+   * - Macro power for IR analysis, each 256x128 and the 64x256
+     - 6 mW and 3 mW
+     - 6.667 mW and 3.334 mW
+   * - Static IR drop on each rail
+     - 2% of the supply
+     - 2% of the supply
+   * - Insertion delay and skew of the clock tree at SS, own check
+       (section 12.3)
+     - 350 ps and 80 ps
+     - 350 ps and 80 ps
+   * - SLVT share of cells
+     - at most 25%
+     - at most 25%
+   * - Outline
+     - die 258.93 um x 172.80 um, core 254.61 um x 168.48 um
+     - the same
+   * - Starting utilization
+     - 46%
+     - reported, not a target
+
+16.3 Derivation
+---------------
+
+Each port budget keeps its share of the period, because the neighbouring
+blocks close their side of each path at the same clock. A budget of the
+900 MHz grade is therefore multiplied by 900/1000 and rounded up to the next
+picosecond. The ratio is taken from the frequencies, since the 900 MHz period
+is 1111.1 ps and the 1.111 ns of the tables is that period rounded. The
+front-end budget becomes 445 x 0.9 = 400.5 ps, rounded up to 401 ps, the
+invalidation and event budget 500 x 0.9 = 450 ps, and the AXI4 budget
+610 x 0.9 = 549 ps. Rounding up takes the half picosecond of the front-end
+budget from the block's side. The register ring budget counts on the 10 ns
+ring clock, which the grade keeps, so it stays 4 ns. The scan ports keep 50%
+of the period on the clock of the chain they serve, as in section 9.
+
+The macro power counted for IR analysis is the SRAMs' access power, which
+scales with the clock. Each 256x128 counts 6 mW x 1000/900 = 6.667 mW, and
+the 64x256 counts 3 mW x 1000/900 = 3.333 mW, rounded up to 3.334 mW.
+
+The bump feed points stay where the 900 MHz grade has them (section 11),
+since the SoC's bump map serves both grades. They lie on the M9 straps of the
+900 MHz grade, so the grade keeps an M9 strap of each net under each of its
+feed points.
+
+The uncertainty, on-chip variation, corners, IR limit, clock tree limits,
+SLVT share and outline are those of the 900 MHz grade. The outline is fixed,
+so the utilization follows from the grade's netlist and is reported rather
+than set.
+
+The reset windows of section 8 are counted in ``clk`` edges, which stay, and
+their times in ns, given for 1.111 ns, are shorter at 1.000 ns. The
+derivation of the register bridge's holds in section 8.4 covers any ``clk``
+period from 0.55 ns to 1.6 ns, and the minimum reset lengths of section 8.5
+count ``ring_clk`` periods. The reset rules therefore hold for the grade
+unchanged.
+
+16.4 What may change and what stays
+-----------------------------------
+
+The grade may redo the implementation steps below for the shorter period.
+
+* Synthesis for 1.000 ns, which may give a netlist other than the frozen
+  netlist of sections 2 and 10.1.
+* Floorplan inside the fixed outline (section 10).
+* Macro placement (section 10.2).
+* Power grid (section 11), with the feed points of section 16.3.
+* Placement and sizing (section 10.5).
+* Threshold mix, within the SLVT share of section 16.2.
+* Clock tree (section 12).
+
+The items below stay as in the 900 MHz grade.
+
+* The RTL, with ``WALK_SLOTS`` at 24, and the function of the base revision.
+* The spare gate groups of section 14.1.
+* The scan structure of section 13 and the clock-gating structure of
+  section 2.
+* The bump feed points of section 11.
+* The outline, die 258.93 um x 172.80 um and core 254.61 um x 168.48 um.
+* The pin edges and the pin order of section 10.4.
+
+16.5 Build
+----------
+
+The grade is built from the files below. The stage scripts are shared with
+the 900 MHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - File or folder
+   * - Design description
+     - ``design_g1000.json``, with ``clk`` at 1.000 ns and the grade's
+       functional constraints, and the RTL files and testbench of
+       ``design.json``
+   * - Mode constraints
+     - ``constraints/func_g1000.sdc`` and ``constraints/shift_g1000.sdc``,
+       which name the grade and read ``func.sdc`` and ``shift.sdc``
+   * - Period and port budgets
+     - ``constraints/grade_1000.sdc``, beside ``constraints/grade_900.sdc``
+       of the 900 MHz grade
+   * - Flow stage settings
+     - ``flow/settings_g1000.tcl``, which overrides named settings of the
+       shared stage scripts
+   * - Sign-off configuration
+     - ``signoff/djembe_ptw_g1000.toml``, which includes the grade's limits
+       (``signoff/djembe_ptw_g1000.limits.toml``), the 900 MHz grade's bump
+       feed points (``signoff/djembe_ptw.bumps.toml``) and the common macro,
+       scan and crossing settings (``signoff/djembe_ptw.common.toml``)
+   * - Build folder
+     - ``build/g1000``, with make targets run as
+       ``make GRADE=g1000 <target>``, for example ``final``, ``handoff`` and
+       ``check-own``
+   * - Sign-off
+     - ``signoff run signoff/djembe_ptw_g1000.toml``
+   * - Hand-off views
+     - ``build/g1000/handoff/base``, listed in the Djembe-PTW Integration
+       Notes, section 9
+
+The modes of the 900 MHz grade are in ``signoff/djembe_ptw.modes.toml``,
+which the sign-off configurations of its three revisions include. The
+measured figures of the grade are recorded in the README and the run records,
+not in this document.
