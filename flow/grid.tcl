@@ -39,7 +39,7 @@ add_pdn_stripe -layer M7 -width 0.544 -pitch 10.80 -offset 5.40
 # strap set per layer of a grid, so the routed runs have the uniform mesh
 # and meet the drop limit with it. M9 straps alternate every 4 um, so that
 # each 16 um bump pad lies over two straps of its net.
-add_pdn_stripe -layer M8 -width 1.200 -spacing 1.000 -pitch 8.80 -offset 2.00
+add_pdn_stripe -layer M8 -width [grade_setting mesh_m8_width 1.200] -spacing 1.000 -pitch 8.80 -offset 2.00
 add_pdn_stripe -layer M9 -width 1.600 -pitch 8.00 -offset 2.00
 
 # Vias
