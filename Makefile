@@ -490,12 +490,14 @@ hold-buffers:
 	HOLD_DB=$(REPORT_DB) $(call run_layout,flow/report_hold_buffers.tcl,$(REPORT_OUT)/hold_buffers.log)
 	grep -A40 '^Endpoint class' $(REPORT_OUT)/hold_buffers.log
 
-# Placement, cell density and VSS drop of the final layout
+# Placement, cell density and the drop on each rail of the final layout
 layout-maps:
 	mkdir -p $(REPORT_OUT)
 	python3 flow/layout_maps.py --def $(FLOW_DIR)/6_final.def --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
 	    --placement $(REPORT_OUT)/placement.png --density $(REPORT_OUT)/density.png --tile 5.4 \
 	    --drop $(REPORT_OUT)/drop_vss.png --voltage $(SIGNOFF_DIR)/ir/VSS.voltage.csv --ground
+	python3 flow/layout_maps.py --def $(FLOW_DIR)/6_final.def --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
+	    --tile 5.4 --drop $(REPORT_OUT)/drop_vdd.png --voltage $(SIGNOFF_DIR)/ir/VDD.voltage.csv
 
 # ----------------------------------------------------------------------------
 # Picture
