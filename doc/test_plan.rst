@@ -284,8 +284,12 @@ Integration Notes.
        A walk that ends in a 2 MB guest leaf at level 2, and one that ends
        in a 1 GB guest leaf at level 3, never count as past level 2. A
        request for another page behind the same leaf, sent after the leaf
-       read and one more read, starts its own walk, seen as its level 4
-       guest read before the first response.
+       read and one more read, starts its own walk. This is checked in two
+       forms, each with its own message: its level 4 guest read before the
+       first response (first form, a known weakness, section 6.3), and its
+       first read address before the first response (second form). That
+       read is the first one after the request was sent whose ARID, the
+       walk slot, is not the first walk's slot.
      - Specification 14.1, 14.2
    * - ``region_space``
      - After the first walk has passed level 2, requests of the same region
@@ -389,10 +393,12 @@ every-slot cases of ``region_level2`` were added. Four rows further down
 were run alone with a later testbench, to see each E1-4 test fail. The row
 of the revision as released in 1.0 and 1.1 was run with the tests of E1-1
 to E1-3 as they stand in the bench, to see each of them fail on the RTL
-that the revision had before it took the fixes. The last row is a form of
-the revision with the single merge pick and the lower-half flag but without
-the exact-match flag ``exact_found_q``, run with the bench as it stands.
-The results are listed below.
+that the revision had before it took the fixes. The row with the single
+merge pick is a form of the revision with that pick and the lower-half flag
+but without the exact-match flag ``exact_found_q``, run with the bench as it
+stood then. The last row is the revision with only the fix of E1-3 taken
+out, run in a scratch copy with the bench as it stands, to see the second
+form of the large-leaf check fail. The results are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -450,6 +456,14 @@ The results are listed below.
        in ``+test=fill_race,region_merge +seed=4``, for each: at a delay of
        12 cycles the page walked in a slot of its own, but its second miss
        waited on the region walk and was answered 7 cycles after it.
+   * - ``eco1`` without the fix of E1-3 (``level2_mark = reached_level2``
+       in the walker, so a guest leaf marks the slot past level 2), run
+       with the bench that has both forms of the large-leaf check
+     - ``BENCH FAIL: 4 errors`` in ``+test=region_level2 +seed=1``: both
+       forms fail at both leaf levels. The second request attaches, its
+       level 4 guest read comes 27 cycles after the first response, and no
+       read with an ARID other than the first walk's slot comes before that
+       response (its walk then runs in slot 0 too).
 
 6.3 Results
 -----------
@@ -510,18 +524,72 @@ The mutant not caught is listed below. It stays in as a miss.
        the same cycle, which Interface 6.1 leaves free, so no bench from the
        ports can see it (section 5).
 
-One weakness of a check is known. The large-leaf case of ``region_level2``
-times the second walk by its level-4 guest read, and that read waits for a
-host walk of the guest root's table address whenever the host walk cache
-has lost that entry. With seeds 2 and 7 of ``+test=fill_race,region_merge``,
-which sign-off does not run, the host walk cache misses there, the read
-comes 14 cycles after the first response although the second walk started
-at once (its first read 25 cycles after its acceptance, as for the first
-walk), and the check fails. Traces show the same edges with the first form
-of the fix, which dropped the level signal at a guest leaf. Timing the
-second walk by its first read after its acceptance would remove the
-dependence on the host walk cache. The check has not been changed yet, and
-the failure stays listed here.
+One weakness of a check is known, and the large-leaf case of
+``region_level2`` therefore checks in two forms, each with its own message.
+The first form times the second walk by its level-4 guest read, and that
+read waits for a host walk of the guest root's table address whenever the
+host walk cache has lost that entry. The read then comes 14 cycles after the
+first response although the second walk started at once (its first read 25
+cycles after its acceptance, as for the first walk), and the check fails.
+Traces show the same edges with the first form of the fix, which dropped the
+level signal at a guest leaf. This form stays in the bench unchanged, and
+its failure stays listed here as a miss. The second form times the walk
+itself, by its first read address on the AXI port, whatever line it reads.
+The bench takes that read to be the first one after the request was sent
+whose ARID is not the first walk's slot. The AR channel carries the issuing
+walk slot as ARID (Interface 3.5), and nothing else is in flight. The slot
+allocation itself shows at no port, and the line of that first read is no
+mark either, since it can be a host table line that the first walk reads
+too. The second form must come before the first response. A request that
+attached to the first walk or waited on its slot would issue no read with
+another ARID before that response, and on the revision without the fix of
+E1-3 the second form fails (section 6.2).
+
+The figures below were made with the bench that
+``signoff run signoff/djembe_ptw_eco1.toml --only bench --out build/eco1/bench``
+builds from the sources of ``make eco1-source``. Its binary was run as sign-off
+runs it, ``bench +verilator+seed+1 +test=T +seed=N +period_ns=1.111``, for
+seeds 1 to 10 of each run below. The seeds that fail each form are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 30 30
+
+   * - Run
+     - Seeds
+     - First form (level-4 guest read)
+     - Second form (first read, by ARID)
+   * - ``+test=region_level2``
+     - 1 to 10
+     - passes
+     - passes
+   * - ``+test=fill_race,region_merge``
+     - 1, 4, 5, 8, 10
+     - passes
+     - passes
+   * - ``+test=fill_race,region_merge``
+     - 2, 3, 6, 7, 9
+     - fails at the 2 MB leaf, 14 cycles after the first response; passes
+       at the 1 GB leaf
+     - passes at both leaves, 170 cycles before the first response
+
+In every failing case the first walk's first read is its level-4 guest read,
+25 cycles after its acceptance, so the host walk cache still holds the guest
+root's table address when that walk starts. When the second request is
+accepted about 550 cycles later, only the first walk has run in between, and
+its own host walk-cache fills (two ways a set) have replaced that entry. The
+second walk starts 25 cycles after its acceptance, with ARID 1 against the
+first walk's 0, but its first four reads are the host walk of the guest
+root's table address, levels 4 to 1, 46 cycles apart. Its level-4 guest read
+comes after them, 184 cycles after its first read. With ``+test=region_level2``
+alone, and at the 1 GB leaf, no such replacement happens: the second walk's
+first read is its level-4 guest read, and both forms see it 170 cycles before
+the first response. The fill-race test run before the region tests leaves
+other entries in the host walk cache, and which seeds fail depends on where
+the seed puts the pages. Seeds 2 and 7 were named here before. The bench
+before the second form was added gives the same five failing seeds, with the
+same edges, in a rebuild on the sources of this commit.
 
 6.4 Region merges in the core reset run
 ---------------------------------------
