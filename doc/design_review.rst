@@ -197,8 +197,18 @@ who worked from the requirements, the specification and the patch alone,
 with concrete cases run through the patched RTL and, for some, short
 simulations. The eco1 patch had a second review of the same kind once it
 had taken the fixes of E1-1 to E1-3, with its cases traced by hand and none
-simulated. Its findings are E1-7 to E1-11. The findings are listed below. A
-finding that names no fix is kept open here and in the test plan.
+simulated. Its findings are E1-7 to E1-11. The form that shipped in
+release 1.2, with ``exact_found_q``, ``lower_full_q`` and ``l3_replay_q``,
+had a third review of the same kind, traced by hand. It worked six cases
+through the patch: a miss to a slot's page or region in each cycle from the
+slot's allocation to two cycles after, an exact and a region match on two
+slots in one cycle, a region match in the cycle that the exact-match slot
+finishes or faults, a core reset in the cycle that ``exact_found_q`` is set,
+the lower half of the replay queue filling and draining in the cycle of a
+region match, and the replay of a request that attached by region. None of
+the six broke the RTL. Its findings are E1-12 to E1-14. The findings are
+listed below. A finding that names no fix is kept open here and in the test
+plan.
 
 .. list-table::
    :header-rows: 1
@@ -252,8 +262,9 @@ finding that names no fix is kept open here and in the test plan.
        walker), so a miss behind a 2 MB or 1 GB leaf walks at once.
        Specification 14.2 and hazard 13 state the outcome.
      - The 2 MB and 1 GB leaf cases of ``region_level2`` in the eco1 run
-       ``+test=fill_race,region_merge +seed=4``. They fail on eco1 as
-       released (Djembe-PTW Test Plan, section 6.2).
+       ``+test=fill_race,region_merge +seed=4``, each checked in two forms
+       (Djembe-PTW Test Plan, section 6.3). They fail on eco1 as released
+       and on the revision with this fix taken out (section 6.2).
    * - E1-4
      - No region run covers an invalidation while a request is attached, a
        core reset with attached requests, or a full replay queue of region
@@ -379,6 +390,46 @@ finding that names no fix is kept open here and in the test plan.
      - ``make model``, ECO 1 configuration: 7,383,732 states in 273 s, no
        error. With the region attach allowed while fewer than 2 entries
        are held, it fails the invariant within a second.
+   * - E1-12
+     - ``exact_found_q`` and ``lower_full_q`` are loaded from the next
+       state of the match registers and of the replay queue's valid bits,
+       which come after the pick. The 24-way OR of ``exact_found_q`` and
+       the 8-way AND of ``lower_full_q`` therefore sit at the end of the
+       one-cycle merge path, 4 to 7 gate levels past the base's endpoints
+       there.
+     - medium
+     - None in the RTL, since the revision meets its timing. On the
+       extraction of run r15 the worst setup path into ``exact_found_q``
+       has +35.3 ps at SS by the flow's timer (+44.0 ps by the sign-off,
+       the revision's worst path, E1-9), against +272.5 ps into
+       ``ahead_region_q``, and the worst into ``lower_full_q`` +111.5 ps.
+       An equal form that takes ``alloc_valid`` only at the last gate is
+       recorded for a later revision.
+     - Sign-off timing of eco1 at SS in the release run.
+   * - E1-13
+     - A request attaches by region and its own walk faults while
+       ``fe_rsp_ready`` is low. The first requester's response waits in the
+       response queue, the attached request is replayed once that response
+       has entered it, walks and faults, and its fault record leaves on the
+       event port before that response is sampled. Section 14.2 and
+       Interface 6.1 said the record follows the response.
+     - medium
+     - The documents are corrected, and the RTL is unchanged: the response
+       order and the order of fault records hold, and the fault record and
+       the first response are in a free order while ``fe_rsp_ready`` is
+       low (Specification 14.2, Interface 6.1, Integration Notes section
+       10). A stronger order would hold fault records behind marked
+       responses, which is a larger change for the customer's decision.
+     - ``region_fault_order`` with the response port held, in the eco1
+       bench (Djembe-PTW Test Plan, section 6.2).
+   * - E1-14
+     - Back-to-back misses to distinct pages of one region park on its walk
+       past level 2 while slots are free, which section 3.2 said never
+       happens.
+     - low
+     - Section 3.2 limits the sentence to the base and states the eco1
+       case.
+     - ``region_after_step`` step 4 in the eco1 bench.
    * - E2-1
      - With a memory latency of 800 cycles, a miss accepted two edges before
        an invalidation command is not flagged, as section 14.3 states, so

@@ -739,8 +739,11 @@ the walk of A is in flight.
    * - As above, and B's own walk faults
      - B's fault record and fault response may be delivered before A's
        response.
-     - B's fault record and fault response are delivered after A's response,
-       and after A's fault record if A's walk faulted too.
+     - B's fault response is delivered after A's response, and B's fault
+       record after A's fault record if A's walk faulted too. B's fault
+       record follows A's response while ``fe_rsp_ready`` is high. While
+       it is low, A's response can wait in the block as B's walk runs, and
+       B's fault record can then leave first.
    * - As above, and A's walk faults
      - B's walk does not depend on A's.
      - B is looked up again after A's fault response, walks on its own and

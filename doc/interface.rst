@@ -919,8 +919,9 @@ given in the Djembe-PTW Specification (section 14.2, ECO 1).
      - It attaches to that walk, and when the walk ends it is replayed,
        misses and starts its own walk. Its response follows the response of
        the request that started that walk. If its own walk faults, its fault
-       record follows that response and that walk's fault record, if there
-       is one. A replay attaches only to a walk of its own page, so a
+       record follows that walk's fault record, if there is one. Its fault
+       record and the first response are in a free order while
+       ``fe_rsp_ready`` is low. A replay attaches only to a walk of its own page, so a
        request waits on one region walk at most. When several walks qualify,
        it waits on the one in the lowest slot, whose reads carry the lowest
        ARID. In the base and in ``eco2`` the two requests walk side by side

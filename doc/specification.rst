@@ -256,8 +256,10 @@ the L2 comparison of the lookup one stage behind, so that lookup is compared
 with the allocating lookup directly at L2. Its region and page results are
 registered per slot (``ahead_region_q`` and ``ahead_page_q``) and combined
 with the slot compare at L3. Two misses to one page therefore never start two
-walks, however closely they follow each other. Misses to distinct pages that
-follow each other back to back never park while a slot is free.
+walks, however closely they follow each other. In the base revision, misses
+to distinct pages that follow each other back to back never park while a
+slot is free. In revision ``eco1`` such a miss may park on a walk of its
+2 MB region while a slot is free (section 14.2).
 
 A slot holds its first request whole (GVA, PASID, DID, access type and tag),
 the walk state (step, guest level, host level, table address and sampled
@@ -1896,8 +1898,11 @@ below.
 
 The order at the ports follows from the replay. The attached request's
 response is sampled after the response of the first requester of the slot it
-waited on, and its fault record, if its own walk faults, follows that
-response and the slot's own fault record. Every faulting walk still gives
+waited on. Its walk starts only after that response has entered the
+response queue, and its fault record, if its own walk faults, follows the
+slot's own fault record. While ``fe_rsp_ready`` is low the first requester's
+response can stay in the queue, so the attached request's fault record and
+that response are not ordered at the ports. Every faulting walk still gives
 one fault record, so the number of records does not change. An attached
 request holds no slot while it waits. Once the slot is released its replay
 may wait for a response credit, and the busy slot count in STATUS can then
