@@ -46,3 +46,18 @@ djembe_ptw_eco2,setup_slack_ns,0.072561
 djembe_ptw_eco2,synth_cells,40790
 djembe_ptw_eco2,timed_endpoints,57571
 djembe_ptw_eco2,wire_length_um,498559
+djembe_ptw_g1000,bench_hit_latency_max_cycles,5
+djembe_ptw_g1000,bench_lookup_rate_pct,100
+djembe_ptw_g1000,cell_area_um2,8767.65
+djembe_ptw_g1000,core_area_um2,42896.7
+djembe_ptw_g1000,die_area_um2,44743.1
+djembe_ptw_g1000,excepted_endpoints,356
+djembe_ptw_g1000,exceptions,8
+djembe_ptw_g1000,hold_slack_ns,0.01043
+djembe_ptw_g1000,max_delays_ns,11
+djembe_ptw_g1000,period_ns,1
+djembe_ptw_g1000,power_mw,93.0145
+djembe_ptw_g1000,setup_slack_ns,0.026207
+djembe_ptw_g1000,synth_cells,40756
+djembe_ptw_g1000,timed_endpoints,57475
+djembe_ptw_g1000,wire_length_um,502287
