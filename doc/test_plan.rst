@@ -317,8 +317,17 @@ Integration Notes.
      - The attached request's own walk faults (guest level 1 entry not
        present), with the first walk clean and with it faulting too. Its
        response and its fault record come after the first response and
-       after the first walk's fault record. One walk from the top.
-     - Specification 14.2, Integration 10
+       after the first walk's fault record. One walk from the top. Both
+       cases are then repeated with ``fe_rsp_ready`` held low from the
+       second request on (``region_fault_held``). The first response must
+       be offered at the port before the attached request's level 1 read
+       and before any read with another ARID, and it must be sampled before
+       the attached request's response once the port is released. The
+       attached request's fault record must be sampled within 4,000 cycles
+       while the port is held, and it must follow the first walk's record
+       when that walk faults. Its order against the held first response is
+       free and is only printed.
+     - Specification 14.2, Interface 6.1, Integration 10
    * - ``region_fault_replay``
      - The first walk faults after level 2. The request attached by region
        is replayed, walks on its own from the guest walk cache and gets its
@@ -375,8 +384,9 @@ Integration Notes.
 The findings of the Djembe-PTW Design Review are covered as follows:
 E1-1 by ``region_event_hold``, E1-2 by ``region_stream``, E1-3 by the
 large-leaf cases of ``region_level2``, E1-4 by the last three tests, E1-8 by
-``region_exact_first`` and ``region_exact_window``, and E1-10 by the case
-of ``region_level2`` after a guest walk-cache hit. Finding E1-7 is open, and the test that the review
+``region_exact_first`` and ``region_exact_window``, E1-10 by the case
+of ``region_level2`` after a guest walk-cache hit, and E1-13 by the held
+cases of ``region_fault_order``. Finding E1-7 is open, and the test that the review
 gives for it is not in the bench.
 
 The checks of section 3 still act in every run of the revision, and so do
@@ -396,9 +406,14 @@ to E1-3 as they stand in the bench, to see each of them fail on the RTL
 that the revision had before it took the fixes. The row with the single
 merge pick is a form of the revision with that pick and the lower-half flag
 but without the exact-match flag ``exact_found_q``, run with the bench as it
-stood then. The last row is the revision with only the fix of E1-3 taken
-out, run in a scratch copy with the bench as it stands, to see the second
-form of the large-leaf check fail. The results are listed below.
+stood then. The revision with only the fix of E1-3 taken out was run in a
+scratch copy with the bench that has both forms of the large-leaf check, to
+see the second form fail. The last two rows let an attached request walk
+before the first response has entered the response queue. They were run in
+scratch copies with the bench that has the held cases of
+``region_fault_order``, by the simulator under
+``+test=region_fault_order +seed=4`` and
+``+test=fill_race,region_merge +seed=4``. The results are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -464,6 +479,36 @@ form of the large-leaf check fail. The results are listed below.
        level 4 guest read comes 27 cycles after the first response, and no
        read with an ARID other than the first walk's slot comes before that
        response (its walk then runs in slot 0 too).
+   * - ``eco1`` with each replay-queue entry marked released when it is
+       written (``released_q`` loaded with 1), so a region waiter is
+       replayed at once
+     - ``BENCH FAIL: 10 errors`` in ``+test=region_fault_order +seed=4``,
+       6 of them in the held cases. In case 0 the attached request is
+       answered at edge 10,612, before the first request at 10,623, its
+       level 1 read comes at 10,557 while the first response has not been
+       offered, a read with ARID 1 comes at 10,214 beside the first walk's
+       slot 0, and the region is walked twice from the top. In case 2 the
+       read with ARID 1 comes at 11,213, before the first response is
+       offered at 11,424, and the region is walked twice from the top. The
+       other 4 errors are in the cases without the hold. In
+       ``+test=fill_race,region_merge +seed=4`` the bench stops after 25
+       errors in ``region_level2``.
+   * - ``eco1`` with each slot released at the end of its walk
+       (``slot_freed`` taken from ``finished_q``), before its write pass
+     - ``BENCH PASS`` in ``+test=region_fault_order +seed=4``. The attached
+       request's level 1 read comes 10 cycles after the first response is
+       offered (edge 10,560 against 10,550), against 21 cycles on the
+       revision, so the held cases do not see the early release (section
+       6.3). ``BENCH FAIL: 1 errors`` in
+       ``+test=fill_race,region_merge +seed=4``: no response or event for
+       50,000 cycles, with 69 requests of the fill-race test outstanding.
+
+The time-out of the held cases was seen once in a scratch copy of the bench
+that also holds ``evt_ready`` low while ``fe_rsp_ready`` is held. On the
+revision it gave ``BENCH FAIL: 2 errors`` in
+``+test=region_fault_order +seed=4``, one for each case, with the message
+that no fault record of the attached request was sampled within 4,000
+cycles.
 
 6.3 Results
 -----------
@@ -524,8 +569,8 @@ The mutant not caught is listed below. It stays in as a miss.
        the same cycle, which Interface 6.1 leaves free, so no bench from the
        ports can see it (section 5).
 
-One weakness of a check is known, and the large-leaf case of
-``region_level2`` therefore checks in two forms, each with its own message.
+Two weaknesses of checks are known. For the first, the large-leaf case of
+``region_level2`` checks in two forms, each with its own message.
 The first form times the second walk by its level-4 guest read, and that
 read waits for a host walk of the guest root's table address whenever the
 host walk cache has lost that entry. The read then comes 14 cycles after the
@@ -590,6 +635,28 @@ other entries in the host walk cache, and which seeds fail depends on where
 the seed puts the pages. Seeds 2 and 7 were named here before. The bench
 before the second form was added gives the same five failing seeds, with the
 same edges, in a rebuild on the sources of this commit.
+
+The second weakness is in the held cases of ``region_fault_order``. They
+time the attached request's walk by its reads, and its first read follows
+its replay by several cycles. In the bench run below, the level 1 read came
+21 cycles after the first response was offered at the port in both cases. A
+walk that starts too early is therefore seen only when its first read still
+comes before that offer. With
+each slot released at the end of its walk instead of after its write pass,
+the read came 10 cycles after the offer and both cases passed (section 6.2).
+That form of the RTL hangs in the fill-race test of the same run, so the
+revision's bench still rejects it. The bench run was
+``signoff run signoff/djembe_ptw_eco1.toml --only bench`` on the sources of
+``make eco1-source``, where the fourth run printed the lines below. The
+function run ``make function-eco1`` on the same sources printed the same
+lines, and its coverage and mutant figures equal those in the table above.
+
+.. code-block:: text
+
+   region fault held: case 0, first response offered at edge 128456 and sampled at 128526, first fault record at -1, attached request's level 1 read at 128477, its fault record at 128524 and its response at 128532
+   region fault held: case 0, attached request's fault record sampled 2 cycles before the held first response
+   region fault held: case 2, first response offered at edge 129324 and sampled at 129394, first fault record at 129316, attached request's level 1 read at 129345, its fault record at 129392 and its response at 129400
+   region fault held: case 2, attached request's fault record sampled 2 cycles before the held first response
 
 6.4 Region merges in the core reset run
 ---------------------------------------
