@@ -16,41 +16,47 @@ SRAM macros (eight `fakeram_256x128` for the TLB and walk-cache ways, one
 functional changes after netlist freeze are revisions made by a script on the
 routed base: `eco1` attaches a miss to a walk of the same 2 MB region, and
 `eco2` stops walks that an invalidation overtook from filling the TLB and the
-walk caches.
+walk caches. A second speed grade, `djembe_ptw_g1000`, runs the base
+revision's function at 1000 MHz in the same outline, pins and bump map, for
+the SoC bin with DDR5-8000 (specification, section 16).
 
 ![Placed cells of the base: registers blue, logic green, hold cells orange, clock red, spares yellow](runs/r07_placement.png)
 
 ## Targets and results
 
 The table gives each target of the specification against its measured figure
-for the three revisions. Every figure comes from the release run
-`r15_release_1_2`, which built all three from a clean checkout of commit
-735fb11, and is read from the sign-off command's report unless the table names
-one of the project's own checks. The layouts are those of runs
-`r07_rail_straps` (base), `r13_eco1_splices` (`eco1`) and `r09_eco2`. The
-base and `eco2` layouts have the DEF checksums of runs r11 and r12.
+for the three revisions of the 900 MHz grade and for the 1000 MHz grade. The
+figures of the 900 MHz grade come from the release run `r15_release_1_2`,
+which built all three revisions from a clean checkout of commit 735fb11, and
+those of the 1000 MHz grade from its whole sign-off run `r18_g1000_signoff`.
+Each is read from the sign-off command's report unless the table names one of
+the project's own checks. The layouts are those of runs `r07_rail_straps`
+(base), `r13_eco1_splices` (`eco1`), `r09_eco2` and `r17_g1000_mesh`
+(`g1000`). The base and `eco2` layouts have the DEF checksums of runs r11 and
+r12. Where the grade's target differs, the limit column gives both.
 
-| Target | Limit | Base | eco1 | eco2 | Source |
-|---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 33 ps uncertainty, `clk` 1.111 ns | slack >= 0 | +69.3 ps | +44.0 ps | +72.6 ps | sign-off timing |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +12.6 ps | +7.2 ps | +11.1 ps | sign-off timing |
-| Scan shift mode, both clocks at 10 ns | slack >= 0 | setup +4.59 ns | met | met | sign-off timing |
-| Port budgets (fe 445 ps, inv and evt 500 ps, axi 610 ps, ring 4 ns) | as stated | met, port skew 22.8 ps | met | met | sign-off clocks |
-| Clock insertion delay at SS, macro clock pins counted | <= 350 ps | 285.9 ps latest, 227 ps mean | same tree | same tree | own `check-clock`, sign-off |
-| Clock skew at SS | <= 80 ps | 70.0 ps (sign-off 58.6 ps) | same tree | same tree | own `check-clock`, sign-off |
-| SLVT share of cells | <= 25% | 3.2% | 3.2% | 3.2% | own `check-vt` |
-| Starting utilization | 46% | 46.00% | 46.00% | 46.00% | own `check-utilization` |
-| Outline, 3:2 | 44,740 to 44,746 um2 | 258.93 x 172.80 um, 44,743 um2 | same | same | sign-off goals |
-| Static IR drop per rail | <= 2% | VDD 1.28%, VSS 1.85% | VDD 1.28%, VSS 1.85% | VDD 1.28%, VSS 1.85% | sign-off ir |
-| Cells added or moved by a revision | <= 300 | n/a | 62 (0 moved) | 127 (0 moved) | sign-off goals |
-| Lookup rate in back-to-back hits | 100% | 100% | 100% | 100% | bench `workload` |
-| Hit latency, accept to sample | <= 5 cycles | 5 | 5 | 5 | bench, assertion in every run |
-| DRC, the flow's deck on 94 of the die's 468 windows | clean | clean | clean | clean | sign-off drc |
-| LVS as a trace of metal and vias to every cell pin, no device extracted, macros as black boxes | clean | clean | clean | clean | sign-off lvs |
+| Target | Limit (900 / 1000 MHz) | Base | eco1 | eco2 | g1000 | Source |
+|---|---|---|---|---|---|---|
+| Setup at SS, 5% OCV, 33 ps uncertainty, `clk` 1.111 / 1.000 ns | slack >= 0 | +69.3 ps | +44.0 ps | +72.6 ps | +26.2 ps | sign-off timing |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +12.6 ps | +7.2 ps | +11.1 ps | +10.4 ps | sign-off timing |
+| Scan shift mode, both clocks at 10 ns | slack >= 0 | setup +4.59 ns | met | met | setup +4.56 ns | sign-off timing |
+| Port budgets, fe / inv and evt / axi / ring | 445 / 500 / 610 ps / 4 ns, and 401 / 450 / 549 ps / 4 ns | met, port skew 22.8 ps | met | met | met, port skew 28.7 ps | sign-off clocks |
+| Clock insertion delay at SS, macro clock pins counted | <= 350 ps | 285.9 ps latest, 227 ps mean | same tree | same tree | 282.7 ps latest, 225 ps mean | own `check-clock`, sign-off |
+| Clock skew at SS | <= 80 ps | 70.0 ps (sign-off 58.6 ps) | same tree | same tree | 71.7 ps (sign-off 53.0 ps) | own `check-clock`, sign-off |
+| SLVT share of cells | <= 25% | 3.2% | 3.2% | 3.2% | 2.9% | own `check-vt` |
+| Starting utilization | 46%, reported for g1000 | 46.00% | 46.00% | 46.00% | 46.01% | own `check-utilization` |
+| Outline, 3:2 | 44,740 to 44,746 um2 | 258.93 x 172.80 um, 44,743 um2 | same | same | same | sign-off goals |
+| Static IR drop per rail, SRAMs at 6 and 3 mW / 6.667 and 3.334 mW | <= 2% | VDD 1.28%, VSS 1.85% | VDD 1.28%, VSS 1.85% | VDD 1.28%, VSS 1.85% | VDD 1.21%, VSS 1.66% | sign-off ir |
+| Cells added or moved by a revision | <= 300 | n/a | 62 (0 moved) | 127 (0 moved) | n/a | sign-off goals |
+| Lookup rate in back-to-back hits | 100% | 100% | 100% | 100% | 100% | bench `workload` |
+| Hit latency, accept to sample | <= 5 cycles | 5 | 5 | 5 | 5 | bench, assertion in every run |
+| DRC, the flow's deck on 94 of the die's 468 windows | clean | clean | clean | clean | clean | sign-off drc |
+| LVS as a trace of metal and vias to every cell pin, no device extracted, macros as black boxes | clean | clean | clean | clean | clean | sign-off lvs |
 
-Power on the workload is 83.8 mW at the typical corner for the base. It counts
-the macros at the specification's 6 mW and 3 mW, so it is an estimate, and
-timing through the SRAMs rests on typical-only views derated by 10%.
+Power on the workload is 83.8 mW at the typical corner for the base and
+93.0 mW for the 1000 MHz grade. It counts the macros at the specification's
+figures, so it is an estimate, and timing through the SRAMs rests on
+typical-only views derated by 10%.
 
 ## Status
 
