@@ -42,7 +42,8 @@ passes through at most a few gates before its first register.
      - 1
      - none
      - north
-     - core clock, 900 MHz, pin at the centre of the edge
+     - core clock, 900 MHz (1000 MHz in grade ``djembe_ptw_g1000``), pin at
+       the centre of the edge
    * - ``rst_n``
      - in
      - 1
@@ -310,6 +311,12 @@ driven by a ``BUFx4_ASAP7_75t_L`` and outputs see a 10 fF load.
    * - Scan
      - 50% of the period
      - 5 ns of the 10 ns shift period
+
+The 1000 MHz grade, ``djembe_ptw_g1000``, keeps each budget's share of the
+period: 401 ps for the front end, 450 ps for invalidation and event, and
+549 ps for the AXI4 read port, which leave 566 ps, 517 ps and 418 ps inside
+the block. The ring and scan budgets are unchanged. Everything else in this
+document holds for both grades.
 
 3. Handshakes
 =============

@@ -29,7 +29,8 @@ drained invalidation that covers the change has completed.
 
 A run is chosen by ``+test`` and seeded by ``+seed``. The sign-off appends
 ``+period_ns=1.111``, so ``clk`` runs at 1.111 ns and ``ring_clk`` at 10 ns
-with a random phase. Only the resets at the fastest ``clk`` in
+with a random phase. The sign-off of the 1000 MHz grade runs the same bench,
+unchanged, with ``+period_ns=1``. Only the resets at the fastest ``clk`` in
 ``+test=reset_both`` run ``clk`` at 0.55 ns, the shortest period for which the
 specification derives the holds of the register bridge. A run ends with
 ``BENCH PASS`` or ``BENCH FAIL``.
@@ -198,6 +199,12 @@ simulation, against the 40 s allowed.
 The one branch not reached is the ``else`` at ``rtl/ptw_ring_node.sv`` line
 167. One more mutant of the draw was proved equivalent and replaced. The
 mutant not caught is survivor 13 of section 5.
+
+The whole sign-off of the 1000 MHz grade in run r18 ran the same bench with
+``clk`` at 1.000 ns and gave the same figures: lines 100% (1,235 of 1,235),
+branches 99.8% (547 of 548), mutants 29 of 30 with survivor 13 left, and
+control mutants 20 of 20. The workload run measured a lookup rate of 100%
+and a longest hit latency of 5 cycles.
 
 5. Former survivors
 ===================
