@@ -105,21 +105,26 @@ It runs the sign-off command's lock, design, bench, coverage and mutants
 checks on the base and on each revision's patched sources, then synthesis
 through global placement, the floorplan and scan check (and its demonstration
 on a bad input), the sign-off command's early checks on the placed design, and
-the equivalence proof of the placed netlist against the RTL. Its last line
-counts the steps that passed and failed. On a clean clone of commit 1a86dee with an
-empty environment and home folder, `.ci/run` took 717 s of wall clock on this
-machine (15 cores) and ended `ci: 7 passed, 0 failed`, inside the 20 minutes
-that CI aims at, so its steps run one after another. Other targets:
+the equivalence proof of the placed netlist against the RTL. It then takes the
+1000 MHz grade through synthesis and placement, with its floorplan check,
+early checks and proof. Its last line counts the steps that passed and
+failed. On a clean clone of commit b966cf6 with an empty environment and home
+folder, `.ci/run` took 847 s of wall clock on this machine (15 cores) and
+ended `ci: 10 passed, 0 failed`, inside the 20 minutes that CI aims at, so
+its steps run one after another. That clone lay outside the project's folder,
+so the lock check found no lock there and was not applicable, and other
+sign-off jobs ran on the machine at the same time. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make` | synthesis, floorplan, placement, spare gates, clock tree, routing, fill and GDS of the base |
-| `make signoff` | base, `eco1` and `eco2` to GDS, each revision's figures recorded, the release sign-off of all three, every own check on each layout, and the hand-off views |
+| `make signoff` | base, `eco1`, `eco2` and the 1000 MHz grade to GDS, the figures of each revision and of the grade recorded, the release sign-off of all four, every own check on each layout, and the hand-off views |
+| `make GRADE=g1000 TARGET`, `make g1000-TARGET` | any target of the base for the 1000 MHz grade, in `build/g1000` |
 | `make eco1-layout`, `make eco2-layout` | a revision built on the routed base (`eco/README.rst`) |
 | `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and pin order of each revision, each read back |
 | `make check-own` | clock tree, clock slew, Vt mix, utilization, X and scan checks |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`; not in CI) |
-| `make worst-paths`, `make path-pairs`, `make hold-buffers`, `make eco1-resized`, `make eco1-units` | reports kept in the run records |
+| `make worst-paths`, `make path-pairs`, `make path-classes`, `make layout-maps`, `make hold-buffers`, `make eco1-resized`, `make eco1-units` | reports kept in the run records |
 
 Each stage saves its database under `build/` and is redone only when the
 content of its inputs changes.
