@@ -329,8 +329,9 @@ include model/model.mk
 # it, so the figures of each revision and grade are first recorded by a run
 # of the recorded groups alone, beside the base's release run; the base's
 # record comes from its own last whole run. Only one whole run goes at a
-# time. Layouts, proofs, record runs and own checks run beside them with
-# their output in build/signoff_logs. Every step runs, and the target fails
+# time. Layouts, proofs and own checks run beside them, and the record runs
+# one after another, since two record runs beside a whole run ran out of
+# memory on a 48 GB machine. Their output is in build/signoff_logs. Every step runs, and the target fails
 # if any of them failed.
 SIGNOFF_FLAGS  ?= --release
 RECORD_GROUPS  := lock,design,bench,size,placement,routing,power,slack,constrained,exceptions,frozen,goals
@@ -342,22 +343,22 @@ signoff:
 	$(MAKE) --no-print-directory final || status=1; \
 	( for revision in $(REVISIONS); do \
 	      $(MAKE) --no-print-directory $$revision-layout $$revision-equivalence $$revision-supply $$revision-frozen \
-	          > $(SIGNOFF_LOGS)/layout_$$revision.log 2>&1 || exit 1; \
+	          > $(SIGNOFF_LOGS)/layout_$$revision.log 2>&1 || continue; \
 	      signoff run signoff/$(TOP)_$$revision.toml --only $(RECORD_GROUPS) --record \
-	          --out build/signoff/record_$$revision > $(SIGNOFF_LOGS)/record_$$revision.log 2>&1 || exit 1; \
+	          --out build/signoff/record_$$revision > $(SIGNOFF_LOGS)/record_$$revision.log 2>&1 || continue; \
 	      touch $(SIGNOFF_LOGS)/recorded_$$revision; \
-	  done ) & revisions=$$!; \
-	( for grade in $(GRADES); do \
+	  done; \
+	  for grade in $(GRADES); do \
 	      $(MAKE) --no-print-directory GRADE=$$grade final > $(SIGNOFF_LOGS)/layout_$$grade.log 2>&1 || continue; \
 	      signoff run signoff/$(TOP)_$$grade.toml --only $(RECORD_GROUPS) --record \
 	          --out build/signoff/record_$$grade > $(SIGNOFF_LOGS)/record_$$grade.log 2>&1 || continue; \
 	      touch $(SIGNOFF_LOGS)/recorded_$$grade; \
-	  done ) & grades=$$!; \
+	  done ) & records=$$!; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own > $(SIGNOFF_LOGS)/check_own_base.log 2>&1 & own_base=$$!; \
 	own_others=""; \
 	for revision in $(REVISIONS); do \
-	    while [ ! -e $(SIGNOFF_LOGS)/recorded_$$revision ] && kill -0 $$revisions 2>/dev/null; do sleep 20; done; \
+	    while [ ! -e $(SIGNOFF_LOGS)/recorded_$$revision ] && kill -0 $$records 2>/dev/null; do sleep 20; done; \
 	    grep -h '^eco_cones\|^eco_layout: \(added\|removed\|moved\|resized\|reused\|new\|after\)\|Verdict\|supply' \
 	        $(SIGNOFF_LOGS)/layout_$$revision.log; \
 	    tail -n 3 $(SIGNOFF_LOGS)/record_$$revision.log; \
@@ -370,7 +371,7 @@ signoff:
 	    fi; \
 	done; \
 	for grade in $(GRADES); do \
-	    while [ ! -e $(SIGNOFF_LOGS)/recorded_$$grade ] && kill -0 $$grades 2>/dev/null; do sleep 20; done; \
+	    while [ ! -e $(SIGNOFF_LOGS)/recorded_$$grade ] && kill -0 $$records 2>/dev/null; do sleep 20; done; \
 	    grep -h '^worst slack\|^tns\|GRT-9038\|violations are left' $(SIGNOFF_LOGS)/layout_$$grade.log | tail -n 6; \
 	    tail -n 3 $(SIGNOFF_LOGS)/record_$$grade.log; \
 	    if [ -e $(SIGNOFF_LOGS)/recorded_$$grade ]; then \
@@ -381,8 +382,7 @@ signoff:
 	        echo "$$grade: layout or record run failed, see $(SIGNOFF_LOGS)"; status=1; \
 	    fi; \
 	done; \
-	wait $$revisions || status=1; \
-	wait $$grades || status=1; \
+	wait $$records || status=1; \
 	for job in $$own_base $$own_others; do wait $$job || status=1; done; \
 	for name in base $(REVISIONS) $(GRADES); do \
 	    echo "own checks, $$name:"; grep -hE '^[a-z_]+ .*(pass|FAIL)$$|not applicable' $(SIGNOFF_LOGS)/check_own_$$name.log; \
