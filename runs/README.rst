@@ -37,6 +37,7 @@ r15     ``r15_release_1_2``       GDS     +69.3   0     +12.6   1         0     
 r16     ``r16_g1000_start``       GDS     +23.0   0     +10.0   2         n/r   8,763
 r17     ``r17_g1000_mesh``        GDS     +26.2   0     +10.4   1         n/r   n/r
 r18     ``r18_g1000_signoff``     GDS     +26.2   0     +10.4   1         0     8,768
+r19     ``r19_release_1_3``       GDS     +69.3   0     +12.6   1         0     8,719
 ======  ========================  ======  ======  ====  ======  ========  ====  =====
 
 The mark n/r stands for a figure that the run did not record. Run r02 was
@@ -55,7 +56,9 @@ Runs r16 and r17 are the 1000 MHz grade, ``djembe_ptw_g1000``, timed against
 its own constraints. The row of r16 is the grade's first layout, and its
 record also holds the starting report on the base layout of run r15. Run
 r17 widened the M8 straps for the static drop, and run r18 is the grade's
-first whole sign-off, on the layout of r17.
+first whole sign-off, on the layout of r17. Run r19, from a clean checkout
+of commit bc47b29, is release 1.3 of all four configurations, and its row
+gives the base.
 
 The sign-off figures of the last run are also kept in ``signoff.csv`` when a
 whole run is recorded.

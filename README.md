@@ -26,14 +26,13 @@ the SoC bin with DDR5-8000 (specification, section 16).
 
 The table gives each target of the specification against its measured figure
 for the three revisions of the 900 MHz grade and for the 1000 MHz grade. The
-figures of the 900 MHz grade come from the release run `r15_release_1_2`,
-which built all three revisions from a clean checkout of commit 735fb11, and
-those of the 1000 MHz grade from its whole sign-off run `r18_g1000_signoff`.
-Each is read from the sign-off command's report unless the table names one of
-the project's own checks. The layouts are those of runs `r07_rail_straps`
-(base), `r13_eco1_splices` (`eco1`), `r09_eco2` and `r17_g1000_mesh`
-(`g1000`). The base and `eco2` layouts have the DEF checksums of runs r11 and
-r12. Where the grade's target differs, the limit column gives both.
+figures come from the release run `r19_release_1_3`, which built all four
+from a clean checkout of commit bc47b29. Each is read from the sign-off
+command's report unless the table names one of the project's own checks. The
+layouts are those of runs `r07_rail_straps` (base), `r13_eco1_splices`
+(`eco1`), `r09_eco2` and `r17_g1000_mesh` (`g1000`), each with the DEF
+checksum of its build in release 1.2 or run r18. Where the grade's target
+differs, the limit column gives both.
 
 | Target | Limit (900 / 1000 MHz) | Base | eco1 | eco2 | g1000 | Source |
 |---|---|---|---|---|---|---|
@@ -60,40 +59,51 @@ typical-only views derated by 10%.
 
 ## Status
 
-Release 1.2 is commit 735fb11. Its `make signoff` from a clean checkout (run
-r15) gave SIGNOFF PASS with `--release` on the base, `eco1` and `eco2`, every
-own check passed on each layout, and the hand-off views of all three were
-built and read back. Nothing stands in `signoff/pending`. Against release 1.1
-(commit 820bf6d) it changes `eco1` only:
+Release 1.3 is commit bc47b29. Its `make signoff` from a clean checkout (run
+r19) gave SIGNOFF PASS with `--release` on the base, `eco1`, `eco2` and the
+1000 MHz grade `djembe_ptw_g1000`, every own check passed on each layout, and
+the hand-off views of all four were built and read back. The final DEFs of
+the base, `eco1` and `eco2` have the checksums of run r15, and the grade's
+that of run r18. Nothing stands in `tb/pending` or `signoff/pending`. Against
+release 1.2 (commit 735fb11) it changes the following.
 
-- `eco1` takes the fixes of review findings E1-1 (no region attach to a
-  finished walk), E1-2 (no region attach while the lower half of the replay
-  queue is full) and E1-3 (a guest leaf does not count as past level 2), and
-  its bench the three directed tests and `region_exact_window`.
-- The revision edit is derived from the change: `eco/eco1.splice` names the
-  kept nets that carry it, and the edit script splices their new function
-  at the base nets that carry the old one (`eco/README.rst`, section 3). The
-  edit of `eco1` adds 62 cells (3 of them registers) and resizes 30, where
-  release 1.1 added 293 and resized 391. `eco2` goes through the same script
-  and its edit is byte for byte that of release 1.1.
-- The proof of a revision pairs registers across the form suffix that
-  synthesis adds to their names.
-
-Later commits change only documents, run records and report targets.
+- The 1000 MHz grade (runs r16 to r18, specification section 16). It is
+  synthesized for 1.000 ns from the same RTL and takes the 900 MHz core, so
+  its starting utilization is 46.01%. Its M8 supply straps are 2.0 um wide
+  for 1.2 um, because the SRAM power of the grade took the VSS drop at the
+  west TLB way to 2.05% on the 900 MHz grid. The bump feed points, pins,
+  spare groups, scan and clock gating are those of the 900 MHz grade. The
+  port budgets and periods of both grades are in `constraints/grade_900.sdc`
+  and `constraints/grade_1000.sdc`, and the 900 MHz modes moved to
+  `signoff/djembe_ptw.modes.toml`, with the 900 MHz layouts unchanged.
+- A design review of the `eco1` form that shipped in 1.2 worked six cases
+  and found no fault in the RTL. Its findings E1-12 to E1-14 corrected the
+  fault order that the specification, the interface and the integration
+  notes gave while `fe_rsp_ready` is low, and the `eco1` bench took the test
+  `region_fault_held` for it. The RTL of `eco1` and its edit are unchanged.
+- The large-leaf check of `region_level2` gained a second form, timed by the
+  second walk's first read (`doc/test_plan.rst`, section 6.3).
+- `tools/README.rst` records that the equivalence checker gives no classes
+  of equal inner nets, so ABC's SAT sweep stays in the revision edit.
 
 Known limitations of the release: the attach rule of `eco1` awaits the lead
 customer's approval (`doc/integration.rst`, section 10), and review finding
-E1-7 (medium) is open.
-Requests that attached by region before the slot's walk faulted still wait
-for `evt_ready` while the event port is held, and its fix changes the fault
-order that awaits the lead customer's approval (`doc/design_review.rst`,
-`doc/integration.rst`, section 10). The large-leaf check of `region_level2`
-fails with two seeds that sign-off does not run, because it times the
-second walk by a read that depends on the host walk cache
-(`doc/test_plan.rst`, section 6.3). One mutant of the sign-off draw
-survives in all three, since it changes only a same-cycle context read that
-the interface leaves free (`doc/test_plan.rst`, section 5). Timing through
-the SRAMs rests on typical-only views with a 10% derate.
+E1-7 (medium) is open. Requests that attached by region before the slot's
+walk faulted still wait for `evt_ready` while the event port is held, and
+its fix changes the fault order that awaits that approval
+(`doc/design_review.rst`). Finding E1-12 is accepted with its measured
+slack: the flags of `eco1` sit at the end of the merge path, whose worst
+path is the revision's worst at +44.0 ps. The first form of the large-leaf
+check fails with seeds 2, 3, 6, 7 and 9 of the run
+`+test=fill_race,region_merge`, which sign-off runs with seed 4 only,
+because it times the second walk by a read that depends on the host walk
+cache. The held cases of `region_fault_order` cannot see a region waiter
+released only a few cycles early (`doc/test_plan.rst`, section 6.3). One
+mutant of the sign-off draw survives in all four, since it changes only a
+same-cycle context read that the interface leaves free
+(`doc/test_plan.rst`, section 5). Timing and power through the SRAMs rest
+on typical-only views and the specification's macro power, and the DRC
+deck runs on 94 of the die's 468 windows.
 
 ## Building and testing
 
