@@ -86,6 +86,8 @@ release 1.2 (commit 735fb11) it changes the following.
 - `tools/README.rst` records that the equivalence checker gives no classes
   of equal inner nets, so ABC's SAT sweep stays in the revision edit.
 
+Later commits change only documents and run records.
+
 Known limitations of the release: the attach rule of `eco1` awaits the lead
 customer's approval (`doc/integration.rst`, section 10), and review finding
 E1-7 (medium) is open. Requests that attached by region before the slot's
