@@ -22,7 +22,7 @@ set bump_origin(VDD) {12.5 12.5}
 set bump_origin(VSS) {37.5 37.5}
 set along       {-6.0 0.0 6.0}
 
-set out_file [file join $build_dir $design_top.bumps.toml]
+set out_file [file join $build_dir [expr {$grade eq "" ? $design_top : "${design_top}_$grade"}].bumps.toml]
 set out [open $out_file w]
 puts $out "# [string repeat - 76]"
 puts $out "# [file tail $out_file] : bump feed points on the M9 supply straps"

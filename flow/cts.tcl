@@ -145,6 +145,35 @@ proc root_port {net} {
 # have over 200 ps of setup slack, so the earlier edge trades slack that
 # is spare for hold buffers. A macro's clock pin and its wire load a net as
 # much as a dozen registers, so each macro takes a net of its own.
+#
+# Where the clock-path transition limit is carried, a macro's 25 fF pin
+# gets a buffer of its own beside it instead, so that the pin meets the
+# limit at the slow corner and the net above keeps the builder's slew.
+set macro_driver [grade_setting macro_clock_driver {}]
+
+proc drive_macro_clock {inst parent master_name} {
+    set block  [$inst getBlock]
+    set master [[ord::get_db] findMaster $master_name]
+    set name   [string map {. _ / _} [$inst getName]]
+    set buffer [odb::dbInst_create $block $master macro_clock_buffer_$name]
+    set net    [odb::dbNet_create $block macro_clock_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm clk] connect $net
+
+    # Beside the clock pin, outside the pin face
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set x [expr {[$box xMax] + 200}]
+    } else {
+        set x [expr {[$box xMin] - [$master getWidth] - 200}]
+    }
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+}
+
 set used_leaves {}
 foreach entry $macro_clocks {
     lassign $entry inst old_net_name
@@ -169,7 +198,11 @@ foreach entry $macro_clocks {
         error "cts: no $want leaf for [$inst getName]"
     }
     set parent [[[[clock_driver $best] getInst] findITerm A] getNet]
-    [$inst findITerm clk] connect $parent
+    if {$macro_driver eq ""} {
+        [$inst findITerm clk] connect $parent
+    } else {
+        drive_macro_clock $inst $parent $macro_driver
+    }
     lappend used_leaves [$best getName] [$parent getName]
     puts [format "cts: %s on %s, above %s, %.1f um from the leaf driver" [$inst getName] [$parent getName] \
         [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]

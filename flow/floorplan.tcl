@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 # macros, in whole sites and rows. Eight rows lie between core and die on
 # every side, so that the core corner is on both the row grid and the M4
 # track grid, and the macros' M4 pins land on tracks.
-set utilization  0.46
+set utilization  [grade_setting start_utilization 0.46]
 set aspect       1.5
 foreach lib [[ord::get_db] getLibs] {
     if {[$lib findSite $site_name] ne "NULL"} {
@@ -114,7 +114,8 @@ set pair_channel       16.0
 set back_halo          1.0
 set top_halo           1.0
 set joint              [expr {2 * $back_halo}]
-set buffer_channel_min 12.0
+set buffer_channel_min 12.3
+set row_piece_min      11.0
 
 proc macro_width {inst} {
     set master [$inst getMaster]
@@ -163,7 +164,16 @@ set buffer_channel [expr {$core_width - $row_width}]
 set buffer_in_row  [expr {$buffer_channel >= $buffer_channel_min}]
 puts [format "floorplan: macro row %.3f um of %.3f um, line buffer channel %.3f um" \
     $row_width $core_width $buffer_channel]
-if {!$buffer_in_row} {
+
+# A derivative whose row cannot hold the line buffer places it mirrored in
+# the band's south-east corner, one halo above the row, with its pins
+# facing a channel against the east edge.
+set buffer_place [grade_setting line_buffer_place row]
+if {$buffer_place eq "band_east"} {
+    set buffer_in_row 0
+    set buffer_channel [grade_setting line_buffer_channel $buffer_channel_min]
+    puts [format "floorplan: the line buffer stands in the band's south-east corner, channel %.3f um" $buffer_channel]
+} elseif {!$buffer_in_row} {
     puts "floorplan: the line buffer moves to the north-east corner of the band"
 }
 
@@ -172,7 +182,18 @@ if {!$buffer_in_row} {
 # east edge, and in the corner it stands unmirrored, its pins facing west.
 set index 0
 foreach inst $row_insts x $row_x {
-    if {$index == 8 && !$buffer_in_row} {
+    if {$index == 8 && $buffer_place eq "band_east"} {
+        set x      [expr {$core_left + [snap_down [expr {$core_right - $buffer_channel - [macro_width $inst] - $core_left}] $grid_step]}]
+        set y      [expr {$margin + [snap_up [expr {[macro_height [lindex $row_insts 7]] + $top_halo}] 0.048]}]
+        set orient MY
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+        $inst setPlacementStatus FIRM
+        set_macro_halo -macro_name [$inst getName] -halo [list 0 $top_halo $back_halo $top_halo]
+        puts [format "floorplan: line buffer at (%.3f, %.3f), channel %.3f um" $x $y \
+            [expr {$core_right - $x - [macro_width $inst]}]]
+        incr index
+        continue
+    } elseif {$index == 8 && !$buffer_in_row} {
         set x      [expr {$core_left + [snap_down [expr {$core_right - [macro_width $inst] - $core_left}] $grid_step]}]
         set y      [expr {$margin + [snap_down [expr {$core_top - [macro_height $inst] - $margin}] 0.048]}]
         set orient R0
@@ -195,7 +216,7 @@ foreach inst $row_insts x $row_x {
 # Rows stop one site short of the pin faces, which keeps the rails off the
 # macros' obstructions, and one halo above the macros. Row pieces in the
 # joints and at the west edge are narrower than a channel and are dropped.
-cut_rows -halo_width_x $site_width -halo_width_y $top_halo -row_min_width [expr {$buffer_channel_min - 1.0}]
+cut_rows -halo_width_x $site_width -halo_width_y $top_halo -row_min_width $row_piece_min
 
 # Back halos
 # The row cutter takes one halo for both sides, so the back halos that
@@ -250,6 +271,6 @@ tapcell \
     -distance       20 \
     -halo_width_x   0 \
     -halo_width_y   0 \
-    -row_min_width  [expr {$buffer_channel_min - 1.0}]
+    -row_min_width  $row_piece_min
 
 save_stage 2_1_floorplan

@@ -34,6 +34,21 @@ proc span {edge from to} {
     format "%s:%.3f-%.3f" $edge $from $to
 }
 
+# ----------------------------------------------------------------------------
+# Base pin order
+# ----------------------------------------------------------------------------
+
+# A derivative in a smaller outline keeps the base's pin order on every
+# edge, so that the SoC's wiring to the block keeps its topology. Each pin
+# takes its base position mapped along its edge, on the nearest free track
+# of its layer that keeps the order and two tracks to the pin before it.
+set order_source [grade_setting pin_order_source {}]
+if {$order_source ne ""} {
+    source [file join [file dirname [info script]] pins_ordered.tcl]
+    save_stage 2_2_pins
+    exit
+}
+
 # Core clock at the centre of the north edge
 place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] $die_height] -force_to_die_boundary
 

@@ -19,7 +19,7 @@ buffer_ports -inputs -outputs
 # Cells take a quarter of the free core area, so they are spread to a
 # local density well under full rows, which leaves the router room around
 # the channel mouths.
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density [grade_setting place_density 0.60] -pad_left 1 -pad_right 1
 
 estimate_parasitics -placement
 report_design_area
