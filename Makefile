@@ -6,11 +6,12 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 TOP        := djembe_ptw
 
-# Speed grades
-# The 900 MHz grade and its revisions build in build/. Another grade, named
-# by GRADE (make GRADE=g1000 ...), builds the base revision's function in a
-# folder of its own, from its own design description, mode constraints,
-# flow settings and sign-off configuration.
+# Speed grades and derivatives
+# The 900 MHz grade and its revisions build in build/. Another grade or a
+# derivative, named by GRADE (make GRADE=g1000 ..., make GRADE=compact ...),
+# builds the base revision's function in a folder of its own, from its own
+# design description, mode constraints, flow settings and sign-off
+# configuration. A derivative lays out the base's synthesized netlist.
 GRADE      ?=
 ifeq ($(GRADE),)
 BUILD      := build
@@ -24,12 +25,15 @@ NAME       := $(TOP)_$(GRADE)
 REVISIONS  :=
 endif
 GRADES          := g1000
+DERIVATIVES     := compact
+VARIANTS        := $(GRADES) $(DERIVATIVES)
+DERIVATIVE      := $(filter $(GRADE),$(DERIVATIVES))
 MODE_SUFFIX     := $(if $(GRADE),_$(GRADE))
 FUNC_SDC        := constraints/func$(MODE_SUFFIX).sdc
 GRADE_SETTINGS  := $(wildcard flow/settings$(MODE_SUFFIX).tcl)
 CONFIG     := signoff/$(NAME).toml
 
-SYNTH_DIR  := $(BUILD)/synth
+SYNTH_DIR  := $(if $(DERIVATIVE),build/synth,$(BUILD)/synth)
 UNITS_DIR  := $(BUILD)/synth_units
 FLOW_DIR   := $(BUILD)/flow
 CHECK_DIR  := $(BUILD)/check
@@ -58,7 +62,8 @@ digest = $(shell cat $(1) 2>/dev/null | sha256sum | cut -c1-16)
 chain  = $(shell (echo $(1); cat $(2)) | sha256sum | cut -c1-16)
 
 SYNTH_HASH     := $(call digest,$(RTL_FILES) $(SDC_FILES) flow/kit.tcl tools/synth.tcl tools/tools.mk)
-FLOORPLAN_HASH := $(call chain,$(SYNTH_HASH),flow/common.tcl $(GRADE_SETTINGS) flow/floorplan.tcl flow/pins.tcl flow/grid.tcl flow/scan_swap.tcl flow/bumps.tcl)
+PIN_ORDER_DEF  := $(if $(DERIVATIVE),build/flow/2_2_pins.def)
+FLOORPLAN_HASH := $(call chain,$(SYNTH_HASH),flow/common.tcl $(GRADE_SETTINGS) flow/floorplan.tcl flow/pins.tcl flow/pins_ordered.tcl flow/grid.tcl flow/scan_swap.tcl flow/bumps.tcl $(PIN_ORDER_DEF))
 PLACE_HASH     := $(call chain,$(FLOORPLAN_HASH),flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_detail.tcl flow/report_place.tcl)
 EQUIV_HASH   := $(call chain,$(PLACE_HASH),tools/eq_netlist.tcl)
 CTS_HASH       := $(call chain,$(PLACE_HASH),flow/cts.tcl flow/scan_order.tcl flow/cts_repair.tcl)
@@ -87,11 +92,16 @@ all: final
 
 synth: $(SYNTH_STAMP)
 
+ifeq ($(DERIVATIVE),)
 $(SYNTH_STAMP):
 	mkdir -p $(SYNTH_DIR)
 	rm -f $(SYNTH_DIR)/done.*
 	$(call run_synthesis,$(SYNTH_DIR),0)
 	touch $@
+else
+$(SYNTH_STAMP):
+	$(MAKE) --no-print-directory GRADE= synth
+endif
 
 # Cell count by unit, from a build that keeps the hierarchy
 units: $(UNITS_STAMP)
@@ -110,6 +120,7 @@ $(UNITS_STAMP):
 floorplan: $(FLOORPLAN_STAMP)
 
 $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
+	$(if $(DERIVATIVE),$(MAKE) --no-print-directory GRADE= floorplan)
 	mkdir -p $(LOG_DIR)
 	rm -f $(FLOW_DIR)/floorplan.* $(FLOW_DIR)/place.* $(FLOW_DIR)/equivalence.* $(FLOW_DIR)/cts.* $(FLOW_DIR)/route.* $(FLOW_DIR)/final.*
 	$(call run_layout,flow/floorplan.tcl,$(LOG_DIR)/2_1_floorplan.log)
@@ -120,9 +131,10 @@ $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
 	touch $@
 
 # The bump feed points follow the outline: copy them into the sign-off
-# configuration after the outline changes.
+# configuration after the outline changes. A grade in the base's outline
+# keeps the base's.
 bumps: $(FLOORPLAN_STAMP)
-	cp $(FLOW_DIR)/$(TOP).bumps.toml signoff/$(TOP).bumps.toml
+	cp $(FLOW_DIR)/$(NAME).bumps.toml signoff/$(NAME).bumps.toml
 
 # ----------------------------------------------------------------------------
 # Placement, scan chains and placed timing
@@ -180,17 +192,19 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 # Checks
 # ----------------------------------------------------------------------------
 
-FLOORPLAN_CHECK = CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/2_1_floorplan.def CHECK_PLACED_DEF=$(1) \
+FLOORPLAN_CHECK = CHECK_GRADE=$(GRADE) CHECK_PIN_ORDER_DEF=$(if $(DERIVATIVE),build/flow/2_2_pins.def) \
+                  CHECK_FLOORPLAN_DEF=$(FLOW_DIR)/2_1_floorplan.def CHECK_PLACED_DEF=$(1) \
                   openroad -no_init -exit checks/floorplan_check.tcl
 
 check-floorplan: | $(PLACE_STAMP)
 	$(call FLOORPLAN_CHECK,$(PLACED_DEF))
 
 # The check must reject a placed design with a macro turned, its halo
-# filled and a pin on the south edge.
+# filled and a pin on the south edge, and a derivative's with the line
+# buffer facing west, its read channel narrowed and two west pins swapped.
 check-floorplan-fails: | $(PLACE_STAMP)
 	mkdir -p $(CHECK_DIR)
-	sed -f tests/cases/bad_floorplan.sed $(PLACED_DEF) > $(CHECK_DIR)/bad_floorplan.def
+	sed -f tests/cases/bad_floorplan$(if $(DERIVATIVE),_$(DERIVATIVE)).sed $(PLACED_DEF) > $(CHECK_DIR)/bad_floorplan.def
 	if $(call FLOORPLAN_CHECK,$(CHECK_DIR)/bad_floorplan.def) > $(CHECK_DIR)/bad_floorplan.log 2>&1; then \
 	    echo "floorplan check passed a bad floorplan"; exit 1; \
 	else \
@@ -253,7 +267,7 @@ check-vt: | $(FINAL_STAMP)
 
 check-utilization: | $(PLACE_STAMP)
 	mkdir -p $(OWN_RUN_DIR)
-	CHECK_FLOORPLAN_DEF=$(UTIL_FLOORPLAN_DEF) CHECK_PLACED_DEF=$(UTIL_PLACED_DEF) CHECK_NETLIST=$(UTIL_NETLIST) \
+	CHECK_GRADE=$(GRADE) CHECK_FLOORPLAN_DEF=$(UTIL_FLOORPLAN_DEF) CHECK_PLACED_DEF=$(UTIL_PLACED_DEF) CHECK_NETLIST=$(UTIL_NETLIST) \
 	    openroad -no_init -exit checks/utilization.tcl > $(OWN_RUN_DIR)/utilization.log 2>&1; \
 	    $(call show_log,$(OWN_RUN_DIR)/utilization.log)
 
@@ -348,7 +362,7 @@ signoff:
 	          --out build/signoff/record_$$revision > $(SIGNOFF_LOGS)/record_$$revision.log 2>&1 || continue; \
 	      touch $(SIGNOFF_LOGS)/recorded_$$revision; \
 	  done; \
-	  for grade in $(GRADES); do \
+	  for grade in $(VARIANTS); do \
 	      $(MAKE) --no-print-directory GRADE=$$grade final > $(SIGNOFF_LOGS)/layout_$$grade.log 2>&1 || continue; \
 	      signoff run signoff/$(TOP)_$$grade.toml --only $(RECORD_GROUPS) --record \
 	          --out build/signoff/record_$$grade > $(SIGNOFF_LOGS)/record_$$grade.log 2>&1 || continue; \
@@ -370,7 +384,7 @@ signoff:
 	        echo "$$revision: layout or record run failed, see $(SIGNOFF_LOGS)"; status=1; \
 	    fi; \
 	done; \
-	for grade in $(GRADES); do \
+	for grade in $(VARIANTS); do \
 	    while [ ! -e $(SIGNOFF_LOGS)/recorded_$$grade ] && kill -0 $$records 2>/dev/null; do sleep 20; done; \
 	    grep -h '^worst slack\|^tns\|GRT-9038\|violations are left' $(SIGNOFF_LOGS)/layout_$$grade.log | tail -n 6; \
 	    tail -n 3 $(SIGNOFF_LOGS)/record_$$grade.log; \
@@ -384,11 +398,11 @@ signoff:
 	done; \
 	wait $$records || status=1; \
 	for job in $$own_base $$own_others; do wait $$job || status=1; done; \
-	for name in base $(REVISIONS) $(GRADES); do \
+	for name in base $(REVISIONS) $(VARIANTS); do \
 	    echo "own checks, $$name:"; grep -hE '^[a-z_]+ .*(pass|FAIL)$$|not applicable' $(SIGNOFF_LOGS)/check_own_$$name.log; \
 	done; \
 	$(MAKE) --no-print-directory handoff || status=1; \
-	for grade in $(GRADES); do $(MAKE) --no-print-directory GRADE=$$grade handoff || status=1; done; \
+	for grade in $(VARIANTS); do $(MAKE) --no-print-directory GRADE=$$grade handoff || status=1; done; \
 	exit $$status
 
 # Own checks on a revision's layout, in a folder of their own
@@ -418,7 +432,7 @@ define grade_targets
 $(1)-%:
 	$$(MAKE) --no-print-directory GRADE=$(1) $$*
 endef
-$(foreach grade,$(GRADES),$(eval $(call grade_targets,$(grade))))
+$(foreach grade,$(VARIANTS),$(eval $(call grade_targets,$(grade))))
 
 # ----------------------------------------------------------------------------
 # Revisions after netlist freeze
@@ -450,7 +464,7 @@ SIGNOFF_DIR ?= build/signoff/$(NAME)
 REPORT_DB   ?= $(FLOW_DIR)/6_final.odb
 REPORT_OUT  ?= $(FLOW_DIR)/reports
 
-.PHONY: worst-paths path-pairs path-classes hold-buffers layout-maps
+.PHONY: worst-paths path-pairs path-classes hold-buffers layout-maps trial-route
 
 worst-paths:
 	mkdir -p $(REPORT_OUT)
@@ -499,6 +513,17 @@ layout-maps:
 	python3 flow/layout_maps.py --def $(FLOW_DIR)/6_final.def --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
 	    --tile 5.4 --drop $(REPORT_OUT)/drop_vdd.png --voltage $(SIGNOFF_DIR)/ir/VDD.voltage.csv
 
+# Trial global route of the placement, before the tree: overflow by layer
+# and a congestion map. The router's heat map is filled only in a session
+# with the viewer, which draws off screen here.
+trial-route: | $(PLACE_STAMP)
+	mkdir -p $(REPORT_OUT)
+	QT_QPA_PLATFORM=offscreen TRIAL_DEF=$(PLACED_DEF) TRIAL_REPORT=$(REPORT_OUT)/trial_congestion.rpt \
+	    TRIAL_CSV=$(REPORT_OUT)/trial_congestion.csv openroad -gui -no_init -exit flow/trial_route.tcl > $(REPORT_OUT)/trial_route.log 2>&1
+	grep -A12 'Final congestion report' $(REPORT_OUT)/trial_route.log
+	python3 flow/layout_maps.py --def $(PLACED_DEF) --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) --tile 2.16 \
+	    --congestion $(REPORT_OUT)/trial_congestion.png --usage $(REPORT_OUT)/trial_congestion.csv
+
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
@@ -515,7 +540,7 @@ picture: | $(PLACE_STAMP)
 # Every step runs, and the last line counts the steps that passed and
 # failed in this run.
 CI_STEPS := function $(addprefix function-,$(REVISIONS)) check-floorplan check-floorplan-fails early equivalence \
-            $(foreach grade,$(GRADES),$(addprefix $(grade)-,check-floorplan early equivalence))
+            $(foreach grade,$(VARIANTS),$(addprefix $(grade)-,check-floorplan early equivalence))
 
 ci:
 	passed=0; failed=0; names=""; \

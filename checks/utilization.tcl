@@ -5,7 +5,8 @@
 # Utilization is the area of the standard cells and the macros over the
 # core, the bounding box of the rows. Tap, fill and decap cells are left
 # out. The starting figure is taken from the floorplan, which holds the
-# synthesized netlist, and must lie within one point of 46%.
+# synthesized netlist, and must lie within one point of the configuration's
+# target: 46% for the base and any grade whose settings name none.
 
 source [file join [file dirname [info script]] .. flow kit.tcl]
 
@@ -19,8 +20,21 @@ proc setting {name default} {
 set floorplan_def [setting CHECK_FLOORPLAN_DEF build/flow/2_1_floorplan.def]
 set placed_def    [setting CHECK_PLACED_DEF    build/flow/3_3_place.def]
 set netlist_path  [setting CHECK_NETLIST       build/synth/djembe_ptw.v]
-set target_pct    46.0
 set tolerance_pct 1.0
+
+# Target from the settings of the grade or derivative named by CHECK_GRADE
+set grade         [setting CHECK_GRADE ""]
+set settings_file [file join [file dirname [info script]] .. flow settings_$grade.tcl]
+if {$grade ne "" && [file exists $settings_file]} {
+    source $settings_file
+}
+if {[info exists grade_settings(start_utilization)]} {
+    set target_pct    [expr {100.0 * $grade_settings(start_utilization)}]
+    set target_source "flow/settings_$grade.tcl"
+} else {
+    set target_pct    46.0
+    set target_source "the base's default"
+}
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -90,6 +104,6 @@ puts [format "placed               %.1f um2  %.2f%%  %s" $placed_area    [percen
 
 set start_pct [percent $floorplan_area]
 set failed [expr {abs($start_pct - $target_pct) > $tolerance_pct}]
-puts [format "start_utilization_pct %.2f target %.1f +- %.1f %s" $start_pct $target_pct $tolerance_pct \
-    [expr {$failed ? "FAIL" : "pass"}]]
+puts [format "start_utilization_pct %.2f target %.1f +- %.1f from %s %s" $start_pct $target_pct $tolerance_pct \
+    $target_source [expr {$failed ? "FAIL" : "pass"}]]
 exit $failed

@@ -220,6 +220,50 @@ def drop_picture(args, die):
           % (1000 * top[0], 100 * top[0] / args.supply, args.supply, top[1], top[2], 1000 * limit))
 
 
+def congestion_picture(args, die, components, sizes):
+    tile = args.tile
+    columns = int((die[2] - die[0]) / tile) + 1
+    rows = int((die[3] - die[1]) / tile) + 1
+    worst = [[0.0] * columns for _ in range(rows)]
+    cells = 0
+    with open(args.usage) as usage_file:
+        for record in csv.reader(usage_file):
+            if not record or record[0].startswith("x0"):
+                continue
+            x0, y0, x1, y1, value = (float(field) for field in record[:5])
+            row = min(rows - 1, int((y0 + y1) / 2 / tile))
+            column = min(columns - 1, int((x0 + x1) / 2 / tile))
+            worst[row][column] = max(worst[row][column], value)
+            cells += 1
+    if cells == 0:
+        raise SystemExit("layout_maps: no routing cells in " + args.usage)
+    scale = args.width / (die[2] - die[0])
+    height = int((die[3] - die[1]) * scale) + 1
+    canvas = Canvas(args.width, height, (15, 15, 20))
+    for row in range(rows):
+        for column in range(columns):
+            canvas.fill(column * tile * scale, row * tile * scale,
+                        (column + 1) * tile * scale - 1, (row + 1) * tile * scale - 1,
+                        heat(worst[row][column] / 100.0))
+    # Macros in grey, since their own blockages fill the lower layers
+    blocked = [[False] * columns for _ in range(rows)]
+    for name, master, x, y, orient in components:
+        if cell_class(name, master) == "macro" and master in sizes:
+            w, h = sizes[master]
+            canvas.fill((x - die[0]) * scale, (y - die[1]) * scale,
+                        (x + w - die[0]) * scale, (y + h - die[1]) * scale, COLOURS["macro"])
+            for row in range(int(y / tile) + 1, min(rows, int((y + h) / tile))):
+                for column in range(int(x / tile) + 1, min(columns, int((x + w) / tile))):
+                    blocked[row][column] = True
+    canvas.save(args.congestion)
+    open_tiles = [worst[row][column] for row in range(rows) for column in range(columns) if not blocked[row][column]]
+    peak = max(open_tiles)
+    print("congestion: %d routing cells, tile %.1f um, outside the macros highest tile %.0f %% of capacity, "
+          "%d tiles over 90 %%, %d over 100 %%"
+          % (cells, tile, peak, sum(1 for value in open_tiles if value > 90.0),
+             sum(1 for value in open_tiles if value > 100.0)))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Placement, density and drop pictures")
     parser.add_argument("--def", dest="def_path", required=True)
@@ -235,6 +279,8 @@ def main():
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--ground", action="store_true")
     parser.add_argument("--limit-pct", type=float, default=2.0)
+    parser.add_argument("--congestion")
+    parser.add_argument("--usage", help="routing usage by routing cell, in percent of capacity (CSV)")
     args = parser.parse_args()
 
     die, components = read_def(args.def_path)
@@ -249,6 +295,10 @@ def main():
         if not args.voltage:
             raise SystemExit("layout_maps: --drop needs --voltage")
         drop_picture(args, die)
+    if args.congestion:
+        if not args.usage:
+            raise SystemExit("layout_maps: --congestion needs --usage")
+        congestion_picture(args, die, components, sizes)
 
 
 if __name__ == "__main__":
