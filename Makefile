@@ -82,7 +82,7 @@ FINAL_STAMP     := $(FLOW_DIR)/final.$(FINAL_HASH)
 PLACED_DEF      := $(FLOW_DIR)/3_3_place.def
 LOG_DIR         := $(FLOW_DIR)/logs
 
-.PHONY: all synth units floorplan place cts route final check-floorplan check-floorplan-fails early equivalence picture bumps ci clean signoff function $(addprefix function-,$(REVISIONS))
+.PHONY: all synth units floorplan floorplan-drop place cts route final check-floorplan check-floorplan-fails early equivalence picture bumps ci clean signoff function $(addprefix function-,$(REVISIONS))
 
 all: final
 
@@ -129,6 +129,12 @@ $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
 	$(call run_layout,flow/bumps.tcl,$(LOG_DIR)/2_3_bumps.log)
 	$(call run_layout,flow/scan_swap.tcl,$(LOG_DIR)/2_4_scan_swap.log)
 	touch $@
+
+# Static drop per rail estimated on the floorplan, before placement, from
+# the bump feed points and the standard-cell power spread over the rows
+floorplan-drop: $(FLOORPLAN_STAMP)
+	$(call run_layout,flow/report_floorplan_drop.tcl,$(LOG_DIR)/2_5_floorplan_drop.log)
+	cat $(FLOW_DIR)/reports/floorplan_drop.txt
 
 # The bump feed points follow the outline: copy them into the sign-off
 # configuration after the outline changes. A grade in the base's outline
@@ -513,16 +519,18 @@ layout-maps:
 	python3 flow/layout_maps.py --def $(FLOW_DIR)/6_final.def --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
 	    --tile 5.4 --drop $(REPORT_OUT)/drop_vdd.png --voltage $(SIGNOFF_DIR)/ir/VDD.voltage.csv
 
-# Trial global route of the placement, before the tree: overflow by layer
-# and a congestion map. The router's heat map is filled only in a session
-# with the viewer, which draws off screen here.
+# Trial global route of a stage, the placement unless TRIAL_STAGE names
+# another: overflow by layer and a congestion map. The router's heat map is
+# filled only in a session with the viewer, which draws off screen here.
+TRIAL_STAGE ?= 3_3_place
+
 trial-route: | $(PLACE_STAMP)
 	mkdir -p $(REPORT_OUT)
-	QT_QPA_PLATFORM=offscreen TRIAL_DEF=$(PLACED_DEF) TRIAL_REPORT=$(REPORT_OUT)/trial_congestion.rpt \
-	    TRIAL_CSV=$(REPORT_OUT)/trial_congestion.csv openroad -gui -no_init -exit flow/trial_route.tcl > $(REPORT_OUT)/trial_route.log 2>&1
-	grep -A12 'Final congestion report' $(REPORT_OUT)/trial_route.log
-	python3 flow/layout_maps.py --def $(PLACED_DEF) --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) --tile 2.16 \
-	    --congestion $(REPORT_OUT)/trial_congestion.png --usage $(REPORT_OUT)/trial_congestion.csv
+	QT_QPA_PLATFORM=offscreen TRIAL_DEF=$(FLOW_DIR)/$(TRIAL_STAGE).def TRIAL_REPORT=$(REPORT_OUT)/trial_$(TRIAL_STAGE).rpt \
+	    TRIAL_CSV=$(REPORT_OUT)/trial_$(TRIAL_STAGE).csv openroad -gui -no_init -exit flow/trial_route.tcl > $(REPORT_OUT)/trial_$(TRIAL_STAGE).log 2>&1
+	grep -A12 'Final congestion report' $(REPORT_OUT)/trial_$(TRIAL_STAGE).log
+	python3 flow/layout_maps.py --def $(FLOW_DIR)/$(TRIAL_STAGE).def --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) --tile 2.16 \
+	    --congestion $(REPORT_OUT)/trial_$(TRIAL_STAGE).png --usage $(REPORT_OUT)/trial_$(TRIAL_STAGE).csv
 
 # ----------------------------------------------------------------------------
 # Picture
