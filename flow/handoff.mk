@@ -21,8 +21,10 @@ HANDOFF_SIGNOFF_base ?= build/signoff/$(NAME)
 HANDOFF_SIGNOFF_eco1 ?= $(BUILD)/signoff/$(TOP)_eco1
 HANDOFF_SIGNOFF_eco2 ?= $(BUILD)/signoff/$(TOP)_eco2
 
-# Frozen outline, die width and height in um
-HANDOFF_DIE := 258.93 172.80
+# Frozen outline, die width and height in um, of the 900 MHz grade and of
+# the derivative
+HANDOFF_DIE_compact := 237.438 158.22
+HANDOFF_DIE         := $(or $(HANDOFF_DIE_$(GRADE)),258.93 172.80)
 
 # Largest differences of an endpoint slack from the sign-off's, in ps
 # The flat constraints tie every port budget of a clock to one register
