@@ -14,6 +14,21 @@ djembe_ptw,setup_slack_ns,0.069272
 djembe_ptw,synth_cells,40753
 djembe_ptw,timed_endpoints,57475
 djembe_ptw,wire_length_um,493095
+djembe_ptw_compact,bench_hit_latency_max_cycles,5
+djembe_ptw_compact,bench_lookup_rate_pct,100
+djembe_ptw_compact,cell_area_um2,8733.46
+djembe_ptw_compact,core_area_um2,35876.9
+djembe_ptw_compact,die_area_um2,37567.4
+djembe_ptw_compact,excepted_endpoints,356
+djembe_ptw_compact,exceptions,8
+djembe_ptw_compact,hold_slack_ns,0.010876
+djembe_ptw_compact,max_delays_ns,11.111
+djembe_ptw_compact,period_ns,1.111
+djembe_ptw_compact,power_mw,84.0986
+djembe_ptw_compact,setup_slack_ns,0.036447
+djembe_ptw_compact,synth_cells,40753
+djembe_ptw_compact,timed_endpoints,57475
+djembe_ptw_compact,wire_length_um,498882
 djembe_ptw_eco1,bench_hit_latency_max_cycles,5
 djembe_ptw_eco1,bench_lookup_rate_pct,100
 djembe_ptw_eco1,cell_area_um2,8726.9
