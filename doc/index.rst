@@ -10,16 +10,18 @@ into a host physical page through a four-way TLB, and walks guest and host
 tables in memory on a miss. The block is delivered as a base revision and
 two functional changes, ``eco1`` and ``eco2``. A second speed grade,
 ``djembe_ptw_g1000``, runs the base revision's function at 1000 MHz in the
-same outline and pins.
+same outline and pins, and a compact derivative, ``djembe_ptw_compact``,
+runs it at 900 MHz in a 16% smaller outline with the same pin order.
 
 The documents of this folder are listed below. The specification is the plan
 of the design, with its memories, pipelines, floorplan, power grid, clock
-tree, scan, ECOs and the 1000 MHz grade. The interface document is complete
-enough to verify the block from. The integration notes give what the SoC and
-its software must provide, and the hand-off views of each grade and revision.
-The design review table records the faults found in the plan and how each is
-covered. The test plan lists the testbench runs, their checks and the
-coverage and mutant figures of the base and of both revisions.
+tree, scan, ECOs, the 1000 MHz grade and the compact derivative. The
+interface document is complete enough to verify the block from. The
+integration notes give what the SoC and its software must provide, and the
+hand-off views of each grade, derivative and revision. The design review
+table records the faults found in the plan and how each is covered. The test
+plan lists the testbench runs, their checks and the coverage and mutant
+figures of the base and of both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -30,13 +32,14 @@ coverage and mutant figures of the base and of both revisions.
    * - `Djembe-PTW Specification <specification.html>`_
      - units, pipeline, walk, memories, invalidation, hazards, clocks,
        resets, modes, floorplan, power, clock tree, scan, ECOs, protocol
-       models, speed grade 1000 MHz
+       models, speed grade 1000 MHz, compact derivative
    * - `Djembe-PTW Interface <interface.html>`_
      - ports, handshakes, field layouts, register map, ordering and
        collisions, resets at the ports
    * - `Djembe-PTW Integration Notes <integration.html>`_
      - clocks, resets, port budgets, ring chaining, scan, software rules,
-       physical integration, hand-off views of each grade and revision,
+       physical integration, hand-off views of each grade, derivative and
+       revision,
        fault ordering with ECO 1
    * - `Djembe-PTW Design Review <design_review.html>`_
      - findings of the plan review with their fixes and covers
