@@ -246,6 +246,14 @@ SCAN_NETLIST       ?= $(FLOW_DIR)/6_final.v
 SCAN_REPORT        ?= $(FLOW_DIR)/reports/scan_chains.txt
 OWN_CHECKS         := check-clock check-slew check-vt check-utilization check-xprop check-scan
 
+# Clock-path transition limit
+# A derivative's modes read the limit, and its check fails where a pin is
+# over. The released layouts' modes do not, so their check reads the limit
+# as an extra constraint and reports the pins over it without failing.
+CLOCK_LIMIT_SDC    := constraints/clock_transition.sdc
+SLEW_EXTRA_SDC     ?= $(if $(DERIVATIVE),,$(CLOCK_LIMIT_SDC))
+SLEW_MEASURE_ONLY  ?= $(if $(DERIVATIVE),0,1)
+
 # Prints a log without the tool's banner and messages, and keeps the exit
 # status of the command before it
 show_log = status=$$?; grep -Ev '^\[(INFO|WARNING) |^OpenROAD |^Features |license' $(1); exit $$status
@@ -264,7 +272,8 @@ check-clock: | $(FINAL_STAMP)
 
 check-slew: | $(FINAL_STAMP)
 	mkdir -p $(OWN_RUN_DIR)
-	CHECK_DEF=$(CLOCK_DEF) CHECK_MODE_SUFFIX=$(MODE_SUFFIX) CHECK_EXTRA_SDC="$(CLOCK_EXTRA_SDC)" CHECK_SPEF=$(OWN_RUN_DIR)/clock_slew.spef \
+	CHECK_DEF=$(CLOCK_DEF) CHECK_MODE_SUFFIX=$(MODE_SUFFIX) CHECK_EXTRA_SDC="$(strip $(SLEW_EXTRA_SDC) $(CLOCK_EXTRA_SDC))" \
+	CHECK_SLEW_MEASURE_ONLY=$(SLEW_MEASURE_ONLY) CHECK_SPEF=$(OWN_RUN_DIR)/clock_slew.spef \
 	    openroad -no_init -exit checks/clock_slew.tcl > $(OWN_RUN_DIR)/clock_slew.log 2>&1; \
 	    $(call show_log,$(OWN_RUN_DIR)/clock_slew.log)
 
@@ -306,9 +315,9 @@ check-own-fails:
 check-clock-fails: | $(FINAL_STAMP)
 	$(call expect_failure,check-clock,CLOCK_EXTRA_SDC=tests/cases/clock_tree_slow_tree.sdc)
 
-# A clock-path transition limit of 5 ps
+# A clock-path transition limit of 5 ps, gated on every layout
 check-slew-fails: | $(FINAL_STAMP)
-	$(call expect_failure,check-slew,CLOCK_EXTRA_SDC=tests/cases/clock_slew_tight.sdc)
+	$(call expect_failure,check-slew,CLOCK_EXTRA_SDC=tests/cases/clock_slew_tight.sdc SLEW_MEASURE_ONLY=0)
 
 # Half the cells in SLVT
 check-vt-fails:
@@ -405,7 +414,7 @@ signoff:
 	wait $$records || status=1; \
 	for job in $$own_base $$own_others; do wait $$job || status=1; done; \
 	for name in base $(REVISIONS) $(VARIANTS); do \
-	    echo "own checks, $$name:"; grep -hE '^[a-z_]+ .*(pass|FAIL)$$|not applicable' $(SIGNOFF_LOGS)/check_own_$$name.log; \
+	    echo "own checks, $$name:"; grep -hE '^[a-z_]+ .*(pass|FAIL|not gated)$$|not applicable' $(SIGNOFF_LOGS)/check_own_$$name.log; \
 	done; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	for grade in $(VARIANTS); do $(MAKE) --no-print-directory GRADE=$$grade handoff || status=1; done; \
