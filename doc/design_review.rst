@@ -580,3 +580,112 @@ search took as new registers, and every register that the merge decision
 reaches within the cycle was matched against a new mapping of the same
 logic. Whether the first cause also acted in the trials above was not
 checked.
+
+4. Review of the compact derivative
+===================================
+
+The plan's additions for the compact derivative and the clock-path
+transition limit (Djembe-PTW Specification, sections 12.5 and 17) had one
+review by a reviewer who had no part in them and was given only the
+requirements and the plan. The review worked the derivative's budgets
+against the released design's floorplan, pin, grid, bump and clock tree
+scripts, its run records and the macro views, and found two serious, three
+medium and four minor faults. The plan was first drafted at 60% starting
+utilization, and DR-20 moved it to 55%. The findings are listed below. A
+cover that names a run is a layout run whose record is kept with the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - DR-17
+     - Each SRAM clock pin loads 25 fF in the macro views, as much as about
+       52 scan-flop clock pins, and joins a leaf net after the tree is built
+       for 45 ps. Driven by ``BUFx4`` to ``BUFx8`` at SS with a 40 ps input
+       transition and about 10 fF of other load, the pin sees 109 ps to
+       60 ps, so no limit near the tree's 45 ps can hold.
+     - serious
+     - One clock-path transition limit of 55 ps for every corner and mode,
+       the builder's 45 ps target and 10 ps for routed leaf wire. The
+       specification's macro pin load is corrected to 25 fF. The derivative
+       drives each macro clock pin from a ``BUFx12f`` of its own beside the
+       pin, 37.4 ps at SS on 30 fF (Specification 12.2, 12.5, 17.7).
+     - The project's clock-slew check on the derivative's final layout at
+       every corner and mode, with the macro clock pins named in its worst
+       list, run r21.
+   * - DR-18
+     - At the derivative's core width the line buffer leaves the row. The
+       base's fallback puts it unmirrored in the band's north-east corner,
+       its write data 51 um to 63 um above the R pins and its pins facing
+       west, away from them, and its back across 44 um of the AR pin
+       span.
+     - serious
+     - The floorplan is redesigned from the data flow. The line buffer
+       stands mirrored in the band's south-east corner, one halo above the
+       row, its pins facing a channel of 12.812 um at the east edge, with
+       the R data pins facing its write data and the AR pins above it. The
+       fallback is not used (Specification 17.4, 17.5).
+     - The derivative's floorplan check (``line_buffer``,
+       ``buffer_channel``, ``buffer_pin_face``, ``buffer_channel_clear``
+       and ``read_data_span``), which must reject the bad floorplan of
+       ``make GRADE=compact check-floorplan-fails``, and the congestion map
+       of the trial global route, run r21.
+   * - DR-19
+     - The plan set 231 um of row against 223 um of core. The
+       specification's own row is 241.906 um plus a line buffer channel of
+       at least 12.3 um, 254.2 um, and the floorplan script's channel
+       minimum of 12.0 um holds 250 M5 tracks for 256 read pins.
+     - medium
+     - The budget is restated at 254.206 um against the core's 233.118 um,
+       with the channel minimum at 12.3 um (256 x 0.048 um) in the
+       floorplan script and check. The pair channels keep 16.112 um
+       (Specification 17.4).
+     - The floorplan check's ``row_budget`` judgement on the derivative,
+       which requires the line buffer out of the row exactly when the
+       budget exceeds the core width.
+   * - DR-20
+     - About 87% of the cells belong in the band above the row. At 60%
+       starting utilization the band is 223 um x 62.4 um, and with the line
+       buffer in it about 12,300 um2 for 7,600 um2 of cells, 62% (72% with
+       the placer's padding), against 34% on the base, whose fullest
+       5.4 um tile already reached 78%.
+     - medium
+     - The derivative's starting utilization is 55%. The band density is
+       derived in the specification, 53.1% at the final cell area and
+       61.7% with padding, and the placement density target is 0.70
+       (Specification 17.4).
+     - The trial global route of the derivative's placement, with zero
+       overflow and its congestion map recorded before detailed routing,
+       run r21.
+   * - DR-21
+     - Base, ``eco1`` and ``eco2`` read the same mode files, the 1000 MHz
+       grade reads them too, synthesis and the hand-off constraints are
+       written from them, and ``eco2`` adds 24 flops to existing leaves. A
+       limit cannot enter one released layout alone, and a limit file among
+       the constraints would be applied by the check to every layout.
+     - medium
+     - The limit stands in ``constraints/clock_transition.sdc``, which only
+       the derivative's two mode files read. The released layouts keep
+       their mode files and views and are measured against the limit
+       through the check's extra-constraint setting, with their worst pins
+       recorded (Specification 12.5).
+     - The clock-slew check on the four released layouts through its
+       extra-constraint setting, run r20, and ``make check-slew-fails``,
+       in which a limit of 5 ps must fail the check.
+   * - DR-22
+     - The plan put the west pins on the whole edge, where they have about
+       62 um above the row. It counted 337 AXI4 pins, where the port has
+       338. It gave the IR model's macro power as 74 mW, the workload's
+       macro share, where the model counts 51 mW. The floorplan and
+       utilization checks held 46%, which the derivative's 55% fails.
+     - minor (four faults)
+     - The plan is corrected. The floorplan and utilization checks take the
+       starting utilization target of each configuration from its flow
+       settings (Specification 17.9).
+     - The derivative's floorplan check (``start_utilization``,
+       ``pin_order``) and its utilization check.

@@ -48,6 +48,11 @@ divided by four, again shared with the coherent fabric. ``ring_clk`` stays
 at 100 MHz, and the insertion delay and skew limits are the same
 (Djembe-PTW Specification, section 16.2).
 
+The compact derivative, ``djembe_ptw_compact``, takes the clocks of the
+900 MHz grade with the same insertion delay and skew limits. Its constraints
+add a transition limit of 55 ps on the clock paths of ``clk`` and
+``ring_clk`` at every corner (Djembe-PTW Specification, section 12.5).
+
 3. Resets
 =========
 
@@ -257,6 +262,16 @@ bump feed points of the 900 MHz grade, and its IR limit of 2% per rail
 (Djembe-PTW Specification, section 16). Either grade therefore fits the same
 place in the SoC floorplan and the same bump map.
 
+The compact derivative is for an SoC with smaller quadrant slots. Its die is
+237.438 um x 158.22 um around a core of 233.118 um x 153.90 um, sized for
+55% utilization of the same netlist, with 16% less area than the 900 MHz
+grade (Djembe-PTW Specification, section 17). It keeps the pin edges, the
+pin order and the pin layers, with the pins at other positions along each
+edge, so the SoC's wiring to it keeps its topology but it needs a place of
+its own in the SoC floorplan. Its IR figures assume the same bump array
+rule over the smaller die, which gives 15 VDD and 12 VSS bumps, and the
+same 2% per rail.
+
 9. Hand-off views
 =================
 
@@ -265,11 +280,13 @@ database by ``make handoff-base``, ``make handoff-eco1`` or
 ``make handoff-eco2`` into ``build/handoff/<revision>``. ``make handoff``
 builds all three, and a revision whose routed database is missing fails. The
 1000 MHz grade has the base revision only, written by
-``make GRADE=g1000 handoff`` into ``build/g1000/handoff/base``. The same
-target reads every view back and fails on any error (section 9.8). The
-views are build output and are not kept in the repository. The figures of
-this section come from the hand-off run of the 900 MHz grade's base layout
-that was signed off in run r07, and from that sign-off run where they say so.
+``make GRADE=g1000 handoff`` into ``build/g1000/handoff/base``, and so has
+the compact derivative, written by ``make GRADE=compact handoff`` into
+``build/compact/handoff/base``. The same target reads every view back and
+fails on any error (section 9.8). The views are build output and are not
+kept in the repository. The figures of this section come from the hand-off
+run of the 900 MHz grade's base layout that was signed off in run r07, and
+from that sign-off run where they say so.
 
 9.1 Files
 ---------
@@ -367,12 +384,18 @@ manifest.
      - ``build/g1000/handoff/base``
      - the files above, with the same names
      - ``signoff/djembe_ptw_g1000.toml``
+   * - 900 MHz, compact
+     - base
+     - ``build/compact/handoff/base``
+     - the files above, with the same names
+     - ``signoff/djembe_ptw_compact.toml``
 
 The Liberty and LEF views of the two grades have the same cell name,
 ``djembe_ptw``, and the same pins, so an SoC uses one grade's set of views
 at a time. The LEF abstracts of the two grades have the same outline and
 pins. The sizes and figures of the 1000 MHz grade are recorded with its
-runs.
+runs. The compact derivative's views keep the same cell name and pins, as
+described in section 9.9.
 
 9.2 Pin order
 -------------
@@ -426,6 +449,10 @@ not edge pins and are given in section 9.5.
      - 0
      -
      -
+
+The pin order file of the compact derivative lists the same pins in the
+same order and on the same layers on every edge, at the positions of its
+smaller die (Djembe-PTW Specification, section 17.5).
 
 9.3 Clocks and resets
 ---------------------
@@ -698,6 +725,53 @@ library, a fast view copied from the slow one, and front-end budgets 4 ps
 longer than the specification's) and passes only if each check rejects it.
 It was run on the views of the base layout built before run r07, where every
 check rejected its fault, and has not been run on the views of run r07.
+
+9.9 Compact derivative
+----------------------
+
+The compact derivative, ``djembe_ptw_compact``, is handed over as one
+folder of views of its base revision, with the files and names of
+section 9.1. It has no ECO revision. Its views differ from those of the
+900 MHz grade as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Compact derivative
+   * - GDS
+     - one top cell ``djembe_ptw`` of 237.438 um x 158.22 um
+   * - LEF
+     - abstract of class BLOCK of 237.438 um x 158.22 um, cell
+       ``djembe_ptw``, with the 851 signal pins on the edges, in the order
+       and on the layers of the 900 MHz grade, and VDD and VSS as M9 straps,
+       29 for each net
+   * - Liberty, slow and fast
+     - cell ``djembe_ptw`` with the same pins, timed on the derivative's
+       layout
+   * - Netlist and power netlist
+     - the 900 MHz grade's synthesized netlist, placed, clocked and
+       repaired in the derivative's layout, with a ``BUFx12f`` beside each
+       SRAM clock pin
+   * - SPEF, slow and fast
+     - parasitics of the derivative's routed signal nets
+   * - Constraints of ``func`` and ``shift``
+     - those of the 900 MHz grade with the clock-path transition limit of
+       55 ps on ``clk`` and ``ring_clk``
+       (``set_max_transition -clock_path``)
+   * - Pin order
+     - the pins of section 9.2 in the same order and on the same layers, at
+       the derivative's positions
+
+The cell name stays ``djembe_ptw``, as for the 1000 MHz grade, so an SoC
+uses one configuration's views at a time. The derivative has its own
+outline, so its abstract does not replace the 900 MHz grade's in the same
+place of a floorplan. The clock-path transition limit covers the clock
+ports as well as the tree inside the block (Djembe-PTW Specification,
+section 12.5), so the SoC must deliver ``clk`` and ``ring_clk`` to the
+derivative's pins with a transition of at most 55 ps. The figures and file
+sizes of the derivative are recorded with its runs.
 
 10. Fault ordering with ECO 1
 =============================

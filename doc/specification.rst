@@ -1212,8 +1212,9 @@ which holds for a core of 253.9 um or more. The frozen channel of 12.70 um
 holds 264 M5 tracks, one for each of the 256 read data pins that leave the
 macro's lower 12.3 um, with 8 to spare. With a narrower channel the line
 buffer would move, unmirrored, into the north-east corner of the logic band
-with its pins facing west. The stock halo of 10 um on every side would need
-347 um (167.0 um of macros and 9 x 20 um of halos) and cannot be used.
+with its pins facing west. The compact derivative places it otherwise
+(section 17.4). The stock halo of 10 um on every side would need 347 um
+(167.0 um of macros and 9 x 20 um of halos) and cannot be used.
 
 Rows stop one site short of each pin face and 1 um above the macros. Row
 pieces narrower than 11 um, in the joints and at the west edge, are dropped,
@@ -1419,7 +1420,9 @@ through each M9 strap of its net under its pad, at the pad's middle and 6 um
 to either side along the strap. On the die of 258.93 um x 172.80 um, 5 x 4 =
 20 VDD bumps and 5 x 3 = 15 VSS bumps fall on the block, each over two straps,
 which gives 120 VDD and 90 VSS feed points. Each 256x128 counts 6 mW and the
-64x256 3 mW. Each rail may drop 2% of the supply, and the drop is measured on
+64x256 3 mW. The sign-off run adds these figures to each macro's own power on
+the workload (about 2.56 mW), so its IR analysis draws 74.0 mW in the macros
+and 83.8 mW in all for the base. Each rail may drop 2% of the supply, and the drop is measured on
 the routed layout by the sign-off run (1.28% for VDD and 1.85% for VSS in
 run r07). Since the SoC's own distribution adds its drop to the
 block's, the 2% is the block's share.
@@ -1483,9 +1486,15 @@ above the register leaf nearest its clock pin, among the ungated leaves of
 its own clock. A macro is therefore clocked one tree buffer, about 20 ps,
 ahead of the registers around it. Its inputs need 50 ps of hold in the macro
 view, while its address, data and read paths have setup slack to spare, so
-the earlier edge trades setup slack for hold buffers. A macro's clock pin and
-its wire load a net about as much as a dozen registers, so no two macros
-share a leaf or the net above one. Long clock wires then get a buffer.
+the earlier edge trades setup slack for hold buffers. A macro's clock pin
+loads 25 fF in both macro views, as much as about 52 scan-flop clock pins
+(``SDFHx1`` loads 0.48 fF at the typical corner), so no two macros share a
+leaf or the net above one. Long clock wires then get a buffer.
+
+In the released layouts the macro's 25 fF falls on a net that the builder
+sized for tree buffers alone, and the transition there exceeds the
+clock-path limit. The compact derivative drives each macro clock pin from a
+driver of its own instead (section 12.5).
 
 12.3 Targets
 ------------
@@ -1551,6 +1560,95 @@ area. The hold buffers added after detailed routing are routed in place. The
 final layout of run r07 holds 1,486 hold buffers and delay cells. Its worst
 setup slack is +69.3 ps at the slow corner and its worst hold slack +12.6 ps
 at the fast corner.
+
+12.5 Clock-path transition limit
+--------------------------------
+
+One transition limit holds at every pin of the clock network of ``clk`` and
+``ring_clk``, at the slow, fast and typical corners and in both modes. It
+covers the clock ports, the inputs and outputs of tree buffers and clock
+gates, any clock mux, and the clock pins of registers and macros. The limit
+is derived from the plan of the tree, not from measured layouts, as listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Item
+     - Value
+     - Basis
+   * - Tree builder's target
+     - 45 ps
+     - slow corner, on the builder's M5 wire estimate (section 12.1)
+   * - Routed leaf wire
+     - 10 ps
+     - allowance, derived below
+   * - Clock-path transition limit
+     - 55 ps
+     - every corner and mode
+
+A leaf cluster spans at most 30 um and carries at most 24 register clock
+pins of about 0.47 fF, 11.3 fF in all. The builder estimates clock wire on
+M5 at 19.3 ohm/um and 0.172 fF/um, while a leaf may be routed on any layer
+from M2 up, and M2 is the worst at 46.2 ohm/um and 0.185 fF/um. With the
+pins spread along 30 um of wire, the Elmore delay to the far sink is
+0.58 kohm x 8.2 fF = 4.8 ps on the estimate and 1.39 kohm x 8.4 fF = 11.7 ps
+on M2. Taking the
+wire's own 10% to 90% transition as 2.2 times that delay and adding it in
+quadrature to a 45 ps ramp gives 46.2 ps and 51.8 ps at the far sink. The
+routed leaf thus adds about 6 ps to the estimate, and the 10 ps allowance
+covers that with room for detours. It is an allowance, not a bound.
+
+Each SRAM clock pin loads 25 fF in the macro views, which are typical only,
+so the load is the same at every corner. The rise transitions of
+the LVT clock buffers at that pin are listed below, at the slow corner with
+a 40 ps input transition, for a net of the macro's own (25 fF and about
+5 fF of wire) and for a net shared with tree buffers (about 10 fF more).
+They are interpolated from the rise transition tables of the kit's LVT SS
+Liberty, where ``BUFx12f`` reads 30.2 ps at 23.04 fF and 54.0 ps at
+46.08 fF. Fall transitions are lower.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Driver
+     - 30 fF, own net
+     - 35 fF, shared net
+   * - ``BUFx4``
+     - 94.4 ps
+     - 108.9 ps
+   * - ``BUFx6f``
+     - 63.7 ps
+     - 73.5 ps
+   * - ``BUFx8``
+     - 53.1 ps
+     - 60.4 ps
+   * - ``BUFx12f``
+     - 37.4 ps
+     - 42.6 ps
+
+``BUFx8`` meets the limit only on a net of its own, by 2 ps before the
+wire's own degradation, so each macro clock pin of the compact derivative gets a ``BUFx12f``,
+which leaves 18 ps.
+
+The limit stands in a constraint file of its own
+(``constraints/clock_transition.sdc``), which both mode files of the compact
+derivative read after the base mode. The derivative's tree is built to meet
+it at the slow corner, macro clock pins included. The project's clock-slew
+check reads the slew at every pin listed above, at each corner and mode of
+the final layout, and fails sign-off where one is over.
+
+The released layouts (base, ``eco1``, ``eco2`` and ``djembe_ptw_g1000``)
+were signed off without the limit. Their mode files, layouts and hand-off
+views stay as released, and none of their mode files reads the limit. The
+same check measures each of them against it through its extra-constraint
+setting, without failing on it. In run r20 all four are over at every
+corner, worst at the slow corner with 122.2 ps to 125.2 ps at the inputs of
+leaf buffers that share a net with a macro clock pin. Their macro clock pins
+reach 97.5 ps to 102.0 ps there, some clock gate pins are also over, and
+every register clock pin stays within 43.2 ps.
 
 13. Scan
 ========
@@ -2440,3 +2538,595 @@ The modes of the 900 MHz grade are in ``signoff/djembe_ptw.modes.toml``,
 which the sign-off configurations of its three revisions include. The
 measured figures of the grade are recorded in the README and the run records,
 not in this document.
+
+17. Compact derivative
+======================
+
+17.1 Derivative
+---------------
+
+The block has an area-reduced derivative, ``djembe_ptw_compact``, for an SoC
+that places its four walkers in smaller quadrant slots. It has the function
+of the base revision at 900 MHz and is laid out from the base's synthesized
+netlist, with ``WALK_SLOTS`` at 24, 40,753 standard cells of 6,940.0 um2 and
+the same nine macros. Its outline is a 3:2 rectangle sized by the rule of
+section 10.1 for a starting utilization of 55% in place of 46%. The pin
+edges, the pin order and the pin layers are those of the base, so the SoC's
+wiring to the block keeps its topology. The derivative carries the
+clock-path transition limit of section 12.5 and has no ECO revision. The
+900 MHz grade with its revisions and the 1000 MHz grade stay as released.
+This section gives what the derivative changes.
+
+17.2 Targets
+------------
+
+The targets of the derivative are listed below against those of the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Base, 900 MHz
+     - Compact derivative
+   * - Clocks and uncertainty (section 7), on-chip variation and corners
+     - as released, 5%, SS and FF
+     - the same
+   * - Port budgets, front end, invalidation and event, AXI4 read, ring
+     - 445 ps, 500 ps, 610 ps, 4 ns
+     - the same
+   * - Modes
+     - ``func`` and ``shift``
+     - the same, each with the clock-path transition limit
+   * - Clock-path transition limit, every corner and mode (section 12.5)
+     - measured, not carried
+     - 55 ps, carried
+   * - Insertion delay and skew of the clock tree at SS, own check
+     - 350 ps and 80 ps
+     - 350 ps and 80 ps
+   * - SLVT share of cells
+     - at most 25%
+     - at most 25%
+   * - Macro power for IR analysis, each 256x128 and the 64x256
+     - 6 mW and 3 mW, 51 mW in all
+     - the same
+   * - Static IR drop on each rail
+     - 2% of the supply
+     - 2% of the supply
+   * - Signal and supply layers
+     - M2 to M7, M8 and M9
+     - the same
+   * - Starting utilization
+     - 46%
+     - 55%
+   * - Core
+     - 254.61 um x 168.48 um, 4,715 sites, 624 rows
+     - 233.118 um x 153.90 um, 4,317 sites, 570 rows
+   * - Die
+     - 258.93 um x 172.80 um, 44,743 um2
+     - 237.438 um x 158.22 um, 37,567 um2
+   * - Bump array for IR analysis
+     - section 11
+     - the same rule over the smaller die (section 17.6)
+
+The sign-off configuration holds the die area of the derivative between
+37,564 um2 and 37,571 um2.
+
+17.3 Outline
+------------
+
+The outline is derived as in section 10.1, from the same netlist and with
+the same margin of 8 rows, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - Quantity
+     - Value
+     - Source
+   * - Standard cells and macros, 6,940.0 + 12,791.9
+     - 19,731.9 um2
+     - section 10.1
+   * - Core area, 19,731.9 / 0.55
+     - 35,876.2 um2
+     - derived
+   * - Die height H, from (1.5 H - 4.32)(H - 4.32) = 35,876.2
+     - 158.25 um
+     - derived
+   * - Core height, (158.25 - 4.32) / 0.27 = 570.1, rounded to 570 rows
+     - 153.90 um
+     - derived
+   * - Core width, 35,876.2 / 153.90 / 0.054 = 4,316.9, rounded to 4,317
+       sites
+     - 233.118 um
+     - derived
+   * - Core, 233.118 um x 153.90 um
+     - 35,876.9 um2
+     - derived
+   * - Die, 237.438 um x 158.22 um (ratio 1.501)
+     - 37,567.4 um2
+     - derived
+   * - Die area against the base, 37,567.4 / 44,743.1
+     - 84.0%
+     - derived
+   * - Utilization, 19,731.9 / 35,876.9
+     - 55.00%
+     - derived
+
+The die is 16% smaller than the base's. The floorplan script derives the
+same outline from the netlist and the derivative's settings, and its log
+gives 570 rows of 4,317 sites at 55.00%.
+
+17.4 Floorplan
+--------------
+
+The eight 256x128 macros keep the places, orientations and halos of the
+base (section 10.2). They stand flush with the core's south edge, with pair
+channels of 16.112 um and joints of 2.288 um, and the row ends at the east
+edge of host cache way 1, 206.368 um from the core's west edge. That leaves
+26.750 um east of the row, where the line buffer needs a joint of 2.288 um,
+its own 33.250 um and a read channel of at least 12.3 um, 47.838 um in all.
+The row budget of section 10.2 is set against the derivative's core width
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Width (um)
+     - Source
+   * - Halo at the west edge
+     - 1.296
+     - section 10.2
+   * - Eight 256x128 macros, 8 x 16.72
+     - 133.760
+     - macro view
+   * - Four pair channels of 16.112
+     - 64.448
+     - section 10.2
+   * - Three joints between pairs, 3 x 2.288
+     - 6.864
+     - section 10.2
+   * - Row to the east edge of host cache way 1
+     - 206.368
+     - derived
+   * - Joint before the line buffer
+     - 2.288
+     - section 10.2
+   * - Line buffer
+     - 33.250
+     - macro view
+   * - Row of the base, to the line buffer's east edge
+     - 241.906
+     - section 10.2
+   * - Line buffer channel, one M5 track of 0.048 um for each of the
+       256 read pins (12.288), rounded up
+     - 12.300
+     - derived
+   * - Row budget
+     - 254.206
+     - derived
+   * - Core width
+     - 233.118
+     - section 17.3
+   * - Excess of the budget over the core width
+     - 21.088
+     - derived
+
+The line buffer could stay in the row only if the four pair channels gave
+up 21.088 um, which would leave each 10.84 um for its pair's tag compare,
+payload registers and write-data drivers. The pair channels keep their
+width, and the line buffer leaves the row.
+
+The line buffer stands mirrored (MY) in the south-east corner of the logic
+band, with its pins facing east. Its bottom lies one 1 um halo above the row's
+top (86.16 um), snapped up to the 0.048 um track grid from the core corner, at
+87.168 um from the die origin. Its west edge is snapped down to the 0.432 um
+grid of section 10.2 from a channel of 12.5 um, at 189.216 um. It thus spans
+189.216 um to 222.466 um and 87.168 um to 133.968 um, over host cache way 1 and
+13.9 um past the row's east end. The channel from its pin face to the core's
+east edge (235.278 um) is 12.812 um wide and holds 266 M5 tracks for the 256
+read data pins, with 10 to spare. Its rows start one site off the pin face, and
+it holds the AXI R register and the 256-to-64 entry select beside the R pins,
+as on the base. The line buffer keeps 1 um halos on its back, bottom and top
+and none on its pin face. The back halo covers the east 3.6 um of the host
+cache channel's mouth, and 12.5 um of it stay open.
+
+The line buffer's signal pins on its east face are listed below, as heights
+above the die origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Pins
+     - Count
+     - Height (pin centres)
+   * - Read data ``rd_out``
+     - 256
+     - 87.228 um to 99.468 um
+   * - Write data ``wd_in``
+     - 256
+     - 106.716 um to 118.956 um
+   * - Address ``addr_in``
+     - 6
+     - 126.204 um to 126.444 um
+   * - Write enable, chip enable and clock
+     - 3
+     - 133.692 um to 133.788 um
+
+The other place that section 10.2 gives a line buffer outside the row,
+unmirrored in the band's north-east corner with its pins facing west, does
+not serve the derivative. There the line buffer would span 109.248 um to
+156.048 um against the east edge. Its write data would lie at 128.80 um to
+141.04 um, 50.7 um to 62.9 um above the highest R pin place of the base's
+edge rule (mid-height less 1 um, 78.11 um), and its pins would face the band,
+away from the R pins. Its back would cover 44.0 um of the AR span of that
+rule (80.11 um to 153.22 um).
+
+Most of the logic belongs in the band above the row (section 10.3). The
+derivative's band is narrower and lower than the base's and holds the line
+buffer, so its density is derived below. The placement density target is
+set above the padded figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Quantity
+     - Value
+     - Source
+   * - Band, core width by the height above the row's 1 um top halo,
+       233.118 x (153.90 - 85.00)
+     - 16,061.8 um2
+     - derived
+   * - Line buffer with its back and top halos, 34.25 x 47.81
+     - 1,637.4 um2
+     - derived
+   * - Free band, 16,061.8 - 1,637.4
+     - 14,424.4 um2
+     - derived
+   * - Standard-cell area of the base's final layout (section 10.5)
+     - 8,718.7 um2
+     - run r07
+   * - Share outside the pair channels, on the base's placement
+     - 87.9%
+     - run r19
+   * - Band cells, 0.879 x 8,718.7
+     - 7,663.7 um2
+     - derived
+   * - Band density, 7,663.7 / 14,424.4
+     - 53.1%
+     - derived
+   * - Cell area with one site of padding on each side, over cell area, for
+       the band's cells of the derivative's placement
+     - 1.161
+     - run r21
+   * - Band density with the placer's padding, 53.1% x 1.161
+     - 61.7%
+     - derived
+   * - Placement density target
+     - 0.70
+     - chosen
+
+The placements of the base and of the derivative are compared below. Cell
+areas leave out the tap cells, and a cell belongs to the region that holds
+its centre. The fullest tile is the largest cell area in a 5.4 um tile over
+the tile's area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Base placement, run r19
+     - Derivative placement, run r21
+   * - Standard-cell area in the band above the macro row
+     - 7,034.9 um2 (84.7%)
+     - 6,422.5 um2 (77.2%)
+   * - Above the line buffer in the row and in its channel
+     - 267.3 um2 (3.2%)
+     - in the band
+   * - In the pair channels (5,368.7 um2 of rows)
+     - 1,007.7 um2 (12.1%)
+     - 1,874.0 um2 (22.5%)
+   * - East of the row, under the line buffer (2,158.4 um2 of rows)
+     - none
+     - 21.2 um2 (0.3%)
+   * - Standard cells in all
+     - 8,309.8 um2
+     - 8,317.7 um2
+   * - Free band
+     - 21,254.8 um2
+     - 14,424.4 um2
+   * - Band density
+     - 33.1%
+     - 44.5%
+   * - Band density with one site of padding on each side
+     - 38.3%
+     - 51.7%
+   * - Pair channel density
+     - 18.8%
+     - 34.9%
+   * - Fullest 5.4 um tile
+     - 63%
+     - 73%
+   * - Placement density target
+     - 0.60
+     - 0.70
+
+The target of 0.70 lies above the planned band density with padding
+(61.7%) and above the placed one (51.7%). The placer still puts 866 um2
+more of the logic into the pair channels than on the base, which holds the
+band at 44.5% and fills the channels to 34.9% of their rows. The base's
+fullest tile reached 78% in its final layout (run r19). A trial global
+route of the derivative's placement, with the capacity adjustments of
+section 10.5, is judged by its overflow and congestion map before the clock
+tree is built.
+
+17.5 Pins
+---------
+
+Every pin keeps its edge, its layer and its place in the base's order. Each
+pin takes its position along its edge in the base's pin stage, mapped by a
+piecewise-linear map, and is then placed on the nearest track of its layer
+that keeps the order and lies at least two tracks past the last pin of that
+layer. The knots of the maps are listed below, as positions along each edge
+from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Edge
+     - Base position (um)
+     - Derivative position (um)
+   * - west
+     - 91.160, 167.800
+     - 91.160, 150.000
+   * - east
+     - 19.356, 36.176, 75.612, 85.328, 87.420, 101.436
+     - 104.412, 121.232, 123.200, 132.916, 135.008, 149.024
+   * - north
+     - 0.000, 258.930
+     - 0.000, 237.438
+
+The 326 front-end and invalidation pins lie above the macro row, where the west
+edge offers 62.06 um from 5 um above the row (91.16 um) to 5 um below the die's
+top (153.22 um). They take 91.164 um to 150.492 um, one pin per 0.182 um
+against 0.235 um on the base. On the east edge the 256 R data pins keep the
+base's spread of 16.82 um and move up by 85.056 um, close to the line buffer's
+85.008 um, so that they face its write data. The 10 other R pins follow above
+them, and the 72 AR pins keep their spread of 14.02 um above the line buffer's
+top. The north pins are scaled by 237.438 / 258.930 = 0.917, which puts ``clk``
+at the centre of the edge.
+
+The pins of each interface lie on the spans below, taken from the first to
+the last pin centre of the pin stage of each layout. Section 10.4 gives the
+regions in which the base's pins were placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 8 25 25
+
+   * - Interface
+     - Edge
+     - Pins
+     - Base (um)
+     - Derivative (um)
+   * - Front-end request and response, invalidation
+     - west
+     - 326
+     - 91.164 to 167.772
+     - 91.164 to 150.492
+   * - AXI R data
+     - east
+     - 256
+     - 19.356 to 36.176
+     - 104.412 to 121.232
+   * - AXI R handshake, response, last and ID
+     - east
+     - 10
+     - 75.612 to 85.328
+     - 123.180 to 132.944
+   * - AXI AR
+     - east
+     - 72
+     - 87.420 to 101.436
+     - 134.988 to 149.004
+   * - Event
+     - north
+     - 130
+     - 65.724 to 111.900
+     - 60.252 to 102.684
+   * - ``clk``
+     - north
+     - 1
+     - 129.468
+     - 118.716
+   * - ``rst_n``, ``ring_rst_n``, ``ring_clk``
+     - north
+     - 3
+     - 144.732 to 144.924
+     - 132.732 to 132.924
+   * - Ring
+     - north
+     - 18
+     - 157.980 to 161.244
+     - 144.876 to 147.852
+   * - Scan
+     - north
+     - 35
+     - 170.940 to 245.916
+     - 156.732 to 225.612
+
+The layers are those of the base, M4 and M6 on the west edge (189 and 137
+pins) and on the east edge (190 and 148), and M5 on the north edge. The R
+data pins, 146 on M4 and 110 on M6, stand out past the write data by
+2.30 um below and 2.28 um above. The floorplan check allows 4.12 um on
+either side, the room by which 128 pins two M6 tracks apart (16.38 um)
+exceed the 12.26 um of the write data pins. It also requires the other R
+pins above the data pins and the AR pins above every R pin.
+
+17.6 Power grid and bumps
+-------------------------
+
+The grid is that of section 11, with the same layers, widths, pitches and
+offsets over the smaller core, so the block has 29 M9 straps of each net
+against 32 on the base. The bump array of section 11 is laid over the
+derivative's die by the same rule, VDD from 12.5 um in both directions and
+VSS set off by half a pitch, every 50 um. The bumps and feed points that
+fall on the block are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Base
+     - Derivative
+   * - VDD bump columns, x
+     - 12.5 um to 212.5 um, 5
+     - 12.5 um to 212.5 um, 5
+   * - VDD bump rows, y
+     - 12.5 um to 162.5 um, 4
+     - 12.5 um to 112.5 um, 3
+   * - VDD bumps and feed points
+     - 20 and 120
+     - 15 and 90
+   * - VSS bump columns, x
+     - 37.5 um to 237.5 um, 5
+     - 37.5 um to 187.5 um, 4
+   * - VSS bump rows, y
+     - 37.5 um to 137.5 um, 3
+     - 37.5 um to 137.5 um, 3
+   * - VSS bumps and feed points
+     - 15 and 90
+     - 12 and 72
+   * - Macro power for IR analysis, 8 x 6 mW + 3 mW
+     - 51 mW
+     - 51 mW
+
+The VDD row at y = 162.5 um lies above the die's top (158.22 um), and the
+VSS column at x = 237.5 um lies 0.062 um beyond its east edge, with no VSS
+strap under its pads. Every other bump lies over two M9 straps of its net
+and feeds each at three points, as on the base. The VSS bumps around the
+base's worst point, the supply pins of the west TLB way, keep their places.
+The macros count the same 51 mW and the cells are the same, fed from 25%
+fewer VDD points and 20% fewer VSS points, so the margin of section 11 does
+not carry over. The drop of each rail is estimated on the floorplan before
+placement (``make GRADE=compact floorplan-drop``) and measured by the
+derivative's sign-off run, and both are recorded with its runs.
+
+17.7 Clock tree
+---------------
+
+The tree is built with the settings of section 12.1 from ``clk`` at the
+centre of the north edge. The farthest row sites, at the south end of the
+rows east of host cache way 1, lie 116.6 um across and 156.1 um down from
+the pin, 272.6 um in all against 297.9 um on the base. The line buffer
+channel, whose registers are the base's farthest sinks, stands in the band
+here. In the placement of run r21 the farthest register is 242.4 um from
+the pin, in the channel of the first TLB pair, against 279.0 um in the line
+buffer channel of the base in run r19, 36.6 um nearer.
+
+Each SRAM clock pin, which loads 25 fF (section 12.2), is driven by a
+``BUFx12f`` of its own. As on the base, the macro clock pins leave the net
+while the tree is built, and each macro then takes the net one level above
+the ungated register leaf of its own clock that is nearest its clock pin,
+with no two macros on the same leaf or the same net above one. The buffer's
+input joins that net and its output drives the macro's clock pin alone. The
+buffer is placed beside the pin, outside the pin face at the pin's height,
+and is then legalized with the tree. The net above the leaf therefore
+carries the buffer's input of 2.26 fF at SS in place of the macro's 25 fF,
+and the macro pin sees 37.4 ps at SS on 30 fF (section 12.5), 18 ps within
+the limit. A macro's clock passes one buffer more than on the base, as many
+as the registers of the leaf beside it.
+
+The insertion delay, skew and clock-path transitions of the derivative are
+measured on its final layout and recorded with its runs.
+
+17.8 What may change and what stays
+-----------------------------------
+
+The derivative may redo the implementation steps below, each with its
+reason from a report.
+
+* Outline and floorplan (sections 17.3 and 17.4).
+* Macro placement, orientation and halos.
+* Pin positions along each edge, with the order and layers kept
+  (section 17.5).
+* Power grid, and the bump feed points by the array rule of section 11.
+* Placement, sizing and the threshold mix, within the SLVT share.
+* Clock tree, within the limit of section 12.5.
+
+The items below stay as in the base.
+
+* The RTL, with ``WALK_SLOTS`` at 24, the synthesis and its netlist.
+* The spare gate groups of section 14.1 and their kinds.
+* The scan structure of section 13 and the clock-gating structure of
+  section 2.
+* The pin edges, pin order and pin layers of section 10.4.
+* The targets of section 17.2 other than the outline and the starting
+  utilization.
+* The testbench, so that the derivative is judged by the same bench.
+
+The derivative takes no ECO revision and has the same hand-off views as the
+base.
+
+17.9 Build
+----------
+
+The derivative is built from the files below. The stage scripts are shared
+with the base.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - File or folder
+   * - Design description
+     - ``design_compact.json``, with the RTL files and testbench of
+       ``design.json`` and the derivative's functional constraints
+   * - Netlist
+     - the base's synthesized netlist, ``build/synth/djembe_ptw.v``
+   * - Base pin order
+     - the DEF of the base's pin stage, ``build/flow/2_2_pins.def``, built
+       before the derivative's floorplan
+   * - Mode constraints
+     - ``constraints/func_compact.sdc`` and
+       ``constraints/shift_compact.sdc``, which read ``func.sdc`` and
+       ``shift.sdc`` and then the limit in
+       ``constraints/clock_transition.sdc``
+   * - Flow stage settings
+     - ``flow/settings_compact.tcl``, with the starting utilization, the
+       line buffer's place and channel, the pin maps, the macro clock driver
+       and the placement density
+   * - Sign-off configuration
+     - ``signoff/djembe_ptw_compact.toml``, which includes the derivative's
+       limits (``signoff/djembe_ptw_compact.limits.toml``), its bump feed
+       points (``signoff/djembe_ptw_compact.bumps.toml``) and the common
+       settings (``signoff/djembe_ptw.common.toml``)
+   * - Build folder
+     - ``build/compact``, with make targets run as
+       ``make GRADE=compact <target>`` or ``make compact-<target>``, for
+       example ``final``, ``check-floorplan``, ``trial-route``,
+       ``handoff`` and ``check-own``
+   * - Sign-off
+     - ``signoff run signoff/djembe_ptw_compact.toml``
+   * - Hand-off views
+     - ``build/compact/handoff/base``, listed in the Djembe-PTW Integration
+       Notes, section 9
+
+The floorplan and utilization checks take the starting utilization target
+and the line buffer's place from the derivative's settings. The floorplan
+check holds the line buffer mirrored in the band's south-east corner, one
+halo above the row, with its channel at least 12.3 um and less than two
+grid steps (0.864 um) more, every signal pin on its east face and no macro
+in the channel. It also holds the row budget, the pin rules of section 17.5
+and the base's pin order. The measured figures of the derivative, such as
+slack, power, drop, insertion delay, skew, clock-path transitions and the
+trial route, are recorded with its runs and not in this document.

@@ -32,8 +32,8 @@ specification section 17 derives:
 * Each SRAM clock pin is driven by a BUFx12f of its own beside the pin, fed
   from the net above the nearest register leaf, so that the pin and that
   net meet the clock-path transition limit of 55 ps at SS
-  (``macro_clock_driver``). Section 3 of run r20 shows the base's shared
-  nets at 124 ps.
+  (``macro_clock_driver``). Section 2 of run r20 shows the base's shared
+  nets at up to 124.3 ps and its macro pins at up to 101.3 ps.
 
 Nothing else changed against the base's stages. The layout was built by
 ``make GRADE=compact final`` at 8 threads, and a rebuild gave the same final
@@ -136,7 +136,7 @@ kind is::
     worst macro       26.2 ps  over     0  u_host_cache.u_way0.u_macro/clk
 
 The worst pins are the inputs of the first buffers behind one clock gate of
-the walker, 1.2 ps inside the limit. The macro pins, which reach 109 ps on
+the walker, 1.2 ps inside the limit. The macro pins, which reach 101.3 ps on
 the base's shared nets, read 26.2 ps at SS and 14.8 ps at FF.
 
 4. Worst paths
@@ -191,7 +191,7 @@ Drop, VDD                              1.28%        1.26%
 Insertion, SS (own check)              285.9 ps     263.9 ps
 Skew, SS (own check)                   70.0 ps      35.6 ps
 Worst clock-path slew, SS (own check)  124.3 ps     53.8 ps
-Worst macro clock pin, SS (own check)  109 ps       26.2 ps
+Worst macro clock pin, SS (own check)  101.3 ps     26.2 ps
 =====================================  ===========  ===========
 
 The base's clock-path figures are those of run r20, which measured the base
