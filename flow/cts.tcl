@@ -143,12 +143,12 @@ proc root_port {net} {
 # clocked one tree buffer (about 20 ps) ahead of the registers around it.
 # Its inputs need 50 ps of hold, while its address, data and read paths
 # have over 200 ps of setup slack, so the earlier edge trades slack that
-# is spare for hold buffers. A macro's clock pin and its wire load a net as
-# much as a dozen registers, so each macro takes a net of its own.
+# is spare for hold buffers. A macro's clock pin (25 fF) loads a net as much
+# as about 52 register clock pins, so each macro takes a net of its own.
 #
-# Where the clock-path transition limit is carried, a macro's 25 fF pin
-# gets a buffer of its own beside it instead, so that the pin meets the
-# limit at the slow corner and the net above keeps the builder's slew.
+# Where the clock-path transition limit is carried, the macro's pin gets a
+# buffer of its own beside it instead, fed from that net, so that the pin
+# meets the limit at the slow corner and the net keeps the builder's slew.
 set macro_driver [grade_setting macro_clock_driver {}]
 
 proc drive_macro_clock {inst parent master_name} {
