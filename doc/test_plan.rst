@@ -30,7 +30,8 @@ drained invalidation that covers the change has completed.
 A run is chosen by ``+test`` and seeded by ``+seed``. The sign-off appends
 ``+period_ns=1.111``, so ``clk`` runs at 1.111 ns and ``ring_clk`` at 10 ns
 with a random phase. The sign-off of the 1000 MHz grade runs the same bench,
-unchanged, with ``+period_ns=1``. Only the resets at the fastest ``clk`` in
+unchanged, with ``+period_ns=1``, and that of the compact derivative runs it
+at 1.111 ns on the derivative's routed netlist. Only the resets at the fastest ``clk`` in
 ``+test=reset_both`` run ``clk`` at 0.55 ns, the shortest period for which the
 specification derives the holds of the register bridge. A run ends with
 ``BENCH PASS`` or ``BENCH FAIL``.
@@ -205,6 +206,11 @@ The whole sign-off of the 1000 MHz grade in run r18 ran the same bench with
 branches 99.8% (547 of 548), mutants 29 of 30 with survivor 13 left, and
 control mutants 20 of 20. The workload run measured a lookup rate of 100%
 and a longest hit latency of 5 cycles.
+
+The whole sign-off of the compact derivative in run r21 ran the same bench
+at 1.111 ns, with the gate-level runs on its own routed netlist, and gave
+lines 100%, branches 99.8%, mutants 29 of 30 with survivor 13 left, control
+mutants 100%, a lookup rate of 100% and a longest hit latency of 5 cycles.
 
 5. Former survivors
 ===================
