@@ -10,6 +10,11 @@ HANDOFF_MODES     := func shift
 HANDOFF_THREADS   := 4
 HANDOFF_TIMER     := openroad -no_init -exit
 
+# Python with the KLayout module, for the GDS read-back; the machine names
+# it in the environment, and a run with an empty environment takes the
+# same interpreter by its path
+PYTHON_EXE        ?= /opt/eda/bin/python3
+
 # Threads of each of two tool runs side by side
 HANDOFF_PAIR_THREADS := 2
 
