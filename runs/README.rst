@@ -40,6 +40,7 @@ r18     ``r18_g1000_signoff``        GDS     +26.2   0     +10.4   1         0  
 r19     ``r19_release_1_3``          GDS     +69.3   0     +12.6   1         0     8,719
 r20     ``r20_clock_slew_released``  GDS     n/r     n/r   n/r     n/r       n/r   n/r
 r21     ``r21_compact_first``        GDS     +36.4   0     +10.9   1         0     8,733
+r22     ``r22_release_1_4``          GDS     +69.3   0     +12.6   1         0     8,719
 ======  ===========================  ======  ======  ====  ======  ========  ====  =====
 
 The mark n/r stands for a figure that the run did not record. Run r02 was
@@ -63,7 +64,9 @@ of commit bc47b29, is release 1.3 of all four configurations, and its row
 gives the base. Run r20 measured the clock-path transition of those four
 layouts against the limit of the specification and changed none of them.
 Run r21 is the first layout and whole sign-off of the compact derivative,
-``djembe_ptw_compact``.
+``djembe_ptw_compact``. Run r22, from a clean checkout of commit 0c2b0a5
+with the hand-off from commit ceeca8f, is release 1.4 of all five
+configurations, and its row gives the base.
 
 The sign-off figures of the last run are also kept in ``signoff.csv`` when a
 whole run is recorded.
