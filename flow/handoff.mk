@@ -87,6 +87,11 @@ handoff_read_model  = $(call handoff_env,$(1),$(2)) HANDOFF_CORNER=$$corner HAND
 handoff_read_gds    = $(PYTHON_EXE) checks/handoff_read_gds.py $(3) $(TOP) $(HANDOFF_DIE) \
                       > $(2)/readback/gds.log 2>&1
 
+# Python of the GDS read-back, which must import the KLayout module
+# $(1) interpreter
+handoff_python = $(1) -c 'import klayout.db' > /dev/null 2>&1 || \
+                 { echo "FAIL handoff read-back: PYTHON_EXE=$(1) cannot import the KLayout module (klayout.db); set PYTHON_EXE to a Python that has it"; false; }
+
 .PHONY: handoff handoff-liberty handoff-fails $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
 # ----------------------------------------------------------------------------
@@ -116,6 +121,7 @@ handoff:
 	status=0; for revision in $(HANDOFF_REVISIONS); do $(MAKE) --no-print-directory handoff-$$revision || status=1; done; exit $$status
 
 $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: handoff-liberty
+	@$(call handoff_python,$(PYTHON_EXE))
 	for file in 6_final.odb 6_final.gds 6_final.v; do \
 	    test -f $(HANDOFF_DB_$*)/$$file || { echo "handoff-$*: FAIL, $(HANDOFF_DB_$*)/$$file is missing"; exit 1; }; \
 	done
@@ -176,7 +182,9 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: handoff-liberty
 # The base's views with three faults: the GDS of a cell library in place of
 # the block's, a fast timing view copied from the slow one, and front-end
 # budgets in the functional constraints 4 ps longer than the specification's.
-# Each check is run on its own fault.
+# Each check is run on its own fault. The interpreter probe is run on a path
+# that does not exist and on PYTHON_EXE without its site packages, where the
+# KLayout module is installed.
 HANDOFF_FAIL_DIR := $(HANDOFF_DIR)/fails
 
 # $(1) check, $(2) its log, $(3) command
@@ -191,12 +199,17 @@ endef
 
 handoff-fails: handoff-liberty
 	test -f $(HANDOFF_DIR)/base/MANIFEST.sha256 || { echo "handoff-fails: FAIL, make handoff-base first"; exit 1; }
+	@$(call handoff_python,$(PYTHON_EXE))
 	rm -rf $(HANDOFF_FAIL_DIR)
 	mkdir -p $(HANDOFF_FAIL_DIR)/work $(HANDOFF_FAIL_DIR)/readback
 	for file in $(HANDOFF_FILES) work/$(TOP).def; do ln -s $(abspath $(HANDOFF_DIR)/base)/$$file $(HANDOFF_FAIL_DIR)/$$file; done
 	rm $(HANDOFF_FAIL_DIR)/$(TOP)_fast.lib $(HANDOFF_FAIL_DIR)/$(TOP)_func.sdc
 	sed 's/^library (djembe_ptw_slow)/library (djembe_ptw_fast)/' $(HANDOFF_DIR)/base/$(TOP)_slow.lib > $(HANDOFF_FAIL_DIR)/$(TOP)_fast.lib
 	sed 's/^\(set_\(in\|out\)put_delay\) 445.000000 /\1 449.000000 /' $(HANDOFF_DIR)/base/$(TOP)_func.sdc > $(HANDOFF_FAIL_DIR)/$(TOP)_func.sdc
+	$(call expect_handoff_failure,handoff_python,$(HANDOFF_FAIL_DIR)/readback/python_missing.log,\
+	    { $(call handoff_python,$(HANDOFF_FAIL_DIR)/missing/python3); } > $(HANDOFF_FAIL_DIR)/readback/python_missing.log 2>&1)
+	$(call expect_handoff_failure,handoff_python,$(HANDOFF_FAIL_DIR)/readback/python_no_site.log,\
+	    { $(call handoff_python,$(PYTHON_EXE) -S); } > $(HANDOFF_FAIL_DIR)/readback/python_no_site.log 2>&1)
 	$(call expect_handoff_failure,handoff_read_gds,$(HANDOFF_FAIL_DIR)/readback/gds.log,$(call handoff_read_gds,base,$(HANDOFF_FAIL_DIR),$(word 1,$(KIT_GDS))))
 	$(call expect_handoff_failure,handoff_read_views,$(HANDOFF_FAIL_DIR)/readback/views.log,$(call handoff_read_views,base,$(HANDOFF_FAIL_DIR)))
 	mode=func; corner=slow; \
