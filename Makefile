@@ -69,6 +69,7 @@ EQUIV_HASH   := $(call chain,$(PLACE_HASH),tools/eq_netlist.tcl)
 CTS_HASH       := $(call chain,$(PLACE_HASH),flow/cts.tcl flow/scan_order.tcl flow/cts_repair.tcl)
 ROUTE_HASH     := $(call chain,$(CTS_HASH),flow/global_route.tcl flow/detail_route.tcl flow/route_repair.tcl)
 FINAL_HASH     := $(call chain,$(ROUTE_HASH),flow/fill.tcl flow/gds.py)
+REPAIR_HASH    := $(call chain,$(FINAL_HASH),flow/clock_repair.tcl)
 
 SYNTH_STAMP     := $(SYNTH_DIR)/done.$(SYNTH_HASH)
 UNITS_STAMP     := $(UNITS_DIR)/done.$(SYNTH_HASH)
@@ -78,13 +79,23 @@ EQUIV_STAMP   := $(FLOW_DIR)/equivalence.$(EQUIV_HASH)
 CTS_STAMP       := $(FLOW_DIR)/cts.$(CTS_HASH)
 ROUTE_STAMP     := $(FLOW_DIR)/route.$(ROUTE_HASH)
 FINAL_STAMP     := $(FLOW_DIR)/final.$(FINAL_HASH)
+REPAIR_STAMP    := $(FLOW_DIR)/repair.$(REPAIR_HASH)
+
+# Released layout
+# The base and each speed grade carry the clock-path transition limit from
+# a repair stage on their final routed database, which keeps its own files.
+# A derivative's tree is built to the limit and is released as routed.
+CLOCK_REPAIR    := $(if $(DERIVATIVE),,yes)
+RELEASE_STEM    := $(if $(CLOCK_REPAIR),7_clock_repair,6_final)
+LAYOUT          := $(FLOW_DIR)/$(RELEASE_STEM)
+LAYOUT_STAMP    := $(if $(CLOCK_REPAIR),$(REPAIR_STAMP),$(FINAL_STAMP))
 
 PLACED_DEF      := $(FLOW_DIR)/3_3_place.def
 LOG_DIR         := $(FLOW_DIR)/logs
 
-.PHONY: all synth units floorplan floorplan-drop place cts route final check-floorplan check-floorplan-fails early equivalence picture bumps ci clean signoff function $(addprefix function-,$(REVISIONS))
+.PHONY: all synth units floorplan floorplan-drop place cts route final clock-repair layout check-floorplan check-floorplan-fails early equivalence picture bumps ci clean signoff function $(addprefix function-,$(REVISIONS))
 
-all: final
+all: layout
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -194,6 +205,22 @@ $(FINAL_STAMP): | $(ROUTE_STAMP)
 	    -rd lyt_path=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(LOG_DIR)/6_2_gds.log 2>&1
 	touch $@
 
+# Clock-path transition repair of the final database, with its GDS
+clock-repair: $(REPAIR_STAMP)
+
+$(REPAIR_STAMP): | $(FINAL_STAMP)
+	rm -f $(FLOW_DIR)/repair.*
+	$(call run_layout,flow/clock_repair.tcl,$(LOG_DIR)/7_1_clock_repair.log); \
+	    status=$$?; grep -h '^clock_repair: \(trace\|final\|worst\|added\|resized\|moved\|nets\|hold\|pass [0-9] \(actions\|worst\)\)' \
+	    $(LOG_DIR)/7_1_clock_repair.log; exit $$status
+	klayout -zz -r flow/gds.py \
+	    -rd def_path=$(FLOW_DIR)/7_clock_repair.def -rd gds_path=$(FLOW_DIR)/7_clock_repair.gds \
+	    -rd "lef_list=$(KIT_LEFS)" -rd "gds_list=$(KIT_GDS)" \
+	    -rd lyt_path=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt > $(LOG_DIR)/7_2_gds.log 2>&1
+	touch $@
+
+layout: $(LAYOUT_STAMP)
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -235,24 +262,26 @@ $(EQUIV_STAMP): | $(PLACE_STAMP)
 # Each check takes its inputs from the variables below, so that the
 # demonstrations can give it a bad input. Logs go to OWN_RUN_DIR.
 OWN_RUN_DIR        ?= $(CHECK_DIR)
-CLOCK_DEF          ?= $(FLOW_DIR)/6_final.def
+CLOCK_DEF          ?= $(LAYOUT).def
 CLOCK_EXTRA_SDC    ?=
-VT_NETLIST         ?= $(FLOW_DIR)/6_final.v
+VT_NETLIST         ?= $(LAYOUT).v
 UTIL_FLOORPLAN_DEF ?= $(FLOW_DIR)/2_1_floorplan.def
 UTIL_PLACED_DEF    ?= $(PLACED_DEF)
 UTIL_NETLIST       ?= $(SYNTH_DIR)/$(TOP).v
 XPROP_NETLIST      ?= $(SYNTH_DIR)/$(TOP).v
-SCAN_NETLIST       ?= $(FLOW_DIR)/6_final.v
+SCAN_NETLIST       ?= $(LAYOUT).v
 SCAN_REPORT        ?= $(FLOW_DIR)/reports/scan_chains.txt
 OWN_CHECKS         := check-clock check-slew check-vt check-utilization check-xprop check-scan
 
 # Clock-path transition limit
-# A derivative's modes read the limit, and its check fails where a pin is
-# over. The released layouts' modes do not, so their check reads the limit
-# as an extra constraint and reports the pins over it without failing.
+# The derivative's mode files read the limit. The base's and the grades'
+# sign-off modes read it beside their mode files, which synthesis and the
+# stages before the clock repair read without it, so the check reads it as
+# an extra constraint there. The measure-only setting reports pins over the
+# limit without failing on them, to measure any layout.
 CLOCK_LIMIT_SDC    := constraints/clock_transition.sdc
 SLEW_EXTRA_SDC     ?= $(if $(DERIVATIVE),,$(CLOCK_LIMIT_SDC))
-SLEW_MEASURE_ONLY  ?= $(if $(DERIVATIVE),0,1)
+SLEW_MEASURE_ONLY  ?= 0
 
 # Prints a log without the tool's banner and messages, and keeps the exit
 # status of the command before it
@@ -264,20 +293,20 @@ show_log = status=$$?; grep -Ev '^\[(INFO|WARNING) |^OpenROAD |^Features |licens
 check-own:
 	status=0; for target in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
-check-clock: | $(FINAL_STAMP)
+check-clock: | $(LAYOUT_STAMP)
 	mkdir -p $(OWN_RUN_DIR)
 	CHECK_DEF=$(CLOCK_DEF) CHECK_SDC=$(FUNC_SDC) CHECK_EXTRA_SDC="$(CLOCK_EXTRA_SDC)" CHECK_SPEF=$(OWN_RUN_DIR)/clock_tree.spef \
 	    openroad -no_init -exit checks/clock_tree.tcl > $(OWN_RUN_DIR)/clock_tree.log 2>&1; \
 	    $(call show_log,$(OWN_RUN_DIR)/clock_tree.log)
 
-check-slew: | $(FINAL_STAMP)
+check-slew: | $(LAYOUT_STAMP)
 	mkdir -p $(OWN_RUN_DIR)
 	CHECK_DEF=$(CLOCK_DEF) CHECK_MODE_SUFFIX=$(MODE_SUFFIX) CHECK_EXTRA_SDC="$(strip $(SLEW_EXTRA_SDC) $(CLOCK_EXTRA_SDC))" \
 	CHECK_SLEW_MEASURE_ONLY=$(SLEW_MEASURE_ONLY) CHECK_SPEF=$(OWN_RUN_DIR)/clock_slew.spef \
 	    openroad -no_init -exit checks/clock_slew.tcl > $(OWN_RUN_DIR)/clock_slew.log 2>&1; \
 	    $(call show_log,$(OWN_RUN_DIR)/clock_slew.log)
 
-check-vt: | $(FINAL_STAMP)
+check-vt: | $(LAYOUT_STAMP)
 	tclsh checks/vt_mix.tcl $(VT_NETLIST)
 
 check-utilization: | $(PLACE_STAMP)
@@ -289,7 +318,7 @@ check-utilization: | $(PLACE_STAMP)
 check-xprop: | $(SYNTH_STAMP)
 	$(call run_xprop,$(OWN_RUN_DIR)/xprop,$(XPROP_NETLIST))
 
-check-scan: | $(FINAL_STAMP)
+check-scan: | $(LAYOUT_STAMP)
 	$(call run_scan_shift,$(OWN_RUN_DIR)/scan,$(SCAN_NETLIST),$(SCAN_REPORT))
 
 # ----------------------------------------------------------------------------
@@ -312,12 +341,14 @@ check-own-fails:
 	status=0; for target in $(addsuffix -fails,$(OWN_CHECKS)); do $(MAKE) --no-print-directory $$target || status=1; done; exit $$status
 
 # Clock network delays doubled
-check-clock-fails: | $(FINAL_STAMP)
+check-clock-fails: | $(LAYOUT_STAMP)
 	$(call expect_failure,check-clock,CLOCK_EXTRA_SDC=tests/cases/clock_tree_slow_tree.sdc)
 
-# A clock-path transition limit of 5 ps, gated on every layout
-check-slew-fails: | $(FINAL_STAMP)
-	$(call expect_failure,check-slew,CLOCK_EXTRA_SDC=tests/cases/clock_slew_tight.sdc SLEW_MEASURE_ONLY=0)
+# A clock-path transition limit of 5 ps, and the final database before the
+# clock repair
+check-slew-fails: | $(LAYOUT_STAMP)
+	$(call expect_failure,check-slew,CLOCK_EXTRA_SDC=tests/cases/clock_slew_tight.sdc)
+	$(if $(CLOCK_REPAIR),$(call expect_failure,check-slew,CLOCK_DEF=$(FLOW_DIR)/6_final.def))
 
 # Half the cells in SLVT
 check-vt-fails:
@@ -336,9 +367,9 @@ check-xprop-fails: | $(SYNTH_STAMP)
 	$(call expect_failure,check-xprop,XPROP_NETLIST=$(FAIL_DIR)/xprop_undriven_ready.v)
 
 # Scan inputs of chains 3 and 4 exchanged
-check-scan-fails: | $(FINAL_STAMP)
+check-scan-fails: | $(LAYOUT_STAMP)
 	mkdir -p $(FAIL_DIR)
-	sed -f tests/cases/scan_swapped_inputs.sed $(FLOW_DIR)/6_final.v > $(FAIL_DIR)/scan_swapped_inputs.v
+	sed -f tests/cases/scan_swapped_inputs.sed $(LAYOUT).v > $(FAIL_DIR)/scan_swapped_inputs.v
 	$(call expect_failure,check-scan,SCAN_NETLIST=$(FAIL_DIR)/scan_swapped_inputs.v)
 
 # ----------------------------------------------------------------------------
@@ -369,7 +400,7 @@ SIGNOFF_LOGS   := $(BUILD)/signoff_logs
 signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
-	$(MAKE) --no-print-directory final || status=1; \
+	$(MAKE) --no-print-directory layout || status=1; \
 	( for revision in $(REVISIONS); do \
 	      $(MAKE) --no-print-directory $$revision-layout $$revision-equivalence $$revision-supply $$revision-frozen \
 	          > $(SIGNOFF_LOGS)/layout_$$revision.log 2>&1 || continue; \
@@ -378,7 +409,7 @@ signoff:
 	      touch $(SIGNOFF_LOGS)/recorded_$$revision; \
 	  done; \
 	  for grade in $(VARIANTS); do \
-	      $(MAKE) --no-print-directory GRADE=$$grade final > $(SIGNOFF_LOGS)/layout_$$grade.log 2>&1 || continue; \
+	      $(MAKE) --no-print-directory GRADE=$$grade layout > $(SIGNOFF_LOGS)/layout_$$grade.log 2>&1 || continue; \
 	      signoff run signoff/$(TOP)_$$grade.toml --only $(RECORD_GROUPS) --record \
 	          --out build/signoff/record_$$grade > $(SIGNOFF_LOGS)/record_$$grade.log 2>&1 || continue; \
 	      touch $(SIGNOFF_LOGS)/recorded_$$grade; \
@@ -476,7 +507,7 @@ $(addsuffix -source,$(REVISIONS)): %-source:
 # on the sign-off command's extracted parasitics of the last whole run, and
 # hold buffers by the endpoints that they delay
 SIGNOFF_DIR ?= build/signoff/$(NAME)
-REPORT_DB   ?= $(FLOW_DIR)/6_final.odb
+REPORT_DB   ?= $(LAYOUT).odb
 REPORT_OUT  ?= $(FLOW_DIR)/reports
 
 .PHONY: worst-paths path-pairs path-classes hold-buffers layout-maps trial-route
@@ -522,10 +553,10 @@ hold-buffers:
 # Placement, cell density and the drop on each rail of the final layout
 layout-maps:
 	mkdir -p $(REPORT_OUT)
-	python3 flow/layout_maps.py --def $(FLOW_DIR)/6_final.def --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
+	python3 flow/layout_maps.py --def $(LAYOUT).def --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
 	    --placement $(REPORT_OUT)/placement.png --density $(REPORT_OUT)/density.png --tile 5.4 \
 	    --drop $(REPORT_OUT)/drop_vss.png --voltage $(SIGNOFF_DIR)/ir/VSS.voltage.csv --ground
-	python3 flow/layout_maps.py --def $(FLOW_DIR)/6_final.def --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
+	python3 flow/layout_maps.py --def $(LAYOUT).def --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
 	    --tile 5.4 --drop $(REPORT_OUT)/drop_vdd.png --voltage $(SIGNOFF_DIR)/ir/VDD.voltage.csv
 
 # Trial global route of a stage, the placement unless TRIAL_STAGE names

@@ -38,8 +38,9 @@ close $report_file
 puts "sign-off verdict [dict get $report verdict] ([file join $signoff_dir report.json])"
 
 set inputs [dict get $report inputs]
-foreach {suffix path} [list 6_final.gds [file join $handoff_dir $design_top.gds] \
-                            6_final.def [file join $handoff_dir work $design_top.def]] {
+set stem $::env(HANDOFF_STEM)
+foreach {suffix path} [list $stem.gds [file join $handoff_dir $design_top.gds] \
+                            $stem.def [file join $handoff_dir work $design_top.def]] {
     set recorded [dict filter $inputs key */$suffix]
     if {[dict size $recorded] != 1} {
         fail "the sign-off report records no single $suffix"

@@ -18,10 +18,13 @@ PYTHON_EXE        ?= /opt/eda/bin/python3
 # Threads of each of two tool runs side by side
 HANDOFF_PAIR_THREADS := 2
 
-# Routed database and sign-off report of each revision
+# Released database, its file stem and the sign-off report of each revision
 HANDOFF_DB_base      ?= $(FLOW_DIR)
 HANDOFF_DB_eco1      ?= $(BUILD)/eco1/flow
 HANDOFF_DB_eco2      ?= $(BUILD)/eco2/flow
+HANDOFF_STEM_base    ?= $(RELEASE_STEM)
+HANDOFF_STEM_eco1    ?= 6_final
+HANDOFF_STEM_eco2    ?= 6_final
 HANDOFF_SIGNOFF_base ?= build/signoff/$(NAME)
 HANDOFF_SIGNOFF_eco1 ?= $(BUILD)/signoff/$(TOP)_eco1
 HANDOFF_SIGNOFF_eco2 ?= $(BUILD)/signoff/$(TOP)_eco2
@@ -57,8 +60,12 @@ HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).pg.v $(TOP).pins \
                  $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
                  $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc)
 
+# Constraints read after each mode file, the clock-path limit where the
+# sign-off modes read it beside the mode files
+HANDOFF_EXTRA_SDC := $(if $(CLOCK_REPAIR),$(CLOCK_LIMIT_SDC))
+
 # $(1) revision, $(2) output folder
-handoff_env = HANDOFF_DB=$(HANDOFF_DB_$(1)) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_$(1)) \
+handoff_env = HANDOFF_DB=$(HANDOFF_DB_$(1)) HANDOFF_STEM=$(HANDOFF_STEM_$(1)) HANDOFF_EXTRA_SDC="$(HANDOFF_EXTRA_SDC)" HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF_$(1)) \
               HANDOFF_OUT=$(2) HANDOFF_WORK=$(2)/work HANDOFF_LIBERTY=$(HANDOFF_LIBERTY) \
               HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_DIE="$(HANDOFF_DIE)" \
               HANDOFF_PORT_TOLERANCE_PS=$(HANDOFF_PORT_TOLERANCE_PS) \
@@ -122,7 +129,7 @@ handoff:
 
 $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: handoff-liberty
 	@$(call handoff_python,$(PYTHON_EXE))
-	for file in 6_final.odb 6_final.gds 6_final.v; do \
+	for file in $(addprefix $(HANDOFF_STEM_$*),.odb .gds .v); do \
 	    test -f $(HANDOFF_DB_$*)/$$file || { echo "handoff-$*: FAIL, $(HANDOFF_DB_$*)/$$file is missing"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_DIR)/$*
@@ -131,10 +138,10 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: handoff-liberty
 
 	# Layout, abstract, netlists and pin order. The database must be of the
 	# same run as the netlist beside it.
-	cp $(HANDOFF_DB_$*)/6_final.gds $(HANDOFF_DIR)/$*/$(TOP).gds
+	cp $(HANDOFF_DB_$*)/$(HANDOFF_STEM_$*).gds $(HANDOFF_DIR)/$*/$(TOP).gds
 	$(call handoff_env,$*,$(HANDOFF_DIR)/$*) HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	    $(HANDOFF_LAYOUT) flow/handoff_views.tcl > $(HANDOFF_DIR)/$*/logs/views.log 2>&1
-	cmp $(HANDOFF_DIR)/$*/work/final.v $(HANDOFF_DB_$*)/6_final.v
+	cmp $(HANDOFF_DIR)/$*/work/final.v $(HANDOFF_DB_$*)/$(HANDOFF_STEM_$*).v
 
 	# Parasitics, then the flat constraints, whose port budgets need them
 	$(call side_by_side,$(HANDOFF_CORNERS),$(call handoff_env,$*,$(HANDOFF_DIR)/$*) HANDOFF_THREADS=$(HANDOFF_PAIR_THREADS) \

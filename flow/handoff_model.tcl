@@ -23,7 +23,7 @@ foreach lib $libs($handoff_corner) {
     }
     read_liberty $lib
 }
-read_db [file join $source_dir 6_final.odb]
+read_db [file join $source_dir $::env(HANDOFF_STEM).odb]
 
 # Functional constraints without port drivers
 # A driving cell on the clock port would be counted into every arc of the

@@ -42,4 +42,7 @@ foreach corner $handoff_corners {
 # script is fixed before they are read.
 set ::clock_tree_built 1
 read_sdc constraints/$handoff_mode$::env(HANDOFF_MODE_SUFFIX).sdc
+foreach path $::env(HANDOFF_EXTRA_SDC) {
+    read_sdc $path
+}
 write_sdc -no_timestamp -digits 6 $sdc_path

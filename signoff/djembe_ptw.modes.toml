@@ -3,10 +3,13 @@
 # ----------------------------------------------------------------------------
 
 # Modes
+# The clock-path transition limit is read beside each mode file, so that
+# synthesis and the stages before the clock repair, which read the mode
+# files, go without it.
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/func.sdc", "constraints/clock_transition.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/shift.sdc", "constraints/clock_transition.sdc"]

@@ -8,7 +8,8 @@ include = ["signoff/djembe_ptw.limits.toml", "signoff/djembe_ptw.bumps.toml",
 design  = "design.json"
 
 # Layout files
+# The final routed database after its clock repair
 [files]
 synth = "build/synth/djembe_ptw.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+def   = "build/flow/7_clock_repair.def"
+gds   = "build/flow/7_clock_repair.gds"

@@ -9,19 +9,20 @@ design  = "design_g1000.json"
 # Modes
 [[mode]]
 name = "func"
-sdc  = ["constraints/func_g1000.sdc"]
+sdc  = ["constraints/func_g1000.sdc", "constraints/clock_transition.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift_g1000.sdc"]
+sdc  = ["constraints/shift_g1000.sdc", "constraints/clock_transition.sdc"]
 
 # Layout files
-# The grade's own build, or with -D layout=build the 900 MHz base's layout,
-# which the grade's starting report times against these constraints.
+# The grade's own build after its clock repair, or with -D layout=build the
+# 900 MHz base's layout, which the grade's starting report times against
+# these constraints.
 [vars]
 layout = "build/g1000"
 
 [files]
 synth = "$layout/synth/djembe_ptw.v"
-def   = "$layout/flow/6_final.def"
-gds   = "$layout/flow/6_final.gds"
+def   = "$layout/flow/7_clock_repair.def"
+gds   = "$layout/flow/7_clock_repair.gds"
