@@ -510,7 +510,7 @@ SIGNOFF_DIR ?= build/signoff/$(NAME)
 REPORT_DB   ?= $(LAYOUT).odb
 REPORT_OUT  ?= $(FLOW_DIR)/reports
 
-.PHONY: worst-paths path-pairs path-classes hold-buffers layout-maps trial-route
+.PHONY: worst-paths path-pairs path-stages path-classes hold-buffers layout-maps trial-route repair-pictures
 
 worst-paths:
 	mkdir -p $(REPORT_OUT)
@@ -535,6 +535,18 @@ path-pairs:
 	        cat $(REPORT_OUT)/pairs_$${mode}_$$1.txt; \
 	    done; \
 	done
+
+# Stage by stage, the listed paths in the functional mode at the slow
+# corner: cell and wire delay, transition and distance of each stage, with
+# the positions of the start and end points; STAGES_LIST holds a start and
+# an end point on each line
+path-stages:
+	mkdir -p $(REPORT_OUT)
+	FLOW_BUILD=$(FLOW_DIR) FLOW_THREADS=$(THREADS) FLOW_GRADE=$(GRADE) STAGES_CORNER=slow STAGES_MODE=func \
+	STAGES_DEF=$(LAYOUT).def STAGES_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef STAGES_LIST=$(STAGES_LIST) \
+	STAGES_REPORT=$(REPORT_OUT)/stages_func_slow.txt \
+	    openroad -no_init -exit flow/report_path_stages.tcl > $(REPORT_OUT)/stages_func_slow.log 2>&1
+	cat $(REPORT_OUT)/stages_func_slow.txt
 
 # Setup slack by class of path in the functional mode at the slow corner,
 # such as the 900 MHz base layout timed against a faster grade
@@ -580,6 +592,19 @@ picture: | $(PLACE_STAMP)
 	mkdir -p runs
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=runs/$(TOP)_place.png PICTURE_WIDTH=1000 \
 	    openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1
+
+# The repaired layout's placement with the repair's new cells in magenta,
+# and the cells within 15 um of one macro clock pin's new driver with the
+# routed wires of its two nets in white
+REPAIR_PICTURE_PIN ?= u_guest_cache.u_way1.u_macro/clk
+
+repair-pictures: | $(REPAIR_STAMP)
+	mkdir -p $(REPORT_OUT)
+	python3 flow/layout_maps.py --def $(LAYOUT).def --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
+	    --placement $(REPORT_OUT)/repair_placement.png --highlight clock_repair_
+	python3 flow/layout_maps.py --def $(LAYOUT).def --lef $(filter-out %tech_1x_201209.lef,$(KIT_LEFS)) \
+	    --placement $(REPORT_OUT)/repair_macro_clock.png --highlight clock_repair_ \
+	    --pin $(REPAIR_PICTURE_PIN) --span 15 --width 600
 
 # ----------------------------------------------------------------------------
 # Continuous integration

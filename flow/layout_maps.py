@@ -139,11 +139,12 @@ COLOURS = {
 }
 
 
-def placement_picture(args, die, components, sizes):
+def placement_picture(args, die, components, sizes, wires=()):
     scale = args.width / (die[2] - die[0])
     height = int((die[3] - die[1]) * scale) + 1
     canvas = Canvas(args.width, height, (15, 15, 20))
     order = ["macro", "logic", "register", "hold", "clock", "spare", "changed"]
+    outline = scale > 20
     for kind in order:
         for name, master, x, y, orient in components:
             if cell_class(name, master, args.highlight) != kind or master not in sizes:
@@ -151,9 +152,80 @@ def placement_picture(args, die, components, sizes):
             w, h = sizes[master]
             if orient in ("R90", "R270", "MXR90", "MYR90"):
                 w, h = h, w
-            canvas.fill((x - die[0]) * scale, (y - die[1]) * scale,
-                        (x + w - die[0]) * scale, (y + h - die[1]) * scale, COLOURS[kind])
+            if x + w < die[0] or x > die[2] or y + h < die[1] or y > die[3]:
+                continue
+            grow = 0
+            if kind == "changed":
+                # Changed cells keep at least 7 pixels, to be seen on a whole die
+                grow = max(0.0, (7 - w * scale) / 2)
+            canvas.fill((x - die[0]) * scale - grow, (y - die[1]) * scale - grow,
+                        (x + w - die[0]) * scale + grow, (y + h - die[1]) * scale + grow, COLOURS[kind])
+            if outline:
+                darker = tuple(c // 2 for c in COLOURS[kind])
+                left, right = (x - die[0]) * scale, (x + w - die[0]) * scale
+                bottom, top = (y - die[1]) * scale, (y + h - die[1]) * scale
+                canvas.fill(left, bottom, right, bottom, darker)
+                canvas.fill(left, bottom, left, top, darker)
+    for (x0, y0), (x1, y1) in wires:
+        canvas.fill((x0 - die[0]) * scale - 1, (y0 - die[1]) * scale - 1,
+                    (x1 - die[0]) * scale + 1, (y1 - die[1]) * scale + 1, (255, 255, 255))
     canvas.save(args.placement)
+
+
+# Routed segments of the nets around one pin: the pin's net and the net
+# into the input of that net's driver
+def pin_wires(path, pin):
+    inst, pin_name = pin.split("/")
+    units = 1000.0
+    nets = {}
+    with open(path) as def_file:
+        inside = False
+        statement = ""
+        for line in def_file:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("NETS "):
+                inside = True
+            elif line.startswith("END NETS"):
+                break
+            elif inside:
+                statement += line.strip() + " "
+                if line.rstrip().endswith(";"):
+                    words = statement.split()
+                    if len(words) > 1 and words[0] == "-":
+                        nets[words[1]] = statement
+                    statement = ""
+
+    def connections(text):
+        head = text.split("+")[0]
+        return re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+
+    def net_of(cell, name):
+        for net, text in nets.items():
+            if (cell, name) in connections(text):
+                return net
+        raise SystemExit(f"layout_maps: no net at {cell}/{name}")
+
+    chosen = [net_of(inst, pin_name)]
+    for cell, name in connections(nets[chosen[0]]):
+        if cell != inst and name in ("Y", "GCLK"):
+            chosen.append(net_of(cell, "A"))
+    segments = []
+    driver = None
+    for net in chosen:
+        text = nets[net]
+        for cell, name in connections(text):
+            if net == chosen[0] and cell != inst:
+                driver = cell
+        for route in re.split(r"\b(?:ROUTED|NEW)\b", text)[1:]:
+            last = None
+            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", route):
+                x = last[0] if x == "*" else int(x) / units
+                y = last[1] if y == "*" else int(y) / units
+                if last is not None:
+                    segments.append(((min(last[0], x), min(last[1], y)), (max(last[0], x), max(last[1], y))))
+                last = (x, y)
+    return chosen, driver, segments
 
 
 def density_picture(args, die, components, sizes):
@@ -273,6 +345,10 @@ def main():
     parser.add_argument("--placement")
     parser.add_argument("--highlight", nargs="*", default=[],
                         help="name prefixes of cells drawn in magenta, such as a change's new cells")
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="part of the die to draw, in um")
+    parser.add_argument("--pin", help="cell/pin whose net and driver net are drawn, centred in --span")
+    parser.add_argument("--span", type=float, default=15.0)
     parser.add_argument("--density")
     parser.add_argument("--drop")
     parser.add_argument("--voltage")
@@ -288,7 +364,17 @@ def main():
         raise SystemExit("layout_maps: no die area or components in " + args.def_path)
     sizes = macro_sizes(args.lef)
     if args.placement:
-        placement_picture(args, die, components, sizes)
+        wires = ()
+        view = die
+        if args.pin:
+            nets, driver, wires = pin_wires(args.def_path, args.pin)
+            for name, master, x, y, orient in components:
+                if name == driver:
+                    view = (x - args.span, y - args.span, x + args.span, y + args.span)
+            print(f"layout_maps: {args.pin} through {driver}, nets {', '.join(nets)}")
+        if args.window:
+            view = tuple(args.window)
+        placement_picture(args, view, components, sizes, wires)
     if args.density:
         density_picture(args, die, components, sizes)
     if args.drop:
