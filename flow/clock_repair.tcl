@@ -610,6 +610,11 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 # falls below the flow's margin. The repair is not run where hold holds,
 # since it would also pad every end that meets hold narrowly, and every
 # cell is held by dont_touch while it runs, so that it adds buffers alone.
+#
+# The paths into the macros lose most, since the macros keep their arrival
+# while the registers that feed them move earlier, and on them the stage's
+# extraction reads hold about 4 ps looser than the sign-off's. They get
+# buffers up to a margin of 10 ps, with every other net held.
 proc inst_names {} {
     set names [dict create]
     foreach inst [$::block getInsts] {
@@ -618,41 +623,75 @@ proc inst_names {} {
     return $names
 }
 
-set hold_margin 5.0
-set hold_buffers {}
+proc hold_nets {keep} {
+    set held {}
+    foreach net [$::block getNets] {
+        if {![dict exists $keep [$net getName]] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held $net
+        }
+    }
+    return $held
+}
+
+set hold_margin       5.0
+set macro_hold_margin 10.0
 set hold_before [sta::worst_slack -min]
 puts [format "clock_repair: worst hold slack %.1f ps before the hold repair, margin %.1f ps" $hold_before $hold_margin]
+
+set macro_inputs [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+                dict set macro_inputs [[$iterm getNet] getName] 1
+            }
+        }
+    }
+}
+
+set before_hold [inst_names]
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+}
+global_route -start_incremental
 if {$hold_before < $hold_margin} {
-    set before_hold [inst_names]
-    set held {}
-    foreach inst [$block getInsts] {
-        if {![$inst isDoNotTouch]} {
-            $inst setDoNotTouch 1
-            lappend held $inst
-        }
-    }
-    global_route -start_incremental
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
-    foreach inst $held {
-        $inst setDoNotTouch 0
+}
+set held_nets [hold_nets $macro_inputs]
+repair_timing -hold -hold_margin $macro_hold_margin -skip_cell_moves -skip_placing_again
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
+
+set touched [dict create]
+set movable [dict create]
+set hold_buffers {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before_hold [$inst getName]]} {
+        lappend hold_buffers $inst
+        dict set movable [$inst getName] 1
+        touch_inst $inst
     }
-    set touched [dict create]
-    set movable [dict create]
-    foreach inst [$block getInsts] {
-        if {![dict exists $before_hold [$inst getName]]} {
-            lappend hold_buffers $inst
-            dict set movable [$inst getName] 1
-            touch_inst $inst
-        }
-    }
+}
+puts "clock_repair: hold repair adds [llength $hold_buffers] buffers"
+if {[llength $hold_buffers] > 0} {
     foreach name [dict keys $touched] {
         dict set all_touched $name 1
     }
     place_changes $movable
     route_changes [dict keys $touched] hold
     extract hold
+} else {
+    global_route -end_incremental
 }
-puts "clock_repair: hold repair adds [llength $hold_buffers] buffers"
 
 # ----------------------------------------------------------------------------
 # Result
