@@ -1491,10 +1491,11 @@ loads 25 fF in both macro views, as much as about 52 scan-flop clock pins
 (``SDFHx1`` loads 0.48 fF at the typical corner), so no two macros share a
 leaf or the net above one. Long clock wires then get a buffer.
 
-In the released layouts the macro's 25 fF falls on a net that the builder
-sized for tree buffers alone, and the transition there exceeds the
-clock-path limit. The compact derivative drives each macro clock pin from a
-driver of its own instead (section 12.5).
+On that net the macro's 25 fF falls on a driver that the builder sized for
+tree buffers alone, and the transition there exceeds the clock-path limit.
+The compact derivative therefore drives each macro clock pin from a driver
+of its own (section 12.5), and the base and the 1000 MHz grade get one from
+the clock repair of their routed layout (section 12.6).
 
 12.3 Targets
 ------------
@@ -1640,15 +1641,104 @@ it at the slow corner, macro clock pins included. The project's clock-slew
 check reads the slew at every pin listed above, at each corner and mode of
 the final layout, and fails sign-off where one is over.
 
-The released layouts (base, ``eco1``, ``eco2`` and ``djembe_ptw_g1000``)
-were signed off without the limit. Their mode files, layouts and hand-off
-views stay as released, and none of their mode files reads the limit. The
-same check measures each of them against it through its extra-constraint
-setting, without failing on it. In run r20 all four are over at every
-corner, worst at the slow corner with 122.2 ps to 125.2 ps at the inputs of
-leaf buffers that share a net with a macro clock pin. Their macro clock pins
-reach 97.5 ps to 102.0 ps there, some clock gate pins are also over, and
-every register clock pin stays within 43.2 ps.
+The layouts of releases 1.2 to 1.4 (base, ``eco1``, ``eco2`` and
+``djembe_ptw_g1000``) were signed off without the limit. In run r20 all four
+are over it at every corner, worst at the slow corner with 122.2 ps to
+125.2 ps at the inputs of leaf buffers that share a net with a macro clock
+pin. Their macro clock pins reach 97.5 ps to 102.0 ps there, some clock gate
+pins are also over, and every register clock pin stays within 43.2 ps. From
+release 1.5 the base and the grade carry the limit through the clock repair
+of section 12.6, and the revisions are made on the repaired base. The
+sign-off modes of all five configurations then read the limit, and the
+clock-slew check fails any of them where a pin is over.
+
+12.6 Clock repair of the routed layout
+--------------------------------------
+
+The base and the 1000 MHz grade are brought under the limit by a stage of
+its own on the final routed and filled database (``6_final``), which writes
+``7_clock_repair``. The stage reads the mode file of the flow and the limit
+file, and so does nothing earlier. Synthesis, the stages up to the final
+database and their checksums are therefore unchanged, and the repair is
+the only difference between release 1.4 and 1.5 in the base and the grade.
+
+The stage starts with a trace. Every pin of the clock network, inputs and
+outputs, is measured on the stage's own extraction, and each net with a pin
+over the limit is listed with its level, driver, input slew and load. At SS
+the release 1.4 layouts have 124 pins over on 14 nets (base) and 291 on 30
+nets (grade), for the causes below (run r24).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Cause
+     - Base
+     - Grade
+   * - Macro clock pin on the net one level above its leaf, with up to
+       16 leaf buffers
+     - 9 nets, 96 pins
+     - 9 nets, 84 pins
+   * - Leaf buffer driving clock gates that were sized up after clustering
+     - 4 nets, 27 pins
+     - none
+   * - Clock gate output with about 25 fF of wire
+     - none
+     - 3 nets, 35 pins
+   * - Net of a gated subtree with 15 to 40 fF of wire, whose far pins are
+       slowed by the wire
+     - none
+     - 17 nets, 171 pins
+   * - Leaf buffer with a long wire
+     - 1 net, 1 pin
+     - 1 net, 1 pin
+
+The clock gates are ``ICGx1`` in the placed netlist. The clock tree stage
+sizes them up to ``ICGx8DC`` after the leaves are clustered, so a leaf
+buffer sized for ``ICGx1`` inputs drives up to six of the larger gates.
+
+Each macro clock pin then gets a driver path of its own. Its net one level
+above the leaf keeps its other loads, and two new buffers take the macro
+from the net above that one: the first stands beside the old net's driver,
+and the last, a ``BUFx12f`` (section 12.5), stands on free sites beside the
+clock pin, outside the macro's halo. The first buffer is sized on the timer
+so that the macro keeps its arrival at SS and FF. Its size is taken from
+``BUFx2`` to ``BUFx12f`` as the one with the smallest larger error of the
+two corners, first with the new wire estimated from its length at the
+M5 capacitance of 0.172 fF/um, and again on the routed wires after each
+pass, where a size comes at least 2 ps closer. Tapping the old net, or one
+buffer from the net above, would move the macro by about 21 ps or 35 ps
+and with it the macro's lead over its registers, which holds the macro
+inputs' 50 ps hold, and the skew.
+
+The stage then works by net, from the top of the tree down, each net once
+a pass. The driver of a net with a pin over the stage's target takes the
+smallest larger size of its kind (``BUFx4`` to ``BUFx24``, ``ICGx2`` to
+``ICGx8DC``) that brings every pin of the net under the target on the
+timer. Where none does, as on the long nets below the clock gates, the
+loads are split in two halves along the wider spread of their positions. A
+copy of the driver takes the half farther from it and stands at that half's
+centre. A driver whose own input is over waits for the net above it, since
+a larger cell would only add load there. The target is 51 ps at the slowest
+corner, 4 ps under the limit, because each pass moves the pins next to the
+ones that it changes.
+
+After each pass the new and resized cells are legalized with every other
+cell fixed, the changed nets are routed again incrementally, and the layout
+is extracted anew. The passes end when no pin is over the target, at most
+six. Registers under a changed net clock earlier than before, so hold is
+judged once more on the final extraction with the flow's 5 ps margin. Where
+it falls below that margin the hold repair adds buffers, with every existing
+cell held by ``dont_touch``. The paths into the macros lose the most,
+because the macros keep their arrival while the registers that feed them
+move earlier, and on them the stage's extraction reads hold about 4 ps
+looser than the sign-off's. They therefore get hold buffers up to a margin
+of 10 ps, with every other net held. The filler taken out at the start is
+then placed again. The supply grid, pins, macros, scan order and spare cells stay
+as released.
+
+The revisions ``eco1`` and ``eco2`` are made on the repaired base by their
+own unchanged steps, and their changed-cell counts are taken against it.
 
 13. Scan
 ========
