@@ -693,6 +693,56 @@ if {[llength $hold_buffers] > 0} {
     global_route -end_incremental
 }
 
+# Slew and load of the hold buffers
+# A delay cell that the hold repair put on a long net into a macro drove it
+# at 375 ps against the library's 320 ps. The new buffers alone are sized
+# or buffered, with a 10% margin, and every other cell is held.
+proc electrical_violations {} {
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+set violations [electrical_violations]
+puts "clock_repair: $violations slew and load violations after the hold repair"
+if {$violations > 0} {
+    set before_design [inst_names]
+    set masters [dict create]
+    foreach inst $hold_buffers {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    set held_cells {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $masters [$inst getName]] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held_cells $inst
+        }
+    }
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+    foreach inst $held_cells {
+        $inst setDoNotTouch 0
+    }
+
+    set touched [dict create]
+    set movable [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before_design $name]} {
+            lappend hold_buffers $inst
+        } elseif {!([dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName])} {
+            continue
+        }
+        dict set movable $name 1
+        touch_inst $inst
+    }
+    puts "clock_repair: slew and load repair changes [dict size $movable] cells"
+    foreach name [dict keys $touched] {
+        dict set all_touched $name 1
+    }
+    place_changes $movable
+    route_changes [dict keys $touched] electrical
+    extract electrical
+}
+
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
@@ -752,6 +802,12 @@ close $file
 
 if {[dict size $final_over] > 0} {
     error "clock_repair: pins stay over the limit, see [file join $report_dir clock_repair_final.txt]"
+}
+set violations [electrical_violations]
+puts "clock_repair: $violations slew and load violations at the end"
+if {$violations > 0} {
+    report_check_types -max_slew -max_capacitance -violators
+    error "clock_repair: slew or load violations remain"
 }
 
 # ----------------------------------------------------------------------------
