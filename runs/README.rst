@@ -16,32 +16,35 @@ give the sign-off command's figure on extracted parasitics. Overflow is that
 of the last global route. DRC is the count of the kit's deck beyond the
 stock markers. Area is the standard-cell area in square micrometres.
 
-======  ===========================  ======  ======  ====  ======  ========  ====  =====
-Run     Record                       Stage   WNS     TNS   Hold    Overflow  DRC   Area
-======  ===========================  ======  ======  ====  ======  ========  ====  =====
-r01     ``r01_first_place``          place   +127    0     n/r     n/r       n/r   7,297
-r02     ``r02_first_route``          GDS     n/r     n/r   n/r     n/r       n/r   n/r
-r03     ``r03_walk_slots_24``        GDS     +51.2   0     -0.7    0         0     9,084
-r04     ``r04_hold_on_extract``      GDS     +51.2   0     +12.9   0         0     9,105
-r05     ``r05_eco1_trial``           synth   n/r     n/r   n/r     n/r       n/r   n/r
-r06     ``r06_hold_causes``          GDS     +57.2   0     +10.5   n/r       0     8,765
-r07     ``r07_rail_straps``          GDS     +69.3   0     +12.6   1         0     8,719
-r08     ``r08_eco1``                 GDS     +59.4   0     +9.7    n/r       0     8,726
-r09     ``r09_eco2``                 GDS     +72.6   0     +11.1   n/r       0     8,736
-r10     ``r10_release``              GDS     +69.3   0     +12.6   1         0     8,719
-r11     ``r11_release_1_0``          GDS     +69.3   0     +12.6   1         0     8,719
-r12     ``r12_release_1_1``          GDS     +69.3   0     +12.6   1         0     8,719
-r13     ``r13_eco1_splices``         GDS     +44.0   0     +7.2    n/r       0     8,727
-r14     ``r14_eco2_method``          GDS     +72.6   0     +11.1   n/r       0     8,736
-r15     ``r15_release_1_2``          GDS     +69.3   0     +12.6   1         0     8,719
-r16     ``r16_g1000_start``          GDS     +23.0   0     +10.0   2         n/r   8,763
-r17     ``r17_g1000_mesh``           GDS     +26.2   0     +10.4   1         n/r   n/r
-r18     ``r18_g1000_signoff``        GDS     +26.2   0     +10.4   1         0     8,768
-r19     ``r19_release_1_3``          GDS     +69.3   0     +12.6   1         0     8,719
-r20     ``r20_clock_slew_released``  GDS     n/r     n/r   n/r     n/r       n/r   n/r
-r21     ``r21_compact_first``        GDS     +36.4   0     +10.9   1         0     8,733
-r22     ``r22_release_1_4``          GDS     +69.3   0     +12.6   1         0     8,719
-======  ===========================  ======  ======  ====  ======  ========  ====  =====
+======  =============================  ======  ======  ====  ======  ========  ====  =====
+Run     Record                         Stage   WNS     TNS   Hold    Overflow  DRC   Area
+======  =============================  ======  ======  ====  ======  ========  ====  =====
+r01     ``r01_first_place``            place   +127    0     n/r     n/r       n/r   7,297
+r02     ``r02_first_route``            GDS     n/r     n/r   n/r     n/r       n/r   n/r
+r03     ``r03_walk_slots_24``          GDS     +51.2   0     -0.7    0         0     9,084
+r04     ``r04_hold_on_extract``        GDS     +51.2   0     +12.9   0         0     9,105
+r05     ``r05_eco1_trial``             synth   n/r     n/r   n/r     n/r       n/r   n/r
+r06     ``r06_hold_causes``            GDS     +57.2   0     +10.5   n/r       0     8,765
+r07     ``r07_rail_straps``            GDS     +69.3   0     +12.6   1         0     8,719
+r08     ``r08_eco1``                   GDS     +59.4   0     +9.7    n/r       0     8,726
+r09     ``r09_eco2``                   GDS     +72.6   0     +11.1   n/r       0     8,736
+r10     ``r10_release``                GDS     +69.3   0     +12.6   1         0     8,719
+r11     ``r11_release_1_0``            GDS     +69.3   0     +12.6   1         0     8,719
+r12     ``r12_release_1_1``            GDS     +69.3   0     +12.6   1         0     8,719
+r13     ``r13_eco1_splices``           GDS     +44.0   0     +7.2    n/r       0     8,727
+r14     ``r14_eco2_method``            GDS     +72.6   0     +11.1   n/r       0     8,736
+r15     ``r15_release_1_2``            GDS     +69.3   0     +12.6   1         0     8,719
+r16     ``r16_g1000_start``            GDS     +23.0   0     +10.0   2         n/r   8,763
+r17     ``r17_g1000_mesh``             GDS     +26.2   0     +10.4   1         n/r   n/r
+r18     ``r18_g1000_signoff``          GDS     +26.2   0     +10.4   1         0     8,768
+r19     ``r19_release_1_3``            GDS     +69.3   0     +12.6   1         0     8,719
+r20     ``r20_clock_slew_released``    GDS     n/r     n/r   n/r     n/r       n/r   n/r
+r21     ``r21_compact_first``          GDS     +36.4   0     +10.9   1         0     8,733
+r22     ``r22_release_1_4``            GDS     +69.3   0     +12.6   1         0     8,719
+r23     ``r23_compact_setup_trace``    paths   +36.4   0     n/r     n/r       n/r   n/r
+r24     ``r24_clock_repair``           GDS     +44.4   0     +4.9    n/r       0     8,730
+r25     ``r25_release_1_5``            GDS     +44.4   0     +4.9    n/r       0     8,730
+======  =============================  ======  ======  ====  ======  ========  ====  =====
 
 The mark n/r stands for a figure that the run did not record. Run r02 was
 judged by the clock tree alone, and run r05 by its cell count. Run r06
@@ -66,6 +69,12 @@ layouts against the limit of the specification and changed none of them.
 Run r21 is the first layout and whole sign-off of the compact derivative,
 ``djembe_ptw_compact``. Run r22, from a clean checkout of commit 0c2b0a5
 with the hand-off from commit ceeca8f, is release 1.4 of all five
+configurations, and its row gives the base. Run r23 traces the derivative's
+setup paths against the base's on the layouts of r22 and changes nothing.
+Run r24 is the clock repair of the base and the grade on their final
+databases, which routes only the nets that it changes, so it has no global
+route overflow of its own, and its row gives the repaired base. Run r25,
+from a clean checkout of commit 729f18e, is release 1.5 of all five
 configurations, and its row gives the base.
 
 The sign-off figures of the last run are also kept in ``signoff.csv`` when a
