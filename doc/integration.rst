@@ -49,9 +49,11 @@ at 100 MHz, and the insertion delay and skew limits are the same
 (Djembe-PTW Specification, section 16.2).
 
 The compact derivative, ``djembe_ptw_compact``, takes the clocks of the
-900 MHz grade with the same insertion delay and skew limits. Its constraints
-add a transition limit of 55 ps on the clock paths of ``clk`` and
-``ring_clk`` at every corner (Djembe-PTW Specification, section 12.5).
+900 MHz grade with the same insertion delay and skew limits. The
+constraints of every configuration add a transition limit of 55 ps on the
+clock paths of ``clk`` and ``ring_clk`` at every corner, the clock ports
+included (Djembe-PTW Specification, sections 12.5 and 12.6), so the SoC must
+deliver both clocks to the pins with a transition of at most 55 ps.
 
 3. Resets
 =========
@@ -285,8 +287,9 @@ the compact derivative, written by ``make GRADE=compact handoff`` into
 ``build/compact/handoff/base``. The same target reads every view back and
 fails on any error (section 9.8). The views are build output and are not
 kept in the repository. The figures of this section come from the hand-off
-run of the 900 MHz grade's base layout that was signed off in run r07, and
-from that sign-off run where they say so.
+views of release 1.5 (run r25), whose base is the layout of run r07 after
+its clock repair (run r24), and from that release's sign-off where they say
+so. A figure that names an earlier run comes from that run.
 
 9.1 Files
 ---------
@@ -304,19 +307,19 @@ The files of a revision are listed below, with their sizes for the base.
      - Final layout, one top cell ``djembe_ptw``. The SRAM macros appear as
        their LEF pins and obstructions, since the kit has no drawn layout of
        them.
-     - 82.9 MB
+     - 83.0 MB
    * - ``djembe_ptw.lef``
      - Abstract of class BLOCK, 258.93 um x 172.80 um, with the signal pins
        at the die edge, VDD and VSS as M9 straps, and obstructions on every
        layer in use
      - 2.0 MB
    * - ``djembe_ptw.v``
-     - Routed netlist without fill, decap and tap cells, 49,025 instances
+     - Routed netlist without fill, decap and tap cells, 49,123 instances
        (nine of them SRAM macros)
      - 6.7 MB
    * - ``djembe_ptw.pg.v``
      - Routed netlist of every placed cell with its supply connections,
-       167,785 instances (118,760 of them fill, decap and tap cells)
+       167,857 instances (118,734 of them fill, decap and tap cells)
      - 16.0 MB
    * - ``djembe_ptw_slow.lib``, ``djembe_ptw_fast.lib``
      - Liberty timing views at SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
@@ -325,10 +328,11 @@ The files of a revision are listed below, with their sizes for the base.
      - 2.1 MB, 2.2 MB
    * - ``djembe_ptw_slow.spef``, ``djembe_ptw_fast.spef``
      - Parasitics of the routed signal nets, extracted with the kit's rules
-     - 96.5 MB each
+     - 96.7 MB each
    * - ``djembe_ptw_func.sdc``, ``djembe_ptw_shift.sdc``
      - Constraints of the functional and scan shift modes, each flattened
-       into one file from the mode's constraint files
+       into one file from the mode's constraint files and the clock-path
+       transition limit
      - 0.4 MB each
    * - ``djembe_ptw.pins``
      - Pin order (section 9.2)
@@ -483,8 +487,9 @@ minimum period that the views hold.
      - 758 ps
      - 381 ps
 
-The sign-off run r07 measured the mean arrival of ``clk`` at the block's
-registers as 227.2 ps after the pin at SS and 131.8 ps at FF. The SoC's
+The sign-off run r25 measured the mean arrival of ``clk`` at the block's
+registers as 223.2 ps after the pin at SS and 131.9 ps at FF, 4.0 ps earlier
+at SS than before the clock repair (227.2 ps in run r07). The SoC's
 spine must deliver ``clk`` so that this mean arrival lines up with the
 neighbours' registers (section 2).
 
@@ -503,18 +508,20 @@ The flat constraints give every port delay against the clock arrival at one
 register clock pin of the block (``-reference_pin``), which stands for the
 mean arrival of that clock at the block's registers. The pin was chosen
 with both corners loaded, as the register nearest the mean at every corner.
-For the base it is
-``u_walker.g_state[15].state_bank_q[82]$_SDFF_PP0_/CLK`` for ``clk`` and
-``u_ring_node.request_data[20]$_DFFE_PP_/CLK`` for ``ring_clk``. The
-sign-off picks the nearest register at each corner by itself, so port
-slacks timed with these files differ from the sign-off's by up to 0.95 ps at
-SS and 0.40 ps at FF. Paths from inputs read looser and paths to outputs
-tighter.
+For the base of release 1.5 it is
+``u_slot_table.g_slot_bank[14].request_bank_q[74]$_DFF_P_/CLK`` for ``clk``
+and ``u_ring_node.request_data[20]$_DFFE_PP_/CLK`` for ``ring_clk``. The
+sign-off picks the nearest register at each corner by itself. At SS the two
+``clk`` pins agree in their mean arrival but not in their late one, which is
+4.8 ps earlier on the hand-off's pin, so port slacks timed with the base's
+files read up to 5.0 ps looser than the sign-off's at SS and 0.66 ps at FF
+(run r25). Until the hand-off chooses its pin by the early and late
+arrivals, the top must take the base's port budgets at SS as up to 5 ps
+optimistic, or time them against the figures below.
 
-The worst port slacks of the base in the functional mode, timed with the
-hand-off netlist, constraints and parasitics, are listed below. Each is the
-worst slack over the endpoints whose worst path starts or ends at a port of
-the interface.
+The worst port slacks of the base in the functional mode at sign-off (run
+r25) are listed below. Each is the worst slack over the endpoints whose
+worst path starts or ends at a port of the interface.
 
 .. list-table::
    :header-rows: 1
@@ -526,41 +533,41 @@ the interface.
      - Setup at FF
      - Hold at FF
    * - Front end
-     - 116.5 ps
-     - 56.2 ps
-     - 361.7 ps
-     - 22.5 ps
+     - 102.7 ps
+     - 47.8 ps
+     - 361.3 ps
+     - 16.6 ps
    * - Invalidation
-     - 100.0 ps
-     - 64.3 ps
-     - 337.6 ps
-     - 24.4 ps
+     - 88.6 ps
+     - 54.9 ps
+     - 333.7 ps
+     - 11.3 ps
    * - Event
-     - 103.8 ps
-     - 69.7 ps
-     - 319.7 ps
+     - 100.4 ps
+     - 68.3 ps
+     - 320.1 ps
      - 31.4 ps
    * - AXI4 read
-     - 70.0 ps
-     - 67.3 ps
-     - 252.5 ps
-     - 24.5 ps
+     - 44.4 ps
+     - 67.1 ps
+     - 246.5 ps
+     - 21.7 ps
    * - Register ring
      - 5,455.0 ps
      - 48.3 ps
      - 5,719.8 ps
      - 15.6 ps
    * - Scan
-     - 206.8 ps
+     - 218.1 ps
      - 37.5 ps
-     - 355.7 ps
-     - 12.5 ps
+     - 368.5 ps
+     - 12.6 ps
 
 At the top the block is timed through its Liberty views, with port delays
 counted from the clock edge at the block's pins. Timed so in a top of one
-instance, the views of the base read each port's slack at most 0.19 ps
-looser and up to 17.8 ps tighter than the netlist under the same
-constraints. The largest difference is the hold check of ``axi_rresp[0]``
+instance, the views of the base read each port's slack at most 0.14 ps
+looser and up to 17.7 ps tighter than the netlist under the same
+constraints (run r25). The largest difference is the hold check of ``axi_rresp[0]``
 at SS, whose pin fans out to paths of different delay, while a view holds
 one arc for each pin and clock edge.
 
@@ -612,8 +619,8 @@ corners, with their cell delays derated by 10% where the standard cells take
 9.7 Revisions
 -------------
 
-Each ECO is a script on the routed base of run r07 with macros, clock tree,
-power grid and pins frozen. Pins, outline, clock tree and power grid are
+Each ECO is a script on the routed base of run r07, after its clock repair
+(run r24), with macros, clock tree, power grid and pins frozen. Pins, outline, clock tree and power grid are
 therefore the same in all three revisions. The frozen table of each
 revision's sign-off configuration and the supply wiring check
 (``make ecoN-supply``) compare them with the base. The netlists, GDS,
@@ -668,12 +675,13 @@ Cell counts are those of the layout step of each revision against the base.
      - as the base
      - as the base
    * - Status
-     - signed off in run r07
+     - signed off in run r07, clock repair signed off in run r25
      - awaits approval of the fault ordering it implies (section 10)
      - belongs to the next stepping
 
 The sign-off figures of the revisions themselves are recorded with their
-runs, r13 for ``eco1``, r09 and r14 for ``eco2``, and the release run r15.
+runs, r13 for ``eco1``, r09 and r14 for ``eco2``, and the release runs r15
+and r25.
 The figures of this section are those of the base only.
 
 9.8 Read-back
@@ -757,7 +765,7 @@ section 9.1. It has no ECO revision. Its views differ from those of the
    * - SPEF, slow and fast
      - parasitics of the derivative's routed signal nets
    * - Constraints of ``func`` and ``shift``
-     - those of the 900 MHz grade with the clock-path transition limit of
+     - those of the 900 MHz grade, with the clock-path transition limit of
        55 ps on ``clk`` and ``ring_clk``
        (``set_max_transition -clock_path``)
    * - Pin order
@@ -767,11 +775,8 @@ section 9.1. It has no ECO revision. Its views differ from those of the
 The cell name stays ``djembe_ptw``, as for the 1000 MHz grade, so an SoC
 uses one configuration's views at a time. The derivative has its own
 outline, so its abstract does not replace the 900 MHz grade's in the same
-place of a floorplan. The clock-path transition limit covers the clock
-ports as well as the tree inside the block (Djembe-PTW Specification,
-section 12.5), so the SoC must deliver ``clk`` and ``ring_clk`` to the
-derivative's pins with a transition of at most 55 ps. The figures and file
-sizes of the derivative are recorded with its runs.
+place of a floorplan. The figures and file sizes of the derivative are
+recorded with its runs.
 
 10. Fault ordering with ECO 1
 =============================

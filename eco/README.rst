@@ -24,9 +24,10 @@ eco2       ``eco2.patch``         no fill after invalidation (specification 14.3
 Eco1 also has ``eco1.splice``, which names the kept nets that carry its
 change (section 3).
 
-Both revisions start from the routed base independently. Macros, clock tree,
-power grid, pins and outline stay as they are, and each revision adds or
-moves at most 300 cells.
+Both revisions start independently from the base's released database,
+which is the routed base after its clock repair (``7_clock_repair``).
+Macros, clock tree, power grid, pins and outline stay as they are, and each
+revision adds or moves at most 300 cells.
 
 2. Flow of a revision
 =====================
@@ -139,7 +140,10 @@ and its new registers. The table is kept as
 ``signoff/djembe_ptw_ecoN.frozen.toml``, which the revision's sign-off
 configuration includes. ``make ecoN-frozen`` fails when the layout's table
 differs from the committed one, and ``make ecoN-frozen-update`` copies it
-after review.
+after review. It then reads each exception against the start and final
+DEFs and fails on a name that is neither a removed nor an added cell
+(``checks/frozen_names.py``), which ``make check-frozen-names-fails`` shows
+on a table with one made-up register.
 
 ``make ecoN-supply`` compares every supply wire and via of the revision with
 the base's DEF. ``make check-supply-fails`` shows that this check rejects a
