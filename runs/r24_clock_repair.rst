@@ -107,7 +107,10 @@ The change against release 1.4 is listed below, from the stage's
 ``clock_repair_cells.txt``. Resized cells include five of the base's new
 macro-path buffers (four on the grade) that the routed retuning changed,
 so 18 and 15 cells of release 1.4 were resized. No other cell of release
-1.4 moved, and nothing was removed.
+1.4 moved, and nothing was removed. The repaired routed netlists of the base
+and the grade were proved against the RTL and against the synthesized
+netlist by the sign-off's ``rtl`` and ``equiv`` checks in run r25, where 5
+of 42,400 compare points rest on random cycles, as in release 1.4.
 
 =============================================  ======  ======
 Change                                         Base    Grade

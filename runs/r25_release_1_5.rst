@@ -114,5 +114,6 @@ the README's table and in run r24, section 5.
 
 The base's hand-off read-back failed as above. The DRC deck ran on 94 of
 the 468 windows of each 900 MHz die and 77 of 384 of the derivative's, as
-before. CI was run on a clean clone of the release commit after this run,
-on an otherwise idle machine, and its time is recorded in the README.
+before. After this run, ``.ci/run`` on a clean clone of the release commit, with
+an empty environment and home folder and nothing else running, took
+801.6 s and ended ``ci: 13 passed, 0 failed``.
