@@ -2667,11 +2667,11 @@ The targets of the derivative are listed below against those of the base.
      - 445 ps, 500 ps, 610 ps, 4 ns
      - the same
    * - Modes
-     - ``func`` and ``shift``
-     - the same, each with the clock-path transition limit
+     - ``func`` and ``shift``, each read with the clock-path transition limit
+     - the same, the limit read by the mode files
    * - Clock-path transition limit, every corner and mode (section 12.5)
-     - measured, not carried
-     - 55 ps, carried
+     - 55 ps, carried from release 1.5 through the clock repair (section 12.6)
+     - 55 ps, carried by the tree
    * - Insertion delay and skew of the clock tree at SS, own check
      - 350 ps and 80 ps
      - 350 ps and 80 ps
