@@ -384,7 +384,8 @@ include model/model.mk
 
 # The whole sign-off of the base, of each revision and of each further
 # speed grade with the release bars, each followed by the project's own
-# checks on that layout, and then the hand-off views of all of them. A
+# checks on that layout, and then the hand-off views of all of them, with
+# the read-back's failure demonstrations on the base's views. A
 # release run compares its figures with runs/signoff.csv and may not write
 # it, so the figures of each revision and grade are first recorded by a run
 # of the recorded groups alone, beside the base's release run; the base's
@@ -448,6 +449,7 @@ signoff:
 	    echo "own checks, $$name:"; grep -hE '^[a-z_]+ .*(pass|FAIL|not gated)$$|not applicable' $(SIGNOFF_LOGS)/check_own_$$name.log; \
 	done; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-fails || status=1; \
 	for grade in $(VARIANTS); do $(MAKE) --no-print-directory GRADE=$$grade handoff || status=1; done; \
 	exit $$status
 

@@ -89,7 +89,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_verilog [file join $handoff_dir $design_top.v]
 link_design $design_top
-read_sdc [file join $handoff_dir ${design_top}_$read_mode.sdc]
+read_sdc [file join $handoff_dir ${design_top}_${read_mode}_$read_corner.sdc]
 read_spef [file join $handoff_dir ${design_top}_$read_corner.spef]
 
 # Every net with a load takes its parasitics from the SPEF. Drivers of

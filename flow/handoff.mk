@@ -35,13 +35,10 @@ HANDOFF_DIE_compact := 237.438 158.22
 HANDOFF_DIE         := $(or $(HANDOFF_DIE_$(GRADE)),258.93 172.80)
 
 # Largest differences of an endpoint slack from the sign-off's, in ps
-# The flat constraints tie every port budget of a clock to one register
-# clock pin for both corners, where the sign-off takes at each corner the
-# register nearest the mean arrival. The two pins' mean arrivals agree to
-# 0.1 ps, but their derated early and late arrivals do not, which moved
-# port slacks by up to 2.2 ps at the slow corner on the base of run r04.
-# Paths between registers read the same views and parasitics as the
-# sign-off, and differ only by rounding.
+# Each flat constraint file ties the port budgets of a clock to the register
+# clock pin that the sign-off takes at its corner. Paths between registers
+# read the same views and parasitics as the sign-off, and differ only by
+# rounding.
 HANDOFF_PORT_TOLERANCE_PS   := 3.0
 HANDOFF_INSIDE_TOLERANCE_PS := 0.05
 
@@ -58,7 +55,7 @@ HANDOFF_EXCEPTED_PORTS     := rst_n ring_rst_n
 
 HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(TOP).pg.v $(TOP).pins \
                  $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
-                 $(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc)
+                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(mode)_$(corner).sdc))
 
 # Constraints read after each mode file, the clock-path limit where the
 # sign-off modes read it beside the mode files
@@ -143,17 +140,27 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: handoff-liberty
 	    $(HANDOFF_LAYOUT) flow/handoff_views.tcl > $(HANDOFF_DIR)/$*/logs/views.log 2>&1
 	cmp $(HANDOFF_DIR)/$*/work/final.v $(HANDOFF_DB_$*)/$(HANDOFF_STEM_$*).v
 
-	# Parasitics, then the flat constraints, whose port budgets need them
+	# Parasitics, then the flat constraints of each mode and corner, whose
+	# port budgets need them
 	$(call side_by_side,$(HANDOFF_CORNERS),$(call handoff_env,$*,$(HANDOFF_DIR)/$*) HANDOFF_THREADS=$(HANDOFF_PAIR_THREADS) \
 	    HANDOFF_CORNER=$$item $(HANDOFF_TIMER) flow/handoff_extract.tcl > $(HANDOFF_DIR)/$*/logs/extract_$$item.log 2>&1)
-	$(call side_by_side,$(HANDOFF_MODES),$(call handoff_env,$*,$(HANDOFF_DIR)/$*) HANDOFF_THREADS=$(HANDOFF_PAIR_THREADS) \
-	    HANDOFF_MODE=$$item $(HANDOFF_TIMER) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/$*/logs/sdc_$$item.log 2>&1)
+	$(call side_by_side,$(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode):,$(HANDOFF_CORNERS))),$(call handoff_env,$*,$(HANDOFF_DIR)/$*) \
+	    HANDOFF_THREADS=$(HANDOFF_PAIR_THREADS) HANDOFF_MODE=$${item%:*} HANDOFF_CORNER=$${item#*:} \
+	    $(HANDOFF_TIMER) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/$*/logs/sdc_$${item%:*}_$${item#*:}.log 2>&1)
+	grep -h '^reference pin' $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$*/logs/sdc_$(mode)_$(corner).log))
 
 	# Timing views, one tool run a corner, and the constraints that compare
-	# them with the netlist at the ports
-	grep -v '^set_driving_cell ' $(HANDOFF_DIR)/$*/$(TOP)_func.sdc > $(HANDOFF_DIR)/$*/work/$(TOP)_func_views.sdc
-	sed -e 's/ -reference_pin \[get_pins {[^}]*}\]//' -e '/^current_design /d' \
-	    $(HANDOFF_DIR)/$*/work/$(TOP)_func_views.sdc > $(HANDOFF_DIR)/$*/work/$(TOP)_func_top.sdc
+	# them with the netlist at the ports. Without their reference pins the
+	# files of the two corners must hold the same lines, in any order.
+	for corner in $(HANDOFF_CORNERS); do \
+	    grep -v '^set_driving_cell ' $(HANDOFF_DIR)/$*/$(TOP)_func_$$corner.sdc > $(HANDOFF_DIR)/$*/work/$(TOP)_func_views_$$corner.sdc; \
+	    sed -e 's/ -reference_pin \[get_pins {[^}]*}\]//' -e '/^current_design /d' \
+	        $(HANDOFF_DIR)/$*/work/$(TOP)_func_views_$$corner.sdc > $(HANDOFF_DIR)/$*/work/$(TOP)_func_top_$$corner.sdc; \
+	    sort $(HANDOFF_DIR)/$*/work/$(TOP)_func_top_$$corner.sdc > $(HANDOFF_DIR)/$*/work/$(TOP)_func_top_$$corner.sorted; \
+	done
+	$(foreach corner,$(wordlist 2,9,$(HANDOFF_CORNERS)),cmp $(HANDOFF_DIR)/$*/work/$(TOP)_func_top_$(firstword $(HANDOFF_CORNERS)).sorted \
+	    $(HANDOFF_DIR)/$*/work/$(TOP)_func_top_$(corner).sorted;)
+	cp $(HANDOFF_DIR)/$*/work/$(TOP)_func_top_$(firstword $(HANDOFF_CORNERS)).sdc $(HANDOFF_DIR)/$*/work/$(TOP)_func_top.sdc
 	$(call side_by_side,$(HANDOFF_CORNERS),$(call handoff_env,$*,$(HANDOFF_DIR)/$*) HANDOFF_THREADS=$(HANDOFF_PAIR_THREADS) \
 	    HANDOFF_CORNER=$$item $(HANDOFF_LAYOUT) flow/handoff_model.tcl > $(HANDOFF_DIR)/$*/logs/model_$$item.log 2>&1)
 
@@ -186,13 +193,16 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: handoff-liberty
 # Read-back of bad views, each of which must fail
 # ----------------------------------------------------------------------------
 
-# The base's views with three faults: the GDS of a cell library in place of
-# the block's, a fast timing view copied from the slow one, and front-end
-# budgets in the functional constraints 4 ps longer than the specification's.
+# The base's views with four faults: the GDS of a cell library in place of
+# the block's, a fast timing view copied from the slow one, front-end
+# budgets in the functional constraints at SS 4 ps longer than the
+# specification's, and the shift constraints at SS with the port budgets of
+# clk tied to the register that release 1.5 took for both corners (run r25).
 # Each check is run on its own fault. The interpreter probe is run on a path
 # that does not exist and on PYTHON_EXE without its site packages, where the
 # KLayout module is installed.
 HANDOFF_FAIL_DIR := $(HANDOFF_DIR)/fails
+HANDOFF_FAIL_PIN := u_slot_table.g_slot_bank[14].request_bank_q[74]$$_DFF_P_/CLK
 
 # $(1) check, $(2) its log, $(3) command
 define expect_handoff_failure
@@ -210,9 +220,13 @@ handoff-fails: handoff-liberty
 	rm -rf $(HANDOFF_FAIL_DIR)
 	mkdir -p $(HANDOFF_FAIL_DIR)/work $(HANDOFF_FAIL_DIR)/readback
 	for file in $(HANDOFF_FILES) work/$(TOP).def; do ln -s $(abspath $(HANDOFF_DIR)/base)/$$file $(HANDOFF_FAIL_DIR)/$$file; done
-	rm $(HANDOFF_FAIL_DIR)/$(TOP)_fast.lib $(HANDOFF_FAIL_DIR)/$(TOP)_func.sdc
+	rm $(HANDOFF_FAIL_DIR)/$(TOP)_fast.lib $(HANDOFF_FAIL_DIR)/$(TOP)_func_slow.sdc $(HANDOFF_FAIL_DIR)/$(TOP)_shift_slow.sdc
 	sed 's/^library (djembe_ptw_slow)/library (djembe_ptw_fast)/' $(HANDOFF_DIR)/base/$(TOP)_slow.lib > $(HANDOFF_FAIL_DIR)/$(TOP)_fast.lib
-	sed 's/^\(set_\(in\|out\)put_delay\) 445.000000 /\1 449.000000 /' $(HANDOFF_DIR)/base/$(TOP)_func.sdc > $(HANDOFF_FAIL_DIR)/$(TOP)_func.sdc
+	sed 's/^\(set_\(in\|out\)put_delay\) 445.000000 /\1 449.000000 /' $(HANDOFF_DIR)/base/$(TOP)_func_slow.sdc > $(HANDOFF_FAIL_DIR)/$(TOP)_func_slow.sdc
+	pin=$$(grep -h '^reference pin of clk in shift at slow' $(HANDOFF_DIR)/base/logs/sdc_shift_slow.log | sed 's/.*: //'); \
+	test -n "$$pin" && awk -v old="{$$pin}" -v new='{$(HANDOFF_FAIL_PIN)}' \
+	    '{ while ((at = index($$0, old)) > 0) $$0 = substr($$0, 1, at - 1) new substr($$0, at + length(old)); print }' \
+	    $(HANDOFF_DIR)/base/$(TOP)_shift_slow.sdc > $(HANDOFF_FAIL_DIR)/$(TOP)_shift_slow.sdc
 	$(call expect_handoff_failure,handoff_python,$(HANDOFF_FAIL_DIR)/readback/python_missing.log,\
 	    { $(call handoff_python,$(HANDOFF_FAIL_DIR)/missing/python3); } > $(HANDOFF_FAIL_DIR)/readback/python_missing.log 2>&1)
 	$(call expect_handoff_failure,handoff_python,$(HANDOFF_FAIL_DIR)/readback/python_no_site.log,\
@@ -221,3 +235,5 @@ handoff-fails: handoff-liberty
 	$(call expect_handoff_failure,handoff_read_views,$(HANDOFF_FAIL_DIR)/readback/views.log,$(call handoff_read_views,base,$(HANDOFF_FAIL_DIR)))
 	mode=func; corner=slow; \
 	$(call expect_handoff_failure,handoff_read_timing,$(HANDOFF_FAIL_DIR)/readback/timing_func_slow.log,$(call handoff_read_timing,base,$(HANDOFF_FAIL_DIR)))
+	mode=shift; corner=slow; \
+	$(call expect_handoff_failure,handoff_read_timing,$(HANDOFF_FAIL_DIR)/readback/timing_shift_slow.log,$(call handoff_read_timing,base,$(HANDOFF_FAIL_DIR)))

@@ -30,7 +30,7 @@ read_db [file join $source_dir $::env(HANDOFF_STEM).odb]
 # view, and the top adds its own driver, so the file has none. The scan
 # enable is left free, as in the layout flow, so that the view also holds
 # the scan ports' checks and arcs for shift at the top.
-read_sdc [file join $work_dir ${design_top}_func_views.sdc]
+read_sdc [file join $work_dir ${design_top}_func_views_$handoff_corner.sdc]
 unset_case_analysis [get_ports scan_en]
 
 read_spef [file join $output_dir ${design_top}_$handoff_corner.spef]
