@@ -309,14 +309,14 @@ plan.
        (about 30 gates). It changes the fault order that awaits the
        customer's approval (Integration Notes, section 10), so it is to be
        taken with that approval. Hazard 7 states the present outcome.
-     - None in the bench. The cover to add is a variant of
-       ``region_event_hold``: 4 records queued and ``evt_ready`` held low,
-       the level-1 guest entry of page 0 not present, page 0 sent on
-       ``fe_req_*``, and pages 1 to 8 of the region sent as soon as the
-       walk has passed level 2. All 8 must leave on ``fe_rsp_*`` with
-       status 0 within 4,000 cycles while ``evt_ready`` stays low, each
-       after the read of its own level-1 entry on ``axi_ar*``. This test
-       is not written yet.
+     - ``region_event_fault`` in the eco1 run
+       ``+test=fill_race,region_merge +seed=4``, which passes. It checks
+       the outcome of hazard 7 as the revision ships: with 8 pages of the
+       region attached and ``evt_ready`` held low for 4,000 cycles, no read
+       and no response, then each waiter's own level 1 read and status 0
+       within 500 cycles of the rise. It fails on the revision with the
+       waiters released when the walk ends, the outcome of the fix, and on
+       one that never releases them (Djembe-PTW Test Plan, section 6.2).
    * - E1-8
      - The patch as first changed picked the lowest slot over page and
        region matches alike, so an exact match lost its priority. In
@@ -421,7 +421,10 @@ plan.
        10). A stronger order would hold fault records behind marked
        responses, which is a larger change for the customer's decision.
      - ``region_fault_order`` with the response port held, in the eco1
-       bench (Djembe-PTW Test Plan, section 6.2).
+       run ``+test=fill_race,region_merge +seed=4``. Its held cases also
+       time the attached request's level 1 read against the first slot's
+       release, and fail on releases 5 to 11 cycles early but not on one
+       a single cycle early (Djembe-PTW Test Plan, sections 6.2 and 6.3).
    * - E1-14
      - Back-to-back misses to distinct pages of one region park on its walk
        past level 2 while slots are free, which section 3.2 said never
@@ -503,7 +506,8 @@ run in the region run of eco1 (run ``function_eco1_tests``: bench 16 of 16,
 lines 100%, branches 99.8%, 29 of 30 and 20 of 20 mutants, survivor 13
 alone). The three tests of E1-1 to E1-3 stayed out of the bench as listed
 misses until the revision took the fixes, and they now run in the same
-region run.
+region run. So does ``region_event_fault``, the cover of E1-7, which passes
+on the revision's RTL.
 
 The trial does not yet make an ECO. Its synthesis differs from the routed
 base at 3,693 of 15,385 compared points (eco1: 2,840), and the revision edit

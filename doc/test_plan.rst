@@ -339,8 +339,14 @@ Integration Notes.
        attached request's fault record must be sampled within 4,000 cycles
        while the port is held, and it must follow the first walk's record
        when that walk faults. Its order against the held first response is
-       free and is only printed.
-     - Specification 14.2, Interface 6.1, Integration 10
+       free and is only printed. The first slot is free from the edge at
+       which its response is offered, so the replay can own L1 one edge
+       later at the earliest. The attached request's level 1 read must
+       therefore come at least one edge plus a walk start after that offer.
+       The walk start is measured after each case, as the edges from
+       acceptance to first read of a fresh request of the region, which
+       walks from the guest walk cache (19 edges on the revision).
+     - Specification 3.1, 3.2, 14.2, Interface 6.1, Integration 10
    * - ``region_fault_replay``
      - The first walk faults after level 2. The request attached by region
        is replayed, walks on its own from the guest walk cache and gets its
@@ -366,6 +372,19 @@ Integration Notes.
        cycles while the port stays held, and the faulting walk must not be
        answered before the port is released.
      - Specification 6 (hazard 7), 14.2, Integration 10
+   * - ``region_event_fault``
+     - The event queue is filled and its port held. The region walk faults
+       at level 1, and misses to 8 other pages of the region are sent as
+       soon as it has passed level 2, so they attach to it before it ends.
+       ``evt_ready`` is then held low for 4,000 cycles. While it is low, no
+       read may be issued after the walk's level 1 read and none of the 9
+       requests may be answered. Once it rises, the walk's fault record
+       must be the fifth to leave, behind the four held ones, and its
+       response (status 2) must follow the first of them. Each of the 8
+       waiters must read its own level 1 entry once, after the rise, and be
+       answered with status 0 after the faulting walk and within 500 cycles
+       of the rise. The region is walked from the top once.
+     - Specification 3.2, 6 (hazard 7), 14.2, Interface 3.4, 6.1
    * - ``region_stream``
      - Once the region walk has passed level 2, 24 misses to other pages of
        the region are sent back to back, followed by 8 hits.
@@ -394,13 +413,30 @@ Integration Notes.
        answered once each.
      - Specification 8.2, 14.2
 
+The bound of 500 cycles in ``region_event_fault`` follows from the read
+latency. A waiter's walk starts from the guest walk cache and makes at most
+5 dependent reads, its level 1 guest entry and a final host walk of 4
+(Specification 3.3), which take 200 cycles at 40 each. The other 300 cycles
+cover the event drain, the fault pass and the release, 8 replays, the walk
+starts and steps of 8 walks that share the read port, and 8 fills, which
+the fill engine takes one at a time with a probe and a write pass each. On
+the revision the last waiter is answered 392 cycles after the rise in
+``+test=region_event_fault +seed=4`` and 379 to 401 cycles after it in
+``+test=fill_race,region_merge`` with seeds 1 to 10. In the first of these
+runs the faulting walk is answered 10 cycles after the rise, the first
+waiter's level 1 read follows 41 cycles later, its read steps take 46 to
+66 cycles, and the 8 responses leave 11 cycles apart.
+
 The findings of the Djembe-PTW Design Review are covered as follows:
 E1-1 by ``region_event_hold``, E1-2 by ``region_stream``, E1-3 by the
 large-leaf cases of ``region_level2``, E1-4 by the last three tests, E1-8 by
-``region_exact_first`` and ``region_exact_window``, E1-10 by the case
-of ``region_level2`` after a guest walk-cache hit, and E1-13 by the held
-cases of ``region_fault_order``. Finding E1-7 is open, and the test that the review
-gives for it is not in the bench.
+``region_exact_first`` and ``region_exact_window``, E1-7 by
+``region_event_fault``, E1-10 by the case of ``region_level2`` after a
+guest walk-cache hit, and E1-13 by the held cases of
+``region_fault_order``. Finding E1-7 stays open in the RTL, so
+``region_event_fault`` checks the outcome that hazard 7 states for the
+revision as it ships. The waiters are answered only after ``evt_ready``
+rises, and not while it is low as the review's proposed test reads.
 
 The checks of section 3 still act in every run of the revision, and so do
 the base checks of each test, for example one walk per page in the
@@ -421,12 +457,18 @@ merge pick is a form of the revision with that pick and the lower-half flag
 but without the exact-match flag ``exact_found_q``, run with the bench as it
 stood then. The revision with only the fix of E1-3 taken out was run in a
 scratch copy with the bench that has both forms of the large-leaf check, to
-see the second form fail. The last two rows let an attached request walk
-before the first response has entered the response queue. They were run in
-scratch copies with the bench that has the held cases of
+see the second form fail. The two rows after it let an attached request
+walk before the first response has entered the response queue. They were
+run in scratch copies with the bench that has the held cases of
 ``region_fault_order``, by the simulator under
 ``+test=region_fault_order +seed=4`` and
-``+test=fill_race,region_merge +seed=4``. The results are listed below.
+``+test=fill_race,region_merge +seed=4``. The second of them was run again
+with the present bench, which has ``region_event_fault`` and the held check
+against the release, and so were the six rows that follow, under
+``+test=region_event_fault +seed=4`` as well. Each of those six RTL forms
+changes only the ``slot_freed`` vector that the slot table gives the replay
+queue, so its waiters are released at another time, while the slot itself
+is still released after its pass. The results are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -515,6 +557,61 @@ scratch copies with the bench that has the held cases of
        6.3). ``BENCH FAIL: 1 errors`` in
        ``+test=fill_race,region_merge +seed=4``: no response or event for
        50,000 cycles, with 69 requests of the fill-race test outstanding.
+       With the present bench, ``BENCH FAIL: 2 errors`` in
+       ``+test=region_fault_order +seed=4``: the attached request's level 1
+       read comes 10 edges after the first response is offered in case 0
+       and 12 edges after it in case 2, against at least 20.
+       ``BENCH FAIL: 19 errors`` in ``+test=region_event_fault +seed=4``:
+       40 reads and all 8 waiters answered while ``evt_ready`` is low, and
+       the faulting walk never answered.
+   * - ``eco1`` with the waiters of a faulting walk released when the walk
+       ends (``finished_q && fault``), before its record is queued
+     - ``BENCH FAIL: stopped after 25 errors`` in
+       ``+test=region_event_fault +seed=4``. The first lines are
+       ``40 reads while evt_ready was low (rises at 12584), the first of
+       line 010080a140 with ID 1 at edge 8669`` and ``waiter 190bc222dc5b
+       answered at edge 8933 while evt_ready was low``, followed by each
+       waiter's level 1 read before the rise. The same errors in
+       ``+test=fill_race,region_merge +seed=4``, after one in held case 2
+       of ``region_fault_order`` (level 1 read 12 edges after the offer).
+   * - ``eco1`` with the waiters of a faulting walk never released
+       (``slot_freed`` cleared for a faulted slot)
+     - ``BENCH FAIL: 17 errors`` in ``+test=region_event_fault +seed=4``:
+       ``waiter 190bc222dc5b answered at edge -1 with status 15, expected
+       status 0 within 500 cycles after evt_ready rose at 12584`` and
+       ``read its level 1 entry 0 times`` for each of the 8 waiters, then
+       no response or event for 50,000 cycles. In
+       ``+test=fill_race,region_merge +seed=4`` the fill-race test already
+       stops with no response or event for 50,000 cycles.
+   * - ``eco1`` with the waiters released once the slot's pass is accepted
+       by the fill engine (``in_pass_q``)
+     - ``BENCH FAIL: 2 errors`` in ``+test=region_fault_order +seed=4``:
+       the attached request's level 1 read comes 11 edges after the first
+       response is offered in case 0 (10 cycles early) and 16 edges after it
+       in case 2 (5 cycles early). ``BENCH FAIL: 4 errors`` in
+       ``+test=fill_race,region_merge +seed=4``, the same two and two in
+       ``region_drain``. ``region_event_fault`` passes.
+   * - ``eco1`` with the waiters released once a faulting slot's record is
+       queued, or when a clean walk ends, before the pass
+     - ``BENCH FAIL: 2 errors`` in ``+test=region_fault_order +seed=4``:
+       level 1 reads 10 and 15 edges after the offers (11 and 6 cycles
+       early). ``BENCH FAIL: 4 errors`` in
+       ``+test=fill_race,region_merge +seed=4``, the same two and two in
+       ``region_drain``. ``region_event_fault`` passes.
+   * - ``eco1`` with the waiters released at the end of every walk
+       (``finished_q``), the slot kept until its pass
+     - ``BENCH FAIL: 2 errors`` in ``+test=region_fault_order +seed=4``
+       (10 and 12 edges after the offers). ``BENCH FAIL: stopped after 25
+       errors`` in ``+test=fill_race,region_merge +seed=4``: the two
+       above, two in ``region_drain`` and the errors of
+       ``region_event_fault``.
+   * - ``eco1`` with the waiters released in the cycle that the pass is at
+       L3 (``pass_onehot``), one cycle early
+     - ``BENCH PASS`` in ``+test=region_fault_order +seed=4``,
+       ``+test=region_event_fault +seed=4`` and
+       ``+test=fill_race,region_merge +seed=4``. The level 1 read comes 20
+       edges after the offer, the least that the check allows (section
+       6.3).
 
 The time-out of the held cases was seen once in a scratch copy of the bench
 that also holds ``evt_ready`` low while ``fe_rsp_ready`` is held. On the
@@ -650,26 +747,30 @@ before the second form was added gives the same five failing seeds, with the
 same edges, in a rebuild on the sources of this commit.
 
 The second weakness is in the held cases of ``region_fault_order``. They
-time the attached request's walk by its reads, and its first read follows
-its replay by several cycles. In the bench run below, the level 1 read came
-21 cycles after the first response was offered at the port in both cases. A
-walk that starts too early is therefore seen only when its first read still
-comes before that offer. With
-each slot released at the end of its walk instead of after its write pass,
-the read came 10 cycles after the offer and both cases passed (section 6.2).
-That form of the RTL hangs in the fill-race test of the same run, so the
-revision's bench still rejects it. The bench run was
-``signoff run signoff/djembe_ptw_eco1.toml --only bench`` on the sources of
-``make eco1-source``, where the fourth run printed the lines below. The
-function run ``make function-eco1`` on the same sources printed the same
-lines, and its coverage and mutant figures equal those in the table above.
+time the attached request's walk by its reads, and they now also require its
+level 1 read to come at least one edge plus a walk start after the first
+response is offered (section 6.1). On the revision the read comes 21 edges
+after the offer and the walk start is 19 edges, so the check has one cycle of
+margin. That cycle is the replay queue's registered pick, which the
+specification does not state, so a release one cycle early, in the cycle
+that the pass is at L3, still passes (section 6.2). A release two cycles
+early would fail by the same count, but no such form was run. The forms in
+section 6.2 that release 5 to 11 cycles early fail, and so does the form
+that releases each slot at the end of its walk, which passed the held cases
+before. The function run ``make function-eco1`` on the sources of
+``make eco1-source`` passed with the figures of the table above (bench 16 of
+16, 18.0 s of simulation, the fourth run 1.6 s), and its fourth run printed
+the lines below.
 
 .. code-block:: text
 
    region fault held: case 0, first response offered at edge 128456 and sampled at 128526, first fault record at -1, attached request's level 1 read at 128477, its fault record at 128524 and its response at 128532
+   region fault held: case 0, fresh walk of the region accepted at edge 128534, first read 19 edges later (line 0100bb8280), so the attached request's level 1 read may come from edge 128476
    region fault held: case 0, attached request's fault record sampled 2 cycles before the held first response
-   region fault held: case 2, first response offered at edge 129324 and sampled at 129394, first fault record at 129316, attached request's level 1 read at 129345, its fault record at 129392 and its response at 129400
+   region fault held: case 2, first response offered at edge 129594 and sampled at 129664, first fault record at 129586, attached request's level 1 read at 129615, its fault record at 129662 and its response at 129670
+   region fault held: case 2, fresh walk of the region accepted at edge 129672, first read 19 edges later (line 0100bbe280), so the attached request's level 1 read may come from edge 129614
    region fault held: case 2, attached request's fault record sampled 2 cycles before the held first response
+   region event fault: evt_ready rose at edge 142225, walk's record at 142229 and response at 142235, last of 8 waiters answered at 142605, 380 cycles after the rise
 
 6.4 Region merges in the core reset run
 ---------------------------------------
