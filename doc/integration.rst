@@ -289,7 +289,8 @@ fails on any error (section 9.8). The views are build output and are not
 kept in the repository. The figures of this section come from the hand-off
 views of release 1.5 (run r25), whose base is the layout of run r07 after
 its clock repair (run r24), and from that release's sign-off where they say
-so. A figure that names an earlier run comes from that run.
+so. The constraint files and their read-back were written again on the same
+layouts in run r26. A figure that names another run comes from that run.
 
 9.1 Files
 ---------
@@ -329,10 +330,11 @@ The files of a revision are listed below, with their sizes for the base.
    * - ``djembe_ptw_slow.spef``, ``djembe_ptw_fast.spef``
      - Parasitics of the routed signal nets, extracted with the kit's rules
      - 96.7 MB each
-   * - ``djembe_ptw_func.sdc``, ``djembe_ptw_shift.sdc``
-     - Constraints of the functional and scan shift modes, each flattened
-       into one file from the mode's constraint files and the clock-path
-       transition limit
+   * - ``djembe_ptw_func_slow.sdc``, ``djembe_ptw_func_fast.sdc``,
+       ``djembe_ptw_shift_slow.sdc``, ``djembe_ptw_shift_fast.sdc``
+     - Constraints of the functional and scan shift modes at SS and FF,
+       each flattened into one file from the mode's constraint files and
+       the clock-path transition limit (section 9.4)
      - 0.4 MB each
    * - ``djembe_ptw.pins``
      - Pin order (section 9.2)
@@ -506,18 +508,76 @@ paths to these pins.
 
 The flat constraints give every port delay against the clock arrival at one
 register clock pin of the block (``-reference_pin``), which stands for the
-mean arrival of that clock at the block's registers. The pin was chosen
-with both corners loaded, as the register nearest the mean at every corner.
-For the base of release 1.5 it is
-``u_slot_table.g_slot_bank[14].request_bank_q[74]$_DFF_P_/CLK`` for ``clk``
-and ``u_ring_node.request_data[20]$_DFFE_PP_/CLK`` for ``ring_clk``. The
-sign-off picks the nearest register at each corner by itself. At SS the two
-``clk`` pins agree in their mean arrival but not in their late one, which is
-4.8 ps earlier on the hand-off's pin, so port slacks timed with the base's
-files read up to 5.0 ps looser than the sign-off's at SS and 0.66 ps at FF
-(run r25). Until the hand-off chooses its pin by the early and late
-arrivals, the top must take the base's port budgets at SS as up to 5 ps
-optimistic, or time them against the figures below.
+mean arrival of that clock at the block's registers. That register is the
+one nearest the mean at the corner, and it differs between SS and FF, so
+the hand-off holds one constraint file for each mode and corner. Each file
+was written with its corner alone loaded, as the sign-off times one corner
+a run, and takes the same register as the sign-off. A top that pairs each
+mode's file with the Liberty view and SPEF of the same corner times the
+ports as the sign-off does. Apart from their reference pins, the two files
+of a mode hold the same constraints.
+
+One file for both corners was not chosen, because no register serves both.
+Ranked over both corners at once, as in release 1.5, the nearest register
+of the base is not the sign-off's at either corner. Its late arrival at SS
+was 4.8 ps earlier than that of the sign-off's register, and port slacks
+read with those files were up to 5.0 ps looser than the sign-off's (run
+r25). The register whose early and late arrivals come nearest to those of
+the sign-off's registers at both corners still misses them by 1.7 ps (run
+r26), more than half of the read-back's tolerance (section 9.8).
+
+The register clock pins that the budgets count from are listed below. Each
+configuration takes the same pins in ``func`` and ``shift``, and in each of
+the 20 cases the pin is the one that the sign-off took in run r25 (run r26).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 37 37
+
+   * - Configuration
+     - Corner
+     - ``clk``
+     - ``ring_clk``
+   * - Base
+     - SS
+     - ``u_context_table.g_entry[9].guest_root[19]$_SDFF_PP0_/CLK``
+     - ``u_ring_reset_sync.sync_stage[1]$_DFF_P_/CLK``
+   * - Base
+     - FF
+     - ``u_walker.g_state[7].state_bank_q[85]$_SDFF_PP0_/CLK``
+     - ``u_ring_node.request_address[3]$_DFFE_PP_/CLK``
+   * - ``eco1``
+     - SS
+     - ``u_slot_table.valid_q[4]$_SDFF_PP0_/CLK``
+     - ``u_ring_reset_sync.sync_stage[1]$_DFF_P_/CLK``
+   * - ``eco1``
+     - FF
+     - ``u_replay_queue.g_entry[11].request_bank_q[72]$_DFF_P_/CLK``
+     - ``u_ring_node.request_address[3]$_DFFE_PP_/CLK``
+   * - ``eco2``
+     - SS
+     - ``u_context_table.g_entry[8].pasid[13]$_SDFF_PP0_/CLK``
+     - ``u_ring_reset_sync.sync_stage[1]$_DFF_P_/CLK``
+   * - ``eco2``
+     - FF
+     - ``u_walker.g_state[12].state_bank_q[9]$_SDFF_PP0_/CLK``
+     - ``u_ring_node.request_address[3]$_DFFE_PP_/CLK``
+   * - ``djembe_ptw_g1000``
+     - SS
+     - ``u_host_cache.fill_set_q[1]$_DFFE_PP_/CLK``
+     - ``u_reg_bridge.ring_hold_count[2]$_DFFE_PP_/CLK``
+   * - ``djembe_ptw_g1000``
+     - FF
+     - ``u_walker.g_state[0].state_bank_q[62]$_SDFF_PP0_/CLK``
+     - ``u_reg_bridge.ring_response_data[12]$_DFFE_PP_/CLK``
+   * - ``djembe_ptw_compact``
+     - SS
+     - ``u_slot_table.g_slot_bank[8].request_bank_q[16]$_DFF_P_/CLK``
+     - ``u_ring_node.answer_data[6]$_DFFE_PP_/CLK``
+   * - ``djembe_ptw_compact``
+     - FF
+     - ``u_walker.finish_outcome[8]$_DFF_P_/CLK``
+     - ``u_ring_node.request_address[5]$_DFFE_PP_/CLK``
 
 The worst port slacks of the base in the functional mode at sign-off (run
 r25) are listed below. Each is the worst slack over the endpoints whose
@@ -689,7 +749,7 @@ The figures of this section are those of the base only.
 
 ``make handoff-<revision>`` reads its views back once they are written, and
 fails on any error, including a check that cannot run. The checks and the
-results of the base are listed below.
+results of the base in run r26 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -709,12 +769,12 @@ results of the base are listed below.
      - GDS and DEF equal to the sign-off's inputs, every loaded net
        annotated, every sign-off endpoint timed, port paths within 3 ps of
        the sign-off's slack, other paths within 0.05 ps
-     - 57,452 endpoints, ports within 0.95 ps at SS and 0.40 ps at FF,
-       others within 0.001 ps
+     - 57,452 endpoints in ``func`` and 57,486 in ``shift``, ports and
+       other paths within 0.001 ps at SS and FF
    * - Timing views against the netlist at the ports, SS and FF
      - No port slack more than 1 ps looser than the netlist's, nor more than
        25 ps tighter, the two resets aside (section 9.3)
-     - 0.19 ps looser and 17.8 ps tighter at most
+     - 0.14 ps looser and 17.7 ps tighter at most
    * - GDS in KLayout
      - One top cell ``djembe_ptw``, bounding box equal to the die at the
        origin
@@ -723,16 +783,20 @@ results of the base are listed below.
      - Every file equal to its manifest entry after the read-back
      - pass
 
-The 3 ps on port paths allows for the reference register of section 9.4.
-Paths between registers read the same views and parasitics as the sign-off
-and differ only by rounding. The hand-off of the base took 266 s on four
-threads.
+Every path reads the same views, parasitics and reference registers as the
+sign-off and differs only by rounding. The read-back keeps its tolerance of
+3 ps on port paths from the releases whose constraints took one register
+for both corners. Every other configuration read back within 0.001 ps too
+(run r26). The hand-off of the base took 170 s on up to eight threads.
 
-``make handoff-fails`` gives each read-back a bad input (the GDS of a cell
-library, a fast view copied from the slow one, and front-end budgets 4 ps
-longer than the specification's) and passes only if each check rejects it.
-It was run on the views of the base layout built before run r07, where every
-check rejected its fault, and has not been run on the views of run r07.
+``make handoff-fails`` gives each read-back a bad input and passes only if
+each check rejects it. The faults are the GDS of a cell library, a fast
+view copied from the slow one, front-end budgets at SS 4 ps longer than the
+specification's, and the shift constraints at SS with the budgets of
+``clk`` tied to the register that release 1.5 took for both corners. The
+last reproduces the failure of release 1.5 (run r25). On the base of run
+r26 every check rejected its fault, the last with port slacks 5.0 ps looser
+than the sign-off's. ``make signoff`` runs it after the base's hand-off.
 
 9.9 Compact derivative
 ----------------------

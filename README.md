@@ -24,7 +24,7 @@ a die 16% smaller, at 55% starting utilization, with the base's pin order
 on every edge, for SoCs with smaller quadrant slots (specification, section
 17).
 
-![Placed cells of the base: registers blue, logic green, hold cells orange, clock red, spares yellow](runs/r07_placement.png)
+![Placed cells of the released base after its clock repair, drawn in run r26 from the layout of run r25: registers blue, logic green, hold cells orange, clock red, spares yellow](runs/r26_base_placement.png)
 
 ## Targets and results
 
