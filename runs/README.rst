@@ -44,6 +44,9 @@ r22     ``r22_release_1_4``            GDS     +69.3   0     +12.6   1         0
 r23     ``r23_compact_setup_trace``    paths   +36.4   0     n/r     n/r       n/r   n/r
 r24     ``r24_clock_repair``           GDS     +44.4   0     +4.9    n/r       0     8,730
 r25     ``r25_release_1_5``            GDS     +44.4   0     +4.9    n/r       0     8,730
+r26     ``r26_handoff_corners``        views   +44.4   0     +4.9    n/r       n/r   8,730
+r27     ``r27_g1000_skew_trace``       clocks  +20.4   0     n/r     n/r       n/r   n/r
+r28     ``r28_port_buffer_trace``      paths   +36.4   0     n/r     n/r       n/r   n/r
 ======  =============================  ======  ======  ====  ======  ========  ====  =====
 
 The mark n/r stands for a figure that the run did not record. Run r02 was
@@ -75,7 +78,11 @@ Run r24 is the clock repair of the base and the grade on their final
 databases, which routes only the nets that it changes, so it has no global
 route overflow of its own, and its row gives the repaired base. Run r25,
 from a clean checkout of commit 729f18e, is release 1.5 of all five
-configurations, and its row gives the base.
+configurations, and its row gives the base. Run r26 wrote the hand-off
+constraints of each mode and corner on the layouts of r25 and renewed the
+base's record from the released base, whose figures its row gives. Runs r27
+and r28 trace the grade's skew and the derivative's port input buffers on
+the same layouts and change nothing.
 
 The sign-off figures of the last run are also kept in ``signoff.csv`` when a
 whole run is recorded.

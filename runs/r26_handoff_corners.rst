@@ -2,9 +2,9 @@
 .. r26_handoff_corners.rst : hand-off constraints by corner, release 1.5 records
 .. ----------------------------------------------------------------------------
 
-======================================================
+=======================================================
 r26 Hand-off constraints by corner, release 1.5 records
-======================================================
+=======================================================
 
 1. Cause
 ========
@@ -69,15 +69,15 @@ read from the sign-off's timing tables. Every read-back check passed.
 The largest port-slack difference from the sign-off, in ps, is listed
 below for each configuration, mode and corner, against run r25.
 
-=========  ===============  ===============  ===============  ===============
-Layout     func SS r25/r26  func FF r25/r26  shift SS r25/r26 shift FF r25/r26
-=========  ===============  ===============  ===============  ===============
-Base       5.022 / 0.001    -0.656 / -0.001  5.022 / 0.001    0.657 / 0.001
-eco1       -1.339 / 0.001   1.232 / 0.001    -1.340 / 0.001   1.233 / 0.001
-eco2       -0.199 / 0.001   0.470 / 0.001    -0.200 / 0.001   0.470 / 0.001
-g1000      0.441 / -0.001   -0.191 / 0.001   0.441 / 0.001    -0.191 / 0.001
-compact    1.235 / 0.001    1.011 / 0.001    1.235 / 0.001    -1.012 / 0.001
-=========  ===============  ===============  ===============  ===============
+=========  ================  ================  ================  ================
+Layout     func SS r25/r26   func FF r25/r26   shift SS r25/r26  shift FF r25/r26
+=========  ================  ================  ================  ================
+Base       5.022 / 0.001     -0.656 / -0.001   5.022 / 0.001     0.657 / 0.001
+eco1       -1.339 / 0.001    1.232 / 0.001     -1.340 / 0.001    1.233 / 0.001
+eco2       -0.199 / 0.001    0.470 / 0.001     -0.200 / 0.001    0.470 / 0.001
+g1000      0.441 / -0.001    -0.191 / 0.001    0.441 / 0.001     -0.191 / 0.001
+compact    1.235 / 0.001     1.011 / 0.001     1.235 / 0.001     -1.012 / 0.001
+=========  ================  ================  ================  ================
 
 A positive difference reads looser than the sign-off. Paths between
 registers stay within 0.001 ps, as before. The base's lines at SS::
