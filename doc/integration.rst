@@ -290,7 +290,8 @@ kept in the repository. The figures of this section come from the hand-off
 views of release 1.5 (run r25), whose base is the layout of run r07 after
 its clock repair (run r24), and from that release's sign-off where they say
 so. The constraint files and their read-back were written again on the same
-layouts in run r26. A figure that names another run comes from that run.
+layouts in run r26, and once more in release 1.6 (run r29), which gave the
+same results. A figure that names another run comes from that run.
 
 9.1 Files
 ---------

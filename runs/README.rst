@@ -47,6 +47,7 @@ r25     ``r25_release_1_5``            GDS     +44.4   0     +4.9    n/r       0
 r26     ``r26_handoff_corners``        views   +44.4   0     +4.9    n/r       n/r   8,730
 r27     ``r27_g1000_skew_trace``       clocks  +20.4   0     n/r     n/r       n/r   n/r
 r28     ``r28_port_buffer_trace``      paths   +36.4   0     n/r     n/r       n/r   n/r
+r29     ``r29_release_1_6``            GDS     +44.4   0     +4.9    n/r       0     8,730
 ======  =============================  ======  ======  ====  ======  ========  ====  =====
 
 The mark n/r stands for a figure that the run did not record. Run r02 was
@@ -82,7 +83,9 @@ configurations, and its row gives the base. Run r26 wrote the hand-off
 constraints of each mode and corner on the layouts of r25 and renewed the
 base's record from the released base, whose figures its row gives. Runs r27
 and r28 trace the grade's skew and the derivative's port input buffers on
-the same layouts and change nothing.
+the same layouts and change nothing. Run r29, from a clean checkout of
+commit 7e09800, is release 1.6 of all five configurations on the same
+layouts, and its row gives the base.
 
 The sign-off figures of the last run are also kept in ``signoff.csv`` when a
 whole run is recorded.

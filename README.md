@@ -31,8 +31,9 @@ on every edge, for SoCs with smaller quadrant slots (specification, section
 The table gives each target of the specification against its measured figure
 for the three revisions of the 900 MHz grade, the 1000 MHz grade and the
 compact derivative. The figures come from the release run
-`r25_release_1_5`, which built and signed off all five from a clean
-checkout of commit 729f18e. Each is read from the sign-off command's report unless the table
+`r29_release_1_6`, which built and signed off all five from a clean
+checkout of commit 7e09800, and equal those of release 1.5 (run
+`r25_release_1_5`) on the same layouts. Each is read from the sign-off command's report unless the table
 names one of the project's own checks. The base and the 1000 MHz grade are
 the layouts of runs `r07_rail_straps` and `r17_g1000_mesh` after the clock
 repair of run `r24_clock_repair`, `eco1` and `eco2` are made on the
@@ -78,86 +79,85 @@ timing through the SRAMs rests on typical-only views derated by 10%.
 
 ## Status
 
-Release 1.5 is commit 729f18e. `make signoff` from a clean checkout of that
+Release 1.6 is commit 7e09800. `make signoff` from a clean checkout of that
 commit with an empty build folder, home folder and environment apart from
-the search path (run r25) gave SIGNOFF PASS with `--release` on the base,
+the search path (run r29) gave SIGNOFF PASS with `--release` on the base,
 `eco1`, `eco2`, the 1000 MHz grade `djembe_ptw_g1000` and the compact
-derivative `djembe_ptw_compact`, and every own check passed on each layout
-with the clock-path limit gated on all five. The hand-off views of all five
-were built and read back, and 38 of the 40 read-back checks passed. The
-base's timing read-back at SS failed in both modes, because its flat
-constraints read port slacks up to 5.0 ps looser than the sign-off, against
-a tolerance of 3 ps (run r25, section 3), so `make signoff` ended with
-status 2. The DEFs before the clock repair keep their checksums (base
-049bbb19, grade 9c372fb7), and so does the derivative's
-final DEF (6fdf27bd). The released DEFs are new: base 56f72c1c, `eco1`
-01d89957, `eco2` e233ecfb, grade 1292c083. Nothing stands in `tb/pending`
-or `signoff/pending`. Against release 1.4 (commit ceeca8f) it changes the
+derivative `djembe_ptw_compact`, every own check passed on each layout with
+the clock-path limit gated on all five, and the hand-off views of all five
+were built and read back with no check failing, so `make signoff` ended with
+status 0. The layouts are those of release 1.5, and every DEF kept its
+checksum: base 56f72c1c, `eco1` 01d89957, `eco2` e233ecfb, grade 1292c083,
+derivative 6fdf27bd, with the base before its repair at 049bbb19 and the
+synthesized netlist at 0e200054. Nothing stands in `tb/pending` or
+`signoff/pending`. Against release 1.5 (commit 729f18e) it changes the
 following.
 
-- The clock repair of the base and the grade (run r24, specification
-  section 12.6), a scripted stage on their final routed database that
-  writes `7_clock_repair`. It traces every clock pin over the limit, gives
-  each SRAM clock pin two buffers of its own from the level above its old
-  net, the first sized to keep the macro's arrival, and then resizes or
-  splits by net from the top of the tree down, routing and extracting after
-  each pass. It added 98 cells to the base (18 on macro paths, 4 split
-  drivers, 76 hold buffers) and resized 23, and 215 to the grade (18, 22 and
-  175) and resized 19. `eco1` and `eco2` are made on the repaired base, and
-  their frozen tables came out unchanged.
-- The limit enters the sign-off modes of the base, the revisions and the
-  grade beside their mode files, and the repair stage, the own check and
-  the hand-off constraints, not synthesis or the stages before the repair.
-  The own clock-slew check gates every layout, and its demonstration fails
-  the unrepaired base of release 1.4 (500 pins over in six scenes, worst
-  124.3 ps).
-- A new check reads each revision's frozen table for exceptions that name
-  no removed or added cell (`make eco1-frozen`, `make check-frozen-names-fails`).
-- The hand-off's GDS read-back stops at its start, naming `PYTHON_EXE`,
-  when that Python cannot import the KLayout module, and its failure
-  demonstrations show this on a missing interpreter and on one without its
-  site packages.
-- Run r23 traces the compact derivative's 33 ps lower setup slack on the
-  `axi_arready` paths to its input buffer, which the repair behind the tree
-  made the delay cell `HB2xp67` (55.0 ps against the base's `BUFx2` at
-  34.7 ps). The layout is unchanged.
-- The design review takes findings DR-23 to DR-29 of the repair's plan.
+- The hand-off holds one flat constraint file for each mode and corner
+  (`djembe_ptw_func_slow.sdc` and so on), each written with its corner
+  alone loaded, so that every port budget counts from the register that
+  the sign-off takes at that corner. Release 1.5 wrote one file a mode with
+  both corners loaded, whose register read the base's port slacks up to
+  5.0 ps looser than the sign-off at SS. Every configuration now reads back
+  within 0.001 ps at SS and FF in both modes (runs r26 and r29). The
+  integration notes (section 9.4) list the reference pins and say why one
+  file a mode was not kept: the base's best single register misses the
+  sign-off's arrivals by 1.66 ps. `make handoff-fails` takes release 1.5's
+  register as a fault and rejects it at 5.0 ps, and `make signoff` now runs
+  it.
+- `eco1`'s bench covers review finding E1-7 with `region_event_fault`, which
+  checks the outcome that hazard 7 states for the revision as it ships, and
+  the held cases of `region_fault_order` now time the attached request's
+  level 1 read against the first slot's release. Both run in the revision's
+  fourth bench run and fail on mutants that release waiters early or never
+  (`doc/test_plan.rst`, section 6.2). The RTL of the patch is unchanged.
+- The base's record in `runs/signoff.csv` was written again on the released
+  base (run r26), and the picture above is the released base after its
+  clock repair.
+- Run r27 traces the grade's sign-off skew (53.0 ps to 61.3 ps) to two
+  gated banks of the replay queue that the repair's split drivers and
+  resizes moved to both ends of the spread. Run r28 traces the compact
+  derivative's `axi_arready` delay cell to the padding of the layout's
+  hold repairs, which also sets a delay cell on the worst port path of the
+  base and `eco2` (see the limitations below).
 
 Later commits change only documents and run records.
 
 Known limitations of the release: the attach rule of `eco1` awaits the lead
 customer's approval (`doc/integration.rst`, section 10), and review finding
-E1-7 (medium) is open. Requests that attached by region before the slot's
-walk faulted still wait for `evt_ready` while the event port is held, and
-its fix changes the fault order that awaits that approval
-(`doc/design_review.rst`). Finding E1-12 is accepted with its measured
-slack: the flags of `eco1` sit at the end of the merge path, whose worst
-path is the revision's worst at +38.1 ps (+44.0 ps in release 1.4, where the
-clock leaf that `exact_found_q` joins arrived later). The first form of the large-leaf
-check fails with seeds 2, 3, 6, 7 and 9 of the run
-`+test=fill_race,region_merge`, which sign-off runs with seed 4 only,
-because it times the second walk by a read that depends on the host walk
-cache. The held cases of `region_fault_order` cannot see a region waiter
-released only a few cycles early (`doc/test_plan.rst`, section 6.3). One
-mutant of the sign-off draw survives in all five, since it changes only a
-same-cycle context read that the interface leaves free
+E1-7 (medium) stays open in the RTL. Requests that attached by region before
+the slot's walk faulted still wait for `evt_ready` while the event port is
+held, as hazard 7 states and `region_event_fault` now checks, and its fix
+changes the fault order that awaits that approval (`doc/design_review.rst`).
+Finding E1-12 is accepted with its measured slack: the flags of `eco1` sit
+at the end of the merge path, whose worst path is the revision's worst at
++38.1 ps. The first form of the large-leaf check fails with seeds 2, 3, 6,
+7 and 9 of the run `+test=fill_race,region_merge`, which sign-off runs with
+seed 4 only, because it times the second walk by a read that depends on the
+host walk cache. The held cases of `region_fault_order` failed on waiters
+released 5 to 11 cycles early and, by their bound, fail on any released two
+or more cycles early (not run), but a waiter released a single cycle early
+passes, since its read then comes exactly at the bound
+(`doc/test_plan.rst`, section 6.3). One mutant of the sign-off draw survives in all five, since it
+changes only a same-cycle context read that the interface leaves free
 (`doc/test_plan.rst`, section 5).
-The base's hand-off constraints tie each port budget of `clk` to a
-register whose late arrival at SS is 4.8 ps earlier than that of the
-register the sign-off takes, so they read port paths up to 5.0 ps looser
-at SS, and the base's hand-off read-back fails there (run r25). The repair
-leaves hold at FF at +4.9 ps on the base and the revisions and
-+5.9 ps on the grade, against +7.2 ps to +12.6 ps in release 1.4, on a scan
-link and on the line buffer's write data, whose registers now clock earlier
-while the SRAM keeps its arrival, and
-`u_guest_cache.u_way1` arrives 21.9 ps earlier at SS than before (run
-r24). The derivative meets the limit with 1.2 ps to spare at its worst pin
-(the first buffers behind one clock gate of the walker), and its placer put
-22.5% of the cell area into the pair channels, against 12.1% on the base
-(specification, section 17.4). Its setup slack (+36.4 ps) is 33 ps below
-the base of release 1.4 on the `axi_arready` paths, through a delay cell
-that the repair behind the tree chose as the port's input buffer (run r23),
-and that repair's choice was not traced further.
+The layout's hold repairs pad ends that already meet their 5 ps margin and
+put delay cells on port input buffers (run r28, `tools/README.rst`,
+section 6). On the worst setup path of the base and `eco2` (`axi_rvalid`)
+this costs 8.9 ps, and 16.7 ps on the derivative's (`axi_arready`). The fix,
+hold repair of failing ends only with the delay cells freed only for it, is
+listed for a later release and needs a rebuild of all five layouts.
+The clock repair leaves hold at FF at +4.9 ps on the base and the
+revisions and +5.9 ps on the grade, on a scan link and on the line
+buffer's write data, and `u_guest_cache.u_way1` arrives 21.9 ps earlier at
+SS than before (run r24). The grade's skew rose to 61.3 ps through two
+gated banks of the replay queue that the repair's splits and resizes moved
+apart (run r27), and the repair's own extraction reads the SRAM clock
+arrivals 4.5 to 21 ps below the sign-off's after routing, a gap that was
+not traced. The derivative meets the clock-path limit with 1.2 ps to spare
+at its worst pin (the first buffers behind one clock gate of the walker),
+and its placer put 22.5% of the cell area into the pair channels, against
+12.1% on the base (specification, section 17.4).
 The floorplan drop estimate reads about 0.1 point high on VSS and
 0.3 point on VDD against the routed sign-off, for a cause not found. Timing
 and power through the SRAMs rest on typical-only views and the
@@ -177,8 +177,8 @@ on a bad input), the sign-off command's early checks on the placed design, and
 the equivalence proof of the placed netlist against the RTL. It then takes the
 1000 MHz grade and the compact derivative through placement, each with its
 floorplan check, early checks and proof. Its last line counts the steps
-that passed and failed. On a clean clone of commit 729f18e with an empty
-environment and home folder, `.ci/run` took 13 min 22 s of wall clock on
+that passed and failed. On a clean clone of commit 7e09800 with an empty
+environment and home folder, `.ci/run` took 13 min 23 s of wall clock on
 this machine (15 cores), with nothing else running, and ended `ci: 13
 passed, 0 failed`, inside the 20 minutes that CI aims at, so its steps run
 one after another. Other targets:
@@ -187,12 +187,13 @@ one after another. Other targets:
 |---|---|
 | `make` | synthesis, floorplan, placement, spare gates, clock tree, routing, fill, clock repair and GDS of the base |
 | `make clock-repair` | the clock repair of the final database (`7_clock_repair`), base or grade |
-| `make signoff` | base, `eco1`, `eco2`, the 1000 MHz grade and the compact derivative to GDS, the figures of each revision, grade and derivative recorded, the release sign-off of all five, every own check on each layout, and the hand-off views |
+| `make signoff` | base, `eco1`, `eco2`, the 1000 MHz grade and the compact derivative to GDS, the figures of each revision, grade and derivative recorded, the release sign-off of all five, every own check on each layout, and the hand-off views with their failure demonstrations |
 | `make GRADE=g1000 TARGET`, `make g1000-TARGET` | any target of the base for the 1000 MHz grade, in `build/g1000` |
 | `make GRADE=compact TARGET`, `make compact-TARGET` | any target of the base for the compact derivative, in `build/compact`, from the base's netlist and pin stage |
 | `make floorplan-drop`, `make trial-route` | the static drop estimated on the floorplan, and a trial global route with its congestion map |
 | `make eco1-layout`, `make eco2-layout` | a revision built on the repaired base (`eco/README.rst`) |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, SDC and pin order of each revision, each read back |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF, constraints of each mode and corner and pin order of each revision, each read back |
+| `make handoff-fails` | the read-back checks on the base's views with a fault each, which each must reject |
 | `make check-own` | clock tree, clock slew (gated on every layout), Vt mix, utilization, X and scan checks |
 | `make model` | the Murphi protocol models (needs Debian's `rumur`; not in CI) |
 | `make worst-paths`, `make path-pairs`, `make path-stages`, `make path-classes`, `make layout-maps`, `make hold-buffers`, `make repair-pictures`, `make eco1-resized`, `make eco1-units` | reports kept in the run records |
