@@ -33,6 +33,19 @@ FUNC_SDC        := constraints/func$(MODE_SUFFIX).sdc
 GRADE_SETTINGS  := $(wildcard flow/settings$(MODE_SUFFIX).tcl)
 CONFIG     := signoff/$(NAME).toml
 
+# Form of the hold calls
+# missed  every hold call repairs only the ends under its margin, the delay
+#         cells are free only inside a hold call, and the stages that change
+#         cells or wires after their last hold call check hold on a fresh
+#         extraction
+# padded  release 1.6's calls, which also pad ends that meet the margin
+# The revisions take the base's form.
+HOLD_FORM_BASE    := missed
+HOLD_FORM_g1000   := missed
+HOLD_FORM_compact := missed
+HOLD_FORM         := $(if $(GRADE),$(HOLD_FORM_$(GRADE)),$(HOLD_FORM_BASE))
+export FLOW_HOLD_FORM := $(HOLD_FORM)
+
 SYNTH_DIR  := $(if $(DERIVATIVE),build/synth,$(BUILD)/synth)
 UNITS_DIR  := $(BUILD)/synth_units
 FLOW_DIR   := $(BUILD)/flow
@@ -66,16 +79,18 @@ PIN_ORDER_DEF  := $(if $(DERIVATIVE),build/flow/2_2_pins.def)
 FLOORPLAN_HASH := $(call chain,$(SYNTH_HASH),flow/common.tcl $(GRADE_SETTINGS) flow/floorplan.tcl flow/pins.tcl flow/pins_ordered.tcl flow/grid.tcl flow/scan_swap.tcl flow/bumps.tcl $(PIN_ORDER_DEF))
 PLACE_HASH     := $(call chain,$(FLOORPLAN_HASH),flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/place_detail.tcl flow/report_place.tcl)
 EQUIV_HASH   := $(call chain,$(PLACE_HASH),tools/eq_netlist.tcl)
-CTS_HASH       := $(call chain,$(PLACE_HASH),flow/cts.tcl flow/scan_order.tcl flow/cts_repair.tcl)
-ROUTE_HASH     := $(call chain,$(CTS_HASH),flow/global_route.tcl flow/detail_route.tcl flow/route_repair.tcl)
+TREE_HASH      := $(call chain,$(PLACE_HASH),flow/cts.tcl flow/scan_order.tcl)
+CTS_HASH       := $(call chain,$(TREE_HASH) hold:$(HOLD_FORM),flow/cts_repair.tcl flow/hold.tcl flow/kept_nets.tcl tools/hold.tcl)
+ROUTE_HASH     := $(call chain,$(CTS_HASH),flow/global_route.tcl flow/detail_route.tcl flow/route_repair.tcl flow/hold_check.tcl)
 FINAL_HASH     := $(call chain,$(ROUTE_HASH),flow/fill.tcl flow/gds.py)
-REPAIR_HASH    := $(call chain,$(FINAL_HASH),flow/clock_repair.tcl)
+REPAIR_HASH    := $(call chain,$(FINAL_HASH),flow/clock_repair.tcl flow/hold_check.tcl)
 
 SYNTH_STAMP     := $(SYNTH_DIR)/done.$(SYNTH_HASH)
 UNITS_STAMP     := $(UNITS_DIR)/done.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(FLOW_DIR)/floorplan.$(FLOORPLAN_HASH)
 PLACE_STAMP     := $(FLOW_DIR)/place.$(PLACE_HASH)
 EQUIV_STAMP   := $(FLOW_DIR)/equivalence.$(EQUIV_HASH)
+TREE_STAMP      := $(FLOW_DIR)/tree.$(TREE_HASH)
 CTS_STAMP       := $(FLOW_DIR)/cts.$(CTS_HASH)
 ROUTE_STAMP     := $(FLOW_DIR)/route.$(ROUTE_HASH)
 FINAL_STAMP     := $(FLOW_DIR)/final.$(FINAL_HASH)
@@ -93,7 +108,7 @@ LAYOUT_STAMP    := $(if $(CLOCK_REPAIR),$(REPAIR_STAMP),$(FINAL_STAMP))
 PLACED_DEF      := $(FLOW_DIR)/3_3_place.def
 LOG_DIR         := $(FLOW_DIR)/logs
 
-.PHONY: all synth units floorplan floorplan-drop place cts route final clock-repair layout check-floorplan check-floorplan-fails early equivalence picture bumps ci clean signoff function $(addprefix function-,$(REVISIONS))
+.PHONY: all synth units floorplan floorplan-drop place tree cts route final clock-repair layout check-floorplan check-floorplan-fails early equivalence picture bumps ci clean signoff function $(addprefix function-,$(REVISIONS))
 
 all: layout
 
@@ -133,7 +148,7 @@ floorplan: $(FLOORPLAN_STAMP)
 $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
 	$(if $(DERIVATIVE),$(MAKE) --no-print-directory GRADE= floorplan)
 	mkdir -p $(LOG_DIR)
-	rm -f $(FLOW_DIR)/floorplan.* $(FLOW_DIR)/place.* $(FLOW_DIR)/equivalence.* $(FLOW_DIR)/cts.* $(FLOW_DIR)/route.* $(FLOW_DIR)/final.*
+	rm -f $(FLOW_DIR)/floorplan.* $(FLOW_DIR)/place.* $(FLOW_DIR)/equivalence.* $(FLOW_DIR)/tree.* $(FLOW_DIR)/cts.* $(FLOW_DIR)/route.* $(FLOW_DIR)/final.*
 	$(call run_layout,flow/floorplan.tcl,$(LOG_DIR)/2_1_floorplan.log)
 	$(call run_layout,flow/pins.tcl,$(LOG_DIR)/2_2_pins.log)
 	$(call run_layout,flow/grid.tcl,$(LOG_DIR)/2_3_grid.log)
@@ -160,7 +175,7 @@ bumps: $(FLOORPLAN_STAMP)
 place: $(PLACE_STAMP)
 
 $(PLACE_STAMP): | $(FLOORPLAN_STAMP)
-	rm -f $(FLOW_DIR)/place.* $(FLOW_DIR)/equivalence.* $(FLOW_DIR)/cts.* $(FLOW_DIR)/route.* $(FLOW_DIR)/final.*
+	rm -f $(FLOW_DIR)/place.* $(FLOW_DIR)/equivalence.* $(FLOW_DIR)/tree.* $(FLOW_DIR)/cts.* $(FLOW_DIR)/route.* $(FLOW_DIR)/final.*
 	$(call run_layout,flow/place.tcl,$(LOG_DIR)/3_1_global_place.log)
 	$(call run_layout,flow/scan_stitch.tcl,$(LOG_DIR)/3_2_scan_stitch.log)
 	$(call run_layout,flow/spares.tcl,$(LOG_DIR)/3_2_spares.log)
@@ -174,14 +189,22 @@ $(PLACE_STAMP): | $(FLOORPLAN_STAMP)
 # Clock tree, routing and the final layout
 # ----------------------------------------------------------------------------
 
-cts: $(CTS_STAMP)
+# The tree and the scan order are a step of their own, so that a change of
+# the repair behind the tree keeps them
+tree: $(TREE_STAMP)
 
-$(CTS_STAMP): | $(PLACE_STAMP)
-	rm -f $(FLOW_DIR)/cts.* $(FLOW_DIR)/route.* $(FLOW_DIR)/final.*
+$(TREE_STAMP): | $(PLACE_STAMP)
+	rm -f $(FLOW_DIR)/tree.* $(FLOW_DIR)/cts.* $(FLOW_DIR)/route.* $(FLOW_DIR)/final.*
 	$(call run_layout,flow/cts.tcl,$(LOG_DIR)/4_1_cts.log)
 	$(call run_layout,flow/scan_order.tcl,$(LOG_DIR)/4_1_scan_order.log)
+	touch $@
+
+cts: $(CTS_STAMP)
+
+$(CTS_STAMP): | $(TREE_STAMP)
+	rm -f $(FLOW_DIR)/cts.* $(FLOW_DIR)/route.* $(FLOW_DIR)/final.*
 	$(call run_layout,flow/cts_repair.tcl,$(LOG_DIR)/4_2_cts_repair.log)
-	grep -h "^worst slack\|^tns" $(LOG_DIR)/4_2_cts_repair.log
+	grep -h "^worst slack\|^tns\|^hold: " $(LOG_DIR)/4_2_cts_repair.log | grep -v "under the margin: "
 	touch $@
 
 route: $(ROUTE_STAMP)
@@ -191,7 +214,9 @@ $(ROUTE_STAMP): | $(CTS_STAMP)
 	$(call run_layout,flow/global_route.tcl,$(LOG_DIR)/5_1_global_route.log)
 	$(call run_layout,flow/detail_route.tcl,$(LOG_DIR)/5_2_route.log)
 	$(call run_layout,flow/route_repair.tcl,$(LOG_DIR)/5_3_route_repair.log)
-	grep -h "^worst slack\|^tns\|GRT-9038\|violations are left" $(LOG_DIR)/5_1_global_route.log $(LOG_DIR)/5_2_route.log $(LOG_DIR)/5_3_route_repair.log
+	HOLD_CHECK_STAGE=5_3_route_repair $(call run_layout,flow/hold_check.tcl,$(LOG_DIR)/5_4_hold_check.log)
+	grep -h "^worst slack\|^tns\|^hold: \|GRT-9038\|violations are left" $(LOG_DIR)/5_1_global_route.log $(LOG_DIR)/5_2_route.log \
+	    $(LOG_DIR)/5_3_route_repair.log $(LOG_DIR)/5_4_hold_check.log | grep -v "under the margin: "
 	touch $@
 
 final: $(FINAL_STAMP)
@@ -211,8 +236,11 @@ clock-repair: $(REPAIR_STAMP)
 $(REPAIR_STAMP): | $(FINAL_STAMP)
 	rm -f $(FLOW_DIR)/repair.*
 	$(call run_layout,flow/clock_repair.tcl,$(LOG_DIR)/7_1_clock_repair.log); \
-	    status=$$?; grep -h '^clock_repair: \(trace\|final\|worst\|added\|resized\|moved\|nets\|hold\|pass [0-9] \(actions\|worst\)\)' \
-	    $(LOG_DIR)/7_1_clock_repair.log; exit $$status
+	    status=$$?; grep -h '^clock_repair: \(trace\|final\|worst\|added\|resized\|moved\|nets\|hold\|pass [0-9] \(actions\|worst\)\)\|^hold: ' \
+	    $(LOG_DIR)/7_1_clock_repair.log | grep -v 'under the margin: '; exit $$status
+	HOLD_CHECK_STAGE=7_clock_repair HOLD_CHECK_MACRO_MARGIN=10 HOLD_CHECK_FILLED=1 \
+	    $(call run_layout,flow/hold_check.tcl,$(LOG_DIR)/7_1_hold_check.log); \
+	    status=$$?; grep -h '^hold: ' $(LOG_DIR)/7_1_hold_check.log | grep -v 'under the margin: '; exit $$status
 	klayout -zz -r flow/gds.py \
 	    -rd def_path=$(FLOW_DIR)/7_clock_repair.def -rd gds_path=$(FLOW_DIR)/7_clock_repair.gds \
 	    -rd "lef_list=$(KIT_LEFS)" -rd "gds_list=$(KIT_GDS)" \

@@ -3,12 +3,15 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] hold.tcl]
+source [file join [file dirname [info script]] kept_nets.tcl]
 
 read_timing_views {slow fast}
 read_db [file join $build_dir 6_final.odb]
 set_wire_parasitics
 set_dont_use $dont_use_cells
-unset_dont_use $hold_delay_cells
+hold_free_delay_cells
+hold_kept_nets 1
 set ::clock_tree_built 1
 read_flow_constraints
 read_sdc constraints/clock_transition.sdc
@@ -22,7 +25,7 @@ set rules [file join $platform_dir rcx_patterns.rules]
 # move the pins around the ones that it changes.
 set slew_limit  55.0
 set slew_target [expr {$slew_limit - 4.0}]
-set passes      6
+set passes      8
 
 # ----------------------------------------------------------------------------
 # Clock network
@@ -432,7 +435,12 @@ proc tune_macro_chains {} {
 # brings the net under it. Where none does, as on long nets whose far pins
 # are slowed by the wire, half of the loads go to a copy of the driver
 # placed among them. A driver whose own input is over waits for the net
-# above it, since a larger cell would load that net further.
+# above it, since a larger cell would load that net further. A port's net
+# has no driver to repair, so the root buffer below it does not wait. The
+# root takes one copy at most, beside it, since each copy loads the port's
+# net. The root's own net can take little more wire, so a copy of a driver
+# on it, and a copy whose input wire puts the net above over the target,
+# stands beside its driver too.
 proc repair_net {name} {
     global block
     set net    [$block findNet $name]
@@ -442,7 +450,11 @@ proc repair_net {name} {
     }
     set driver [$iterm getInst]
     set input  [clock_input $driver]
-    if {$input eq "" || [pin_slew [iterm_name $input]] > $::slew_target} {
+    if {$input eq ""} {
+        return "waits"
+    }
+    set root [expr {[net_driver [$input getNet]] eq ""}]
+    if {[pin_slew [iterm_name $input]] > $::slew_target && !$root} {
         return "waits"
     }
     set original [[$driver getMaster] getName]
@@ -455,7 +467,22 @@ proc repair_net {name} {
         }
     }
     replace_cell [$driver getName] $original
-    split_net $net $driver
+    if {$root} {
+        if {[llength [[$input getNet] getITerms]] > 1} {
+            return "root"
+        }
+        set copy [split_net $net $driver]
+        $copy setLocation {*}[$driver getLocation]
+        return "split root"
+    }
+    set above      [net_driver [$input getNet]]
+    set root_input [clock_input [$above getInst]]
+    set near_root  [expr {$root_input ne "" && [net_driver [$root_input getNet]] eq ""}]
+    set copy [split_net $net $driver]
+    if {$near_root || [worst_on_net [$input getNet]] > $::slew_target} {
+        $copy setLocation {*}[$driver getLocation]
+        return "split beside"
+    }
     return "split"
 }
 
@@ -506,6 +533,7 @@ proc split_net {net driver} {
         $iterm connect $new_net
     }
     dict set ::touched [$net getName] 1
+    return $copy
 }
 
 # ----------------------------------------------------------------------------
@@ -607,9 +635,10 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 
 # Registers under a changed net clock earlier than before, so hold is
 # judged once more on the extracted wires and repaired by buffers where it
-# falls below the flow's margin. The repair is not run where hold holds,
-# since it would also pad every end that meets hold narrowly, and every
-# cell is held by dont_touch while it runs, so that it adds buffers alone.
+# falls below the flow's margin. Every cell is held by dont_touch while it
+# runs, so that it adds buffers alone. Under release 1.6's padded form the
+# first call is not run where hold holds, since it would also pad every end
+# that meets hold narrowly.
 #
 # The paths into the macros lose most, since the macros keep their arrival
 # while the registers that feed them move earlier, and on them the stage's
@@ -660,10 +689,10 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 if {$hold_before < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -skip_cell_moves -skip_placing_again
+    hold_repair "clock repair" $hold_margin held
 }
 set held_nets [hold_nets $macro_inputs]
-repair_timing -hold -hold_margin $macro_hold_margin -skip_cell_moves -skip_placing_again
+hold_repair "clock repair, macro inputs" $macro_hold_margin held [hold_macro_inputs]
 foreach net $held_nets {
     $net setDoNotTouch 0
 }
@@ -818,5 +847,6 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+hold_kept_nets 0
 save_stage 7_clock_repair
 write_verilog [file join $build_dir 7_clock_repair.v]

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] eco_edit.tcl]
+source [file join [file dirname [info script]] hold.tcl]
 
 read_timing_views {slow fast}
 read_db $::env(ECO_START)
@@ -402,7 +403,7 @@ if {$setup < 0 || $hold < 0} {
     }
     if {$hold < 0} {
         lock_cells 1
-        repair_timing -hold -skip_cell_moves -skip_placing_again -hold_margin 2
+        hold_repair "revision, global route" 2 held
     }
     lock_cells 0
     hold_base_cells 0

@@ -3,10 +3,13 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] hold.tcl]
+source [file join [file dirname [info script]] kept_nets.tcl]
 
 load_stage 4_2_cts_repair {slow fast}
 set_dont_use $dont_use_cells
-unset_dont_use $hold_delay_cells
+hold_free_delay_cells
+hold_kept_nets 1
 set ::clock_tree_built 1
 read_flow_constraints
 
@@ -27,7 +30,7 @@ repair_timing -setup -setup_margin 5
 # extracted wires move some scan inputs' hold by over 10 ps at the fast
 # corner, and those are repaired again after detailed routing, on the
 # extraction, rather than buffering every scan input here.
-repair_timing -hold -hold_margin 5
+hold_repair "global route" 5 free
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
@@ -36,4 +39,5 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+hold_kept_nets 0
 save_stage 5_1_global_route

@@ -3,10 +3,13 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] hold.tcl]
+source [file join [file dirname [info script]] kept_nets.tcl]
 
 load_stage 5_2_route {slow fast}
 set_dont_use $dont_use_cells
-unset_dont_use $hold_delay_cells
+hold_free_delay_cells
+hold_kept_nets 1
 set ::clock_tree_built 1
 read_flow_constraints
 set_routing_layers -signal M2-M7 -clock M2-M7
@@ -23,7 +26,7 @@ foreach corner {slow fast} {
 
 # Hold buffers where the routed wires need them, routed in place
 global_route -start_incremental
-repair_timing -hold -hold_margin 5
+hold_repair "extracted wires" 5 free
 detailed_placement
 global_route -end_incremental
 detailed_route \
@@ -34,4 +37,5 @@ detailed_route \
 
 report_worst_slack -max
 report_worst_slack -min
+hold_kept_nets 0
 save_stage 5_3_route_repair
