@@ -108,7 +108,7 @@ LAYOUT_STAMP    := $(if $(CLOCK_REPAIR),$(REPAIR_STAMP),$(FINAL_STAMP))
 PLACED_DEF      := $(FLOW_DIR)/3_3_place.def
 LOG_DIR         := $(FLOW_DIR)/logs
 
-.PHONY: all synth units floorplan floorplan-drop place tree cts route final clock-repair layout check-floorplan check-floorplan-fails early equivalence picture bumps ci clean signoff function $(addprefix function-,$(REVISIONS))
+.PHONY: all synth units floorplan floorplan-drop place tree cts hold-check-fails hold-check-fails-run route final clock-repair layout check-floorplan check-floorplan-fails early equivalence picture bumps ci clean signoff function $(addprefix function-,$(REVISIONS))
 
 all: layout
 
@@ -282,6 +282,24 @@ $(EQUIV_STAMP): | $(PLACE_STAMP)
 	rm -f $(FLOW_DIR)/equivalence.*
 	$(run_equivalence)
 	touch $@
+
+# The stage-end hold check must reject the routed database before the
+# repair on extracted wires, where ends are under the margin, when it may
+# not repair them
+hold-check-fails: | $(ROUTE_STAMP)
+	$(MAKE) --no-print-directory hold-check-fails-run
+
+hold-check-fails-run: FLOW_DIR = $(CHECK_DIR)/fails/hold_check
+hold-check-fails-run:
+	rm -rf $(FLOW_DIR) && mkdir -p $(FLOW_DIR)/reports
+	cp $(BUILD)/flow/5_2_route.odb $(FLOW_DIR)/
+	if HOLD_CHECK_STAGE=5_2_route HOLD_CHECK_ROUNDS=1 \
+	        $(call run_layout,flow/hold_check.tcl,$(FLOW_DIR)/hold_check.log); then \
+	    echo "hold check passed a database with ends under the margin"; exit 1; \
+	else \
+	    grep -h '^hold: .*check 1: \|leaves' $(FLOW_DIR)/hold_check.log; \
+	    echo "hold check rejects the database, as it must"; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Own checks

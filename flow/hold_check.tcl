@@ -9,6 +9,7 @@ source [file join [file dirname [info script]] kept_nets.tcl]
 set stage        $::env(HOLD_CHECK_STAGE)
 set macro_margin [expr {[info exists ::env(HOLD_CHECK_MACRO_MARGIN)] ? $::env(HOLD_CHECK_MACRO_MARGIN) : ""}]
 set filled       [expr {[info exists ::env(HOLD_CHECK_FILLED)] && $::env(HOLD_CHECK_FILLED)}]
+set rounds       [expr {[info exists ::env(HOLD_CHECK_ROUNDS)] ? $::env(HOLD_CHECK_ROUNDS) : 3}]
 
 if {$hold_form ne "missed"} {
     puts "hold: $stage stage-end check not run under the $hold_form form"
@@ -35,7 +36,7 @@ proc electrical_violations {} {
 set block       [ord::get_db_block]
 set cells       [llength [$block getInsts]]
 set violations  [electrical_violations]
-hold_stage_check $stage 5 $macro_margin
+hold_stage_check $stage 5 $macro_margin $rounds
 set added [expr {[llength [$block getInsts]] - $cells}]
 puts "hold: $stage stage-end check adds $added buffers"
 
