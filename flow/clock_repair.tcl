@@ -308,9 +308,6 @@ proc resize_cell {inst cell} {
 set chain_first_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f}
 set chain_last_size   BUFx12f
 
-# Clock wire of the kit's M5, fF/um, for the chains until they are routed
-set wire_capacitance  0.171593
-
 proc pin_arrival {name} {
     set pin [get_pins $name]
     return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
@@ -330,7 +327,7 @@ proc inst_center {inst} {
 set macro_report {}
 set macro_chains {}
 proc drive_macros {} {
-    global block chain_first_sizes chain_last_size wire_capacitance macro_report
+    global block chain_first_sizes chain_last_size macro_report
     set flavour ASAP7_75t_L
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
@@ -366,10 +363,11 @@ proc drive_macros {} {
         [$last findITerm Y] connect $pin_net
         $pin connect $pin_net
 
-        # Wires of the new nets by distance, until they are routed
+        # The new nets have no extracted wires until they are routed, and
+        # the timer estimates them from the placement. A load set on them
+        # would hide their extracted wires for the rest of the stage, which
+        # read the macros' clock up to 25 ps early (run r30).
         set length [manhattan [list $driver_x $driver_y] [list $x $pin_y]]
-        set_load [expr {$wire_capacitance * $length}] [get_nets [$middle_net getName]]
-        set_load [expr {$wire_capacitance * 2.0}] [get_nets [$pin_net getName]]
 
         set best ""
         foreach size $chain_first_sizes {
@@ -387,7 +385,6 @@ proc drive_macros {} {
         replace_cell [$first getName] [lindex $best 0]_$flavour
         lset ::added end 1 [lindex $best 0]_$flavour
         lappend ::macro_chains [list $name [$first getName] $slow_before $fast_before]
-        set_load 0 [get_nets [list [$middle_net getName] [$pin_net getName]]]
         set line [format "%-32s %-24s %-8s %5.1f um  slow %6.1f -> %6.1f ps  fast %6.1f -> %6.1f ps" \
             [$inst getName] [$net getName] [lindex $best 0] $length $slow_before [lindex $best 2] \
             $fast_before [lindex $best 3]]
@@ -397,7 +394,7 @@ proc drive_macros {} {
 }
 
 # Once the chains are routed, each first buffer is sized again on the
-# extracted wires, which the distance estimate above only approximates,
+# extracted wires, which the placement estimate above only approximates,
 # and again after each pass, whose changes above it move its input. A size
 # changes only where it comes 2 ps closer to the arrival.
 proc tune_macro_chains {} {
