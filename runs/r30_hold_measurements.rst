@@ -156,9 +156,10 @@ every macro's arrival lies inside the register spread of 196.8 to 258.1 ps
 in both readings. At FF the stage reads the macros early by 3.2 to 12.7 ps
 (grade) and 4.2 to 12.6 ps (base), so it reads hold into the macros looser
 than its own wires give, by 6.75 ps on the grade's line buffer. Release 1.7
-does not remove the load. Its stage-end hold check loads the saved database
-in a new session instead, where the loads are gone, and repairs the macro
-inputs there (run r31).
+sets no load on these nets, so the timer estimates them from the placement
+until they are routed and reads their extracted wires after, and its
+stage-end hold check times the saved database in a new session as well
+(run r31).
 
 5. Not measured
 ===============
@@ -169,5 +170,4 @@ its buffers, which was not timed apart from its output. On the base and the
 grade few macro ends compare cleanly at the earlier stages, since the clock
 repair moved them. The base's SRAM arrival gap was not split between
 extraction and timer. The first-buffer sizes that the clock repair would
-choose with its wires in place were not computed, and the load fix was not
-built.
+choose with its wires in place were not computed on these layouts.
