@@ -48,6 +48,8 @@ r26     ``r26_handoff_corners``        views   +44.4   0     +4.9    n/r       n
 r27     ``r27_g1000_skew_trace``       clocks  +20.4   0     n/r     n/r       n/r   n/r
 r28     ``r28_port_buffer_trace``      paths   +36.4   0     n/r     n/r       n/r   n/r
 r29     ``r29_release_1_6``            GDS     +44.4   0     +4.9    n/r       0     8,730
+r30     ``r30_hold_measurements``      hold    +44.4   0     +4.9    n/r       n/r   8,730
+r31     ``r31_hold_missed_only``       GDS     +53.4   0     +2.9    2         n/r   8,644
 ======  =============================  ======  ======  ====  ======  ========  ====  =====
 
 The mark n/r stands for a figure that the run did not record. Run r02 was
@@ -85,7 +87,12 @@ base's record from the released base, whose figures its row gives. Runs r27
 and r28 trace the grade's skew and the derivative's port input buffers on
 the same layouts and change nothing. Run r29, from a clean checkout of
 commit 7e09800, is release 1.6 of all five configurations on the same
-layouts, and its row gives the base.
+layouts, and its row gives the base. Run r30 measures release 1.6's stage
+checksums, the hold gap of its repair stages against the sign-off and the
+clock repair's early SRAM arrivals, and changes nothing. Run r31 rebuilds
+all five layouts from the repair behind the tree with hold repair of
+failing ends only, and its row gives the rebuilt base in the working build,
+timed by the sign-off command's slack, clocks, electrical and power groups.
 
 The sign-off figures of the last run are also kept in ``signoff.csv`` when a
 whole run is recorded.
