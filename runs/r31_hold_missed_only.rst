@@ -97,6 +97,15 @@ again by its layout step and read by ``checks/frozen_names.py`` (45
 exceptions, each a cell removed from the start or added to it), gains one
 cell that its edit now removes.
 
+The README's picture, ``r31_base_placement.png``, is the rebuilt base
+after its clock repair, drawn by ``flow/layout_maps.py`` (as in ``make
+layout-maps``) from ``7_clock_repair.def`` (``e2edf89a``), with registers
+blue, logic green, hold cells orange, clock buffers red and spare gates
+yellow. The column of hold cells along the left edge of run r26's picture
+is mostly gone.
+
+.. image:: r31_base_placement.png
+
 4. Hold calls by stage
 ======================
 
