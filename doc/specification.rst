@@ -1530,9 +1530,10 @@ arrival of the tree, because port budgets count from it.
 Setup and hold are repaired three times after the tree, at the slow corner
 for setup and at both corners for hold. The functional mode is timed with
 ``scan_en`` left free, so that shift paths through the scan inputs are also
-repaired. The hold margins are small, because margin adds buffers on many
-scan inputs whose hold is judged again on extracted wires after routing. The
-margins of each step are listed below.
+repaired. Each hold repair buffers only the ends under its margin and
+leaves the ends that meet it alone. The hold margins are small, because
+margin adds buffers on many scan inputs whose hold is judged again on
+extracted wires after routing. The margins of each step are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1556,12 +1557,31 @@ margins of each step are listed below.
      - 5 ps
 
 The delay cells ``HB1xp67`` to ``HB4xp67`` fall under the small-cell pattern
-kept out of synthesis and placement, and these three steps free them again,
-because one of them gives the hold delay of three or four buffers in less
-area. The hold buffers added after detailed routing are routed in place. The
-final layout of run r07 holds 1,486 hold buffers and delay cells. Its worst
-setup slack is +69.3 ps at the slow corner and its worst hold slack +12.6 ps
-at the fast corner.
+kept out of synthesis and placement. Each hold repair frees them for its
+own run alone, because one of them gives the hold delay of three or four
+buffers in less area, and bars them again after it, so that no setup
+repair, slew repair or sizing step can choose one as a port buffer or a
+logic cell. The hold buffers added after detailed routing are routed in
+place.
+
+The margins cover the gap between each stage's hold and the sign-off's at
+FF. On the layouts of release 1.6 the stages that hand hold on to the
+release read it at most 3.2 ps looser than the sign-off on scan links,
+1.4 ps on port inputs, 2.6 ps on other register inputs and 4.1 ps on the
+macro inputs (run r30), inside 5 ps and the 10 ps of section 12.5. The
+estimates after the tree and after global routing read up to 8.5 ps looser,
+and their ends are judged again on extracted wires.
+
+The repair after detailed routing places and routes its buffers after its
+hold call, so the stage ends with a check on its saved database in a new
+session: the layout is extracted, the ends under 5 ps are buffered with
+every other cell held, the buffers are placed and routed, and the layout is
+extracted again, at most three times. The stage fails where an end stays
+under the margin. The repair stages also hold the RTL's kept nets of the
+slot table (section 14.1) by ``dont_touch``, since setup repair may fold a
+net into a complex gate. The rebuilt base of run r31 holds 919 hold buffers
+(1,560 in release 1.6). Its worst setup slack is +53.4 ps at the slow
+corner and its worst hold slack +2.9 ps at the fast corner.
 
 12.5 Clock-path transition limit
 --------------------------------
@@ -1705,9 +1725,10 @@ and the last, a ``BUFx12f`` (section 12.5), stands on free sites beside the
 clock pin, outside the macro's halo. The first buffer is sized on the timer
 so that the macro keeps its arrival at SS and FF. Its size is taken from
 ``BUFx2`` to ``BUFx12f`` as the one with the smallest larger error of the
-two corners, first with the new wire estimated from its length at the
-M5 capacitance of 0.172 fF/um, and again on the routed wires after each
-pass, where a size comes at least 2 ps closer. Tapping the old net, or one
+two corners, first with the new wires estimated from the placement, and
+again on the routed wires after each pass, where a size comes at least 2 ps
+closer. No load is set on the new nets, since a set load hides their
+extracted wires from the timer (run r30). Tapping the old net, or one
 buffer from the net above, would move the macro by about 21 ps or 35 ps
 and with it the macro's lead over its registers, which holds the macro
 inputs' 50 ps hold, and the skew.
@@ -1720,26 +1741,36 @@ timer. Where none does, as on the long nets below the clock gates, the
 loads are split in two halves along the wider spread of their positions. A
 copy of the driver takes the half farther from it and stands at that half's
 centre. A driver whose own input is over waits for the net above it, since
-a larger cell would only add load there. The target is 51 ps at the slowest
-corner, 4 ps under the limit, because each pass moves the pins next to the
-ones that it changes.
+a larger cell would only add load there. The root buffer below a clock port
+does not wait, since the port's net has no driver to repair. It takes one
+copy at most, beside it, because every copy loads the port's net. The
+root's own net can then take little more wire, so a copy of a driver on
+it, and a copy whose input wire puts the net above over the target, stands
+beside its driver. The target is 51 ps at the slowest corner, 4 ps under
+the limit, because each pass moves the pins next to the ones that it
+changes.
 
 After each pass the new and resized cells are legalized with every other
 cell fixed, the changed nets are routed again incrementally, and the layout
 is extracted anew. The passes end when no pin is over the target, at most
-six. Registers under a changed net clock earlier than before, so hold is
+eight. Registers under a changed net clock earlier than before, so hold is
 judged once more on the final extraction with the flow's 5 ps margin. Where
 it falls below that margin the hold repair adds buffers, with every existing
 cell held by ``dont_touch``. The paths into the macros lose the most,
 because the macros keep their arrival while the registers that feed them
-move earlier, and on them the stage's extraction reads hold about 4 ps
-looser than the sign-off's. They therefore get hold buffers up to a margin
-of 10 ps, with every other net held. The filler taken out at the start is
-then placed again. The supply grid, pins, macros, scan order and spare cells stay
-as released.
+move earlier, and on them the stage's extraction reads hold up to 4.1 ps
+looser than the sign-off's (run r30). They therefore get hold buffers up to
+a margin of 10 ps, with every other net held. Both calls buffer only the
+ends under their margin. The filler taken out at the start is then placed
+again, and the saved database is checked as after detailed routing (section
+12.4), with the macro inputs at 10 ps. The supply grid, pins, macros, scan
+order and spare cells stay as released.
 
 The revisions ``eco1`` and ``eco2`` are made on the repaired base by their
-own unchanged steps, and their changed-cell counts are taken against it.
+own steps, and their changed-cell counts are taken against it. Their
+layout step repairs hold on global-route estimates where it misses, and its
+saved database is checked at 5 ps and 10 ps on the macro inputs as the
+base's is, with any buffers counted among the revision's changed cells.
 
 13. Scan
 ========
