@@ -795,3 +795,90 @@ sign-off of release 1.5.
        the limit, and repeats on each new extraction until no pin is over.
      - The own check at every corner and mode on the final layouts, run
        r25.
+
+6. Review of the hold repair
+============================
+
+The plan to repair hold only at failing ends (Djembe-PTW Specification,
+sections 12.4 and 12.5) was reviewed against runs r27 and r28 and the
+release 1.6 scripts. The review found four serious faults and one minor
+one, listed below with their fixes. Run r30 measures release 1.6 before the
+change, run r31 rebuilds the five layouts, and run r32 is the whole
+sign-off of release 1.7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - DR-30
+     - The revisions' layout repairs hold on global-route estimates, only
+       where hold is negative, with a 2 ps margin, and only reports its
+       extraction after routing. Scan inputs move 10 to 20 ps between the
+       two, and ``eco2``'s 24 new flops join links whose buffers were sized
+       with padding for the old ones.
+     - serious
+     - The revision's saved database is checked on a new extraction at
+       5 ps and 10 ps on the macro inputs, buffers go on the ends under the
+       margin with every other cell held and are routed, and the step fails
+       where an end stays under. The buffers count among the revision's
+       changed cells.
+     - The revisions' check logs (no end under the margin on either, run
+       r31), their sign-off hold at FF in both modes and their change
+       counts, run r32.
+   * - DR-31
+     - The repair on extracted wires places and routes its buffers after
+       its hold call and never times hold again, and the clock repair ends
+       with a slew repair, placement and routing of its hold buffers. In
+       run r24 that slew repair resized two delay cells on the line
+       buffer's write data.
+     - serious
+     - Both stages end with a check on their saved database in a new
+       session, which extracts, buffers the ends under the margin with
+       every other cell held, routes them, extracts again and fails where
+       an end stays under. ``make hold-check-fails`` shows it failing.
+     - Each stage's log and the per-stage table of run r31.
+   * - DR-32
+     - All five configurations run the same repair scripts under one make
+       digest each, so one configuration could not keep its release 1.6
+       layout from a clean checkout while the others change.
+     - serious
+     - The form of the hold calls is a setting of each configuration
+       (``missed``, or release 1.6's ``padded``), and the revisions take the
+       base's. Under ``padded`` the derivative rebuilt its release 1.6 DEFs
+       byte for byte (run r31). All five close under ``missed``.
+     - The release run's DEF checksums, run r32.
+   * - DR-33
+     - The derivative's worst clock pin was 53.8 ps, and giving it the
+       base's clock repair would strand the nine macro drivers that its
+       tree stage already placed.
+     - serious
+     - The derivative would take only the net passes of the clock repair.
+       Its rebuilt worst pin is 48.3 ps at SS, so it takes none and is
+       released from its final database as before.
+     - The own clock-slew check of the derivative, runs r31 and r32.
+   * - DR-34
+     - Run r27's 4.5 to 21 ps gap in SRAM clock arrival is at SS, while
+       hold into the macros is judged at FF, and a margin set from the SS
+       range would double the macro margin and bring the padding back.
+     - serious
+     - The hold gap of each repair stage against the sign-off was measured
+       at FF in both modes per end class before any rebuild: at most 3.2 ps
+       on scan links and 4.1 ps on the macro inputs, inside 5 ps and 10 ps,
+       which stay. The SS arrival gap was traced to a zero load left on the
+       SRAM driver nets in the clock repair, which release 1.7 removes.
+     - The correlation table and the arrival trace, run r30.
+   * - DR-35
+     - No run recorded the stages before the repair behind the tree, and
+       that repair shared a make step with the tree. The base's sign-off
+       record, the integration notes and the grade's setup and skew go
+       stale with the rebuild.
+     - minor
+     - The checksums were recorded on release 1.6, the tree became a make
+       step of its own, the base's record and the integration notes were
+       renewed, and the grade's setup and skew were taken as budgets.
+     - Runs r30, r31 and r32.
