@@ -800,7 +800,7 @@ sign-off of release 1.5.
 ============================
 
 The plan to repair hold only at failing ends (Djembe-PTW Specification,
-sections 12.4 and 12.5) was reviewed against runs r27 and r28 and the
+sections 12.4 and 12.6) was reviewed against runs r27 and r28 and the
 release 1.6 scripts. The review found four serious faults and one minor
 one, listed below with their fixes. Run r30 measures release 1.6 before the
 change, run r31 rebuilds the five layouts, and run r32 is the whole

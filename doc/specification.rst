@@ -1568,7 +1568,7 @@ The margins cover the gap between each stage's hold and the sign-off's at
 FF. On the layouts of release 1.6 the stages that hand hold on to the
 release read it at most 3.2 ps looser than the sign-off on scan links,
 1.4 ps on port inputs, 2.6 ps on other register inputs and 4.1 ps on the
-macro inputs (run r30), inside 5 ps and the 10 ps of section 12.5. The
+macro inputs (run r30), inside 5 ps and the 10 ps of section 12.6. The
 estimates after the tree and after global routing read up to 8.5 ps looser,
 and their ends are judged again on extracted wires.
 
