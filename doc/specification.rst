@@ -1513,12 +1513,12 @@ The targets and the results of the sign-off run are listed below.
    * - Insertion delay, macro clock pins included
      - 350 ps
      - slow
-     - 262.8 ps at the latest sink, 223 ps mean (run r25, after the clock
+     - 264.9 ps at the latest sink, 226 ps mean (run r32, after the clock
        repair; 285.9 ps and 227 ps in run r07)
    * - Skew, macro clock pins included
      - 80 ps
      - slow
-     - 51.8 ps (run r25, own check; sign-off 46.6 ps; 70.0 ps in run r07)
+     - 57.4 ps (run r32, own check; sign-off 44.0 ps; 70.0 ps in run r07)
 
 The builder's bound of 40 ps and the macros' advance of one buffer leave
 about 20 ps of the skew target for routing. Port registers sit at the mean

@@ -50,6 +50,7 @@ r28     ``r28_port_buffer_trace``      paths   +36.4   0     n/r     n/r       n
 r29     ``r29_release_1_6``            GDS     +44.4   0     +4.9    n/r       0     8,730
 r30     ``r30_hold_measurements``      hold    +44.4   0     +4.9    n/r       n/r   8,730
 r31     ``r31_hold_missed_only``       GDS     +53.4   0     +2.9    2         n/r   8,644
+r32     ``r32_release_1_7``            GDS     +53.4   0     +2.9    2         0     8,644
 ======  =============================  ======  ======  ====  ======  ========  ====  =====
 
 The mark n/r stands for a figure that the run did not record. Run r02 was
@@ -92,7 +93,9 @@ checksums, the hold gap of its repair stages against the sign-off and the
 clock repair's early SRAM arrivals, and changes nothing. Run r31 rebuilds
 all five layouts from the repair behind the tree with hold repair of
 failing ends only, and its row gives the rebuilt base in the working build,
-timed by the sign-off command's slack, clocks, electrical and power groups.
+timed by the sign-off command's slack, clocks, electrical and power groups. Run r32, from a clean checkout of commit 8a38253,
+is release 1.7 of all five configurations on the layouts of r31, and its row
+gives the base.
 
 The sign-off figures of the last run are also kept in ``signoff.csv`` when a
 whole run is recorded.
