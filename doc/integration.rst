@@ -287,11 +287,13 @@ the compact derivative, written by ``make GRADE=compact handoff`` into
 ``build/compact/handoff/base``. The same target reads every view back and
 fails on any error (section 9.8). The views are build output and are not
 kept in the repository. The figures of this section come from the hand-off
-views of release 1.5 (run r25), whose base is the layout of run r07 after
-its clock repair (run r24), and from that release's sign-off where they say
-so. The constraint files and their read-back were written again on the same
-layouts in run r26, and once more in release 1.6 (run r29), which gave the
-same results. A figure that names another run comes from that run.
+views of release 1.7 (run r32), and from that run's sign-off where they say
+so. Release 1.7 rebuilt all five layouts from the repair behind the tree
+(run r31). Each hold repair of that flow buffers only the ends under its
+margin, and each stage that changes cells or wires after its last hold
+repair times hold again on its own final wires and fails where an end stays
+under the margin. The base is the layout of run r31 after its clock repair.
+A figure that names another run comes from that run.
 
 9.1 Files
 ---------
@@ -309,20 +311,20 @@ The files of a revision are listed below, with their sizes for the base.
      - Final layout, one top cell ``djembe_ptw``. The SRAM macros appear as
        their LEF pins and obstructions, since the kit has no drawn layout of
        them.
-     - 83.0 MB
+     - 82.8 MB
    * - ``djembe_ptw.lef``
      - Abstract of class BLOCK, 258.93 um x 172.80 um, with the signal pins
        at the die edge, VDD and VSS as M9 straps, and obstructions on every
        layer in use
-     - 2.0 MB
+     - 1.9 MB
    * - ``djembe_ptw.v``
-     - Routed netlist without fill, decap and tap cells, 49,123 instances
+     - Routed netlist without fill, decap and tap cells, 48,197 instances
        (nine of them SRAM macros)
-     - 6.7 MB
+     - 6.6 MB
    * - ``djembe_ptw.pg.v``
      - Routed netlist of every placed cell with its supply connections,
-       167,857 instances (118,734 of them fill, decap and tap cells)
-     - 16.0 MB
+       167,068 instances (118,871 of them fill, decap and tap cells)
+     - 15.9 MB
    * - ``djembe_ptw_slow.lib``, ``djembe_ptw_fast.lib``
      - Liberty timing views at SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
        libraries ``djembe_ptw_slow`` and ``djembe_ptw_fast``, cell
@@ -330,7 +332,7 @@ The files of a revision are listed below, with their sizes for the base.
      - 2.1 MB, 2.2 MB
    * - ``djembe_ptw_slow.spef``, ``djembe_ptw_fast.spef``
      - Parasitics of the routed signal nets, extracted with the kit's rules
-     - 96.7 MB each
+     - 97.0 MB each
    * - ``djembe_ptw_func_slow.sdc``, ``djembe_ptw_func_fast.sdc``,
        ``djembe_ptw_shift_slow.sdc``, ``djembe_ptw_shift_fast.sdc``
      - Constraints of the functional and scan shift modes at SS and FF,
@@ -480,29 +482,29 @@ minimum period that the views hold.
      - Minimum period at SS
      - Minimum period at FF
    * - ``clk``
-     - 172 ps, 249 ps
-     - 104 ps, 151 ps
-     - 1,037 ps
-     - 586 ps
+     - 163 ps, 232 ps
+     - 105 ps, 146 ps
+     - 1,048 ps
+     - 592 ps
    * - ``ring_clk``
-     - 71 ps, 83 ps
+     - 71 ps, 82 ps
      - 43 ps, 49 ps
-     - 758 ps
-     - 381 ps
+     - 759 ps
+     - 382 ps
 
-The sign-off run r25 measured the mean arrival of ``clk`` at the block's
-registers as 223.2 ps after the pin at SS and 131.9 ps at FF, 4.0 ps earlier
-at SS than before the clock repair (227.2 ps in run r07). The SoC's
-spine must deliver ``clk`` so that this mean arrival lines up with the
-neighbours' registers (section 2).
+The sign-off run r32 measured the mean arrival of ``clk`` at the block's
+registers as 225.8 ps after the pin at SS and 134.1 ps at FF, 2.6 ps later
+at SS and 2.3 ps later at FF than on the base of release 1.6 (223.2 ps and
+131.9 ps in run r29). The SoC's spine must deliver ``clk`` so that this mean
+arrival lines up with the neighbours' registers (section 2).
 
 ``rst_n`` and ``ring_rst_n`` enter reset synchronizers only. The
 constraints bound each by a maximum delay of one core period that leaves out
 clock latency, with no hold check. A Liberty view cannot hold that
 exception, so its setup checks on the two resets count the clock latency.
-On the base they read 69 ps more slack than the netlist under the block's
-bound at SS and 43 ps more at FF. The top must set the same bound on the
-paths to these pins.
+On the base they read 68.3 ps more slack than the netlist under the
+block's bound at SS and 42.5 ps more at FF (run r32). The top must set the
+same bound on the paths to these pins.
 
 9.4 Port budgets
 ----------------
@@ -519,17 +521,21 @@ ports as the sign-off does. Apart from their reference pins, the two files
 of a mode hold the same constraints.
 
 One file for both corners was not chosen, because no register serves both.
-Ranked over both corners at once, as in release 1.5, the nearest register
-of the base is not the sign-off's at either corner. Its late arrival at SS
-was 4.8 ps earlier than that of the sign-off's register, and port slacks
-read with those files were up to 5.0 ps looser than the sign-off's (run
-r25). The register whose early and late arrivals come nearest to those of
-the sign-off's registers at both corners still misses them by 1.7 ps (run
-r26), more than half of the read-back's tolerance (section 9.8).
+On the base of release 1.5, the register nearest the mean over both corners
+at once, which that release took, was not the sign-off's at either corner.
+Its late arrival at SS was 4.8 ps earlier than that of the sign-off's
+register, and port slacks read with those files were up to 5.0 ps looser
+than the sign-off's (run r25). The register whose early and late arrivals
+came nearest to those of the sign-off's registers at both corners still
+missed them by 1.7 ps (run r26), more than half of the read-back's
+tolerance (section 9.8). On the base of release 1.7 the clock of release
+1.5's register arrives 1.1 ps after that of the sign-off's register at SS
+(run r32), inside the read-back's tolerance, so the read-back's
+demonstration of this fault now uses another register (section 9.8).
 
 The register clock pins that the budgets count from are listed below. Each
 configuration takes the same pins in ``func`` and ``shift``, and in each of
-the 20 cases the pin is the one that the sign-off took in run r25 (run r26).
+the 20 cases the pin is the one that the sign-off took (run r32).
 
 .. list-table::
    :header-rows: 1
@@ -541,47 +547,47 @@ the 20 cases the pin is the one that the sign-off took in run r25 (run r26).
      - ``ring_clk``
    * - Base
      - SS
-     - ``u_context_table.g_entry[9].guest_root[19]$_SDFF_PP0_/CLK``
-     - ``u_ring_reset_sync.sync_stage[1]$_DFF_P_/CLK``
+     - ``u_axi_read.queue_line_q[58]$_DFFE_PP_/CLK``
+     - ``u_reg_bridge.request_data_held[7]$_DFFE_PP_/CLK``
    * - Base
      - FF
-     - ``u_walker.g_state[7].state_bank_q[85]$_SDFF_PP0_/CLK``
-     - ``u_ring_node.request_address[3]$_DFFE_PP_/CLK``
+     - ``u_walker.g_state[23].state_bank_q[4]$_SDFF_PP0_/CLK``
+     - ``u_ring_node.request_address[7]$_DFFE_PP_/CLK``
    * - ``eco1``
      - SS
-     - ``u_slot_table.valid_q[4]$_SDFF_PP0_/CLK``
-     - ``u_ring_reset_sync.sync_stage[1]$_DFF_P_/CLK``
+     - ``u_replay_queue.wait_slot_q[39]$_SDFFE_PP0P_/CLK``
+     - ``u_reg_bridge.request_data_held[7]$_DFFE_PP_/CLK``
    * - ``eco1``
      - FF
-     - ``u_replay_queue.g_entry[11].request_bank_q[72]$_DFF_P_/CLK``
-     - ``u_ring_node.request_address[3]$_DFFE_PP_/CLK``
+     - ``u_context_table.g_entry[12].guest_root[2]$_SDFF_PP0_/CLK``
+     - ``u_ring_node.request_address[7]$_DFFE_PP_/CLK``
    * - ``eco2``
      - SS
-     - ``u_context_table.g_entry[8].pasid[13]$_SDFF_PP0_/CLK``
-     - ``u_ring_reset_sync.sync_stage[1]$_DFF_P_/CLK``
+     - ``u_axi_read.queue_line_q[85]$_DFFE_PP_/CLK``
+     - ``u_reg_bridge.request_data_held[7]$_DFFE_PP_/CLK``
    * - ``eco2``
      - FF
-     - ``u_walker.g_state[12].state_bank_q[9]$_SDFF_PP0_/CLK``
-     - ``u_ring_node.request_address[3]$_DFFE_PP_/CLK``
+     - ``u_replay_queue.g_entry[6].request_bank_q[76]$_DFF_P_/CLK``
+     - ``u_ring_node.request_address[7]$_DFFE_PP_/CLK``
    * - ``djembe_ptw_g1000``
      - SS
-     - ``u_host_cache.fill_set_q[1]$_DFFE_PP_/CLK``
-     - ``u_reg_bridge.ring_hold_count[2]$_DFFE_PP_/CLK``
+     - ``u_walker.g_state[12].state_bank_q[37]$_SDFF_PP0_/CLK``
+     - ``u_reg_bridge.ring_response_data[7]$_DFFE_PP_/CLK``
    * - ``djembe_ptw_g1000``
      - FF
-     - ``u_walker.g_state[0].state_bank_q[62]$_SDFF_PP0_/CLK``
-     - ``u_reg_bridge.ring_response_data[12]$_DFFE_PP_/CLK``
+     - ``u_walker.g_state[17].state_bank_q[97]$_SDFF_PP0_/CLK``
+     - ``u_ring_node.request_address[15]$_DFFE_PP_/CLK``
    * - ``djembe_ptw_compact``
      - SS
-     - ``u_slot_table.g_slot_bank[8].request_bank_q[16]$_DFF_P_/CLK``
-     - ``u_ring_node.answer_data[6]$_DFFE_PP_/CLK``
+     - ``u_context_table.g_entry[7].guest_root[23]$_SDFF_PP0_/CLK``
+     - ``u_reg_bridge.request_data_held[0]$_DFFE_PP_/CLK``
    * - ``djembe_ptw_compact``
      - FF
-     - ``u_walker.finish_outcome[8]$_DFF_P_/CLK``
-     - ``u_ring_node.request_address[5]$_DFFE_PP_/CLK``
+     - ``u_replay_queue.g_entry[1].request_bank_q[39]$_DFF_P_/CLK``
+     - ``u_reg_bridge.ring_response_data[27]$_DFFE_PP_/CLK``
 
 The worst port slacks of the base in the functional mode at sign-off (run
-r25) are listed below. Each is the worst slack over the endpoints whose
+r32) are listed below. Each is the worst slack over the endpoints whose
 worst path starts or ends at a port of the interface.
 
 .. list-table::
@@ -594,50 +600,51 @@ worst path starts or ends at a port of the interface.
      - Setup at FF
      - Hold at FF
    * - Front end
-     - 102.7 ps
-     - 47.8 ps
-     - 361.3 ps
-     - 16.6 ps
+     - 135.8 ps
+     - 35.4 ps
+     - 362.8 ps
+     - 11.6 ps
    * - Invalidation
-     - 88.6 ps
-     - 54.9 ps
-     - 333.7 ps
-     - 11.3 ps
+     - 82.1 ps
+     - 36.5 ps
+     - 319.1 ps
+     - 11.8 ps
    * - Event
-     - 100.4 ps
-     - 68.3 ps
-     - 320.1 ps
-     - 31.4 ps
+     - 133.5 ps
+     - 26.2 ps
+     - 339.3 ps
+     - 11.8 ps
    * - AXI4 read
-     - 44.4 ps
-     - 67.1 ps
-     - 246.5 ps
-     - 21.7 ps
+     - 53.4 ps
+     - 56.5 ps
+     - 241.6 ps
+     - 12.5 ps
    * - Register ring
-     - 5,455.0 ps
-     - 48.3 ps
+     - 5,457.6 ps
+     - 27.4 ps
      - 5,719.8 ps
-     - 15.6 ps
+     - 4.9 ps
    * - Scan
-     - 218.1 ps
-     - 37.5 ps
-     - 368.5 ps
-     - 12.6 ps
+     - 226.8 ps
+     - 24.2 ps
+     - 353.2 ps
+     - 8.1 ps
 
 At the top the block is timed through its Liberty views, with port delays
 counted from the clock edge at the block's pins. Timed so in a top of one
-instance, the views of the base read each port's slack at most 0.14 ps
-looser and up to 17.7 ps tighter than the netlist under the same
-constraints (run r25). The largest difference is the hold check of ``axi_rresp[0]``
-at SS, whose pin fans out to paths of different delay, while a view holds
-one arc for each pin and clock edge.
+instance, the views of the base read each port's slack at most 0.13 ps
+looser (the setup check of ``scan_in[11]`` at SS) and up to 17.3 ps tighter
+than the netlist under the same constraints (run r32). The largest
+difference is the hold check of ``axi_rresp[0]`` at SS, whose pin fans out
+to paths of different delay, while a view holds one arc for each pin and
+clock edge.
 
 9.5 Power and supply
 --------------------
 
 VDD and VSS are the block's M9 straps, 32 for each net, 1.6 um wide and
 running the height of the core. Each net's straps lie at an 8 um pitch, and
-the two nets alternate 4 um apart. The sign-off run r07 measured the figures
+the two nets alternate 4 um apart. The sign-off run r32 measured the figures
 below for the base.
 
 .. list-table::
@@ -647,13 +654,13 @@ below for the base.
    * - Figure
      - Value
    * - Power on the workload test, typical corner
-     - 83.8 mW
+     - 83.9 mW
    * - of which the nine SRAM macros, at the specification's 6 mW and 3 mW
      - 74.0 mW
    * - of which leakage
      - 1.2 mW
    * - Static IR drop on VDD, bumps as in section 8
-     - 1.28% (9.0 mV)
+     - 1.29% (9.1 mV)
    * - Static IR drop on VSS, bumps as in section 8
      - 1.85% (12.9 mV)
 
@@ -680,14 +687,19 @@ corners, with their cell delays derated by 10% where the standard cells take
 9.7 Revisions
 -------------
 
-Each ECO is a script on the routed base of run r07, after its clock repair
-(run r24), with macros, clock tree, power grid and pins frozen. Pins, outline, clock tree and power grid are
-therefore the same in all three revisions. The frozen table of each
-revision's sign-off configuration and the supply wiring check
-(``make ecoN-supply``) compare them with the base. The netlists, GDS,
-parasitics, timing views and constraint files change with the cells of the
-ECO. The differences between the revisions are listed below.
-Cell counts are those of the layout step of each revision against the base.
+Each ECO is a script on the routed base of run r31, after its clock repair,
+with macros, clock tree, power grid and pins frozen. Pins, outline, clock
+tree and power grid are therefore the same in all three revisions. The
+frozen table of each revision's sign-off configuration and the supply
+wiring check (``make ecoN-supply``) compare them with the base. The
+netlists, GDS, parasitics, timing views and constraint files change with
+the cells of the ECO. The differences between the revisions are listed
+below. Cell counts are those of the layout step of each revision against
+the base in run r32, and the sign-off's count of cells added or moved
+agrees with them (64 for ``eco1`` and 129 for ``eco2``, against the bound
+of 300). The layout step of each revision buffers only the ends under its
+hold margin, and these buffers count against that bound. Its hold check on
+the final wires added no buffer to either revision.
 
 .. list-table::
    :header-rows: 1
@@ -709,40 +721,39 @@ Cell counts are those of the layout step of each revision against the base.
        section 14.3)
    * - Cells added
      - none
-     - 62 (the edit's 56 gates and 3 flags, and 3 cells of the timing
-       repair)
-     - 127 (the edit's 24 no-fill flops and 100 gates, and 3 cells of the
+     - 64 (the edit's 56 gates and 3 flags, and 5 hold buffers of the
        timing repair)
+     - 129 (the edit's 24 no-fill flops and 100 gates, and 2 slew repair
+       buffers and 3 hold buffers of the timing repair)
    * - Cells removed
      - none
      - 2
-     - 20
+     - 21
    * - Cells resized in place
      - none
-     - 30
-     - 28
+     - 98
+     - 66
    * - Spare gates reused
      - none
      - 4
      - 21
    * - Scan chains
      - 0 to 15 of 835 or 836 flops, 16 of 212
-     - chain 8 of 839 flops, each new flop on an existing ``clk`` leaf,
-       others as the base
-     - chains 4, 9 and 12 of 837 flops and chain 8 of 857, each new flop on
-       an existing ``clk`` leaf, others as the base
+     - chain 8 of 838 flops and chain 9 of 837, each new flop on an
+       existing ``clk`` leaf, others as the base
+     - chains 4 and 9 of 837 flops and chain 8 of 858, each new flop on an
+       existing ``clk`` leaf, others as the base
    * - Pins, outline, clock tree, power grid
      - as frozen
      - as the base
      - as the base
    * - Status
-     - signed off in run r07, clock repair signed off in run r25
+     - rebuilt in run r31, signed off in run r32
      - awaits approval of the fault ordering it implies (section 10)
      - belongs to the next stepping
 
 The sign-off figures of the revisions themselves are recorded with their
-runs, r13 for ``eco1``, r09 and r14 for ``eco2``, and the release runs r15
-and r25.
+runs, on the layouts of release 1.7 with the release run r32.
 The figures of this section are those of the base only.
 
 9.8 Read-back
@@ -750,7 +761,7 @@ The figures of this section are those of the base only.
 
 ``make handoff-<revision>`` reads its views back once they are written, and
 fails on any error, including a check that cannot run. The checks and the
-results of the base in run r26 are listed below.
+results of the base in run r32 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -770,12 +781,13 @@ results of the base in run r26 are listed below.
      - GDS and DEF equal to the sign-off's inputs, every loaded net
        annotated, every sign-off endpoint timed, port paths within 3 ps of
        the sign-off's slack, other paths within 0.05 ps
-     - 57,452 endpoints in ``func`` and 57,486 in ``shift``, ports and
-       other paths within 0.001 ps at SS and FF
+     - 57,452 endpoints in ``func`` and 57,486 in ``shift``, ports within
+       0.001 ps at SS and FF, other paths within 0.001 ps in ``func`` and
+       0.009 ps in ``shift``
    * - Timing views against the netlist at the ports, SS and FF
      - No port slack more than 1 ps looser than the netlist's, nor more than
        25 ps tighter, the two resets aside (section 9.3)
-     - 0.14 ps looser and 17.7 ps tighter at most
+     - 0.13 ps looser and 17.3 ps tighter at most
    * - GDS in KLayout
      - One top cell ``djembe_ptw``, bounding box equal to the die at the
        origin
@@ -787,17 +799,23 @@ results of the base in run r26 are listed below.
 Every path reads the same views, parasitics and reference registers as the
 sign-off and differs only by rounding. The read-back keeps its tolerance of
 3 ps on port paths from the releases whose constraints took one register
-for both corners. Every other configuration read back within 0.001 ps too
-(run r26). The hand-off of the base took 170 s on up to eight threads.
+for both corners. Every other configuration read back with port paths
+within 0.001 ps and other paths within 0.008 ps (run r32). The hand-off of
+the base took 223 s on up to eight threads (run r32).
 
 ``make handoff-fails`` gives each read-back a bad input and passes only if
 each check rejects it. The faults are the GDS of a cell library, a fast
 view copied from the slow one, front-end budgets at SS 4 ps longer than the
 specification's, and the shift constraints at SS with the budgets of
-``clk`` tied to the register that release 1.5 took for both corners. The
-last reproduces the failure of release 1.5 (run r25). On the base of run
-r26 every check rejected its fault, the last with port slacks 5.0 ps looser
-than the sign-off's. ``make signoff`` runs it after the base's hand-off.
+``clk`` tied to the register of latest clock arrival,
+``u_slot_table.g_slot_bank[10].outcome_bank_q[34]$_DFF_P_/CLK``. Release
+1.6 tied them to the register that release 1.5 took for both corners, which
+reproduced the failure of release 1.5 (run r25), but on the base of release
+1.7 that register lies within the tolerance of the sign-off's (section 9.4).
+On the base of run r32 every check rejected its fault, the front-end budgets
+with port slacks 4.0 ps tighter than the sign-off's, and the last with port
+setup slacks up to 21.1 ps from the sign-off's, tighter at the inputs and
+looser at the outputs. ``make signoff`` runs it after the base's hand-off.
 
 9.9 Compact derivative
 ----------------------
