@@ -837,8 +837,8 @@ sign-off of release 1.7.
        run r24 that slew repair resized two delay cells on the line
        buffer's write data.
      - serious
-     - Both stages end with a check on their saved database in a new
-       session, which extracts, buffers the ends under the margin with
+     - Both stages end with a check that reloads their saved database
+       in a run of its own, which extracts, buffers the ends under the margin with
        every other cell held, routes them, extracts again and fails where
        an end stays under. ``make hold-check-fails`` shows it failing.
      - Each stage's log and the per-stage table of run r31.

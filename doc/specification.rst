@@ -1573,8 +1573,8 @@ estimates after the tree and after global routing read up to 8.5 ps looser,
 and their ends are judged again on extracted wires.
 
 The repair after detailed routing places and routes its buffers after its
-hold call, so the stage ends with a check on its saved database in a new
-session: the layout is extracted, the ends under 5 ps are buffered with
+hold call, so the stage ends with a check that reloads its saved database in a
+run of its own: the layout is extracted, the ends under 5 ps are buffered with
 every other cell held, the buffers are placed and routed, and the layout is
 extracted again, at most three times. The stage fails where an end stays
 under the margin. The repair stages also hold the RTL's kept nets of the

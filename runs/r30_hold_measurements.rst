@@ -57,7 +57,7 @@ the stage used at its hold call: the placement estimate behind the tree, the
 global route stored in the database, the kit's extraction after routing,
 and the clock repair's own last extraction. The sign-off side timed the
 final layout with the sign-off's FF extraction and effective constraints,
-one mode a session, and gave the sign-off's worst hold of each layout and
+one mode a run, and gave the sign-off's worst hold of each layout and
 mode within 0.0005 ps on every end (base 4.903 ps, g1000 5.947 ps, compact
 10.876 ps). Ends were matched by pin name, and an end of an earlier stage
 was used only if no later stage changed its cones or clock paths.
@@ -113,12 +113,12 @@ reports::
 The clock repair gives each SRAM a driver path of two buffers and logs the
 macros' clock arrival after routing. Those figures are 4.5 to 21.0 ps
 (grade) and 5.7 to 24.0 ps (base) below the sign-off's late arrivals at SS.
-The cause is in the stage's own session. While it sizes each path's first
+The cause is in the stage's own timing. While it sizes each path's first
 buffer it sets a distance estimate on the two new nets with ``set_load``,
 and once a size is chosen it sets that load to 0 rather than removing it. A
 net's own load takes precedence over its extracted wires, so for the rest
 of the stage the middle net of every macro path (6 to 67 um of wire) is
-timed with none. The same session with ``set_load 0`` on the 18 path nets
+timed with none. The same timing with ``set_load 0`` on the 18 path nets
 reproduces all 36 logged figures of both layouts within 0.05 ps, and
 without it gives the sign-off's arrivals within 1.4 ps.
 
@@ -158,7 +158,7 @@ in both readings. At FF the stage reads the macros early by 3.2 to 12.7 ps
 than its own wires give, by 6.75 ps on the grade's line buffer. Release 1.7
 sets no load on these nets, so the timer estimates them from the placement
 until they are routed and reads their extracted wires after, and its
-stage-end hold check times the saved database in a new session as well
+stage-end hold check times the saved database in a run of its own as well
 (run r31).
 
 5. Not measured

@@ -23,7 +23,7 @@ The revisions take the base's form.
 
 The route repair, the clock repair and the revisions' layout change cells
 or wires after their last hold call, so each ends with a stage-end check
-(``flow/hold_check.tcl``). It loads the saved database in a new session,
+(``flow/hold_check.tcl``). It loads the saved database in a run of its own,
 extracts, buffers the ends under 5 ps (and the macro inputs under 10 ps
 after the clock repair and in the revisions) with every other cell held,
 places and routes the buffers, extracts again, and fails where any end
@@ -62,8 +62,8 @@ of a driver on the root's net, or one whose input wire puts the net above
 over the target, also stands beside its driver. The base's repair then
 changed cells in four passes and the grade's in three.
 
-The stage-end check first ran inside the clock repair's own session, where
-it found no end under the margin, while the revision's session on the same
+The stage-end check first ran inside the clock repair's own run, where
+it found no end under the margin, while the revision's layout run on the same
 saved base read its worst hold at 2.7 ps and 33 macro inputs under 10 ps.
 Run r30 traced that to the load of zero that the stage left on its SRAM
 driver nets. The check now loads the saved database afresh (where it still
@@ -165,7 +165,7 @@ Cells and standard-cell area were counted from the DEF without the SRAMs,
 fill, decap and taps, which gives release 1.6's sign-off ``placed_cells``
 and ``cell_area_um2`` exactly. The hold-buffer classes are the
 repository's hold-buffer report (``make hold-buffers``). The ends within
-5 ps of a miss and the HB swaps were timed in an OpenROAD session at FF for
+5 ps of a miss and the HB swaps were timed in OpenROAD at FF for
 each mode with the sign-off's FF extraction and effective constraints,
 which gives the sign-off's worst FF hold within 0.0005 ps on all ten
 layouts. A port input first stage is a cell with an input on a net driven

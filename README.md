@@ -104,8 +104,8 @@ Against release 1.6 (commit 7e09800) it changes the following.
   derivative's release 1.6 DEFs byte for byte (`tools/README.rst`,
   section 6).
 - The repair on extracted wires, the clock repair and the revisions'
-  layout end with a stage-end check on their saved database in a new
-  session, which buffers ends under 5 ps (10 ps on the SRAM inputs after
+  layout end with a stage-end check that reloads their saved database
+  in a run of its own, which buffers ends under 5 ps (10 ps on the SRAM inputs after
   the clock repair and in the revisions) with every other cell held and
   fails where one stays under. `make hold-check-fails` shows it failing.
 - The margins stay at 5 ps and 10 ps, since the repair stages read hold at
@@ -194,7 +194,7 @@ floorplan check, early checks and proof. Its last line counts the steps
 that passed and failed. On a clean clone of commit 40535e6 (release 1.7
 and its first documents) with an empty environment and home folder,
 `.ci/run` took 14 min 48 s of wall clock on this machine (15 cores), with
-the end of the release run and a few timing sessions beside it, and ended
+the end of the release run and a few timing runs beside it, and ended
 `ci: 13 passed, 0 failed`, inside the 20 minutes that CI aims at, so its
 steps run one after another. Other targets:
 
