@@ -120,3 +120,7 @@ the base or the grade. The figures of the recovery table that the sign-off
 does not report (hold buffers by class, delay cells on port input stages
 and ends within 5 ps of a miss) come from the working build of run r31,
 whose DEFs are the released ones.
+After this run, ``.ci/run`` on a clean clone of commit 40535e6 (the release
+commit and its first documents), with an empty environment and home folder,
+took 887.7 s and ended ``ci: 13 passed, 0 failed``. The end of the release
+run and a few timing runs went beside it.
