@@ -123,4 +123,6 @@ whose DEFs are the released ones.
 After this run, ``.ci/run`` on a clean clone of commit 40535e6 (the release
 commit and its first documents), with an empty environment and home folder,
 took 887.7 s and ended ``ci: 13 passed, 0 failed``. The end of the release
-run and a few timing runs went beside it.
+run and a few timing runs went beside it. A second run on a clean clone of
+commit ad67fff, with nothing else running, took 845.0 s with the same
+result.

@@ -191,12 +191,11 @@ on a bad input), the sign-off command's early checks on the placed design, and
 the equivalence proof of the placed netlist against the RTL. It then takes the
 1000 MHz grade and the compact derivative through placement, each with its
 floorplan check, early checks and proof. Its last line counts the steps
-that passed and failed. On a clean clone of commit 40535e6 (release 1.7
-and its first documents) with an empty environment and home folder,
-`.ci/run` took 14 min 48 s of wall clock on this machine (15 cores), with
-the end of the release run and a few timing runs beside it, and ended
-`ci: 13 passed, 0 failed`, inside the 20 minutes that CI aims at, so its
-steps run one after another. Other targets:
+that passed and failed. On a clean clone of commit ad67fff (release 1.7
+and its documents) with an empty environment and home folder, `.ci/run`
+took 14 min 5 s of wall clock on this machine (15 cores), with nothing
+else running, and ended `ci: 13 passed, 0 failed`, inside the 20 minutes
+that CI aims at, so its steps run one after another. Other targets:
 
 | Target | What it does |
 |---|---|
