@@ -27,7 +27,9 @@ event with its request, compares it with the reference model and checks the
 ordering rules. A response may also match an earlier memory image until a
 drained invalidation that covers the change has completed.
 
-A run is chosen by ``+test`` and seeded by ``+seed``. The sign-off appends
+A run is chosen by ``+test`` and seeded by ``+seed``. ``+test`` may name
+several tests separated by commas, which then run in turn, because the
+sign-off takes at most twelve runs. The sign-off appends
 ``+period_ns=1.111``, so ``clk`` runs at 1.111 ns and ``ring_clk`` at 10 ns
 with a random phase. The sign-off of the 1000 MHz grade runs the same bench,
 unchanged, with ``+period_ns=1``, and that of the compact derivative runs it
@@ -104,12 +106,13 @@ Djembe-PTW Design Review.
        high by a write. Ring forwarding, status 2 and read-only registers.
      - Specification 8.1 to 8.6. Interface 3.6, 5.1 to 5.3, 6.3, 7.
        Hazard 9. DR-5, DR-16, SR-2.
-   * - ``+test=axi_errors +seed=8``
+   * - ``+test=axi_errors,credit_starvation,large_leaf_pat,sweep_fill_race +seed=8``
      - Walks of several address spaces in step from empty walk caches. Bus
        errors on the beat that holds the entry and on the other beat, with
        interleaved beats. One walk in every slot whose leaf entry lies in
-       beat 0, all ending while the second beats are withheld.
-     - Specification 3.3, 3.4. Interface 3.5. Hazard 6.
+       beat 0, all ending while the second beats are withheld. Then the
+       three tests of section 2.1.
+     - Specification 3.3, 3.4. Interface 3.5. Hazard 6. Section 2.1.
    * - ``+test=workload +seed=9``
      - Sustained mixed traffic with invalidations, then a window of
        back-to-back hits. Prints ``lookup_rate_pct`` and
@@ -126,6 +129,129 @@ Djembe-PTW Design Review.
    * - ``+test=invalidate +seed=12``
      - As the run with seed 2, with another seed.
      - As the run with seed 2.
+
+2.1 Arbitration, large leaves and sweep against fill
+----------------------------------------------------
+
+Three tests check the rules that release 1.7 broke: the credit test of L1
+arbitration, the alignment of large leaves and the order of a TLB fill
+against the invalidation sweep of its set. They follow ``axi_errors`` in the
+run with seed 8. A test of this group that follows another starts from a
+core reset of the minimum length and writes the contexts again, so it sees
+nothing that the earlier test left. Each one can also run alone under its
+own name. The tests are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 57 25
+
+   * - Test
+     - What it checks
+     - Rules
+   * - ``credit_starvation``
+     - Sixty pages of DID 0x0044 and 0x0055 are filled, and 4,000 hits to
+       them are sent back to back with ``fe_rsp_ready`` high and a read
+       latency of 5 cycles. Among them, a request of DID 0x0022 (both
+       stages) to a GVA with no guest mapping walks 5 reads and ends with
+       status 2, and a second request for the page follows 15 requests
+       later and attaches to the walk. 1,300 requests later a mapped page of
+       the same domain walks 20 reads, with a second request attached in
+       the same way. Every one of the four responses must be sampled while
+       hits are still queued and within the bound below, and each fault
+       record within four cycles of its time with an idle front end. The
+       hits may lose at most 12 cycles of ``fe_req_ready``, two for each of
+       the six passes of other sources (fill probe and write, two fault
+       passes, two replays). Then ``fe_rsp_ready`` is held low with the
+       front end idle. With five hits held, a fill write has the one free
+       credit, and 400 cycles later STATUS must read no busy slot. With
+       four held, the replay of a request attached to the fill has the
+       last credit, and HITS must count it.
+     - Specification 3.1, 3.2. Interface 3.2, 5.3.
+   * - ``large_leaf_pat``
+     - In DID 0x0011 and 0x0022 (both stages), a 2 MB and a 1 GB leaf in
+       the guest stage and in the host stage, each with bit 12 (PAT) set and
+       the address bits from 13 up to the page size zero. Three 4 KB pages
+       inside each leaf must get status 0 and the host page of the
+       requested 4 KB page, with no fault record. Leaves of the same eight
+       kinds with one random bit from 13 up set, half of them also with
+       PAT, must give status 4 in the guest stage and 5 in the host stage,
+       with stage 0 or 1 and level field 1 (2 MB) or 2 (1 GB) in the
+       response and in the fault record.
+     - Specification 3.3, 3.4. Interface 4.5, 4.6.
+   * - ``sweep_fill_race``
+     - DID 0x0055 and 0x0088 (context 8) have both stages disabled, so a
+       walk reads nothing and its fill follows the miss within a few
+       cycles. Set S is drawn from 40 to 80. Four pages of one domain fill
+       set S and are each seen to hit. A domain command for it is accepted
+       at edge A, and a miss of the other domain in set S is presented at
+       edge A + 5S + k, one trial for each k from -70 to 40, where 5S is
+       the edge at which the sweep reaches set S with an idle front end.
+       After the completion record the page is requested again and must be
+       sampled within the hit bound of 5 cycles. The two domains swap roles
+       in each trial, so set S again holds exactly four pages of the domain
+       to be swept. All 111 presentation edges must be reached.
+     - Specification 5. Interface 6.2.
+
+The specification gives no cycle count for one read of a walk, so the bound
+of ``credit_starvation`` is taken from the same walks with an idle front
+end. They are sent first in DID 0x0011, whose walk caches pass through the
+same states, so that each walk makes the same reads, and the test fails when
+the read counts differ. Under the stream a response may then come later only
+by the round-robin wait of each L1 pass that it needs, at most four cycles
+each (Specification 3.1). A request attached to a walk is timed from the
+walk's own response, when its slot is released. The bounds are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Response
+     - L1 passes after the walk
+     - Bound
+   * - Walk fault
+     - fault pass
+     - idle time + 4 cycles
+   * - Request attached to the walk fault
+     - replay, then fault pass of its own walk
+     - idle time + 8 cycles
+   * - Fill
+     - probe and write
+     - idle time + 8 cycles
+   * - Request attached to the fill
+     - replay
+     - idle time + 4 cycles
+
+In ``sweep_fill_race`` a hit is told from a walk by its latency alone. With
+an idle front end and ``fe_rsp_ready`` high a hit is sampled at edge 5,
+while a walk without reads takes 26 cycles. The walk-cache form of the same
+race (a fill written in the check cycle of a walk-cache sweep) is not
+tested.
+
+The tests were run by the simulator alone, at 1.111 ns, on the RTL of
+release 1.7 and on the current RTL, with the results below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Test
+     - Release 1.7
+     - Current RTL
+   * - ``credit_starvation``
+     - Walk fault answered 1,312 cycles after acceptance, against a bound
+       of 92. The fill answered after 2,522 cycles and after the stream.
+       With the front end idle, STATUS reads 1 busy slot and the replay is
+       not counted.
+     - Passes. Walk fault 89 cycles (88 idle), fill 285 (287 idle), 6
+       cycles of ``fe_req_ready`` lost.
+   * - ``large_leaf_pat``
+     - All 24 PAT pages fault, with status 4 and level field 1 or 2 in the
+       guest stage and status 5 in the host stage.
+     - Passes.
+   * - ``sweep_fill_race``
+     - 5 of 111 pages walk again, those presented 17 to 13 edges before
+       A + 5S.
+     - Passes.
 
 3. Checks in every run
 ======================
@@ -175,7 +301,9 @@ The checks below act in every run, alongside the checks of each test.
 The figures below come from the run ``tests_function``, the sign-off command
 with the groups lock, design, bench, coverage and mutants on the testbench of
 this document. All 12 runs passed, and together they took 22.7 s of
-simulation, against the 40 s allowed.
+simulation, against the 40 s allowed. These figures were taken before the
+tests of section 2.1 joined the run with seed 8, and no sign-off run has
+been made with them yet.
 
 .. list-table::
    :header-rows: 1

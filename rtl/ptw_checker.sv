@@ -35,9 +35,10 @@ module ptw_checker
   assign user       = entry[2];
   assign executable = !entry[63];
 
+  // Bit 12 of a large leaf is PAT, so alignment starts at bit 13
   assign reserved_set = |entry[51:40];
   assign leaf         = (level == 2'd0) || (page_size && ((level == 2'd1) || (level == 2'd2)));
-  assign misaligned   = page_size && (((level == 2'd1) && (|entry[20:12])) || ((level == 2'd2) && (|entry[29:12])));
+  assign misaligned   = page_size && (((level == 2'd1) && (|entry[20:13])) || ((level == 2'd2) && (|entry[29:13])));
   assign format_fault = reserved_set || misaligned || (page_size && (level == 2'd3));
 
   // ---------------------------------------------------------------------------

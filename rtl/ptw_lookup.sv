@@ -139,7 +139,9 @@ module ptw_lookup
   logic                   credit_unused;
   logic                   early_credit;
   logic                   late_credit;
+  logic                   any_credit;
   logic                   front_credit;
+  logic                   owed_q;
   logic                   l3_hit;
   logic                   queue_pop;
 
@@ -148,12 +150,14 @@ module ptw_lookup
   assign credit_miss   = is_lookup(l3_kind_q) && !l3_hit;
   assign credit_unused = fe_ready_q && !fe_req_valid;
 
-  // The front end also counts the credits returned at this edge, so that six
-  // credits carry one lookup per cycle; fills and replays do not, to keep the
-  // port inputs off their paths
+  // Every source that takes a credit also counts the credits returned at
+  // this edge, so that six credits carry one lookup per cycle. After a fill
+  // or replay loses its turn for want of a credit, the front end takes none
+  // until one of them has had its pass, so the next credit goes to them.
   assign early_credit = credit_free || credit_miss;
   assign late_credit  = credit_pop || credit_unused;
-  assign front_credit = early_credit || late_credit;
+  assign any_credit   = early_credit || late_credit;
+  assign front_credit = any_credit && !owed_q;
 
   // Replay-queue room, held by every lookup from its grant to L3
   logic [5:0] replay_used;
@@ -192,6 +196,13 @@ module ptw_lookup
   source_t    winner;
   logic       winner_found;
 
+  // A fill write waits while the sweep has read its set and not yet written
+  // it, since the sweep's write clears the ways found by that read
+  logic sweep_holds_fill_set;
+
+  assign sweep_holds_fill_set = ((sweep_state_q == SWEEP_READ_FLIGHT) || (sweep_state_q == SWEEP_WRITE_WAIT))
+                             && (sweep_set_q == fill_request_q.gva[19:12]);
+
   always_comb begin
     fill_wants = 1'b0;
     fill_pass  = PASS_PROBE;
@@ -201,11 +212,11 @@ module ptw_lookup
         fill_pass  = PASS_PROBE;
       end
       FILL_WRITE_WAIT: begin
-        fill_wants = credit_free;
+        fill_wants = !sweep_holds_fill_set;
         fill_pass  = PASS_WRITE;
       end
       FILL_FAULT_WAIT: begin
-        fill_wants = credit_free;
+        fill_wants = 1'b1;
         fill_pass  = PASS_FAULT;
       end
       default: begin
@@ -215,14 +226,13 @@ module ptw_lookup
     endcase
   end
 
-  assign replay_wants = replay_valid && credit_free && (plan_q != PASS_REPLAY);
+  assign replay_wants = replay_valid && (plan_q != PASS_REPLAY);
   assign sweep_wants  = (sweep_state_q == SWEEP_READ_WAIT) || (sweep_state_q == SWEEP_WRITE_WAIT);
   assign sweep_pass   = (sweep_state_q == SWEEP_WRITE_WAIT) ? PASS_SWEEP_WRITE : PASS_SWEEP_READ;
   assign front_wants  = replay_room;
   assign source_wants = {front_wants, sweep_wants, replay_wants, fill_wants};
 
-  // Round robin from the source after the last winner, so that every waiting
-  // source owns L1 within four cycles
+  // Round robin from the source after the last winner
   always_comb begin
     winner       = turn_q;
     winner_found = 1'b0;
@@ -236,8 +246,11 @@ module ptw_lookup
     end
   end
 
-  // The front end's grant waits for its credit test, the others' do not
+  // The winner comes from registers alone. A pass with a response then
+  // waits for the credit test, which the port inputs decide.
   pass_t other_pass;
+  pass_t other_grant;
+  logic  other_denied;
   logic  front_pick;
 
   always_comb begin
@@ -252,21 +265,20 @@ module ptw_lookup
     end
   end
 
+  assign other_denied = has_response(other_pass) && !any_credit;
+  assign other_grant  = other_denied ? PASS_NONE : other_pass;
   assign front_pick   = !clear_active && winner_found && (winner == SOURCE_FRONT);
-  assign plan_next    = front_pick ? (front_credit ? PASS_FRONT_END : PASS_NONE) : other_pass;
-  assign replay_grant = (other_pass == PASS_REPLAY);
+  assign plan_next    = front_pick ? (front_credit ? PASS_FRONT_END : PASS_NONE) : other_grant;
+  assign replay_grant = (other_grant == PASS_REPLAY);
 
   // Next credit count: the candidates come from registers, and the port
   // inputs (fe_rsp_ready, fe_req_valid) only select among them
-  logic                   early_take;
-  logic                   late_take;
   logic                   take;
+  logic                   other_waiting;
   logic [CREDIT_BITS-1:0] credit_held;
   logic [CREDIT_BITS-1:0] credit_next;
 
-  assign early_take  = has_response(other_pass) || (front_pick && early_credit);
-  assign late_take   = front_pick && !early_credit && late_credit;
-  assign take        = early_take || late_take;
+  assign take        = has_response(other_grant) || (front_pick && front_credit);
   assign credit_held = credit_q + CREDIT_BITS'(credit_miss);
 
   always_comb begin
@@ -279,16 +291,22 @@ module ptw_lookup
     end
   end
 
+  // Credits owed to a fill or replay that lost its turn, until one of them
+  // takes a credit or none waits
+  assign other_waiting = (fill_state_q == FILL_WRITE_WAIT) || (fill_state_q == FILL_FAULT_WAIT) || replay_valid;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       plan_q     <= PASS_NONE;
       fe_ready_q <= 1'b0;
       turn_q     <= SOURCE_FILL;
       credit_q   <= CREDIT_BITS'(RESPONSE_DEPTH);
+      owed_q     <= 1'b0;
     end else begin
       plan_q     <= plan_next;
       fe_ready_q <= front_pick && front_credit;
       credit_q   <= credit_next;
+      owed_q     <= (owed_q || other_denied) && !has_response(other_grant) && other_waiting;
       if (!clear_active && winner_found) begin
         turn_q <= source_t'(2'(winner) + 2'd1);
       end
@@ -319,8 +337,11 @@ module ptw_lookup
     end
   end
 
+  // Loaded when the replay wins, granted or not, to keep the port inputs off
+  // the enable. The next replay win is two cycles after a grant at the
+  // earliest, so L1 has read the granted request by then.
   always_ff @(posedge clk) begin
-    if (replay_grant) begin
+    if (other_pass == PASS_REPLAY) begin
       replay_q <= replay_request;
     end
   end
@@ -686,7 +707,7 @@ module ptw_lookup
           end
         end
         FILL_PROBE_WAIT: begin
-          if (other_pass == PASS_PROBE) begin
+          if (other_grant == PASS_PROBE) begin
             fill_state_q <= FILL_PROBE_FLIGHT;
           end
         end
@@ -696,13 +717,13 @@ module ptw_lookup
           end
         end
         FILL_WRITE_WAIT: begin
-          if (other_pass == PASS_WRITE) begin
+          if (other_grant == PASS_WRITE) begin
             fill_state_q <= FILL_WRITE_FLIGHT;
             victim_q     <= victim_q + 1'b1;
           end
         end
         FILL_FAULT_WAIT: begin
-          if (other_pass == PASS_FAULT) begin
+          if (other_grant == PASS_FAULT) begin
             fill_state_q <= FILL_FAULT_FLIGHT;
           end
         end
@@ -733,7 +754,7 @@ module ptw_lookup
           end
         end
         SWEEP_READ_WAIT: begin
-          if (other_pass == PASS_SWEEP_READ) begin
+          if (other_grant == PASS_SWEEP_READ) begin
             sweep_state_q <= SWEEP_READ_FLIGHT;
           end
         end
@@ -749,7 +770,7 @@ module ptw_lookup
           end
         end
         SWEEP_WRITE_WAIT: begin
-          if (other_pass == PASS_SWEEP_WRITE) begin
+          if (other_grant == PASS_SWEEP_WRITE) begin
             sweep_state_q <= SWEEP_WRITE_FLIGHT;
           end
         end

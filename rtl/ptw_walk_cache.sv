@@ -73,8 +73,14 @@ module ptw_walk_cache #(
 
   assign sweep_owns = !clear_active && !lookup_valid
                    && ((sweep_state_q == ENGINE_READ) || (sweep_state_q == ENGINE_WRITE));
+  // A fill write waits while the sweep checks its set, since the sweep's
+  // write clears the ways found by the read before it
+  logic sweep_holds_fill_set;
+
+  assign sweep_holds_fill_set = (sweep_state_q == ENGINE_CHECK) && (sweep_set_q == fill_set_q);
+
   assign fill_owns  = !clear_active && !lookup_valid && !sweep_owns
-                   && ((fill_state_q == ENGINE_READ) || (fill_state_q == ENGINE_WRITE));
+                   && ((fill_state_q == ENGINE_READ) || ((fill_state_q == ENGINE_WRITE) && !sweep_holds_fill_set));
 
   always_comb begin
     way_enable = 2'b00;

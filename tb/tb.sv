@@ -293,6 +293,66 @@ module tb;
   end
 
   // --------------------------------------------------------------------------
+  // Requests watched by a test, and the last command's acceptance
+  // --------------------------------------------------------------------------
+  typedef struct {
+    bit [15:0]  did;
+    bit [47:0]  gva;
+    bit [11:0]  tag;
+    longint     accept_cycle;
+    longint     response_cycle;
+    longint     event_cycle;
+    bit         responded;
+    bit         event_seen;
+    bit [63:0]  response;
+    bit [127:0] fault;
+    int         queued_at_response;
+    int         reads_at_accept;
+    int         reads_at_response;
+  } watched_t;
+
+  bit       watch_keys [bit [63:0]];
+  watched_t watched[$];
+  longint   command_accept_cycle;
+  int       commands_seen;
+
+  always @(posedge clk) begin
+    watched_t record;
+    if (env != null && rst_n === 1'b1) begin
+      if (inv_cmd_valid === 1'b1 && inv_cmd_ready === 1'b1) begin
+        command_accept_cycle = env.cycle;
+        commands_seen++;
+      end
+      if (fe_req_valid === 1'b1 && fe_req_ready === 1'b1 && watch_keys.exists({fe_req_data[83:68], fe_req_data[47:0]})) begin
+        record              = '{default: 0};
+        record.did          = fe_req_data[83:68];
+        record.gva          = fe_req_data[47:0];
+        record.tag          = fe_req_data[99:88];
+        record.accept_cycle    = env.cycle;
+        record.reads_at_accept = env.reads_total;
+        watched.push_back(record);
+      end
+      if (fe_rsp_valid === 1'b1 && fe_rsp_ready === 1'b1)
+        foreach (watched[index])
+          if (!watched[index].responded && watched[index].tag == fe_rsp_data[11:0]) begin
+            watched[index].responded          = 1'b1;
+            watched[index].response_cycle     = env.cycle;
+            watched[index].response           = fe_rsp_data;
+            watched[index].queued_at_response = env.request_queue.size();
+            watched[index].reads_at_response  = env.reads_total;
+          end
+      if (evt_valid === 1'b1 && evt_ready === 1'b1 && evt_data[3:0] == EVENT_WALK_FAULT)
+        foreach (watched[index])
+          if (!watched[index].event_seen && watched[index].tag == evt_data[22:11] &&
+              watched[index].gva == evt_data[70:23] && watched[index].did == evt_data[106:91]) begin
+            watched[index].event_seen  = 1'b1;
+            watched[index].event_cycle = env.cycle;
+            watched[index].fault       = evt_data;
+          end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Watchdogs
   // --------------------------------------------------------------------------
   longint progress_mark;
@@ -474,22 +534,37 @@ module tb;
   // --------------------------------------------------------------------------
   // Run
   // --------------------------------------------------------------------------
+  task automatic run_test(string name);
+    case (name)
+      "translate":         test_translate();
+      "invalidate":        test_invalidate();
+      "backpressure":      test_backpressure();
+      "fill_race":         test_fill_race();
+      "core_reset":        test_core_reset();
+      "bridge_reset":      test_bridge_reset();
+      "reset_both":        test_reset_both();
+      "axi_errors":        test_axi_errors();
+      "workload":          test_workload();
+      "random":            test_random();
+      "credit_starvation": test_credit_starvation();
+      "large_leaf_pat":    test_large_leaf_pat();
+      "sweep_fill_race":   test_sweep_fill_race();
+      default:             fail($sformatf("no test named %s", name));
+    endcase
+  endtask
+
+  // A run may name several tests, separated by commas, which run in turn.
+  // Only the first of them may be one that powers on itself.
   initial begin
+    int start;
     wait (settings_ready);
     $display("TEST %s seed %0d core period %0.3f ns", test_name, seed, core_period_ns);
-    case (test_name)
-      "translate":    test_translate();
-      "invalidate":   test_invalidate();
-      "backpressure": test_backpressure();
-      "fill_race":    test_fill_race();
-      "core_reset":   test_core_reset();
-      "bridge_reset": test_bridge_reset();
-      "reset_both":   test_reset_both();
-      "axi_errors":   test_axi_errors();
-      "workload":     test_workload();
-      "random":       test_random();
-      default:        fail($sformatf("no test named %s", test_name));
-    endcase
+    start = 0;
+    for (int index = 0; index <= test_name.len(); index++)
+      if (index == test_name.len() || test_name[index] == ",") begin
+        run_test(test_name.substr(start, index - 1));
+        start = index + 1;
+      end
     finish_run();
   end
 

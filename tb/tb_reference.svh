@@ -68,16 +68,17 @@ class tb_reference;
     return {table_page, 12'h0} + {28'h0, index, 3'b000};
   endfunction
 
-  // Leaf page of a 4 KB, 2 MB or 1 GB entry, with its alignment check
+  // Leaf page of a 4 KB, 2 MB or 1 GB entry, with its alignment check.
+  // Bit 12 of a large leaf is PAT, so alignment is checked from bit 13.
   static function bit leaf_page(bit [63:0] entry, int level, bit [27:0] inner, output bit [27:0] page);
     page = entry[39:12];
     if (level == 3) begin
       page = {entry[39:30], inner[17:0]};
-      return entry[29:12] == 18'h0;
+      return entry[29:13] == 17'h0;
     end
     if (level == 2) begin
       page = {entry[39:21], inner[8:0]};
-      return entry[20:12] == 9'h0;
+      return entry[20:13] == 8'h0;
     end
     return 1'b1;
   endfunction

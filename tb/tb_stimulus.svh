@@ -155,7 +155,7 @@ class tb_stimulus;
     else if (kind == "page_size")
       env.tables.set_entry_bits(address, 64'h80, 64'h0);
     else if (kind == "misaligned")
-      env.tables.set_entry_bits(address, 64'h1 << (12 + env.random.below(level == 3 ? 18 : 9)), 64'h0);
+      env.tables.set_entry_bits(address, 64'h1 << (13 + env.random.below(level == 3 ? 17 : 8)), 64'h0);
     else
       env.image.set_beat_errors(address, env.random.chance(50) ? 2'b11 : (2'b01 << address[5]));
   endfunction

@@ -865,6 +865,528 @@ task automatic test_fill_race();
 endtask
 
 // ----------------------------------------------------------------------------
+// Starved sources, PAT in large leaves, sweep against fill
+// ----------------------------------------------------------------------------
+
+// A test of this group powers on when it runs first in a run. Otherwise it
+// starts from a core reset, so that nothing an earlier test left in the TLB,
+// the walk caches or the queues reaches it.
+task automatic fresh_start(real budget_ns);
+  watchdog_ns = $realtime + budget_ns;
+  if (env.tables.contexts.size() == 0) begin
+    power_on();
+    return;
+  end
+  env.response_hold     = 1'b0;
+  env.event_hold        = 1'b0;
+  env.beats_in_order    = 1'b0;
+  env.invalidation_wait = 1'b1;
+  env.held_lines.delete();
+  env.set_backpressure(0, 0, 0, 0, 0);
+  env.set_latency(2, 20);
+  wait_idle(200_000);
+  core_reset_pulse(RESET_MINIMUM_NS);
+  wait_front_end_ready(CLEAR_SWEEP_CYCLES + 100);
+  configure_contexts();
+endtask
+
+function automatic void watch(tb_context_setup setup, bit [47:0] gva);
+  watch_keys[{setup.did, gva}] = 1'b1;
+endfunction
+
+// Latest acceptance of a watched request
+function automatic int watched_index(tb_context_setup setup, bit [47:0] gva);
+  for (int index = watched.size() - 1; index >= 0; index--)
+    if (watched[index].did == setup.did && watched[index].gva == gva)
+      return index;
+  return -1;
+endfunction
+
+function automatic void send_watched(tb_page page);
+  watch(page.setup, page.gva);
+  stimulus.send_page(page, 1'b0);
+endfunction
+
+// ----------------------------------------------------------------------------
+// Fill writes, fault passes and replays under a stream of hits
+// ----------------------------------------------------------------------------
+// The specification gives no cycle count for one read of a walk, so each walk
+// is first timed with an idle front end, in another domain whose walk caches
+// go through the same states. Under the stream a response may then come
+// later only by the round-robin wait of each L1 pass it needs, at most four
+// cycles each.
+localparam int STARVE_LATENCY = 5;
+localparam int STARVE_STREAM  = 4000;
+localparam int STARVE_TURN    = 4;
+
+typedef struct {
+  int latency;
+  int event_latency;
+  int reads;
+} starve_timing_t;
+
+// Four requests: a walk fault and one attached to it, a fill and one
+// attached to it. An attached request is timed from the first response.
+function automatic void starve_timing(tb_page absent, tb_page mapped, output starve_timing_t timing[4],
+                                      output bit attached);
+  int     index[4];
+  int     seen[4];
+  tb_page pages[4];
+  pages    = '{absent, absent, mapped, mapped};
+  attached = 1'b1;
+  foreach (seen[slot]) begin
+    seen[slot]  = 0;
+    index[slot] = -1;
+  end
+  foreach (watched[position])
+    for (int slot = 0; slot < 4; slot++)
+      if (watched[position].did == pages[slot].setup.did && watched[position].gva == pages[slot].gva) begin
+        if (seen[slot] == slot % 2)
+          index[slot] = position;
+        seen[slot]++;
+      end
+  for (int slot = 0; slot < 4; slot++) begin
+    timing[slot] = '{default: -1};
+    if (index[slot] < 0 || !watched[index[slot]].responded)
+      continue;
+    if (slot % 2 == 0) begin
+      timing[slot].latency       = int'(watched[index[slot]].response_cycle - watched[index[slot]].accept_cycle);
+      timing[slot].event_latency = int'(watched[index[slot]].event_cycle - watched[index[slot]].accept_cycle);
+      timing[slot].reads         = watched[index[slot]].reads_at_response - watched[index[slot]].reads_at_accept;
+    end
+    else if (index[slot - 1] >= 0 && watched[index[slot - 1]].responded) begin
+      timing[slot].latency = int'(watched[index[slot]].response_cycle - watched[index[slot - 1]].response_cycle);
+      timing[slot].event_latency = int'(watched[index[slot]].event_cycle - watched[index[slot - 1]].response_cycle);
+      timing[slot].reads   = watched[index[slot]].reads_at_response - watched[index[slot - 1]].reads_at_response;
+      if (watched[index[slot]].accept_cycle >= watched[index[slot - 1]].response_cycle)
+        attached = 1'b0;
+    end
+  end
+endfunction
+
+// A walk fault and a fill, each with a request attached while it walks
+task automatic send_starve_pair(tb_page absent, tb_page mapped);
+  send_watched(absent);
+  cycles(15);
+  send_watched(absent);
+  wait_idle(20_000);
+  send_watched(mapped);
+  cycles(15);
+  send_watched(mapped);
+  wait_idle(20_000);
+endtask
+
+// With fe_rsp_ready low, held responses keep all credits but one and the
+// front end is idle. A fill write, and then a replay, must still take L1.
+task automatic check_idle_front_end(tb_page pool[$], int held);
+  tb_page    page;
+  longint    accepted;
+  bit [31:0] hits_before;
+  bit [31:0] hits_after;
+  bit [31:0] status;
+  bit        attached;
+
+  attached = held < 5;
+  wait_idle(50_000);
+  register_read(REG_HITS, hits_before);
+  env.response_hold = 1'b1;
+  accepted = env.requests_accepted;
+  for (int index = 0; index < held; index++)
+    stimulus.send_page(pool[index], 1'b0);
+  while (env.requests_accepted < accepted + held)
+    @(posedge clk);
+  page = stimulus.cold_page(stimulus.contexts[4], 1'b1);
+  stimulus.send_page(page, 1'b0);
+  if (attached)
+    stimulus.send_page(page, 1'b0);
+  cycles(400);
+  if (fe_req_valid !== 1'b0 || fe_rsp_valid !== 1'b1)
+    fail("scenario not reached: front end not idle with responses held");
+  register_read(REG_STATUS, status);
+  register_read(REG_HITS, hits_after);
+  $display("STARVE idle front end, %0d responses held: STATUS %08h, hits %0d", held, status, hits_after - hits_before);
+  if (status[12:8] != 5'd0)
+    fail($sformatf("idle front end, %0d responses held: STATUS reads %0d busy slots, the fill write of page %012h has not passed L3",
+                   held, status[12:8], page.gva));
+  if (attached && hits_after - hits_before != 32'(held + 1))
+    fail($sformatf("idle front end, %0d responses held: %0d hits counted, expected %0d with the replay of page %012h",
+                   held, hits_after - hits_before, held + 1, page.gva));
+  env.response_hold = 1'b0;
+  wait_idle(50_000);
+endtask
+
+task automatic test_credit_starvation();
+  tb_page          pool[$];
+  tb_page          absent;
+  tb_page          mapped;
+  starve_timing_t  idle[4];
+  starve_timing_t  stream[4];
+  bit              attached;
+  string           names[4];
+  int              passes[4];
+  int              bound;
+  longint          accepted;
+  longint          first_accept;
+  int              lost;
+  int              stream_cycles;
+  fresh_start(300_000.0);
+  env.set_backpressure(0, 0, 0, 0, 0);
+  env.set_latency(STARVE_LATENCY, STARVE_LATENCY);
+  names  = '{"walk fault", "request attached to the walk fault", "fill", "request attached to the fill"};
+  passes = '{1, 2, 2, 1};
+
+  // Sixty pages of two address spaces in the TLB
+  foreach (stimulus.normal_pages[position])
+    if (stimulus.normal_pages[position].setup == stimulus.contexts[4] ||
+        stimulus.normal_pages[position].setup == stimulus.contexts[5])
+      pool.push_back(stimulus.normal_pages[position]);
+  while (pool.size() < 60)
+    pool.push_back(stimulus.cold_page(stimulus.contexts[4 + pool.size() % 2], 1'b0));
+  foreach (pool[position])
+    stimulus.send_page(pool[position], 1'b0);
+  wait_idle(50_000);
+  foreach (pool[position])
+    if (!env.scoreboard.certain_hit(stimulus.request_for(pool[position].setup, pool[position].gva)))
+      fail($sformatf("scenario not reached: page %012h of did %04h is not a certain hit",
+                     pool[position].gva, pool[position].setup.did));
+
+  // The four requests with an idle front end, in domain 0x0011
+  absent = stimulus.new_page(stimulus.contexts[0], stimulus.region_gva(stimulus.contexts[0]), "absent");
+  mapped = stimulus.add_page(stimulus.contexts[0], stimulus.region_gva(stimulus.contexts[0]), "fill");
+  send_starve_pair(absent, mapped);
+  starve_timing(absent, mapped, idle, attached);
+  if (!attached)
+    fail("scenario not reached: a second request was not accepted while the first one walked, front end idle");
+
+  // The same in domain 0x0022 among back-to-back hits
+  absent = stimulus.new_page(stimulus.contexts[2], stimulus.region_gva(stimulus.contexts[2]), "absent");
+  mapped = stimulus.add_page(stimulus.contexts[2], stimulus.region_gva(stimulus.contexts[2]), "fill");
+  watch(absent.setup, absent.gva);
+  watch(mapped.setup, mapped.gva);
+  for (int position = 0; position < STARVE_STREAM; position++) begin
+    case (position)
+      200:     stimulus.send_page(absent, 1'b0);
+      215:     stimulus.send_page(absent, 1'b0);
+      1500:    stimulus.send_page(mapped, 1'b0);
+      1515:    stimulus.send_page(mapped, 1'b0);
+      default: ;
+    endcase
+    stimulus.send_page(pool[env.random.below(pool.size())], 1'b1);
+  end
+
+  // Front-end cycles lost while the stream runs
+  accepted = env.requests_accepted;
+  while (env.requests_accepted == accepted)
+    @(posedge clk);
+  first_accept  = env.cycle;
+  lost          = 0;
+  stream_cycles = 0;
+  while (env.request_queue.size() > 0) begin
+    @(posedge clk);
+    stream_cycles++;
+    if (fe_req_valid === 1'b1 && fe_req_ready !== 1'b1)
+      lost++;
+  end
+  wait_idle(50_000);
+  accepted = env.requests_accepted - accepted;
+  $display("STARVE stream of %0d requests from edge %0d: %0d cycles, %0d with fe_req_ready low", accepted,
+           first_accept, stream_cycles, lost);
+  starve_timing(absent, mapped, stream, attached);
+  if (!attached)
+    fail("scenario not reached: a second request was not accepted while the first one walked, under hits");
+
+  // Each response while the stream still runs, within the idle time plus
+  // four cycles for each L1 pass
+  for (int slot = 0; slot < 4; slot++) begin
+    bound = idle[slot].latency + STARVE_TURN * passes[slot];
+    $display("STARVE %s: %0d cycles under hits, %0d idle, bound %0d, reads %0d and %0d", names[slot],
+             stream[slot].latency, idle[slot].latency, bound, stream[slot].reads, idle[slot].reads);
+    if (stream[slot].latency < 0)
+      fail($sformatf("%s under hits: no response", names[slot]));
+    else if (stream[slot].latency > bound)
+      fail($sformatf("%s under hits: response %0d cycles after %s, %0d with an idle front end, over the bound of %0d",
+                     names[slot], stream[slot].latency, (slot % 2) ? "the first response" : "acceptance",
+                     idle[slot].latency, bound));
+    if (stream[slot].reads != idle[slot].reads)
+      fail($sformatf("scenario not reached: %s took %0d reads under hits and %0d idle", names[slot],
+                     stream[slot].reads, idle[slot].reads));
+    if (slot < 2 && stream[slot].event_latency > idle[slot].event_latency + STARVE_TURN)
+      fail($sformatf("%s under hits: fault record %0d cycles after %s, %0d with an idle front end",
+                     names[slot], stream[slot].event_latency, slot ? "the first response" : "acceptance",
+                     idle[slot].event_latency));
+  end
+  foreach (watched[position])
+    if (watched[position].did == absent.setup.did && watched[position].queued_at_response == 0)
+      fail($sformatf("response of tag %03h sampled at edge %0d after the stream of hits had ended",
+                     watched[position].tag, watched[position].response_cycle));
+
+  // Six passes of other sources: fill probe and write, two fault passes and
+  // two replays. Each costs the front end one cycle, and a turn whose credit
+  // test fails may cost one more.
+  if (lost > 12)
+    fail($sformatf("stream of hits lost %0d cycles to other sources, expected at most 12 for six passes", lost));
+
+  check_idle_front_end(pool, 5);
+  check_idle_front_end(pool, 4);
+endtask
+
+// ----------------------------------------------------------------------------
+// Large leaves with PAT set, and misaligned ones
+// ----------------------------------------------------------------------------
+localparam bit [63:0] PTE_PAT = 64'h1 << 12;
+
+// A 2 MB (level 2) or 1 GB (level 3) leaf in the guest or the host stage,
+// with extra bits set in it, and the other stage in 4 KB pages. Returns
+// count pages inside the leaf.
+function automatic void add_leaf_pages(tb_context_setup setup, bit host_side, int level, bit [63:0] extra,
+                                       int count, string kind, bit [3:0] status, ref tb_page pages[$]);
+  tb_page_tables tables;
+  bit [47:0]     gva;
+  bit [47:0]     other;
+  bit [63:0]     entry;
+  bit [27:0]     gpa;
+  bit [27:0]     region;
+  bit [27:0]     host_base;
+  tb_page        page;
+  tables = env.tables;
+  gva    = stimulus.region_gva(setup);
+  for (int index = 0; index < count; index++) begin
+    other = gva;
+    if (index > 0)
+      other[20:12] = gva[20:12] + 9'(61 * index);
+    if (index > 0 && level == 3 && !host_side)
+      other[29:21] = gva[29:21] + 9'(5 * index);
+
+    // Leaf and the other stage
+    if (!host_side) begin
+      if (index == 0) begin
+        tables.map_page(setup, gva, 64'h7 | extra, 64'h2, level, 1);
+      end
+      else begin
+        entry = env.image.read_word(tables.guest_entry_address(setup, gva, level));
+        gpa   = (level == 3) ? {entry[39:30], other[29:12]} : {entry[39:21], other[20:12]};
+        tables.host_map(setup.did, gpa, tables.random_host_page(), 1, 64'h2);
+      end
+    end
+    else if (level == 2) begin
+      if (index == 0) begin
+        tables.map_page(setup, gva, 64'h7, 64'h2 | extra, 1, 2);
+      end
+      else begin
+        entry = env.image.read_word(tables.guest_entry_address(setup, gva, 1));
+        tables.guest_map(setup, other, {entry[39:21], 9'(37 * index)}, 1, 64'h7);
+      end
+    end
+    else begin
+      if (index == 0) begin
+        region    = tables.new_gpa_region(setup.did);
+        host_base = tables.random_host_page();
+        host_base[17:0] = 18'h0;
+        tables.host_map(setup.did, region, host_base, 3, 64'h2 | extra);
+      end
+      tables.guest_map(setup, other, region | 28'(env.random.below(1 << 18)), 1, 64'h7);
+    end
+
+    stimulus.mapped[{4'(setup.index), other[47:12]}] = 1'b1;
+    page         = stimulus.new_page(setup, other, kind);
+    page.checked = 1'b1;
+    page.status  = status;
+    page.stage   = host_side && status != STATUS_OK;
+    page.level   = (status == STATUS_OK) ? 2'd0 : 2'(level - 1);
+    pages.push_back(page);
+  end
+endfunction
+
+task automatic test_large_leaf_pat();
+  tb_page      pages[$];
+  tb_reference reference;
+  result_t     result;
+  bit [63:0]   misaligned;
+  int          index;
+  bit [3:0]    status;
+  bit [1:0]    level;
+  bit          stage;
+  fresh_start(200_000.0);
+  env.set_backpressure(0, 0, 0, 0, 0);
+  env.set_latency(2, 12);
+
+  // PAT leaves in both nested address spaces, then misaligned leaves with
+  // and without PAT
+  for (int space = 0; space < 2; space++)
+    for (int host_side = 0; host_side < 2; host_side++)
+      for (int leaf = 2; leaf <= 3; leaf++)
+        add_leaf_pages(stimulus.contexts[2 * space], 1'(host_side), leaf, PTE_PAT, 3,
+                       $sformatf("%s %s leaf with PAT", host_side ? "host" : "guest", leaf == 2 ? "2 MB" : "1 GB"),
+                       STATUS_OK, pages);
+  for (int variant = 0; variant < 2; variant++)
+    for (int host_side = 0; host_side < 2; host_side++)
+      for (int leaf = 2; leaf <= 3; leaf++) begin
+        misaligned = 64'h1 << (13 + env.random.below(leaf == 3 ? 17 : 8));
+        add_leaf_pages(stimulus.contexts[2 * variant], 1'(host_side), leaf, misaligned | (variant ? PTE_PAT : 64'h0), 1,
+                       $sformatf("%s %s leaf with bit %0d set%s", host_side ? "host" : "guest", leaf == 2 ? "2 MB" : "1 GB",
+                                 $clog2(misaligned), variant ? " and PAT" : ""),
+                       host_side ? STATUS_HOST_FORMAT : STATUS_GUEST_FORMAT, pages);
+      end
+
+  // The reference model must agree with the outcome each page was built for
+  reference = new();
+  foreach (env.tables.contexts[position])
+    for (int word = 0; word < 4; word++)
+      reference.write_register(REG_CONTEXT_BASE + 16'(16 * env.tables.contexts[position].index + 4 * word),
+                               env.tables.context_word(env.tables.contexts[position], word));
+  foreach (pages[position]) begin
+    result = reference.translate(env.image, stimulus.request_for(pages[position].setup, pages[position].gva));
+    if (result.status != pages[position].status || result.stage != pages[position].stage ||
+        result.level != pages[position].level)
+      fail($sformatf("bench tables: %s page %012h of did %04h gives %s, built for status %0d stage %0d level %0d",
+                     pages[position].kind, pages[position].gva, pages[position].setup.did, describe_result(result),
+                     pages[position].status, pages[position].stage, pages[position].level));
+  end
+
+  // One walk at a time
+  foreach (pages[position]) begin
+    send_watched(pages[position]);
+    wait_idle(20_000);
+    index = watched_index(pages[position].setup, pages[position].gva);
+    if (index < 0 || !watched[index].responded) begin
+      fail($sformatf("%s page %012h: no response", pages[position].kind, pages[position].gva));
+      continue;
+    end
+    result = reference.translate(env.image, stimulus.request_for(pages[position].setup, pages[position].gva));
+    status = watched[index].response[47:44];
+    if (status != pages[position].status)
+      fail($sformatf("%s page %012h of did %04h: response status %0d, expected %0d",
+                     pages[position].kind, pages[position].gva, pages[position].setup.did, status, pages[position].status));
+    else if (status == STATUS_OK && watched[index].response[39:12] != result.page)
+      fail($sformatf("%s page %012h of did %04h: host page %07h, expected %07h",
+                     pages[position].kind, pages[position].gva, pages[position].setup.did,
+                     watched[index].response[39:12], result.page));
+    if (pages[position].status == STATUS_OK && watched[index].event_seen)
+      fail($sformatf("%s page %012h of did %04h: fault record %032h", pages[position].kind, pages[position].gva,
+                     pages[position].setup.did, watched[index].fault));
+    if (pages[position].status != STATUS_OK) begin
+      stage = watched[index].fault[8];
+      level = watched[index].fault[10:9];
+      if (!watched[index].event_seen)
+        fail($sformatf("%s page %012h of did %04h: no fault record", pages[position].kind, pages[position].gva,
+                       pages[position].setup.did));
+      else if (watched[index].fault[7:4] != pages[position].status || stage != pages[position].stage ||
+               level != pages[position].level)
+        fail($sformatf("%s page %012h of did %04h: fault record status %0d stage %0d level %0d, expected %0d %0d %0d",
+                       pages[position].kind, pages[position].gva, pages[position].setup.did, watched[index].fault[7:4],
+                       stage, level, pages[position].status, pages[position].stage, pages[position].level));
+    end
+  end
+endtask
+
+// ----------------------------------------------------------------------------
+// Invalidation sweep against a fill of the same TLB set
+// ----------------------------------------------------------------------------
+// Both stages are disabled, so a walk reads nothing and its fill follows the
+// miss within a few cycles. Four pages of one domain fill set S, a domain
+// command for it is accepted at edge A, and a page of another domain misses
+// in set S at one edge of a window around A + 5 S, where the sweep reaches
+// set S with an idle front end. The other domain's page must then hit, seen
+// as a response sampled within the hit bound of an idle pipeline, where even
+// a walk without reads takes longer. The roles of the two domains swap in
+// each trial, so that set S again holds exactly four pages of the domain to
+// be swept and the other domain has none left.
+localparam int SWEEP_SET_CYCLES = 5;
+localparam int SWEEP_WINDOW_LOW = -70;
+localparam int SWEEP_WINDOW_HIGH = 40;
+
+task automatic test_sweep_fill_race();
+  tb_context_setup spaces[2];
+  bit [47:0]       pages[2][4];
+  tb_page          page;
+  int              set;
+  int              owner;
+  int              other;
+  int              index;
+  int              commands;
+  longint          reach;
+  int              offset;
+  bit              presented[int];
+  bit              accepted[int];
+  int              walked;
+  longint          latency;
+  fresh_start(800_000.0);
+  env.set_backpressure(0, 0, 0, 0, 0);
+  env.set_latency(2, 12);
+
+  // Two domains with both stages disabled
+  spaces[0] = stimulus.contexts[5];
+  spaces[1] = null;
+  foreach (env.tables.contexts[position])
+    if (env.tables.contexts[position].index == 8)
+      spaces[1] = env.tables.contexts[position];
+  if (spaces[1] == null)
+    spaces[1] = env.tables.add_context(8, 1'b1, 1'b0, 1'b0, 16'h0088, 20'h00800);
+  for (int step = 1; step <= 4; step++)
+    register_write(REG_CONTEXT_BASE + 16'(16 * spaces[1].index + 4 * (step % 4)),
+                   env.tables.context_word(spaces[1], step % 4));
+
+  set = 40 + int'(env.random.below(41));
+  for (int space = 0; space < 2; space++)
+    for (int way = 0; way < 4; way++)
+      pages[space][way] = {8'h0, 8'(env.random.next()), 8'(16 * space + way + 1), 4'h0, 8'(set), 12'h0};
+
+  walked = 0;
+  for (int trial = 0; trial <= SWEEP_WINDOW_HIGH - SWEEP_WINDOW_LOW; trial++) begin
+    owner = trial % 2;
+    other = 1 - owner;
+
+    // Set S holds four pages of the owner, and they hit
+    for (int way = 0; way < 4; way++)
+      stimulus.send(stimulus.request_for(spaces[owner], pages[owner][way]));
+    wait_idle(20_000);
+    for (int way = 0; way < 4; way++) begin
+      page = stimulus.new_page(spaces[owner], pages[owner][way], "owner");
+      send_watched(page);
+      wait_idle(20_000);
+      index = watched_index(page.setup, page.gva);
+      if (index < 0 || watched[index].response_cycle - watched[index].accept_cycle > HIT_LATENCY_BOUND)
+        fail($sformatf("scenario not reached: page %012h of did %04h does not hit in set %0d before the command",
+                       page.gva, page.setup.did, set));
+    end
+
+    // The command, then the other domain's miss at its edge of the window
+    commands = commands_seen;
+    stimulus.send_invalidation(SCOPE_DOMAIN, spaces[owner], 48'h0);
+    while (commands_seen == commands)
+      @(posedge clk);
+    reach = command_accept_cycle + SWEEP_SET_CYCLES * set + SWEEP_WINDOW_LOW + trial;
+    while (env.cycle < reach - 1)
+      @(posedge clk);
+    page = stimulus.new_page(spaces[other], pages[other][(trial / 2) % 4], "filled during the sweep");
+    send_watched(page);
+    @(posedge clk);
+    if (fe_req_valid !== 1'b1)
+      fail("scenario not reached: the miss was not presented at its edge");
+    offset = int'(env.cycle - command_accept_cycle) - SWEEP_SET_CYCLES * set;
+    presented[offset] = 1;
+    wait_idle(20_000);
+    index = watched_index(page.setup, page.gva);
+    accepted[int'(watched[index].accept_cycle - command_accept_cycle) - SWEEP_SET_CYCLES * set] = 1;
+
+    // The next request for that page must hit
+    send_watched(page);
+    wait_idle(20_000);
+    index   = watched_index(page.setup, page.gva);
+    latency = watched[index].response_cycle - watched[index].accept_cycle;
+    if (latency > HIT_LATENCY_BOUND) begin
+      walked++;
+      fail($sformatf("page %012h of did %04h presented %0d edges from A + 5 S (set %0d) while did %04h was swept: next request walked, response %0d cycles after acceptance",
+                     page.gva, page.setup.did, offset, set, spaces[owner].did, latency));
+    end
+  end
+  $display("SWEEP set %0d: misses presented at %0d offsets and accepted at %0d, %0d pages walked again", set,
+           presented.num(), accepted.num(), walked);
+  if (presented.num() != SWEEP_WINDOW_HIGH - SWEEP_WINDOW_LOW + 1)
+    fail($sformatf("scenario not reached: misses presented at only %0d offsets", presented.num()));
+endtask
+
+// ----------------------------------------------------------------------------
 // Core reset alone: in mid-traffic, reads outstanding, every set after it
 // ----------------------------------------------------------------------------
 task automatic test_core_reset();
