@@ -40,7 +40,8 @@ SoC's clock spine must therefore deliver ``clk`` to the front end and to the
 fabric node at that same mean arrival, which is the pin arrival plus the
 block's insertion delay. The measured insertion delay is reported with each
 revision's timing views. Both clocks must run, in both modes, whenever a
-reset is to take effect, because both resets act synchronously.
+reset is to take effect, because both resets act synchronously. ``ring_clk``
+may stop while no ring access is in progress and both resets are high.
 
 The 1000 MHz grade, ``djembe_ptw_g1000``, takes ``clk`` at 1000 MHz
 (1.000 ns in mode ``func``, 10 ns in shift) from the DDR5-8000 memory clock
@@ -205,20 +206,27 @@ chain crosses between clocks.
 The first stepping does not stop walks that are in flight when an
 invalidation is accepted. Such a walk may have read the page tables before
 software changed them, and it can fill the TLB and the walk caches with that
-old translation after the completion record. Drivers must therefore drain
-walks before invalidating, in the order below.
+old translation after the completion record. A walk that starts after the
+change can also take an old entry from a walk cache until the command has
+been accepted. Drivers of the base and of ``eco1`` must therefore drain walks
+before invalidating, in the order below.
 
 1. Update the page tables and make the writes visible to the fabric.
-2. Hold back new requests that could start walks in the domain, or accept
-   that they start after step 1 and read the new tables.
-3. Wait until the STATUS register's busy slot count (bits 12:8) has read 0
-   once after step 1, which shows that every walk in flight at step 1 has
-   ended.
+2. Hold back every new request that could start a walk in the domain until
+   the completion record of step 4.
+3. Wait until the front end has received the response of every request of
+   the domain that it sent before step 2. The busy slot count of STATUS
+   (bits 12:8) does not show this, because a request that waits in the
+   replay queue holds no slot. Such a request can still replay, miss and
+   start a walk after the walk it waited on has ended, for example when
+   that walk faulted and the replay waited for a response credit while the
+   front end held ``fe_rsp_ready`` low. In ``eco1`` a request may also wait
+   on a walk of another page of its 2 MB region (section 10).
 4. Issue the invalidation command and wait for its completion record.
 
 The next stepping takes ECO 2, after which an invalidation keeps walks in
 flight from filling the TLB after it is accepted, or the walk caches from
-the next cycle, and waits for them, and step 3 can be left out.
+the next cycle, and waits for them, and steps 2 and 3 can be left out.
 
 7.2 Contexts and configuration
 ------------------------------
@@ -935,10 +943,3 @@ one fault record, carrying the GVA of the request that started it, so the
 number and the contents of the records do not change. The order of responses
 and records of requests that do not wait on each other stays free, as the
 Djembe-PTW Interface states.
-
-A request that waits on a region walk holds no walk slot. After that walk
-ends, it may still wait for a response credit before its own walk starts,
-for example while the front end holds ``fe_rsp_ready`` low, and the busy
-slot count in STATUS can then read 0. With ECO 1, step 3 of the invalidation
-sequence of section 7.1 therefore also waits until the front end has
-received the response of every request that it had outstanding at step 1.

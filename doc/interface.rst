@@ -342,7 +342,7 @@ response, except a request accepted in the reset window (section 7.1).
 Responses leave in any order relative to one another, and the tag pairs each
 response with its request. A hit can pass an earlier miss.
 
-A hit accepted at edge 0 while ``fe_rsp_ready`` is high at edges 1 to 5 has
+A hit accepted at edge 0 while ``fe_rsp_ready`` is high at edges 0 to 5 has
 its response presented after edge 4 and sampled at edge 5. The hit latency is
 therefore 5 cycles, and the bench figure ``hit_latency_max_cycles`` is the
 largest such count over every hit of a run accepted while ``fe_rsp_ready``
@@ -355,19 +355,66 @@ reasons below.
 
 * The core domain is in reset, or the clearing sweep after a core reset is
   running.
-* No response credit is free, counting the credits returned at the same
-  edge. There are 6 credits, one per response-queue entry, and each
-  request, fill write, fault pass or replay in flight holds one from its
-  grant until its response is sampled or it misses. A grant that the front
-  end does not use returns its credit.
+* The front end has won the TLB port for the next cycle but gets no
+  response credit (see below). There are 6 credits, one per response-queue
+  entry, and each request, fill write, fault pass or replay in flight holds
+  one from its grant until its response is sampled or it misses. A grant
+  that the front end does not use returns its credit.
 * The replay queue (16 entries) has no room for another request, counting
   the requests and replays in flight that could still miss.
-* A fill, a replay or an invalidation sweep access owns the TLB port in the
-  next cycle. The four sources (fill, replay, sweep and front end) take the
-  port in round-robin order, and the turn moves past each winner, so the
-  front end waits at most three cycles while others are waiting and keeps
-  at least one cycle in four. The front end's turn is taken whether or not
-  ``fe_req_valid`` is high. A replay never takes two consecutive cycles.
+* A fill, a replay or an invalidation sweep access has won the TLB port for
+  the next cycle, whether or not it has the credit to use it.
+
+The TLB port is given one cycle ahead of its use to one of four sources in
+round-robin order (fill, replay, sweep, front end), searching from the
+source after the last winner. The winner is chosen among the sources that
+want the port, and a source wants it under the condition listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - Source
+     - Wants the port
+     - Needs a credit
+   * - Fill probe
+     - always
+     - no
+   * - Fill write
+     - except from the grant of the invalidation sweep's read of the fill's
+       TLB set until the grant of the sweep's write of that set, or until
+       the read has found no entry of the scope there
+     - yes
+   * - Fault pass
+     - always
+     - yes
+   * - Replay
+     - when the replay queue offers one and no replay was granted in the
+       previous cycle
+     - yes
+   * - Sweep read or write
+     - while the pass is pending
+     - no
+   * - Front end
+     - while the replay queue has room, whether or not ``fe_req_valid`` is
+       high
+     - yes
+
+A winner that needs a credit is granted only when a credit is held at the
+start of the cycle or is returned at the granting edge. A credit is returned
+at an edge by a response sampled on ``fe_rsp_*``, by a front-end grant of
+the previous cycle that goes unused because ``fe_req_valid`` is low, and by
+a request or replay that misses. A winner without a credit puts no pass
+into the port in that cycle, and the turn moves on. Once a fill write, fault
+pass or replay has lost its turn in this way, the front end is granted no
+credit until one of them has been granted one or none of them waits, so the
+next credit returned goes to them.
+
+While ``fe_rsp_ready`` stays high every winner finds a credit, so a waiting
+source owns the port within four cycles of wanting it, and the front end
+waits at most three cycles while others are waiting and keeps at least one
+cycle in four. While no credit returns, a waiting fill write, fault pass or
+replay owns the port within four cycles of the next credit.
 
 Under a continuous stream of hits during an invalidation, each TLB sweep
 pass takes exactly one front-end cycle, so one command costs the front end
@@ -435,8 +482,9 @@ A ring packet is 8 consecutive bytes, each with ``ring_in_frame`` high, laid
 out as in section 5.1. A node forwards responses unchanged, decrements the
 hop count of a request whose hop count is not zero and forwards it, and
 consumes a request whose hop count is zero. A consumed request does not
-appear on ``ring_out_*``. A node answers a consumed request with one
-response packet, which it sends once its input has been idle for a cycle.
+appear on ``ring_out_*``. Packets may follow one another with no idle cycle
+between them. A node answers a consumed request with one response packet,
+which it sends once its input has been idle for a cycle.
 
 A byte that enters a node leaves it two ``ring_clk`` cycles later. The node
 needs the second cycle because a response and a request for the node both
@@ -446,10 +494,12 @@ The ring master has one access outstanding at a time. A request addressed
 to a node that is still busy with an earlier one (waiting on the bridge or
 sending its response) is consumed and dropped without an answer, which only
 a master that has timed out can cause. Bytes that reach the node while its
-response is being sent are dropped. A node that leaves reset ignores the
-ring until it has seen one cycle with ``ring_in_frame`` low, so it never
-starts inside a packet. A packet whose first byte arrives in the cycle after
-that one is accepted.
+response is being sent are dropped. The packet is lost, and its remaining
+bytes may leave as a packet of fewer than 8 bytes, which the master must
+ignore. No node performs an access on such a packet when an idle cycle
+follows it. A node that leaves reset ignores the ring until it has seen one
+cycle with ``ring_in_frame`` low, so it never starts inside a packet. A
+packet whose first byte arrives in the cycle after that one is accepted.
 
 4. Field layouts
 ================
@@ -669,9 +719,9 @@ The status codes of responses and fault records are listed below.
      - a host entry with bit 0 clear
    * - 4
      - guest entry format fault
-     - a guest entry with a bit of 51:40 set, PS set at level 4, or a large
-       leaf with address bits below its page size not zero, or GVA[47:40]
-       not zero with the guest stage disabled
+     - a guest entry with a bit of 51:40 set, PS set at level 4, a 2 MB
+       leaf with a bit of 20:13 set or a 1 GB leaf with a bit of 29:13 set,
+       or GVA[47:40] not zero with the guest stage disabled
    * - 5
      - host entry format fault
      - as status 4, in a host entry
@@ -719,9 +769,11 @@ The guest walk reads levels 4 to 1 indexed by GVA[47:39], GVA[38:30],
 GVA[29:21] and GVA[20:12]. Every guest table address is a GPA and is
 translated by a host walk before the guest entry is read. The host walk reads
 levels 4 to 1 of the 40-bit GPA, indexed by GPA[47:39] (zero-extended),
-GPA[38:30], GPA[29:21] and GPA[20:12]. A large leaf must have its address
-bits below the page size zero (bits 20:12 for 2 MB, 29:12 for 1 GB), and the
-4 KB page inside it that was requested is used. Entries are 8 bytes, little
+GPA[38:30], GPA[29:21] and GPA[20:12]. In both stages a 2 MB leaf must have
+bits 20:13 zero and a 1 GB leaf bits 29:13. Bit 12 of a large leaf is PAT
+and is ignored (Intel 64 and IA-32 Architectures Software Developer's
+Manual, Volume 3A, section 4.5). The 4 KB page inside a large leaf that was
+requested is used. Entries are 8 bytes, little
 endian, and the entry at table address T and index i is at byte address
 T + 8i.
 
@@ -985,7 +1037,9 @@ given in the Djembe-PTW Specification (section 14.2, ECO 1).
    * - A context write after TLB or walk-cache fills of its translations
      - The cached translations stay. Software invalidates them.
    * - A response queue, replay queue or slot table that is full
-     - ``fe_req_ready`` is low or the request parks. No request is lost.
+     - ``fe_req_ready`` is low or the request parks. No request is lost. A
+       request waiting for a free slot has no priority over newer misses,
+       so its wait has no fixed bound.
    * - The event queue full and a walk faults
      - The walk keeps its slot until its record is queued.
 
@@ -1033,6 +1087,10 @@ been sampled. The outcome of each case is listed below.
        miss.
    * - A fill of a fresh walk into a set not yet swept
      - The sweep removes the entry if it lies in the scope.
+   * - A fill of a fresh walk into a set that the sweep has read and not yet
+       cleared
+     - The fill is written after the sweep has finished with that set, in
+       the TLB and in the walk caches alike, so the entry stays.
    * - A second command while one is active
      - Not accepted, because ``inv_cmd_ready`` is low.
    * - A command during the clearing sweep

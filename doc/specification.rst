@@ -187,41 +187,83 @@ bound holds for every hit accepted while ``fe_rsp_ready`` stays high.
 The owner of L1 is decided one cycle ahead, at the edge that registers
 ``fe_req_ready``. Four sources compete for L1: a fill (its probe, write or
 fault pass), a replay, a sweep access (of the clearing sweep after reset or of
-an invalidation sweep) and the front end. When another source is granted the
-next cycle, ``fe_req_ready`` is low for the current cycle, so a request
-accepted at an edge always owns L1 in the following cycle and a hit is never
-delayed inside the pipeline. The grant follows the rules below.
+an invalidation sweep) and the front end. When another source wins the next
+cycle, ``fe_req_ready`` is low for the current cycle, so a request accepted
+at an edge always owns L1 in the following cycle and a hit is never delayed
+inside the pipeline. The grant follows the rules below.
 
 * During the clearing sweep after a core reset, L1 belongs to the sweep
   alone.
 * Otherwise the four sources are served in round-robin order (fill, replay,
-  sweep, front end). The turn moves to the source after the winner, so every
-  waiting source owns L1 within four cycles.
+  sweep, front end), searching from the source after the last winner among
+  the sources that want L1. The winner is chosen from registers alone.
+* A winner whose pass makes a response must then pass the credit test
+  below. A winner that fails it puts no pass into L1 in that cycle, and the
+  turn moves past it all the same.
 * The front end takes its turn whether or not a request is presented. A turn
   given to an idle front end leaves L1 unused in that cycle.
-* A replay is never granted in two consecutive cycles.
 
-Under a continuous request stream with other sources waiting,
-``fe_req_ready`` is therefore low in the cycles given to them, and the front
-end keeps at least one cycle in four.
+The sources want L1 under the conditions listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Source
+     - Wants L1
+     - Takes a credit
+   * - Fill probe
+     - always
+     - no
+   * - Fill write
+     - except while the invalidation sweep is between its read and its
+       write of the fill's set (section 5)
+     - yes
+   * - Fault pass
+     - always
+     - yes
+   * - Replay
+     - when the replay queue offers one and no replay was granted in the
+       previous cycle
+     - yes
+   * - Sweep read or write
+     - while the pass is pending
+     - no
+   * - Front end
+     - while the replay queue has room for another lookup
+     - yes
 
 The pipeline uses credits so that no stage ever stalls. The response queue
-has one credit per entry, 6 in all. Every L1 entrant (front-end request,
-replay, fill write or fault pass) takes one credit when it is granted, one
-cycle before it uses L1. A fill probe takes none, because it gives no
-response. A lookup that misses returns its credit at L3, and a front-end
-grant that is not used returns its credit at once. A sampled response returns
-its credit too.
+has one credit per entry, 6 in all. A pass that makes a response (front-end
+request, replay, fill write or fault pass) takes one credit when it is
+granted, one cycle before it uses L1. A lookup that misses returns its
+credit at L3, and a front-end grant that is not used returns its credit at
+once. A sampled response returns its credit too.
 
-Fill and replay eligibility use the credits held at the start of the cycle.
-The front end's credit test also counts the credits returned at the same
-edge (by a sampled response, a miss at L3 or an unused grant), so that six
-credits carry one lookup per cycle. A front-end request or a replay is also
-admitted to L1 only when the replay queue (16 entries) has room for it,
-counting the lookups between grant and L3, since each of them can miss and
-park. ``fe_req_ready`` is therefore low while no credit is free (counting the
-returns at the same edge) or no replay-queue entry is free, as well as in
-cycles given to another source.
+The credit test counts the credits held at the start of the cycle and
+those returned at the granting edge (by a sampled response, a miss
+at L3 or an unused front-end grant), so that six credits carry one lookup
+per cycle. The port inputs (``fe_rsp_ready`` and ``fe_req_valid``) decide
+only whether the winner passes its test. Once a fill write, fault pass or
+replay has won and failed the test, a credit is owed to them (``owed_q``).
+The front end then takes no credit until one of them has been granted one or
+none of them waits, so the next credit returned goes to them.
+
+While ``fe_rsp_ready`` stays high, every winner passes the test. A response
+then leaves at every edge, or else the response queue is empty and the at
+most five passes between grant and L4 leave a credit free. A waiting source
+therefore owns L1 within four cycles of wanting it, and the front end loses
+only the cycles given to the others and keeps at least one cycle in four.
+While no credit returns, a waiting fill write, fault pass or replay owns L1
+within four cycles of the next credit.
+
+A front-end request is admitted to L1 only when the replay queue (16
+entries) has room for it, counting the lookups between grant and L3, since
+each of them can miss and park. A replay needs no such room, because its own
+entry is freed at its grant. ``fe_req_ready`` is therefore low while the
+front end finds no credit (counting the returns at the same edge) or a
+credit is owed to another source, while no replay-queue entry is free, and
+in cycles won by another source.
 
 With 7 or more credits, a hit accepted right after a stall can be sampled only at edge 6
 (section 15.4). With 6, every hit accepted while ``fe_rsp_ready`` stays high
@@ -272,10 +314,11 @@ A fill makes two passes through L1, first a probe read of the set and then,
 once the probe has reached L3, the write. The probe is needed because the
 TLB ways are single-port macros and the fill must know whether a way already
 holds its page. The fill writes the way that already holds the page if there
-is one, otherwise the lowest invalid way, otherwise the way named by a
-two-bit replacement counter that advances at every fill write. Between the
-probe and the write no other fill can use L1, and an invalidation sweep only
-clears ways, so no set ever holds one page in two ways. Because an invalid
+is one, otherwise the lowest invalid way, otherwise the way named by one
+two-bit replacement counter for the whole TLB, which advances at every fill
+write in any set. Between the probe and the write no other fill can use L1,
+and an invalidation sweep only clears ways, so no set ever holds one page in
+two ways. Because an invalid
 way is always taken before a victim, a TLB set that has held at most four
 distinct pages since the last core reset never replaces an entry. The write
 pass carries the first requester's response down L2 to L4, with the same
@@ -299,7 +342,8 @@ was replaced or invalidated since. A replay that misses (the walk faulted, or
 the page was replaced or invalidated since) allocates a slot or parks again.
 Requests attached to a faulting walk are therefore replayed, miss and walk
 again. Requests waiting on any free slot become eligible whenever a slot is
-free.
+free. A request waiting for a free slot has no priority over newer misses,
+so its wait has no fixed bound.
 
 Because a fill or a replay enters the pipeline like a front-end request, the
 response port has a single source. Responses leave in L4 order, which is not
@@ -324,6 +368,11 @@ host stage takes the GPA as the HPA.
 
 The walker serves one slot per cycle. In that cycle it looks up the guest or
 the host walk cache, issues at most one read, or checks a returned entry.
+Lookup results and returned entries take the cycle first. Issue steps rotate
+over the slots that have one, starting from the slot after the last issue.
+A miss has no latency bound beyond what follows from this order and the
+memory latency.
+
 The read counts of a walk are derived below from the format, for walks that
 end in 4 KB leaves. Each count is exact for the case named, with no other
 walk-cache hit than the one stated.
@@ -422,8 +471,9 @@ failed check is one of the statuses below.
      - host entry with bit 0 clear
    * - 4
      - guest entry format fault
-     - bits 51:40 set, PS at level 4, misaligned large leaf, or GVA[47:40]
-       not zero with the guest stage disabled
+     - bits 51:40 set, PS at level 4, a 2 MB leaf with a bit of 20:13 set,
+       a 1 GB leaf with a bit of 29:13 set, or GVA[47:40] not zero with the
+       guest stage disabled
    * - 5
      - host entry format fault
      - as status 4, in a host entry
@@ -433,6 +483,10 @@ failed check is one of the statuses below.
    * - 7
      - no context
      - no valid context matches the DID and PASID
+
+Bit 12 of a large leaf is PAT and is ignored in both stages, so the
+alignment check of a 2 MB leaf covers bits 20:13 and that of a 1 GB leaf
+bits 29:13.
 
 Granted permissions are formed over the entries of the final translation,
 which are the guest entries of every level and the host entries of the final
@@ -647,12 +701,12 @@ disabled neither looks it up nor fills it.
 
 Both walk caches follow the TLB's fill rule. Each fill probes the set and
 then writes the way that already holds its key, otherwise an invalid way,
-otherwise the way named by a one-bit replacement counter that toggles at
-every fill. A walk cache takes one fill at a time and drops a fill that
-arrives while another is open, so of two fills that meet, the first is kept.
-A dropped fill is safe and costs only a later miss. Its single
-port serves, in order of priority, the clearing sweep, the walker's lookup,
-the invalidation sweep and the fill.
+otherwise the way named by the cache's one-bit replacement counter, one
+for the whole cache, which toggles at every fill. A walk cache takes one
+fill at a time and drops a fill that arrives while another is open, so of
+two fills that meet, the first is kept. A dropped fill is safe and costs
+only a later miss. Its single port serves, in order of priority, the
+clearing sweep, the walker's lookup, the invalidation sweep and the fill.
 
 4.5 Line buffer rows
 --------------------
@@ -728,6 +782,16 @@ costs two. TLB sweep passes take their turns at L1 like any other source
 end exactly one cycle, so the TLB sweep of one command costs it 256 cycles
 plus one for each set that holds an entry in the scope.
 
+The sweep's write clears the ways that its read found, so no fill may write
+the set in between. A TLB fill write does not want L1 from the grant of the
+sweep's read of the fill's set until the grant of the sweep's write of that
+set, or until the read has reached L3 and found no entry of the scope. A
+walk-cache sweep checks the ways it has read in the cycle after the read,
+and a fill write does not take that cache's port in the check cycle when the
+sweep's set is the fill's set. The sweep's write, which has priority over
+the fill, then comes first. A fill into the set being swept is therefore
+written after the sweep has finished with the set, and its entry stays.
+
 From the cycle after acceptance until the completion record is queued, a
 walk-cache hit on an entry inside the scope is taken as a miss. A walk that
 starts during the sweep therefore reads its tables from memory and cannot
@@ -796,10 +860,11 @@ the outcome that the design gives and the testbench checks.
        queued and its fault pass has passed L3.
    * - 5
      - Sweep, fill, replay and front end want L1 in one cycle.
-     - L1 is granted in round-robin order, so each waiting source owns it
-       within four cycles, and the front end keeps at least one cycle in
-       four. During the clearing sweep after a core reset the sweep owns L1
-       alone.
+     - L1 is granted in round-robin order, and a winner that lacks a
+       response credit loses its turn. A fill write, fault pass or replay
+       that lost its turn gets the next credit before the front end. Each
+       waiting source owns L1 within the bounds of section 3.1. During the
+       clearing sweep after a core reset the sweep owns L1 alone.
    * - 6
      - R beats of several IDs interleave, and RRESP reports an error.
      - Each slot counts its own beats. An error on the beat that holds the
@@ -2178,7 +2243,7 @@ flagged slot sends no fill to either walk cache. A walk-cache fill that
 still waits for its cache's port in the cycle after acceptance, when the
 sweeps start, is dropped whatever walk it came from, because it may carry an
 entry read before the command and the sweep may already have passed its set
-when it is written. A dropped fill costs only a later miss. The TLB set's
+when it is written. A dropped fill costs only a later miss. The TLB's
 replacement counter still advances on a flagged write pass that writes no
 way, and a walk-cache fill written in the cycle in which the sweeps start
 does not advance that cache's counter (review finding E2-3); either touches
