@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 1ea9ee8..73e5a82 100644
+index fb61d7d..4bd4e14 100644
 --- a/design.json
 +++ b/design.json
 @@ -75,7 +75,7 @@
@@ -82,7 +82,7 @@ index 88bdb96..c6be583 100644
          end
        end
 diff --git a/rtl/ptw_lookup.sv b/rtl/ptw_lookup.sv
-index b5c2ffa..eb3f051 100644
+index 1664640..088ff62 100644
 --- a/rtl/ptw_lookup.sv
 +++ b/rtl/ptw_lookup.sv
 @@ -37,6 +37,7 @@ module ptw_lookup
@@ -93,7 +93,7 @@ index b5c2ffa..eb3f051 100644
    output logic                 complete_accept,
    output logic                 complete_finished,
    output logic [SLOT_BITS-1:0] complete_finished_index,
-@@ -368,10 +369,15 @@ module ptw_lookup
+@@ -389,10 +390,15 @@ module ptw_lookup
      end
    end
  
@@ -110,7 +110,7 @@ index b5c2ffa..eb3f051 100644
      assign way_write[w]  = clear_active || fill_target || ((l1_kind == PASS_SWEEP_WRITE) && sweep_mask_q[w]);
      assign way_enable[w] = way_write[w]
                          || (l1_kind == PASS_FRONT_END)
-@@ -596,7 +602,7 @@ module ptw_lookup
+@@ -617,7 +623,7 @@ module ptw_lookup
        l4_mark_q  <= 1'b0;
      end else begin
        l4_valid_q <= l4_enter;
@@ -160,10 +160,10 @@ index e7772fb..954e5a2 100644
    for (genvar s = 0; s < WALK_SLOTS; s++) begin : g_slot_bank
      logic request_clk;
 diff --git a/rtl/ptw_walk_cache.sv b/rtl/ptw_walk_cache.sv
-index 3d09303..a833861 100644
+index ff00447..b5c8339 100644
 --- a/rtl/ptw_walk_cache.sv
 +++ b/rtl/ptw_walk_cache.sv
-@@ -244,10 +244,15 @@ module ptw_walk_cache #(
+@@ -250,10 +250,15 @@ module ptw_walk_cache #(
      end
    end
  
@@ -215,17 +215,17 @@ index 9376733..f3ed1c1 100644
    end
  
 diff --git a/tb/tb.sv b/tb/tb.sv
-index c4cf8ff..88111ee 100644
+index 85437bc..eb49f96 100644
 --- a/tb/tb.sv
 +++ b/tb/tb.sv
-@@ -488,6 +488,7 @@ module tb;
-       "axi_errors":   test_axi_errors();
-       "workload":     test_workload();
-       "random":       test_random();
-+      "no_fill":      test_no_fill();
-       default:        fail($sformatf("no test named %s", test_name));
+@@ -549,6 +549,7 @@ module tb;
+       "credit_starvation": test_credit_starvation();
+       "large_leaf_pat":    test_large_leaf_pat();
+       "sweep_fill_race":   test_sweep_fill_race();
++      "no_fill":           test_no_fill();
+       default:             fail($sformatf("no test named %s", name));
      endcase
-     finish_run();
+   endtask
 diff --git a/tb/tb_pkg.sv b/tb/tb_pkg.sv
 index 906c38b..e6a9704 100644
 --- a/tb/tb_pkg.sv
@@ -354,7 +354,7 @@ index 6b85dc5..38e7008 100644
  
    function void completion(bit [127:0] data, longint cycle);
 diff --git a/tb/tb_tests.svh b/tb/tb_tests.svh
-index 47b5854..e73f9d3 100644
+index 691fc2d..3d9807c 100644
 --- a/tb/tb_tests.svh
 +++ b/tb/tb_tests.svh
 @@ -348,8 +348,9 @@ endtask
@@ -436,7 +436,7 @@ index 47b5854..e73f9d3 100644
  // ----------------------------------------------------------------------------
  // Fills against a stream of hits, one walk for each page
  // ----------------------------------------------------------------------------
-@@ -1325,3 +1357,646 @@ task automatic test_random();
+@@ -1847,3 +1879,646 @@ task automatic test_random();
    wait_idle(20_000);
    require_statuses(0, 7);
  endtask
