@@ -1667,6 +1667,25 @@ def proven_outputs(path):
         return [int(stream.readline()) == 0 for index in range(outputs)]
 
 
+# Clock gates that the clock repair copied: a gate whose inputs are the nets
+# of another gate is that gate's copy
+def gate_copies(design):
+    inputs = {}
+    for name, kind in design.kind.items():
+        if kind != 'gate':
+            continue
+        cell = design.cell(name)
+        pins = tuple(sorted((pin, net) for pin, net in design.pins[name].items()
+                            if cell.directions.get(pin.split('[')[0]) == 'input'))
+        inputs.setdefault(pins, []).append(name)
+    copies = {}
+    for names in inputs.values():
+        names.sort(key=lambda name: (name.startswith('clock_repair_'), name))
+        for copy in names[1:]:
+            copies[copy] = names[0]
+    return copies
+
+
 def equivalence(base, new, work, abc, log, classes=True):
     started = time.time()
     blif = Blif({'scan_en': 0})
@@ -2019,6 +2038,23 @@ def main():
         with open(args.register_names, 'w') as stream:
             stream.write(''.join('%s %s\n' % pair for pair in renamed))
     base = Design(base_netlist, cells, 'base')
+
+    # A clock gate that the clock repair copied gets a twin of its original
+    # in the new netlist, so that its enable is compared and edited too
+    for copy, original in sorted(gate_copies(base).items()):
+        if copy in new_netlist.instances or original not in new_netlist.instances:
+            continue
+        source = new_netlist.instances[original]
+        directions = cells[source.cell].directions
+        twin = Instance(copy, source.cell)
+        for pin, net in source.pins.items():
+            if directions.get(pin.split('[')[0]) == 'input':
+                twin.pins[pin] = net
+            else:
+                twin.pins[pin] = ['%s_%s_unloaded_%d' % (copy, pin, index) for index in range(len(net))]
+        new_netlist.instances[copy] = twin
+        log('read: clock gate %s of the base is a copy of %s' % (copy, original))
+
     new = Design(new_netlist, cells, 'new')
     log('read: %d registers of the new netlist take the name of the base register they stand for' % len(renamed))
     places, masters = read_places(args.def_path)
