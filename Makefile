@@ -108,7 +108,7 @@ LAYOUT_STAMP    := $(if $(CLOCK_REPAIR),$(REPAIR_STAMP),$(FINAL_STAMP))
 PLACED_DEF      := $(FLOW_DIR)/3_3_place.def
 LOG_DIR         := $(FLOW_DIR)/logs
 
-.PHONY: all synth units floorplan floorplan-drop place tree cts hold-check-fails hold-check-fails-run route final clock-repair layout check-floorplan check-floorplan-fails early equivalence picture bumps ci clean signoff function $(addprefix function-,$(REVISIONS))
+.PHONY: all synth units floorplan floorplan-drop place tree cts hold-check-fails hold-check-fails-run route final clock-repair layout check-floorplan check-floorplan-fails early equivalence picture bumps ci clean signoff record function $(addprefix function-,$(REVISIONS))
 
 all: layout
 
@@ -431,15 +431,12 @@ include model/model.mk
 # The whole sign-off of the base, of each revision and of each further
 # speed grade with the release bars, each followed by the project's own
 # checks on that layout, and then the hand-off views of all of them, with
-# the read-back's failure demonstrations on the base's views. A
-# release run compares its figures with runs/signoff.csv and may not write
-# it, so the figures of each revision and grade are first recorded by a run
-# of the recorded groups alone, beside the base's release run; the base's
-# record comes from its own last whole run. Only one whole run goes at a
-# time. Layouts, proofs and own checks run beside them, and the record runs
-# one after another, since two record runs beside a whole run ran out of
-# memory on a 48 GB machine. Their output is in build/signoff_logs. Every step runs, and the target fails
-# if any of them failed.
+# the read-back's failure demonstrations on the base's views. Every release
+# run compares its figures with the committed runs/signoff.csv, which only
+# `make record` writes. Only one whole run goes at a time. The layouts of
+# the revisions and grades, their proofs and the own checks run beside the
+# base's release run. Their output is in build/signoff_logs. Every step
+# runs, and the target fails if any of them failed.
 SIGNOFF_FLAGS  ?= --release
 RECORD_GROUPS  := lock,design,bench,size,placement,routing,power,slack,constrained,exceptions,frozen,goals
 SIGNOFF_LOGS   := $(BUILD)/signoff_logs
@@ -451,45 +448,39 @@ signoff:
 	( for revision in $(REVISIONS); do \
 	      $(MAKE) --no-print-directory $$revision-layout $$revision-equivalence $$revision-supply $$revision-frozen \
 	          > $(SIGNOFF_LOGS)/layout_$$revision.log 2>&1 || continue; \
-	      signoff run signoff/$(TOP)_$$revision.toml --only $(RECORD_GROUPS) --record \
-	          --out build/signoff/record_$$revision > $(SIGNOFF_LOGS)/record_$$revision.log 2>&1 || continue; \
-	      touch $(SIGNOFF_LOGS)/recorded_$$revision; \
+	      touch $(SIGNOFF_LOGS)/built_$$revision; \
 	  done; \
 	  for grade in $(VARIANTS); do \
 	      $(MAKE) --no-print-directory GRADE=$$grade layout > $(SIGNOFF_LOGS)/layout_$$grade.log 2>&1 || continue; \
-	      signoff run signoff/$(TOP)_$$grade.toml --only $(RECORD_GROUPS) --record \
-	          --out build/signoff/record_$$grade > $(SIGNOFF_LOGS)/record_$$grade.log 2>&1 || continue; \
-	      touch $(SIGNOFF_LOGS)/recorded_$$grade; \
-	  done ) & records=$$!; \
+	      touch $(SIGNOFF_LOGS)/built_$$grade; \
+	  done ) & layouts=$$!; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory check-own > $(SIGNOFF_LOGS)/check_own_base.log 2>&1 & own_base=$$!; \
 	own_others=""; \
 	for revision in $(REVISIONS); do \
-	    while [ ! -e $(SIGNOFF_LOGS)/recorded_$$revision ] && kill -0 $$records 2>/dev/null; do sleep 20; done; \
+	    while [ ! -e $(SIGNOFF_LOGS)/built_$$revision ] && kill -0 $$layouts 2>/dev/null; do sleep 20; done; \
 	    grep -h '^eco_cones\|^eco_layout: \(added\|removed\|moved\|resized\|reused\|new\|after\)\|Verdict\|supply' \
 	        $(SIGNOFF_LOGS)/layout_$$revision.log; \
-	    tail -n 3 $(SIGNOFF_LOGS)/record_$$revision.log; \
-	    if [ -e $(SIGNOFF_LOGS)/recorded_$$revision ]; then \
+	    if [ -e $(SIGNOFF_LOGS)/built_$$revision ]; then \
 	        signoff run signoff/$(TOP)_$$revision.toml $(SIGNOFF_FLAGS) || status=1; \
 	        $(MAKE) --no-print-directory check-own-$$revision > $(SIGNOFF_LOGS)/check_own_$$revision.log 2>&1 & \
 	        own_others="$$own_others $$!"; \
 	    else \
-	        echo "$$revision: layout or record run failed, see $(SIGNOFF_LOGS)"; status=1; \
+	        echo "$$revision: layout failed, see $(SIGNOFF_LOGS)"; status=1; \
 	    fi; \
 	done; \
 	for grade in $(VARIANTS); do \
-	    while [ ! -e $(SIGNOFF_LOGS)/recorded_$$grade ] && kill -0 $$records 2>/dev/null; do sleep 20; done; \
+	    while [ ! -e $(SIGNOFF_LOGS)/built_$$grade ] && kill -0 $$layouts 2>/dev/null; do sleep 20; done; \
 	    grep -h '^worst slack\|^tns\|GRT-9038\|violations are left' $(SIGNOFF_LOGS)/layout_$$grade.log | tail -n 6; \
-	    tail -n 3 $(SIGNOFF_LOGS)/record_$$grade.log; \
-	    if [ -e $(SIGNOFF_LOGS)/recorded_$$grade ]; then \
+	    if [ -e $(SIGNOFF_LOGS)/built_$$grade ]; then \
 	        signoff run signoff/$(TOP)_$$grade.toml $(SIGNOFF_FLAGS) || status=1; \
 	        $(MAKE) --no-print-directory GRADE=$$grade check-own > $(SIGNOFF_LOGS)/check_own_$$grade.log 2>&1 & \
 	        own_others="$$own_others $$!"; \
 	    else \
-	        echo "$$grade: layout or record run failed, see $(SIGNOFF_LOGS)"; status=1; \
+	        echo "$$grade: layout failed, see $(SIGNOFF_LOGS)"; status=1; \
 	    fi; \
 	done; \
-	wait $$records || status=1; \
+	wait $$layouts || status=1; \
 	for job in $$own_base $$own_others; do wait $$job || status=1; done; \
 	for name in base $(REVISIONS) $(VARIANTS); do \
 	    echo "own checks, $$name:"; grep -hE '^[a-z_]+ .*(pass|FAIL|not gated)$$|not applicable' $(SIGNOFF_LOGS)/check_own_$$name.log; \
@@ -497,6 +488,21 @@ signoff:
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-fails || status=1; \
 	for grade in $(VARIANTS); do $(MAKE) --no-print-directory GRADE=$$grade handoff || status=1; done; \
+	exit $$status
+
+# Figures of record
+# After a change that moves the figures, the recorded groups of each
+# configuration are run on its built layout, one after another, and write
+# their rows of runs/signoff.csv, which is then committed on its own. The
+# layouts must be built first (make signoff or the layout targets).
+RECORD_CONFIGS := $(TOP) $(addprefix $(TOP)_,$(REVISIONS) $(VARIANTS))
+
+record:
+	status=0; \
+	for config in $(RECORD_CONFIGS); do \
+	    signoff run signoff/$$config.toml --only $(RECORD_GROUPS) --record \
+	        --out build/signoff/record_$$config || status=1; \
+	done; \
 	exit $$status
 
 # Own checks on a revision's layout, in a folder of their own
