@@ -2334,7 +2334,9 @@ configuration, its ECO 2 configuration cut down to two pages and the
 pipeline model, outside the continuous integration runs. The times are the
 verifiers' own, from one ``make model`` with ``MODEL_THREADS=4`` (the make
 file's default is 8 threads), except the full-size ECO 2 row, which comes
-from an earlier run by hand at 8 threads.
+from an earlier run by hand at 8 threads, and the pipeline row, which comes
+from a run of that model alone at 4 threads. The pipeline model takes 382 s
+on one thread.
 
 .. list-table::
    :header-rows: 1
@@ -2362,10 +2364,10 @@ from an earlier run by hand at 8 threads.
      - 4,361,890
      - 153 s
    * - Pipeline
-     - 2 slots, 3 pages, 2 ways, 2 replay entries, 6 credits, sweeps of 2
-       clears
-     - 672,660
-     - 26 s
+     - 2 slots, 3 pages, 2 ways in one set, 2 replay entries, 6 credits, a
+       sweep of one page by a read and a write
+     - 2,196,996
+     - 97 s
 
 The ECO 1 run is the message model with its switch ``REGION_ATTACH`` set,
 and the ECO 2 run the message model with its switch ``NO_FILL_FLAG`` set and
@@ -2407,6 +2409,12 @@ The properties that the models check are listed below.
        flight, an accepted request owns L1 in the next cycle, every hit
        accepted with ``fe_rsp_ready`` high is sampled within 5 cycles, one
        walk per page and no page in two ways.
+   * - L1 grants
+     - A waiting fill write, fault pass or replay is granted within four
+       edges at which a credit is held or returned. While a credit is owed
+       (section 3.1) the front end is not granted, and the owed credit is
+       granted within four edges that have a credit. The sweep's write
+       clears only ways that still hold an entry of its scope.
 
 15.3 Modelling decisions
 ------------------------
@@ -2510,6 +2518,18 @@ fixed each and the test that now reaches each case are listed below.
      - None. The outcome is specified, and software drains walks
        (section 5).
      - ``+test=invalidate``
+   * - 7
+     - With fill writes and replays eligible only on a credit held at the
+       start of the cycle, unused front-end grants and the sweep alternate,
+       and a waiting fill write is never granted (26 edges).
+     - The credit test at the grant counts same-edge returns for every
+       source, and a credit is owed after a failed test (section 3.1).
+     - ``+test=credit_starvation``
+   * - 8
+     - Without the hold of a fill write between the sweep's read and write
+       of its set, the sweep's write clears the fill's entry (20 edges).
+     - The fill write waits for the sweep's write of its set (section 5).
+     - ``+test=sweep_fill_race``
 
 15.5 What the models leave out
 ------------------------------
@@ -2540,7 +2560,10 @@ The models leave out the parts below, which the testbench covers instead.
   fill that still waits for its cache's port when the sweeps start
   (section 14.3) is not modelled.
 * The pipeline model has an abstract walker and no walk caches, and its
-  sweep uses only the TLB port.
+  sweep uses only the TLB port. It leaves out the clear after reset, the
+  replay queue's any-slot condition and the order of walker completions. It
+  also allows a probe while an earlier fill's write or fault pass is in
+  flight, which the single fill engine of the RTL does not.
 * Throughput is not a model property. It was checked in a separate run by
   hand, with 1 slot, 5 replay entries and 6 credits, which showed 12
   acceptances in a row.

@@ -12,8 +12,8 @@ const
   WAYS         : 2;
   REPLAY_DEPTH : 2;
   CREDITS      : 6;
-  SWEEP_LENGTH : 2;
   HIT_LATENCY  : 5;
+  WAIT_BOUND   : 4;
   FILL         : 0;
   REPLAY       : 1;
   SWEEP        : 2;
@@ -32,14 +32,15 @@ type
   Credit   : 0..CREDITS;
   Queued   : 0..CREDITS;
   QueueIdx : 0..CREDITS-1;
-  Sweep    : 0..SWEEP_LENGTH;
   Age      : 0..HIT_LATENCY+1;
+  Wait     : 0..WAIT_BOUND;
 
   -- round-robin order: fill, replay, sweep, front end
   Source : 0..3;
 
   -- owner of one L1 cycle
-  OwnerKind : enum { O_NONE, O_FRONT, O_PROBE, O_WRITE, O_REPLAY, O_SWEEP };
+  OwnerKind : enum { O_NONE, O_FRONT, O_PROBE, O_WRITE, O_FAULT, O_REPLAY,
+                     O_SWEEP_READ, O_SWEEP_WRITE };
 
   Owner : record
     kind  : OwnerKind;
@@ -48,7 +49,7 @@ type
   end;
 
   -- entry is undefined for a front-end lookup
-  StageKind : enum { K_NONE, K_LOOKUP, K_PROBE, K_WRITE, K_CLEAR };
+  StageKind : enum { K_NONE, K_LOOKUP, K_PROBE, K_WRITE, K_FAULT, K_SWEEP };
 
   Stage : record
     kind    : StageKind;
@@ -71,7 +72,12 @@ type
     watched : boolean;
   end;
 
-  SlotState : enum { S_FREE, S_WALK, S_FILL, S_PROBE, S_PROBED, S_WRITE };
+  SlotState : enum { S_FREE, S_WALK, S_FILL, S_PROBE, S_PROBED, S_WRITE,
+                     S_FAULTED, S_FAULT };
+
+  -- The TLB has a single set, so every fill shares the sweep's set
+  SweepState : enum { SW_IDLE, SW_READ_WAIT, SW_READ_FLIGHT, SW_WRITE_WAIT,
+                      SW_WRITE_FLIGHT };
 
   SlotEntry : record
     state : SlotState;
@@ -111,9 +117,15 @@ var
   tlb         : array [Way] of TlbEntry;
   slot        : array [SlotId] of SlotEntry;
   replay      : array [Entry] of ReplayEntry;
-  sweep_left  : Sweep;
+  sweep_state : SweepState;
+  sweep_page  : Page;
+  sweep_mask  : array [Way] of boolean;
+  owed        : boolean;
   watching    : boolean;
   age         : Age;
+  fill_wait   : Wait;
+  replay_wait : Wait;
+  owed_wait   : Wait;
 
 -- ============================================================================
 -- Helpers
@@ -157,7 +169,12 @@ end;
 
 function holds_credit(kind : StageKind) : boolean;
 begin
-  return kind = K_LOOKUP | kind = K_WRITE;
+  return kind = K_LOOKUP | kind = K_WRITE | kind = K_FAULT;
+end;
+
+function response_pass(kind : OwnerKind) : boolean;
+begin
+  return kind = O_WRITE | kind = O_FAULT | kind = O_REPLAY;
 end;
 
 function credits_held() : 0..CREDITS+8;
@@ -165,10 +182,10 @@ var
   count : 0..CREDITS+8;
 begin
   count := queue_count;
-  if next.kind = O_FRONT | next.kind = O_WRITE | next.kind = O_REPLAY then
+  if next.kind = O_FRONT | response_pass(next.kind) then
     count := count + 1;
   end;
-  if intake.valid | owner.kind = O_WRITE | owner.kind = O_REPLAY then
+  if intake.valid | response_pass(owner.kind) then
     count := count + 1;
   end;
   if holds_credit(l2.kind) then
@@ -183,9 +200,17 @@ begin
   return count;
 end;
 
-function fill_holds_set() : boolean;
+-- The fill engine takes one completed walk at a time
+function fill_engine_busy() : boolean;
 begin
-  return exists s : SlotId do slot[s].state = S_PROBE | slot[s].state = S_PROBED end;
+  return exists s : SlotId do
+    slot[s].state = S_PROBE | slot[s].state = S_PROBED | slot[s].state = S_FAULTED
+  end;
+end;
+
+function sweep_holds_fill_set() : boolean;
+begin
+  return sweep_state = SW_READ_FLIGHT | sweep_state = SW_WRITE_WAIT;
 end;
 
 function page_in_tlb(p : Page) : boolean;
@@ -212,6 +237,13 @@ begin
       queue[i] := false;
     end;
   end;
+end;
+
+procedure end_sweep();
+begin
+  sweep_state := SW_IDLE;
+  undefine sweep_page;
+  undefine sweep_mask;
 end;
 
 procedure clear_stage(var stage : Stage);
@@ -254,6 +286,25 @@ begin
   replay[target].page := l3.page;
   replay[target].ready := false;
   replay[target].granted := false;
+end;
+
+-- Write or fault pass leaving L3
+procedure finish_walk();
+begin
+  l4.valid := true;
+  l4.watched := false;
+  for e : Entry do
+    if replay[e].valid & !replay[e].ready then
+      if isundefined(replay[e].slot) then
+        replay[e].ready := true;
+      elsif replay[e].slot = l3.slot then
+        replay[e].ready := true;
+        undefine replay[e].slot;
+      end;
+    end;
+  end;
+  undefine slot[l3.slot];
+  slot[l3.slot].state := S_FREE;
 end;
 
 procedure stage_three();
@@ -317,20 +368,19 @@ begin
 
   case K_WRITE:
     assert slot[l3.slot].state = S_WRITE "write for a slot not writing";
-    l4.valid := true;
-    l4.watched := false;
-    for e : Entry do
-      if replay[e].valid & !replay[e].ready then
-        if isundefined(replay[e].slot) then
-          replay[e].ready := true;
-        elsif replay[e].slot = l3.slot then
-          replay[e].ready := true;
-          undefine replay[e].slot;
-        end;
-      end;
+    finish_walk();
+
+  case K_FAULT:
+    assert slot[l3.slot].state = S_FAULT "fault pass for a slot not faulting";
+    finish_walk();
+
+  case K_SWEEP:
+    assert sweep_state = SW_READ_FLIGHT "sweep read out of turn";
+    if exists w : Way do sweep_mask[w] end then
+      sweep_state := SW_WRITE_WAIT;
+    else
+      end_sweep();
     end;
-    undefine slot[l3.slot];
-    slot[l3.slot].state := S_FREE;
 
   else
   end;
@@ -372,13 +422,29 @@ begin
     l2.kind := K_WRITE;
     l2.slot := owner.slot;
 
-  case O_SWEEP:
+  case O_FAULT:
+    undefine l2;
+    l2.kind := K_FAULT;
+    l2.slot := owner.slot;
+
+  -- The mask is kept from the read on, although the RTL registers it at L3,
+  -- because nothing reads it before the sweep leaves SW_READ_FLIGHT
+  case O_SWEEP_READ:
     for x : Way do
-      undefine tlb[x];
-      tlb[x].valid := false;
+      sweep_mask[x] := tlb[x].valid & tlb[x].page = sweep_page;
     end;
     clear_stage(l2);
-    l2.kind := K_CLEAR;
+    l2.kind := K_SWEEP;
+
+  case O_SWEEP_WRITE:
+    for x : Way do
+      if sweep_mask[x] then
+        undefine tlb[x];
+        tlb[x].valid := false;
+      end;
+    end;
+    end_sweep();
+    clear_stage(l2);
 
   else
     clear_stage(l2);
@@ -389,10 +455,13 @@ end;
 -- Arbitration of the next L1 cycle
 -- ============================================================================
 
-function fill_ready(s : SlotId; budget : Credit) : boolean;
+-- A fill write waits while the sweep has read the set and not written it,
+-- since the sweep's write clears the ways found by that read
+function fill_ready(s : SlotId) : boolean;
 begin
-  return (slot[s].state = S_PROBED & budget > 0)
-       | (slot[s].state = S_FILL & !fill_holds_set());
+  return (slot[s].state = S_FILL & !fill_engine_busy())
+       | (slot[s].state = S_PROBED & !sweep_holds_fill_set())
+       | slot[s].state = S_FAULTED;
 end;
 
 function replay_ready(e : Entry) : boolean;
@@ -400,36 +469,58 @@ begin
   return replay[e].valid & replay[e].ready & !replay[e].granted;
 end;
 
-function eligible(source : Source; budget : Credit) : boolean;
+function fill_due() : boolean;
+begin
+  return exists s : SlotId do
+    fill_ready(s) & slot[s].state != S_FILL
+  end;
+end;
+
+-- No replay is granted in two cycles in a row
+function replay_due() : boolean;
+begin
+  return next.kind != O_REPLAY & exists e : Entry do replay_ready(e) end;
+end;
+
+function other_waiting() : boolean;
+begin
+  return (exists s : SlotId do
+            slot[s].state = S_PROBED | slot[s].state = S_FAULTED
+          end)
+       | (exists e : Entry do replay_ready(e) end);
+end;
+
+function eligible(source : Source) : boolean;
 begin
   if source = FILL then
-    return exists s : SlotId do fill_ready(s, budget) end;
+    return exists s : SlotId do fill_ready(s) end;
   elsif source = REPLAY then
-    return budget > 0 & exists e : Entry do replay_ready(e) end;
+    return replay_due();
   elsif source = SWEEP then
-    return sweep_left > 0;
+    return sweep_state = SW_READ_WAIT | sweep_state = SW_WRITE_WAIT;
   else
     return replay_used() < REPLAY_DEPTH;
   end;
 end;
 
--- Round robin from turn: each waiting source gets L1 within four cycles
-function winner(budget : Credit) : 0..NOBODY;
+-- Round robin from turn, on the state of this cycle alone
+function winner() : 0..NOBODY;
 var
   source : Source;
 begin
   for i : 0..3 do
     source := (turn + i) % 4;
-    if eligible(source, budget) then
+    if eligible(source) then
       return source;
     end;
   end;
   return NOBODY;
 end;
 
--- The front end's credit test counts credits returned at this edge, so six
--- credits carry one lookup per cycle
-procedure grant(source : 0..NOBODY; s : SlotId; e : Entry);
+-- A pass with a response needs a credit held or returned at this edge, and
+-- the front end also needs owed clear. A winner that fails this test leaves
+-- L1 idle and still moves the turn on.
+procedure grant(source : 0..NOBODY; s : SlotId; e : Entry; credit : boolean);
 begin
   undefine next;
   next.kind := O_NONE;
@@ -439,26 +530,50 @@ begin
   turn := (source + 1) % 4;
 
   if source = FILL then
-    next.slot := s;
-    if slot[s].state = S_PROBED then
-      next.kind := O_WRITE;
-      slot[s].state := S_WRITE;
-      credits := credits - 1;
-    else
+    if slot[s].state = S_FILL then
       next.kind := O_PROBE;
+      next.slot := s;
       slot[s].state := S_PROBE;
+    elsif credit then
+      next.slot := s;
+      credits := credits - 1;
+      if slot[s].state = S_PROBED then
+        next.kind := O_WRITE;
+        slot[s].state := S_WRITE;
+      else
+        next.kind := O_FAULT;
+        slot[s].state := S_FAULT;
+      end;
     end;
   elsif source = REPLAY then
-    next.kind := O_REPLAY;
-    next.entry := e;
-    replay[e].granted := true;
-    credits := credits - 1;
+    if credit then
+      next.kind := O_REPLAY;
+      next.entry := e;
+      replay[e].granted := true;
+      credits := credits - 1;
+    end;
   elsif source = SWEEP then
-    next.kind := O_SWEEP;
-    sweep_left := sweep_left - 1;
-  elsif credits > 0 then
+    if sweep_state = SW_READ_WAIT then
+      next.kind := O_SWEEP_READ;
+      sweep_state := SW_READ_FLIGHT;
+    else
+      next.kind := O_SWEEP_WRITE;
+      sweep_state := SW_WRITE_FLIGHT;
+    end;
+  elsif credit & !owed then
     next.kind := O_FRONT;
     credits := credits - 1;
+  end;
+end;
+
+-- Cycles that a due pass waits while a credit is there at every edge
+procedure count_wait(var count : Wait; due : boolean; granted : boolean;
+                     credit : boolean);
+begin
+  if due & credit & !granted then
+    count := count + 1;
+  else
+    count := 0;
   end;
 end;
 
@@ -472,15 +587,28 @@ ruleset request_valid : boolean; response_ready : boolean; watch : boolean;
     !(intake.valid & isundefined(intake.page))
     & !(l2.kind = K_PROBE & isundefined(l2.way))
     & (!watch | (request_valid & response_ready & !watching & next.kind = O_FRONT))
-    & (winner(credits) != FILL | fill_ready(choice_slot, credits))
-    & (winner(credits) != REPLAY | replay_ready(choice_entry))
+    & (winner() != FILL | fill_ready(choice_slot))
+    & (winner() != REPLAY | replay_ready(choice_entry))
   ==>
   var
-    source   : 0..NOBODY;
-    accepted : boolean;
+    source         : 0..NOBODY;
+    accepted       : boolean;
+    credit         : boolean;
+    denied         : boolean;
+    waiting        : boolean;
+    was_owed       : boolean;
+    fill_was_due   : boolean;
+    replay_was_due : boolean;
+    other_granted  : boolean;
   begin
     -- Next owner from the state of this cycle
-    source := winner(credits);
+    source := winner();
+    denied         := source = REPLAY
+                    | (source = FILL & slot[choice_slot].state != S_FILL);
+    waiting        := other_waiting();
+    was_owed       := owed;
+    fill_was_due   := fill_due();
+    replay_was_due := replay_due();
 
     -- Hit latency monitor, for a hit accepted with the response port ready
     if watching then
@@ -539,12 +667,28 @@ ruleset request_valid : boolean; response_ready : boolean; watch : boolean;
       end;
     end;
 
+    -- Credits returned at this edge are in the count by now
+    credit := credits > 0;
     owner := next;
-    grant(source, choice_slot, choice_entry);
+    grant(source, choice_slot, choice_entry, credit);
+
+    -- Owed until a fill write, fault pass or replay has its credit
+    denied := denied & !credit;
+    other_granted := response_pass(next.kind);
+    owed := (owed | denied) & !other_granted & waiting;
+
+    -- Bounded-wait monitors
+    count_wait(fill_wait, fill_was_due, next.kind = O_WRITE | next.kind = O_FAULT, credit);
+    count_wait(replay_wait, replay_was_due, next.kind = O_REPLAY, credit);
+    if other_granted | !was_owed then
+      owed_wait := 0;
+    elsif credit & (fill_was_due | replay_was_due) then
+      owed_wait := owed_wait + 1;
+    end;
   end;
 end;
 
--- Request page and fill victim are chosen between edges
+-- Request page, fill victim and sweep scope are chosen between edges
 ruleset p : Page do
   rule "request page"
     intake.valid & isundefined(intake.page)
@@ -574,13 +718,23 @@ ruleset s : SlotId do
   begin
     slot[s].state := S_FILL;
   end;
+
+  rule "walk faults"
+    slot[s].state = S_WALK
+  ==>
+  begin
+    slot[s].state := S_FAULTED;
+  end;
 end;
 
-rule "sweep starts"
-  sweep_left = 0
-==>
-begin
-  sweep_left := SWEEP_LENGTH;
+ruleset p : Page do
+  rule "sweep starts"
+    sweep_state = SW_IDLE
+  ==>
+  begin
+    sweep_state := SW_READ_WAIT;
+    sweep_page := p;
+  end;
 end;
 
 -- ============================================================================
@@ -616,9 +770,15 @@ begin
     undefine replay[e];
     replay[e].valid := false;
   end;
-  sweep_left := 0;
+  undefine sweep_page;
+  undefine sweep_mask;
+  sweep_state := SW_IDLE;
+  owed := false;
   watching := false;
   undefine age;
+  fill_wait := 0;
+  replay_wait := 0;
+  owed_wait := 0;
 end;
 
 -- ============================================================================
@@ -648,3 +808,21 @@ invariant "no page in two ways"
   forall a : Way do forall b : Way do
     a = b | !tlb[a].valid | !tlb[b].valid | tlb[a].page != tlb[b].page
   end end;
+
+invariant "sweep clears only entries in scope"
+  forall w : Way do
+    isundefined(sweep_mask[w]) | !sweep_mask[w] | !tlb[w].valid
+    | tlb[w].page = sweep_page
+  end;
+
+invariant "owed keeps the front end out"
+  !owed | next.kind != O_FRONT;
+
+invariant "fill write or fault pass granted within four cycles"
+  fill_wait < WAIT_BOUND;
+
+invariant "replay granted within four cycles"
+  replay_wait < WAIT_BOUND;
+
+invariant "owed credit granted within four cycles"
+  owed_wait < WAIT_BOUND;
