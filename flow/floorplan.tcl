@@ -52,13 +52,13 @@ set die_height   [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 set core_height  [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
 set core_width   [expr {round(($core_area / $core_height) / $site_width) * $site_width}]
 
-# A grade that takes the 900 MHz grade's place in the SoC floorplan gives
-# that core instead, and its starting utilization follows from it.
-set fixed_core   [grade_setting core_size {}]
-if {$fixed_core ne ""} {
-    lassign $fixed_core core_width core_height
-    set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
-}
+# The outline was fixed at RTL freeze from that netlist by the rule above.
+# A later netlist takes the same core, and only its starting utilization
+# follows from it. A grade that takes the 900 MHz grade's place in the SoC
+# floorplan, or a derivative, gives its own core.
+set derived_core [list $core_width $core_height]
+lassign [grade_setting core_size {254.610 168.480}] core_width core_height
+set utilization  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 set die_height   [expr {$core_height + 2 * $margin}]
 set die_width    [expr {$core_width + 2 * $margin}]
 
@@ -70,6 +70,7 @@ source [file join $platform_dir openRoad make_tracks.tcl]
 
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f%%" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100.0 * $utilization}]]
+puts [format "floorplan: this netlist alone would give a core of %.3f x %.3f um" {*}$derived_core]
 
 # ----------------------------------------------------------------------------
 # Macro row

@@ -3,7 +3,9 @@
 # ----------------------------------------------------------------------------
 
 # Outline
+# Fixed at RTL freeze at 55% starting utilization
 set grade_settings(start_utilization) 0.55
+set grade_settings(core_size)         {233.118 153.900}
 
 # Line buffer
 # The macro row leaves 26.7 um east of the walk caches, too little for the
