@@ -236,7 +236,7 @@ clock-repair: $(REPAIR_STAMP)
 $(REPAIR_STAMP): | $(FINAL_STAMP)
 	rm -f $(FLOW_DIR)/repair.*
 	$(call run_layout,flow/clock_repair.tcl,$(LOG_DIR)/7_1_clock_repair.log); \
-	    status=$$?; grep -h '^clock_repair: \(trace\|final\|worst\|added\|resized\|moved\|nets\|hold\|pass [0-9] \(actions\|worst\)\)\|^hold: ' \
+	    status=$$?; grep -h '^clock_repair: \(trace\|final\|worst\|added\|resized\|moved\|nets\|hold\|removed\|setup recovery\|pass [0-9] \(actions\|worst\)\)\|^hold: ' \
 	    $(LOG_DIR)/7_1_clock_repair.log | grep -v 'under the margin: '; exit $$status
 	HOLD_CHECK_STAGE=7_clock_repair HOLD_CHECK_MACRO_MARGIN=10 HOLD_CHECK_FILLED=1 \
 	    $(call run_layout,flow/hold_check.tcl,$(LOG_DIR)/7_1_hold_check.log); \

@@ -196,8 +196,9 @@ proc extract {label} {
 # Sizes
 # ----------------------------------------------------------------------------
 
-set buffer_sizes {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
-set gate_sizes   {ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+set buffer_sizes     {BUFx4 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f BUFx24}
+set gate_sizes       {ICGx2 ICGx3 ICGx4 ICGx5 ICGx6p67DC ICGx8DC}
+set gate_buffer_size BUFx16f_ASAP7_75t_L
 
 # Larger cells of the same kind and flavour, smallest first
 proc larger_cells {cell} {
@@ -464,6 +465,15 @@ proc repair_net {name} {
         }
     }
     replace_cell [$driver getName] $original
+
+    # The revisions are edited from the base's routed database, and a copied
+    # clock gate has no counterpart in a revision's synthesis, so the base
+    # keeps its gates whole. A buffer beside the gate takes over its loads
+    # instead, and the later passes repair the buffer's net.
+    if {[cell_kind $driver] eq "gate" && ![grade_setting clock_gate_copies 0]} {
+        buffer_gate $net $driver
+        return "gate buffered"
+    }
     if {$root} {
         if {[llength [[$input getNet] getITerms]] > 1} {
             return "root"
@@ -481,6 +491,25 @@ proc repair_net {name} {
         return "split beside"
     }
     return "split"
+}
+
+proc buffer_gate {net driver} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set buffer  [new_cell $::gate_buffer_size gate_buffer {*}[$driver getLocation]]
+    set new_net [new_net gate_buffer]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    dict set ::touched [$net getName] 1
+    return $buffer
 }
 
 proc split_net {net driver} {
@@ -624,6 +653,97 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
     route_changes [dict keys $touched] "pass $pass"
     extract pass_$pass
     puts [format "clock_repair: pass %d worst setup %.1f ps hold %.1f ps" $pass [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+# ----------------------------------------------------------------------------
+# Setup recovery
+# ----------------------------------------------------------------------------
+
+# A leaf net whose slew the passes repaired clocks its registers earlier
+# than before, and the delay cells that the earlier hold repairs put in
+# front of those registers can then cost setup that hold no longer needs.
+# On every path that misses setup, a delay cell is removed where the hold
+# slack at its output, less its delay at the fast corner, stays above the
+# hold margin. The later hold repair and the stage-end check judge hold
+# again on the extracted wires.
+proc hold_loss {inst} {
+    set input  [get_pins [$inst getName]/A]
+    set output [get_pins [$inst getName]/Y]
+    set rise [expr {[get_property $output arrival_min_rise] - [get_property $input arrival_min_rise]}]
+    set fall [expr {[get_property $output arrival_min_fall] - [get_property $input arrival_min_fall]}]
+    return [expr {max($rise, $fall)}]
+}
+
+proc remove_delay_cell {inst} {
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    dict set ::touched [$input getName] 1
+    lappend ::removed [list [$inst getName] [[$inst getMaster] getName]]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+set removed {}
+set recovery_margin 5.0
+set setup_before [sta::worst_slack -max]
+global_route -start_incremental
+set touched [dict create]
+for {set round 1} {$round <= 10 && [sta::worst_slack -max] < 0} {incr round} {
+    set candidates [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} {
+                continue
+            }
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst ne "NULL" && [string match HB* [[$inst getMaster] getName]]} {
+                dict set candidates [$inst getName] $inst
+            }
+        }
+    }
+    set count 0
+    foreach inst [dict values $candidates] {
+        set input  [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        if {[$inst isDoNotTouch] || [$input isDoNotTouch] || [$output isDoNotTouch]
+            || [llength [$output getBTerms]] > 0} {
+            continue
+        }
+        set hold [get_property [get_pins [$inst getName]/Y] slack_min]
+        if {$hold - [hold_loss $inst] >= $recovery_margin} {
+            remove_delay_cell $inst
+            incr count
+        }
+    }
+    puts [format "clock_repair: setup recovery round %d removes %d of %d delay cells, worst setup %.1f ps" \
+        $round $count [dict size $candidates] [sta::worst_slack -max]]
+    if {$count == 0} {
+        break
+    }
+}
+puts [format "clock_repair: setup recovery removed %d delay cells, worst setup %.1f ps before, %.1f ps after" \
+    [llength $removed] $setup_before [sta::worst_slack -max]]
+if {[llength $removed] > 0} {
+    foreach name [dict keys $touched] {
+        dict set all_touched $name 1
+    }
+    route_changes [dict keys $touched] "setup recovery"
+    extract setup_recovery
+    puts [format "clock_repair: setup recovery on extracted wires, worst setup %.1f ps hold %.1f ps" \
+        [sta::worst_slack -max] [sta::worst_slack -min]]
+} else {
+    global_route -end_incremental
 }
 
 # ----------------------------------------------------------------------------
@@ -803,7 +923,9 @@ foreach entry $added {
 }
 foreach {label value} [list "added, macro paths" [expr {[dict exists $roles macro] ? [dict get $roles macro] : 0}] \
                            "added, split" [expr {[dict exists $roles split] ? [dict get $roles split] : 0}] \
-                           "added, hold" [llength $hold_buffers] resized [dict size $resized] moved [llength $moved] \
+                           "added, gate buffer" [expr {[dict exists $roles gate_buffer] ? [dict get $roles gate_buffer] : 0}] \
+                           "added, hold" [llength $hold_buffers] "removed, delay" [llength $removed] \
+                           resized [dict size $resized] moved [llength $moved] \
                            "nets rerouted" [dict size $all_touched]] {
     puts $file [format "%-20s %6d" $label $value]
     puts "clock_repair: $label $value"
@@ -814,6 +936,9 @@ foreach entry $added {
 }
 foreach inst $hold_buffers {
     puts $file "added   [$inst getName] [[$inst getMaster] getName]"
+}
+foreach entry $removed {
+    puts $file "removed [lindex $entry 0] [lindex $entry 1]"
 }
 dict for {name master} $resized {
     puts $file "resized $name $master [[[$block findInst $name] getMaster] getName]"

@@ -7,6 +7,11 @@
 # keeps that core of 4715 sites by 624 rows.
 set grade_settings(core_size) {254.610 168.480}
 
+# Clock repair
+# No revision is edited from the grade, so its clock repair may copy a
+# clock gate whose net stays over the target after resizing.
+set grade_settings(clock_gate_copies) 1
+
 # Supply mesh
 # The 11% higher SRAM power of the grade takes the static drop on VSS to
 # 2.05% at the west TLB way on the 900 MHz grid, with the hot spots at the
