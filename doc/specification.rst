@@ -1805,7 +1805,12 @@ smallest larger size of its kind (``BUFx4`` to ``BUFx24``, ``ICGx2`` to
 timer. Where none does, as on the long nets below the clock gates, the
 loads are split in two halves along the wider spread of their positions. A
 copy of the driver takes the half farther from it and stands at that half's
-centre. A driver whose own input is over waits for the net above it, since
+centre. A clock gate of the base is never copied, because the revisions are
+edited from the base and a copy has no counterpart in a revision's
+synthesis or proof. Where no size of the gate brings its net under the
+target, a ``BUFx16f`` beside the gate takes over the gate's loads, and the
+later passes repair the buffer's net. The 1000 MHz grade, from which no
+revision is edited, copies its gates like buffers. A driver whose own input is over waits for the net above it, since
 a larger cell would only add load there. The root buffer below a clock port
 does not wait, since the port's net has no driver to repair. It takes one
 copy at most, beside it, because every copy loads the port's net. The
@@ -1818,7 +1823,17 @@ changes.
 After each pass the new and resized cells are legalized with every other
 cell fixed, the changed nets are routed again incrementally, and the layout
 is extracted anew. The passes end when no pin is over the target, at most
-eight. Registers under a changed net clock earlier than before, so hold is
+eight.
+
+A repaired net can clock its registers tens of picoseconds earlier than
+before, and delay cells that an earlier hold repair put in front of them
+then cost setup that their hold no longer needs. After the passes, every
+path that misses setup is searched for delay cells, and a cell is removed
+where the hold slack at its output, less its own delay at FF, stays at 5 ps
+or more. Its loads move to its input net, which is routed again and
+extracted. Cells on kept nets or driving ports stay.
+
+Registers under a changed net clock earlier than before, so hold is
 judged once more on the final extraction with the flow's 5 ps margin. Where
 it falls below that margin the hold repair adds buffers, with every existing
 cell held by ``dont_touch``. The paths into the macros lose the most,

@@ -69,7 +69,10 @@ Make target                Step
 synthesis by SAT sweeping, with ``scan_en`` at 0. Registers are paired by
 name. A register of the new netlist whose name differs from one base
 register only in the form that synthesis appends (such as
-``$_SDFFE_PP0P_``) stands for that register. Every register input,
+``$_SDFFE_PP0P_``) stands for that register. A clock gate whose inputs are
+the nets of another gate is a copy made by a clock repair, and the new
+netlist gets a twin of its original under the copy's name, so that the
+copy's enable is compared and edited with the original's. Every register input,
 clock-gate enable, macro input and output port whose function differs or
 stays unproved is a changed point.
 
