@@ -143,6 +143,7 @@ module djembe_ptw
   logic [SLOT_BITS-1:0]                  complete_finished_index;
 
   logic                                  replay_valid;
+  logic                                  replay_waiting;
   request_t                              replay_request;
   logic                                  replay_grant;
   logic [REPLAY_BITS:0]                  replay_count;
@@ -257,6 +258,7 @@ module djembe_ptw
     .complete_finished       (complete_finished),
     .complete_finished_index (complete_finished_index),
     .replay_valid            (replay_valid),
+    .replay_waiting          (replay_waiting),
     .replay_request          (replay_request),
     .replay_grant            (replay_grant),
     .replay_count            (replay_count),
@@ -317,6 +319,7 @@ module djembe_ptw
     .slot_freed     (slot_freed),
     .slot_any_free  (slot_any_free),
     .replay_valid   (replay_valid),
+    .replay_waiting (replay_waiting),
     .replay_request (replay_request),
     .replay_grant   (replay_grant),
     .count          (replay_count)

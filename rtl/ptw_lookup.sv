@@ -42,6 +42,7 @@ module ptw_lookup
   output logic [SLOT_BITS-1:0] complete_finished_index,
 
   input  logic                 replay_valid,
+  input  logic                 replay_waiting,
   input  request_t             replay_request,
   output logic                 replay_grant,
   input  logic [REPLAY_BITS:0] replay_count,
@@ -141,7 +142,6 @@ module ptw_lookup
   logic                   late_credit;
   logic                   any_credit;
   logic                   front_credit;
-  logic                   owed_q;
   logic                   l3_hit;
   logic                   queue_pop;
 
@@ -151,13 +151,10 @@ module ptw_lookup
   assign credit_unused = fe_ready_q && !fe_req_valid;
 
   // Every source that takes a credit also counts the credits returned at
-  // this edge, so that six credits carry one lookup per cycle. After a fill
-  // or replay loses its turn for want of a credit, the front end takes none
-  // until one of them has had its pass, so the next credit goes to them.
+  // this edge, so that six credits carry one lookup per cycle
   assign early_credit = credit_free || credit_miss;
   assign late_credit  = credit_pop || credit_unused;
   assign any_credit   = early_credit || late_credit;
-  assign front_credit = any_credit && !owed_q;
 
   // Replay-queue room, held by every lookup from its grant to L3
   logic [5:0] replay_used;
@@ -246,12 +243,37 @@ module ptw_lookup
     end
   end
 
+  // Credit owed to the first fill or replay that lost its turn for want of
+  // a credit. Until it has had its pass, or no longer waits, no other
+  // source takes a credit, so the next credit returned goes to it.
+  typedef enum logic [1:0] {
+    OWED_NONE,
+    OWED_FILL,
+    OWED_REPLAY
+  } owed_t;
+
+  owed_t owed_q;
+  owed_t owed_next;
+  logic  fill_due;
+  logic  may_take;
+
+  assign fill_due     = ((fill_state_q == FILL_WRITE_WAIT) && !sweep_holds_fill_set) || (fill_state_q == FILL_FAULT_WAIT);
+  assign front_credit = any_credit && (owed_q == OWED_NONE);
+
   // The winner comes from registers alone. A pass with a response then
   // waits for the credit test, which the port inputs decide.
   pass_t other_pass;
   pass_t other_grant;
   logic  other_denied;
   logic  front_pick;
+
+  always_comb begin
+    case (winner)
+      SOURCE_FILL:   may_take = (owed_q != OWED_REPLAY);
+      SOURCE_REPLAY: may_take = (owed_q != OWED_FILL);
+      default:       may_take = (owed_q == OWED_NONE);
+    endcase
+  end
 
   always_comb begin
     other_pass = PASS_NONE;
@@ -265,7 +287,7 @@ module ptw_lookup
     end
   end
 
-  assign other_denied = has_response(other_pass) && !any_credit;
+  assign other_denied = has_response(other_pass) && !(any_credit && may_take);
   assign other_grant  = other_denied ? PASS_NONE : other_pass;
   assign front_pick   = !clear_active && winner_found && (winner == SOURCE_FRONT);
   assign plan_next    = front_pick ? (front_credit ? PASS_FRONT_END : PASS_NONE) : other_grant;
@@ -274,7 +296,6 @@ module ptw_lookup
   // Next credit count: the candidates come from registers, and the port
   // inputs (fe_rsp_ready, fe_req_valid) only select among them
   logic                   take;
-  logic                   other_waiting;
   logic [CREDIT_BITS-1:0] credit_held;
   logic [CREDIT_BITS-1:0] credit_next;
 
@@ -291,9 +312,26 @@ module ptw_lookup
     end
   end
 
-  // Credits owed to a fill or replay that lost its turn, until one of them
-  // takes a credit or none waits
-  assign other_waiting = (fill_state_q == FILL_WRITE_WAIT) || (fill_state_q == FILL_FAULT_WAIT) || replay_valid;
+  always_comb begin
+    owed_next = owed_q;
+    case (owed_q)
+      OWED_FILL: begin
+        if (!fill_due || (has_response(other_grant) && (winner == SOURCE_FILL))) begin
+          owed_next = OWED_NONE;
+        end
+      end
+      OWED_REPLAY: begin
+        if (!replay_waiting || (other_grant == PASS_REPLAY)) begin
+          owed_next = OWED_NONE;
+        end
+      end
+      default: begin
+        if (other_denied) begin
+          owed_next = (winner == SOURCE_FILL) ? OWED_FILL : OWED_REPLAY;
+        end
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -301,12 +339,12 @@ module ptw_lookup
       fe_ready_q <= 1'b0;
       turn_q     <= SOURCE_FILL;
       credit_q   <= CREDIT_BITS'(RESPONSE_DEPTH);
-      owed_q     <= 1'b0;
+      owed_q     <= OWED_NONE;
     end else begin
       plan_q     <= plan_next;
       fe_ready_q <= front_pick && front_credit;
       credit_q   <= credit_next;
-      owed_q     <= (owed_q || other_denied) && !has_response(other_grant) && other_waiting;
+      owed_q     <= owed_next;
       if (!clear_active && winner_found) begin
         turn_q <= source_t'(2'(winner) + 2'd1);
       end

@@ -18,6 +18,7 @@ module ptw_replay_queue
   input  logic                  slot_any_free,
 
   output logic                  replay_valid,
+  output logic                  replay_waiting,
   output request_t              replay_request,
   input  logic                  replay_grant,
   output logic [REPLAY_BITS:0]  count
@@ -98,6 +99,9 @@ module ptw_replay_queue
   // lapse, so it alone is checked again
   assign replay_valid   = pick_valid_q && (!pick_any_q || slot_any_free);
   assign replay_request = request_q[pick_q];
+
+  // Some entry can replay, whichever the registered pick is
+  assign replay_waiting = |eligible;
 
   // ---------------------------------------------------------------------------
   // Entry updates
