@@ -71,7 +71,7 @@
       "+test=core_reset +seed=5",
       "+test=bridge_reset +seed=6",
       "+test=reset_both +seed=7",
-      "+test=axi_errors,credit_starvation,large_leaf_pat,sweep_fill_race +seed=8",
+      "+test=axi_errors,credit_starvation,large_leaf_pat,sweep_fill_race,credit_order +seed=8",
       "+test=workload +seed=9",
       "+test=random +seed=10",
       "+test=random +seed=11",

@@ -111,7 +111,7 @@ Djembe-PTW Design Review.
        errors on the beat that holds the entry and on the other beat, with
        interleaved beats. One walk in every slot whose leaf entry lies in
        beat 0, all ending while the second beats are withheld. Then the
-       three tests of section 2.1.
+       four tests of section 2.1.
      - Specification 3.3, 3.4. Interface 3.5. Hazard 6. Section 2.1.
    * - ``+test=workload +seed=9``
      - Sustained mixed traffic with invalidations, then a window of
@@ -135,8 +135,10 @@ Djembe-PTW Design Review.
 
 Three tests check the rules that release 1.7 broke: the credit test of L1
 arbitration, the alignment of large leaves and the order of a TLB fill
-against the invalidation sweep of its set. They follow ``axi_errors`` in the
-run with seed 8. A test of this group that follows another starts from a
+against the invalidation sweep of its set. A fourth, ``credit_order``,
+checks that an owed credit goes to one fill or replay at a time and that a
+fill held by the sweep owes nothing. They follow ``axi_errors`` in the run
+with seed 8. A test of this group that follows another starts from a
 core reset of the minimum length and writes the contexts again, so it sees
 nothing that the earlier test left. Each one can also run alone under its
 own name. The tests are listed below.
@@ -191,6 +193,23 @@ own name. The tests are listed below.
        in each trial, so set S again holds exactly four pages of the domain
        to be swept. All 111 presentation edges must be reached.
      - Specification 5. Interface 6.2.
+   * - ``credit_order``
+     - Five pages of DID 0x0055 are filled and ``fe_rsp_ready`` is held
+       low. Five hits to them take five credits, a walk of DID 0x0044
+       (guest stage, reads of 30 cycles) takes the last one for its fill
+       write, and a request attached to that walk waits to replay. Nine
+       more walks end 30 cycles later, and their fill writes wait as well.
+       ``fe_rsp_ready`` is then high at one edge in every 12, so that
+       credits return one at a time. The replay and the first of the nine
+       fills must each be sampled by the ninth pulse. This is repeated three
+       times, the pulses starting one cycle later each time. Then, with six
+       hits holding every credit, a page of DID 0x0044 walks to set S (48 to
+       79), which holds a page of DID 0x0033, and its fill write fails the
+       credit test. A domain command for DID 0x0033 is accepted at edge A,
+       and ``fe_rsp_ready`` rises at edge E = A + 5S + 4 and stays high
+       under a stream of hits. Over the next 40 edges ``fe_req_ready`` may
+       be low for at most three edges in a row.
+     - Specification 3.1, 5. Interface 3.2.
 
 The specification gives no cycle count for one read of a walk, so the bound
 of ``credit_starvation`` is taken from the same walks with an idle front
@@ -227,6 +246,26 @@ while a walk without reads takes 26 cycles. The walk-cache form of the same
 race (a fill written in the check cycle of a walk-cache sweep) is not
 tested.
 
+The bounds of ``credit_order`` come from Specification 3.1. The response
+queue shifts toward its head and has one entry per credit, so a pass granted
+with the credit of pulse k is sampled at pulse k + 6, behind the five
+responses granted before it. A waiting fill write or replay owns L1 within
+four cycles of the third credit returned after it wanted L1, which gives
+pulse 9. Which source a returned credit meets depends on the phase of the
+round robin, and the three start times cover the three sources that want L1
+there (fill, replay and front end). Pulses 12 cycles apart find the queue
+full, since a pass granted within four cycles of a pulse is presented 5
+cycles after its grant, before the next pulse.
+
+In the sweep case nothing is owed from edge E, because the fill held by the
+sweep does not count as waiting, so the front end waits at most three cycles
+at a time. Had the sweep not held the fill at edge E, the fill would be owed
+the credit returned there, would be granted by edge E + 3 and would be
+sampled by edge E + 9, ahead of every hit accepted from edge E on. The test
+fails as not reached when both hold. The offset of 4 edges was taken from a
+scan of the even offsets from -16 to 16 on the current RTL with set 114, in
+which the fill was held at offsets 2 to 8.
+
 The tests were run by the simulator alone, at 1.111 ns, on the RTL of
 release 1.7 and on the current RTL, with the results below.
 
@@ -252,6 +291,17 @@ release 1.7 and on the current RTL, with the results below.
      - 5 of 111 pages walk again, those presented 17 to 13 edges before
        A + 5S.
      - Passes.
+   * - ``credit_order``
+     - Passes.
+     - Passes. Each replay sampled at pulse 7, the first fill at pulse 8,
+       and ``fe_req_ready`` low for at most 2 edges in a row.
+
+``credit_order`` was also run on the RTL of commit d2b76c1, in which one owed
+flag served fills and replays together. It fails there twice. With the
+pulses in the second phase the replay was sampled at pulse 16, after all
+nine fills, so it was granted with the tenth credit. With the fill held by
+the sweep, ``fe_req_ready`` stayed low for 7 edges in a row from edge E + 1
+(8 when the test runs alone).
 
 3. Checks in every run
 ======================

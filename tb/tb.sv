@@ -549,6 +549,7 @@ module tb;
       "credit_starvation": test_credit_starvation();
       "large_leaf_pat":    test_large_leaf_pat();
       "sweep_fill_race":   test_sweep_fill_race();
+      "credit_order":      test_credit_order();
       default:             fail($sformatf("no test named %s", name));
     endcase
   endtask

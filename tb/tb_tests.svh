@@ -1387,6 +1387,250 @@ task automatic test_sweep_fill_race();
 endtask
 
 // ----------------------------------------------------------------------------
+// Owed credit: replay among fills, fill held by the sweep
+// ----------------------------------------------------------------------------
+// Credits return one at a time while a replay and a backlog of fill writes
+// wait, so the first of them to fail the credit test takes the next credit
+// and the other the one after. Either is granted by the third credit returned
+// after it wanted L1, and its response then leaves behind the five responses
+// granted before it. Which source a returned credit meets depends on the
+// round-robin phase, so the pulses of fe_rsp_ready start in each of three
+// phases in turn, 12 cycles apart so that every pulse finds the queue full.
+localparam int ORDER_CREDITS      = 6;
+localparam int ORDER_CREDIT_TURNS = 3;
+localparam int ORDER_WALKS        = 10;
+localparam int ORDER_LATENCY      = 30;
+localparam int ORDER_PULSE_GAP    = 12;
+localparam int ORDER_PHASES       = 3;
+localparam int ORDER_FRONT_WAIT   = 3;
+localparam int ORDER_WATCH_CYCLES = 40;
+localparam int ORDER_SWEEP_OFFSET = 4;
+
+// Pulse at whose edge a watched response was sampled, 0 if at none
+function automatic int pulse_position(longint pulses[$], int index);
+  if (index < 0 || !watched[index].responded)
+    return -1;
+  foreach (pulses[position])
+    if (pulses[position] == watched[index].response_cycle)
+      return position + 1;
+  return 0;
+endfunction
+
+task automatic check_replay_among_fills(tb_page hits[$], int phase, output tb_page walks[$]);
+  longint pulses[$];
+  int     first;
+  int     expected;
+  int     position;
+  int     replay;
+  int     fill;
+  int     bound;
+  int     quiet;
+  bit     missed;
+  string  order;
+  for (int index = 0; index < ORDER_WALKS; index++) begin
+    walks.push_back(stimulus.cold_page(stimulus.contexts[4], 1'b1));
+    watch(walks[index].setup, walks[index].gva);
+  end
+
+  // Held port: five hits, a walk with a request attached, and later walks
+  env.response_hold = 1'b1;
+  cycles(2);
+  first    = watched.size();
+  expected = ORDER_CREDITS + ORDER_WALKS;
+  foreach (hits[index])
+    stimulus.send_page(hits[index], 1'b0);
+  stimulus.send_page(walks[0], 1'b0);
+  stimulus.send_page(walks[0], 1'b0);
+  while (watched.size() < first + ORDER_CREDITS + 1)
+    @(posedge clk);
+  cycles(ORDER_LATENCY);
+  for (int index = 1; index < ORDER_WALKS; index++)
+    stimulus.send_page(walks[index], 1'b0);
+
+  // Every walk has read its leaf once no read is outstanding for two latencies
+  quiet = 0;
+  for (int waited = 0; waited < 5_000 && quiet < 2 * ORDER_LATENCY; waited++) begin
+    @(posedge clk);
+    if (watched.size() == first + expected && env.reads_outstanding == 0)
+      quiet++;
+    else
+      quiet = 0;
+  end
+  cycles(phase);
+  if (watched.size() != first + expected || env.reads_outstanding != 0 || fe_rsp_valid !== 1'b1)
+    fail($sformatf("scenario not reached: %0d of %0d requests accepted and %0d reads outstanding with responses held",
+                   watched.size() - first, expected, env.reads_outstanding));
+
+  // One response sampled in each pulse of fe_rsp_ready
+  for (int pulse = 0; pulse < 2 * expected && env.scoreboard.outstanding.size() > 0; pulse++) begin
+    env.response_hold = 1'b0;
+    @(posedge clk);
+    pulses.push_back(env.cycle);
+    env.response_hold = 1'b1;
+    cycles(ORDER_PULSE_GAP - 1);
+  end
+  env.response_hold = 1'b0;
+  wait_idle(20_000);
+
+  // Hits and the first fill held, then the replay and the other fills
+  replay = -1;
+  fill   = -1;
+  missed = 1'b0;
+  order  = "";
+  for (int index = first; index < watched.size(); index++) begin
+    position = pulse_position(pulses, index);
+    order    = {order, $sformatf(" %0d", position)};
+    if (position <= 0)
+      missed = 1'b1;
+    if (index < first + ORDER_CREDITS && position > ORDER_CREDITS)
+      fail($sformatf("scenario not reached: held response of tag %03h sampled at pulse %0d, after the first %0d",
+                     watched[index].tag, position, ORDER_CREDITS));
+    if (index == first + ORDER_CREDITS)
+      replay = position;
+    if (index > first + ORDER_CREDITS && (fill < 0 || position < fill))
+      fill = position;
+  end
+  $display("ORDER phase %0d: replay waiting with %0d fill writes, responses at pulses%s", phase, ORDER_WALKS - 1,
+           order);
+  if (missed)
+    fail("scenario not reached: a response was not sampled at a pulse of fe_rsp_ready");
+
+  bound = ORDER_CREDIT_TURNS + ORDER_CREDITS;
+  if (replay > bound)
+    fail($sformatf("replay of page %012h waiting with %0d fill writes, phase %0d: response sampled at pulse %0d, so granted with credit %0d, expected by credit %0d (pulse %0d)",
+                   walks[0].gva, ORDER_WALKS - 1, phase, replay, replay - ORDER_CREDITS, ORDER_CREDIT_TURNS,
+                   bound));
+  if (fill > bound)
+    fail($sformatf("fill writes waiting with a replay, phase %0d: first response sampled at pulse %0d, so granted with credit %0d, expected by credit %0d (pulse %0d)",
+                   phase, fill, fill - ORDER_CREDITS, ORDER_CREDIT_TURNS, bound));
+endtask
+
+// A fill write fails its credit test with the response port held, and the
+// domain sweep of another domain then reads the fill's set, which holds the
+// fill. From the edge at which fe_rsp_ready rises the held fill is owed
+// nothing, so a stream of hits may wait at most three cycles at a time.
+task automatic check_fill_held_by_sweep(tb_page pool[$]);
+  tb_page    swept;
+  tb_page    filled;
+  bit [47:0] gva;
+  int        set;
+  int        commands;
+  int        index;
+  int        run;
+  int        longest;
+  int        overtaken;
+  longint    accepted;
+  longint    reach;
+  longint    rise;
+  longint    run_start;
+  longint    unheld;
+  set = 48 + int'(env.random.below(32));
+
+  // Set S holds one page of DID 0x0033, and a page of DID 0x0044 walks to it
+  gva        = stimulus.region_gva(stimulus.contexts[3]);
+  gva[19:12] = 8'(set);
+  swept      = stimulus.add_page(stimulus.contexts[3], gva, "swept");
+  gva        = stimulus.region_gva(stimulus.contexts[4]);
+  gva[19:12] = 8'(set);
+  filled     = stimulus.add_page(stimulus.contexts[4], gva, "held fill");
+  stimulus.send_page(swept, 1'b0);
+  wait_idle(20_000);
+  if (!env.scoreboard.certain_hit(stimulus.request_for(swept.setup, swept.gva)))
+    fail($sformatf("scenario not reached: page %012h of did %04h is not in set %0d", swept.gva, swept.setup.did,
+                   set));
+
+  // The walk, then hits that take every credit and keep a request presented
+  env.response_hold = 1'b1;
+  cycles(2);
+  accepted = env.requests_accepted;
+  send_watched(filled);
+  for (int count = 0; count < ORDER_CREDITS + 2 * ORDER_WATCH_CYCLES; count++)
+    stimulus.send_page(pool[count % pool.size()], 1'b0);
+  while (env.requests_accepted < accepted + 1 + ORDER_CREDITS)
+    @(posedge clk);
+
+  // The command, and fe_rsp_ready high from inside the sweep's hold of set S
+  commands = commands_seen;
+  stimulus.send_invalidation(SCOPE_DOMAIN, swept.setup, 48'h0);
+  while (commands_seen == commands)
+    @(posedge clk);
+  reach = command_accept_cycle + SWEEP_SET_CYCLES * set + ORDER_SWEEP_OFFSET;
+  while (env.cycle < reach - 1)
+    @(posedge clk);
+  if (env.reads_outstanding != 0 || env.requests_accepted != accepted + 1 + ORDER_CREDITS || fe_req_valid !== 1'b1)
+    fail($sformatf("scenario not reached: %0d reads outstanding and %0d requests accepted at edge %0d",
+                   env.reads_outstanding, env.requests_accepted - accepted, reach - 1));
+  env.response_hold = 1'b0;
+  @(posedge clk);
+  rise = env.cycle;
+
+  // Longest run of fe_req_ready low under a presented request
+  longest   = 0;
+  run       = 0;
+  run_start = rise;
+  for (int count = 0; count < ORDER_WATCH_CYCLES; count++) begin
+    @(posedge clk);
+    if (fe_req_valid === 1'b1 && fe_req_ready !== 1'b1) begin
+      run++;
+      if (run > longest) begin
+        longest   = run;
+        run_start = env.cycle - run + 1;
+      end
+    end
+    else
+      run = 0;
+  end
+  wait_idle(50_000);
+
+  index     = watched_index(filled.setup, filled.gva);
+  overtaken = 0;
+  foreach (watched[position])
+    if (watched[position].accept_cycle >= rise && watched[position].responded &&
+        watched[position].response_cycle < watched[index].response_cycle)
+      overtaken++;
+  $display("ORDER fill held by the sweep in set %0d: fe_rsp_ready high from edge %0d (A + 5S + %0d), fill sampled at edge %0d with %0d later hits ahead of it, fe_req_ready low for at most %0d edges in a row",
+           set, rise, int'(rise - command_accept_cycle) - SWEEP_SET_CYCLES * set, watched[index].response_cycle,
+           overtaken, longest);
+  if (longest > ORDER_FRONT_WAIT)
+    fail($sformatf("fill held by the sweep in set %0d: fe_req_ready low for %0d edges in a row from edge %0d with fe_rsp_ready high from edge %0d, expected at most %0d",
+                   set, longest, run_start, rise, ORDER_FRONT_WAIT));
+
+  // Owed and not held at the rise, the fill would be granted by the fourth
+  // edge and sampled six edges after its grant, ahead of every later hit
+  unheld = rise + STARVE_TURN - 1 + HIT_LATENCY_BOUND + 1;
+  if (watched[index].response_cycle <= unheld && overtaken == 0)
+    fail($sformatf("scenario not reached: fill of page %012h sampled at edge %0d, ahead of every later hit and in time for a fill not held at edge %0d",
+                   filled.gva, watched[index].response_cycle, rise));
+endtask
+
+task automatic test_credit_order();
+  tb_page hits[$];
+  tb_page walks[$];
+  fresh_start(400_000.0);
+  env.set_backpressure(0, 0, 0, 0, 0);
+  env.set_latency(ORDER_LATENCY, ORDER_LATENCY);
+
+  // Five pages of DID 0x0055 in the TLB
+  for (int index = 0; index < ORDER_CREDITS - 1; index++) begin
+    hits.push_back(stimulus.cold_page(stimulus.contexts[5], 1'b0));
+    stimulus.send_page(hits[index], 1'b0);
+  end
+  wait_idle(20_000);
+  foreach (hits[index]) begin
+    if (!env.scoreboard.certain_hit(stimulus.request_for(hits[index].setup, hits[index].gva)))
+      fail($sformatf("scenario not reached: page %012h of did %04h is not a certain hit", hits[index].gva,
+                     hits[index].setup.did));
+    watch(hits[index].setup, hits[index].gva);
+  end
+
+  for (int phase = 0; phase < ORDER_PHASES; phase++) begin
+    walks.delete();
+    check_replay_among_fills(hits, phase, walks);
+  end
+  check_fill_held_by_sweep(walks);
+endtask
+
+// ----------------------------------------------------------------------------
 // Core reset alone: in mid-traffic, reads outstanding, every set after it
 // ----------------------------------------------------------------------------
 task automatic test_core_reset();
