@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index fb61d7d..4bd4e14 100644
+index 34a028e..73de0b3 100644
 --- a/design.json
 +++ b/design.json
 @@ -75,7 +75,7 @@
@@ -12,10 +12,10 @@ index fb61d7d..4bd4e14 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/rtl/djembe_ptw.sv b/rtl/djembe_ptw.sv
-index fc2b7fc..bed156c 100644
+index 28a695e..86cfe6b 100644
 --- a/rtl/djembe_ptw.sv
 +++ b/rtl/djembe_ptw.sv
-@@ -154,6 +154,9 @@ module djembe_ptw
+@@ -155,6 +155,9 @@ module djembe_ptw
    logic [WALK_SLOTS-1:0][19:0]           slot_pasid;
    logic [WALK_SLOTS-1:0][15:0]           slot_did;
    logic [WALK_SLOTS-1:0]                 slot_guest_past_level2;
@@ -25,7 +25,7 @@ index fc2b7fc..bed156c 100644
    logic                                  finish_valid;
    logic [SLOT_BITS-1:0]                  finish_index;
    outcome_t                              finish_outcome;
-@@ -253,6 +256,7 @@ module djembe_ptw
+@@ -254,6 +257,7 @@ module djembe_ptw
      .complete_request        (complete_request),
      .complete_outcome        (complete_outcome),
      .complete_index          (complete_index),
@@ -33,7 +33,7 @@ index fc2b7fc..bed156c 100644
      .complete_accept         (complete_accept),
      .complete_finished       (complete_finished),
      .complete_finished_index (complete_finished_index),
-@@ -286,6 +290,10 @@ module djembe_ptw
+@@ -288,6 +292,10 @@ module djembe_ptw
      .slot_pasid              (slot_pasid),
      .slot_did                (slot_did),
      .slot_guest_past_level2  (slot_guest_past_level2),
@@ -44,7 +44,7 @@ index fc2b7fc..bed156c 100644
      .finish_valid            (finish_valid),
      .finish_index            (finish_index),
      .finish_outcome          (finish_outcome),
-@@ -335,6 +343,7 @@ module djembe_ptw
+@@ -338,6 +346,7 @@ module djembe_ptw
      .slot_pasid             (slot_pasid),
      .slot_did               (slot_did),
      .slot_guest_past_level2 (slot_guest_past_level2),
@@ -52,7 +52,7 @@ index fc2b7fc..bed156c 100644
      .finish_valid           (finish_valid),
      .finish_index           (finish_index),
      .finish_outcome         (finish_outcome),
-@@ -504,6 +513,7 @@ module djembe_ptw
+@@ -507,6 +516,7 @@ module djembe_ptw
      .invalidating        (invalidating),
      .mark_responses      (mark_responses),
      .marks_pending       (marks_pending),
@@ -82,7 +82,7 @@ index 88bdb96..c6be583 100644
          end
        end
 diff --git a/rtl/ptw_lookup.sv b/rtl/ptw_lookup.sv
-index 1664640..088ff62 100644
+index b017757..1eb650c 100644
 --- a/rtl/ptw_lookup.sv
 +++ b/rtl/ptw_lookup.sv
 @@ -37,6 +37,7 @@ module ptw_lookup
@@ -93,7 +93,7 @@ index 1664640..088ff62 100644
    output logic                 complete_accept,
    output logic                 complete_finished,
    output logic [SLOT_BITS-1:0] complete_finished_index,
-@@ -389,10 +390,15 @@ module ptw_lookup
+@@ -427,10 +428,15 @@ module ptw_lookup
      end
    end
  
@@ -110,7 +110,7 @@ index 1664640..088ff62 100644
      assign way_write[w]  = clear_active || fill_target || ((l1_kind == PASS_SWEEP_WRITE) && sweep_mask_q[w]);
      assign way_enable[w] = way_write[w]
                          || (l1_kind == PASS_FRONT_END)
-@@ -617,7 +623,7 @@ module ptw_lookup
+@@ -655,7 +661,7 @@ module ptw_lookup
        l4_mark_q  <= 1'b0;
      end else begin
        l4_valid_q <= l4_enter;
@@ -215,13 +215,13 @@ index 9376733..f3ed1c1 100644
    end
  
 diff --git a/tb/tb.sv b/tb/tb.sv
-index 85437bc..eb49f96 100644
+index b7e54de..7216d59 100644
 --- a/tb/tb.sv
 +++ b/tb/tb.sv
-@@ -549,6 +549,7 @@ module tb;
-       "credit_starvation": test_credit_starvation();
+@@ -550,6 +550,7 @@ module tb;
        "large_leaf_pat":    test_large_leaf_pat();
        "sweep_fill_race":   test_sweep_fill_race();
+       "credit_order":      test_credit_order();
 +      "no_fill":           test_no_fill();
        default:             fail($sformatf("no test named %s", name));
      endcase
@@ -354,7 +354,7 @@ index 6b85dc5..38e7008 100644
  
    function void completion(bit [127:0] data, longint cycle);
 diff --git a/tb/tb_tests.svh b/tb/tb_tests.svh
-index 691fc2d..3d9807c 100644
+index 8b4e1a2..96cd6f0 100644
 --- a/tb/tb_tests.svh
 +++ b/tb/tb_tests.svh
 @@ -348,8 +348,9 @@ endtask
@@ -436,7 +436,7 @@ index 691fc2d..3d9807c 100644
  // ----------------------------------------------------------------------------
  // Fills against a stream of hits, one walk for each page
  // ----------------------------------------------------------------------------
-@@ -1847,3 +1879,646 @@ task automatic test_random();
+@@ -2091,3 +2123,646 @@ task automatic test_random();
    wait_idle(20_000);
    require_statuses(0, 7);
  endtask
