@@ -882,3 +882,65 @@ sign-off of release 1.7.
        step of its own, the base's record and the integration notes were
        renewed, and the grade's setup and skew were taken as budgets.
      - Runs r30, r31 and r32.
+
+7. Review of the L1 credit rule and the sweep hold
+==================================================
+
+The mended arbitration of the Djembe-PTW Specification, section 3.1 (the
+credit test at the grant with the credits returned at the same edge, and
+the credit owed to a fill or replay that failed it), the sweep hold of
+section 5 and the large-leaf format of section 3.4 were reviewed against
+the specification, the interface and the RTL. The review found one serious
+fault and two minor ones in the first form of the owed credit, listed
+below. It found none in the sweep hold of the TLB and the walk caches, the
+large-leaf format, credit conservation, the 5-cycle hit bound or the
+lookup rate, and none in their meeting with the changes of ``eco1`` and
+``eco2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 9 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Cover
+   * - DR-36
+     - One owed flag served fill and replay together. With six responses
+       held, a replay eligible and fill writes completing one after
+       another, a front end that lets one response go at the fill's turn
+       gives every credit to a fill write, and the replay, whose turn comes
+       right after the fill's, fails each time. The replay is passed over
+       by up to one fill write per walk in flight, about 280 cycles, and
+       the stated bound of four cycles after the next credit is false.
+     - serious
+     - The credit is owed to the first fill or replay that fails its test,
+       and no other source takes a credit until that one has had its pass
+       or no longer waits. The other of the two is owed the credit after.
+       The bound is restated as four cycles after the third credit
+       returned while the source waits.
+     - ``+test=credit_order`` (a replay among nine fill writes, one
+       credit at a time, in three round-robin phases) and the pipeline
+       model's grant bounds (specification, section 15).
+   * - DR-37
+     - A fill write that the sweep holds between the read and the write of
+       its set still counted as waiting, so an owed credit refused the
+       front end for about 8 cycles after ``fe_rsp_ready`` rose, while
+       credits piled up.
+     - minor
+     - A fill write counts as waiting only while the sweep does not hold
+       it.
+     - ``+test=credit_order`` (``fe_req_ready`` low for at most 3 edges
+       after ``fe_rsp_ready`` rises).
+   * - DR-38
+     - The owed flag was cleared when the registered replay pick lapsed for
+       a cycle (an any-slot waiter with no slot free), although a page
+       waiter of the queue could replay, so the front end took the next
+       credit ahead of it.
+     - minor
+     - The replay queue reports whether any entry can replay, from its
+       registers, and the replay's owed credit lasts while one can.
+     - No test reaches the lapse of the pick, and the pipeline model has
+       no registered pick, so the case is not covered. The fix was read in
+       the RTL.

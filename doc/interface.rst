@@ -405,16 +405,19 @@ start of the cycle or is returned at the granting edge. A credit is returned
 at an edge by a response sampled on ``fe_rsp_*``, by a front-end grant of
 the previous cycle that goes unused because ``fe_req_valid`` is low, and by
 a request or replay that misses. A winner without a credit puts no pass
-into the port in that cycle, and the turn moves on. Once a fill write, fault
-pass or replay has lost its turn in this way, the front end is granted no
-credit until one of them has been granted one or none of them waits, so the
-next credit returned goes to them.
+into the port in that cycle, and the turn moves on. The first fill write,
+fault pass or replay that loses its turn in this way is owed the next
+credit. Until it has been granted or no longer waits, no other source is
+granted a credit. A fill write that waits for the invalidation sweep to
+write its set does not count as waiting.
 
-While ``fe_rsp_ready`` stays high every winner finds a credit, so a waiting
-source owns the port within four cycles of wanting it, and the front end
-waits at most three cycles while others are waiting and keeps at least one
-cycle in four. While no credit returns, a waiting fill write, fault pass or
-replay owns the port within four cycles of the next credit.
+While ``fe_rsp_ready`` stays high and no credit is owed, every winner finds
+a credit, so a waiting source owns the port within four cycles of wanting
+it, and the front end waits at most three cycles while others are waiting
+and keeps at least one cycle in four. When credits return one at a time,
+the owed source is granted within four cycles of the first credit returned,
+and every waiting fill write, fault pass or replay within four cycles of the
+third credit returned after it wanted the port.
 
 Under a continuous stream of hits during an invalidation, each TLB sweep
 pass takes exactly one front-end cycle, so one command costs the front end

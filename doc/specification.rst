@@ -244,25 +244,31 @@ The credit test counts the credits held at the start of the cycle and
 those returned at the granting edge (by a sampled response, a miss
 at L3 or an unused front-end grant), so that six credits carry one lookup
 per cycle. The port inputs (``fe_rsp_ready`` and ``fe_req_valid``) decide
-only whether the winner passes its test. Once a fill write, fault pass or
-replay has won and failed the test, a credit is owed to them (``owed_q``).
-The front end then takes no credit until one of them has been granted one or
-none of them waits, so the next credit returned goes to them.
+only whether the winner passes its test. The first fill (write or fault
+pass) or replay that wins and fails the test is owed the next credit
+(``owed_q`` names it). Until it has had its pass, or no longer waits, no
+other source takes a credit, and a winner that may not take one fails its
+test. A fill write held by the sweep does not count as waiting, and a
+replay waits while any replay-queue entry can replay.
 
-While ``fe_rsp_ready`` stays high, every winner passes the test. A response
-then leaves at every edge, or else the response queue is empty and the at
-most five passes between grant and L4 leave a credit free. A waiting source
-therefore owns L1 within four cycles of wanting it, and the front end loses
-only the cycles given to the others and keeps at least one cycle in four.
-While no credit returns, a waiting fill write, fault pass or replay owns L1
-within four cycles of the next credit.
+While ``fe_rsp_ready`` stays high and no credit is owed, every winner passes
+the test. A response then leaves at every edge, or else the response queue
+is empty and the at most five passes between grant and L4 leave a credit
+free. A waiting source therefore owns L1 within four cycles of wanting it,
+and the front end loses only the cycles given to the others and keeps at
+least one cycle in four. When credits return one at a time, the owed source
+takes the first credit returned, within four cycles of its return. The
+other of fill and replay can lose one more credit to the front end before
+its own turn and is then owed the next, so each waiting fill write, fault
+pass or replay owns L1 within four cycles of the third credit returned after
+it wanted L1.
 
 A front-end request is admitted to L1 only when the replay queue (16
 entries) has room for it, counting the lookups between grant and L3, since
 each of them can miss and park. A replay needs no such room, because its own
 entry is freed at its grant. ``fe_req_ready`` is therefore low while the
 front end finds no credit (counting the returns at the same edge) or a
-credit is owed to another source, while no replay-queue entry is free, and
+credit is owed to a fill or replay, while no replay-queue entry is free, and
 in cycles won by another source.
 
 With 7 or more credits, a hit accepted right after a stall can be sampled only at edge 6
@@ -861,9 +867,10 @@ the outcome that the design gives and the testbench checks.
    * - 5
      - Sweep, fill, replay and front end want L1 in one cycle.
      - L1 is granted in round-robin order, and a winner that lacks a
-       response credit loses its turn. A fill write, fault pass or replay
-       that lost its turn gets the next credit before the front end. Each
-       waiting source owns L1 within the bounds of section 3.1. During the
+       response credit loses its turn. The first fill write, fault pass or
+       replay that lost its turn gets the next credit before every other
+       source. Each waiting source owns L1 within the bounds of section
+       3.1. During the
        clearing sweep after a core reset the sweep owns L1 alone.
    * - 6
      - R beats of several IDs interleave, and RRESP reports an error.
@@ -2350,7 +2357,7 @@ pipeline model, outside the continuous integration runs. The times are the
 verifiers' own, from one ``make model`` with ``MODEL_THREADS=4`` (the make
 file's default is 8 threads), except the full-size ECO 2 row, which comes
 from an earlier run by hand at 8 threads, and the pipeline row, which comes
-from a run of that model alone at 4 threads. The pipeline model takes 382 s
+from a run of that model alone at 4 threads. The pipeline model takes 414 s
 on one thread.
 
 .. list-table::
@@ -2381,8 +2388,8 @@ on one thread.
    * - Pipeline
      - 2 slots, 3 pages, 2 ways in one set, 2 replay entries, 6 credits, a
        sweep of one page by a read and a write
-     - 2,196,996
-     - 97 s
+     - 2,430,162
+     - 105 s
 
 The ECO 1 run is the message model with its switch ``REGION_ATTACH`` set,
 and the ECO 2 run the message model with its switch ``NO_FILL_FLAG`` set and
@@ -2425,11 +2432,13 @@ The properties that the models check are listed below.
        accepted with ``fe_rsp_ready`` high is sampled within 5 cycles, one
        walk per page and no page in two ways.
    * - L1 grants
-     - A waiting fill write, fault pass or replay is granted within four
-       edges at which a credit is held or returned. While a credit is owed
-       (section 3.1) the front end is not granted, and the owed credit is
-       granted within four edges that have a credit. The sweep's write
-       clears only ways that still hold an entry of its scope.
+     - Counted in edges at which a credit is held or returned while the
+       source waits, the owed source (section 3.1) is granted by the 4th, a
+       fill write or fault pass by the 9th and a replay by the 10th, and
+       each bound is reached. While a credit is owed the front end is not
+       granted. With ``fe_rsp_ready`` high and nothing owed, no winner
+       fails its test. The sweep's write clears only ways that still hold
+       an entry of its scope.
 
 15.3 Modelling decisions
 ------------------------
@@ -2545,6 +2554,13 @@ fixed each and the test that now reaches each case are listed below.
        of its set, the sweep's write clears the fill's entry (20 edges).
      - The fill write waits for the sweep's write of its set (section 5).
      - ``+test=sweep_fill_race``
+   * - 9
+     - With one owed flag for fill and replay, a fill write that failed its
+       test and is then held by the sweep keeps the flag set while a
+       credit is held, and the front end is refused (28 edges).
+     - The credit is owed to one source, and a fill write held by the
+       sweep does not count as waiting (section 3.1).
+     - ``+test=credit_order``
 
 15.5 What the models leave out
 ------------------------------
@@ -2576,9 +2592,12 @@ The models leave out the parts below, which the testbench covers instead.
   (section 14.3) is not modelled.
 * The pipeline model has an abstract walker and no walk caches, and its
   sweep uses only the TLB port. It leaves out the clear after reset, the
-  replay queue's any-slot condition and the order of walker completions. It
-  also allows a probe while an earlier fill's write or fault pass is in
-  flight, which the single fill engine of the RTL does not.
+  replay queue's any-slot condition, its registered pick and the lapse of
+  that pick, and the order of walker completions. Its replay queue has two
+  entries, and with the RTL's 16 a fill's bound is 10 edges by the same
+  count, which is derived and not checked. It also allows a probe while an
+  earlier fill's write or fault pass is in flight, which the single fill
+  engine of the RTL does not.
 * Throughput is not a model property. It was checked in a separate run by
   hand, with 1 slot, 5 replay entries and 6 credits, which showed 12
   acceptances in a row.

@@ -13,7 +13,15 @@ const
   REPLAY_DEPTH : 2;
   CREDITS      : 6;
   HIT_LATENCY  : 5;
-  WAIT_BOUND   : 4;
+
+  -- Edges with a credit by which a due source is granted. The owed source
+  -- wins within four of them. A replay can pass two before the fill is owed,
+  -- four while the fill is owed and four while the replay is. The fill
+  -- reaches only nine, because with two replay entries the replay can't be
+  -- due again at the first edge after the fill is owed.
+  OWED_BOUND   : 4;
+  FILL_BOUND   : 9;
+  REPLAY_BOUND : 10;
   FILL         : 0;
   REPLAY       : 1;
   SWEEP        : 2;
@@ -33,10 +41,14 @@ type
   Queued   : 0..CREDITS;
   QueueIdx : 0..CREDITS-1;
   Age      : 0..HIT_LATENCY+1;
-  Wait     : 0..WAIT_BOUND;
+  FillWait   : 0..FILL_BOUND;
+  ReplayWait : 0..REPLAY_BOUND;
+  OwedWait   : 0..OWED_BOUND;
 
   -- round-robin order: fill, replay, sweep, front end
   Source : 0..3;
+
+  OwedSource : enum { OWED_NONE, OWED_FILL, OWED_REPLAY };
 
   -- owner of one L1 cycle
   OwnerKind : enum { O_NONE, O_FRONT, O_PROBE, O_WRITE, O_FAULT, O_REPLAY,
@@ -120,12 +132,12 @@ var
   sweep_state : SweepState;
   sweep_page  : Page;
   sweep_mask  : array [Way] of boolean;
-  owed        : boolean;
+  owed        : OwedSource;
   watching    : boolean;
   age         : Age;
-  fill_wait   : Wait;
-  replay_wait : Wait;
-  owed_wait   : Wait;
+  fill_wait   : FillWait;
+  replay_wait : ReplayWait;
+  owed_wait   : OwedWait;
 
 -- ============================================================================
 -- Helpers
@@ -476,18 +488,27 @@ begin
   end;
 end;
 
+function replay_waiting() : boolean;
+begin
+  return exists e : Entry do replay_ready(e) end;
+end;
+
 -- No replay is granted in two cycles in a row
 function replay_due() : boolean;
 begin
-  return next.kind != O_REPLAY & exists e : Entry do replay_ready(e) end;
+  return next.kind != O_REPLAY & replay_waiting();
 end;
 
-function other_waiting() : boolean;
+-- While a credit is owed, only the owed source takes one
+function may_take(source : 0..NOBODY) : boolean;
 begin
-  return (exists s : SlotId do
-            slot[s].state = S_PROBED | slot[s].state = S_FAULTED
-          end)
-       | (exists e : Entry do replay_ready(e) end);
+  if source = FILL then
+    return owed != OWED_REPLAY;
+  elsif source = REPLAY then
+    return owed != OWED_FILL;
+  else
+    return owed = OWED_NONE;
+  end;
 end;
 
 function eligible(source : Source) : boolean;
@@ -517,9 +538,9 @@ begin
   return NOBODY;
 end;
 
--- A pass with a response needs a credit held or returned at this edge, and
--- the front end also needs owed clear. A winner that fails this test leaves
--- L1 idle and still moves the turn on.
+-- A pass with a response needs a credit held or returned at this edge that
+-- it may take. A winner that fails this test leaves L1 idle and still moves
+-- the turn on.
 procedure grant(source : 0..NOBODY; s : SlotId; e : Entry; credit : boolean);
 begin
   undefine next;
@@ -560,20 +581,28 @@ begin
       next.kind := O_SWEEP_WRITE;
       sweep_state := SW_WRITE_FLIGHT;
     end;
-  elsif credit & !owed then
+  elsif credit then
     next.kind := O_FRONT;
     credits := credits - 1;
   end;
 end;
 
--- Cycles that a due pass waits while a credit is there at every edge
-procedure count_wait(var count : Wait; due : boolean; granted : boolean;
-                     credit : boolean);
+-- Edges with a credit held or returned that pass over a due source
+procedure count_fill(due : boolean; granted : boolean; credit : boolean);
 begin
-  if due & credit & !granted then
-    count := count + 1;
-  else
-    count := 0;
+  if !due | granted then
+    fill_wait := 0;
+  elsif credit then
+    fill_wait := fill_wait + 1;
+  end;
+end;
+
+procedure count_replay(due : boolean; granted : boolean; credit : boolean);
+begin
+  if !due | granted then
+    replay_wait := 0;
+  elsif credit then
+    replay_wait := replay_wait + 1;
   end;
 end;
 
@@ -594,19 +623,22 @@ ruleset request_valid : boolean; response_ready : boolean; watch : boolean;
     source         : 0..NOBODY;
     accepted       : boolean;
     credit         : boolean;
+    allowed        : boolean;
+    response       : boolean;
     denied         : boolean;
-    waiting        : boolean;
-    was_owed       : boolean;
+    replay_waited  : boolean;
     fill_was_due   : boolean;
     replay_was_due : boolean;
-    other_granted  : boolean;
+    fill_granted   : boolean;
+    owed_before    : OwedSource;
   begin
     -- Next owner from the state of this cycle
     source := winner();
-    denied         := source = REPLAY
+    response       := source = REPLAY
                     | (source = FILL & slot[choice_slot].state != S_FILL);
-    waiting        := other_waiting();
-    was_owed       := owed;
+    allowed        := may_take(source);
+    replay_waited  := replay_waiting();
+    owed_before    := owed;
     fill_was_due   := fill_due();
     replay_was_due := replay_due();
 
@@ -670,19 +702,36 @@ ruleset request_valid : boolean; response_ready : boolean; watch : boolean;
     -- Credits returned at this edge are in the count by now
     credit := credits > 0;
     owner := next;
-    grant(source, choice_slot, choice_entry, credit);
+    grant(source, choice_slot, choice_entry, credit & allowed);
+    denied := response & !(credit & allowed);
+    fill_granted := next.kind = O_WRITE | next.kind = O_FAULT;
 
-    -- Owed until a fill write, fault pass or replay has its credit
-    denied := denied & !credit;
-    other_granted := response_pass(next.kind);
-    owed := (owed | denied) & !other_granted & waiting;
+    -- Owed to the first fill or replay denied, until its pass or its wait ends
+    switch owed
+    case OWED_FILL:
+      if !fill_was_due | fill_granted then
+        owed := OWED_NONE;
+      end;
+    case OWED_REPLAY:
+      if !replay_waited | next.kind = O_REPLAY then
+        owed := OWED_NONE;
+      end;
+    else
+      if denied then
+        owed := (source = FILL) ? OWED_FILL : OWED_REPLAY;
+      end;
+    end;
 
-    -- Bounded-wait monitors
-    count_wait(fill_wait, fill_was_due, next.kind = O_WRITE | next.kind = O_FAULT, credit);
-    count_wait(replay_wait, replay_was_due, next.kind = O_REPLAY, credit);
-    if other_granted | !was_owed then
+    -- Credit monitors
+    assert owed_before = OWED_NONE | next.kind != O_FRONT
+      "front end granted while a credit is owed";
+    assert !response_ready | owed_before != OWED_NONE | !denied
+      "winner denied with the response port ready";
+    count_fill(fill_was_due, fill_granted, credit);
+    count_replay(replay_was_due, next.kind = O_REPLAY, credit);
+    if owed_before = OWED_NONE | owed = OWED_NONE then
       owed_wait := 0;
-    elsif credit & (fill_was_due | replay_was_due) then
+    elsif credit then
       owed_wait := owed_wait + 1;
     end;
   end;
@@ -773,7 +822,7 @@ begin
   undefine sweep_page;
   undefine sweep_mask;
   sweep_state := SW_IDLE;
-  owed := false;
+  owed := OWED_NONE;
   watching := false;
   undefine age;
   fill_wait := 0;
@@ -816,13 +865,13 @@ invariant "sweep clears only entries in scope"
   end;
 
 invariant "owed keeps the front end out"
-  !owed | next.kind != O_FRONT;
+  owed = OWED_NONE | next.kind != O_FRONT;
 
-invariant "fill write or fault pass granted within four cycles"
-  fill_wait < WAIT_BOUND;
+invariant "owed source granted by the fourth credit"
+  owed_wait < OWED_BOUND;
 
-invariant "replay granted within four cycles"
-  replay_wait < WAIT_BOUND;
+invariant "fill write or fault pass granted in bound"
+  fill_wait < FILL_BOUND;
 
-invariant "owed credit granted within four cycles"
-  owed_wait < WAIT_BOUND;
+invariant "replay granted in bound"
+  replay_wait < REPLAY_BOUND;
