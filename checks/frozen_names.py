@@ -8,7 +8,7 @@ import tomllib
 
 
 def components(def_path):
-    names = set()
+    places = {}
     inside = False
     with open(def_path) as file:
         for line in file:
@@ -19,14 +19,16 @@ def components(def_path):
             elif inside:
                 match = re.match(r"\s*-\s+(\S+)\s", line)
                 if match:
-                    names.add(match.group(1).replace("\\", ""))
+                    place = re.search(r"\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
+                    places[match.group(1).replace("\\", "")] = place.groups() if place else None
     if not inside:
         raise SystemExit(f"FAIL {def_path} has no COMPONENTS section")
-    return names
+    return places
 
 
-# A removed cell is named in the start layout and a new register in the
-# revision's, so an exception found in neither matches nothing.
+# A removed cell is named in the start layout, a new register in the
+# revision's and a moved cell in both at different places, so an exception
+# found in neither, or in both at one place, matches nothing.
 def main():
     if len(sys.argv) != 3:
         raise SystemExit("usage: frozen_names.py FROZEN_TOML FINAL_DEF")
@@ -39,20 +41,23 @@ def main():
     for name in frozen.get("except", []):
         removed = name in start and name not in final
         added = name in final and name not in start
+        moved = name in start and name in final and start[name] != final[name]
         if removed:
             kind = "removed"
         elif added:
             kind = "added"
+        elif moved:
+            kind = "moved"
         else:
             kind = "in both" if name in start else "in neither"
             unmatched.append(name)
         print(f"{kind:10} {name}")
     count = len(frozen.get("except", []))
     if unmatched:
-        print(f"frozen_names {len(unmatched)} of {count} exceptions match no removed or added cell: "
+        print(f"frozen_names {len(unmatched)} of {count} exceptions match no removed, added or moved cell: "
               f"{', '.join(unmatched)} FAIL")
         return 1
-    print(f"frozen_names {count} exceptions, each a cell removed from the start or added to it, pass")
+    print(f"frozen_names {count} exceptions, each a cell removed from the start, added to it or moved, pass")
     return 0
 
 

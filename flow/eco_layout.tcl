@@ -592,7 +592,7 @@ close $timing_report
 set moved_base {}
 foreach name [dict keys $sized_base] {
     if {[lrange [dict get $start_state $name] 0 1] ne [[$block findInst $name] getLocation]} {
-        lappend moved_base $name
+        lappend moved_base [string map {\\ {}} $name]
     }
 }
 set names [lsort [concat $removed_names $moved_base [lmap entry $eco(flops) { string map {\\ {}} [[lindex $entry 0] getName] }]]]
