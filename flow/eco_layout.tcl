@@ -587,11 +587,12 @@ close $timing_report
 
 # Sign-off compares the layout with the base's DEF. The cells that the
 # change leaves without loads are removed, new registers are sinks of the
-# clock tree, and a base cell sized on a path that the change lengthens may
-# have been moved to fit, so all are named as exceptions.
+# clock tree, and the base cells on the paths that the change lengthens may
+# have been sized and moved, so all are named as exceptions.
 set moved_base {}
-foreach name [dict keys $sized_base] {
-    if {[lrange [dict get $start_state $name] 0 1] ne [[$block findInst $name] getLocation]} {
+dict for {name state} $start_state {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [lrange $state 0 1] ne [$inst getLocation]} {
         lappend moved_base [string map {\\ {}} $name]
     }
 }
