@@ -609,7 +609,7 @@ foreach name $names {
     puts $frozen "    \"$name\","
 }
 puts $frozen "\]"
-puts $frozen "reason = \"the change removes the cells that it leaves without loads, its new registers join existing clock leaves, and base cells sized on the paths that it lengthens move to fit\""
+puts $frozen "reason = \"the change removes the cells that it leaves without loads, its new registers join existing clock leaves, and base cells on the paths that it lengthens are sized and may move\""
 close $frozen
 
 save_stage 6_final
