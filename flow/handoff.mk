@@ -197,14 +197,14 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: handoff-liberty
 # the block's, a fast timing view copied from the slow one, front-end
 # budgets in the functional constraints at SS 4 ps longer than the
 # specification's, and the shift constraints at SS with the port budgets of
-# clk tied to the register of latest arrival, 21 ps after the sign-off's on
-# the base of release 1.7. Release 1.5's register for both corners, the
-# fault of release 1.6, is 1.1 ps from the sign-off's on that base, inside
-# the tolerance. Each check is run on its own fault. The interpreter probe
+# clk tied to the register of latest arrival, 26.5 ps after the mean arrival
+# on the base of release 1.8 (the register of release 1.7 is 11.3 ps after
+# it). A register near the mean would fall inside the tolerance. Each check
+# is run on its own fault. The interpreter probe
 # is run on a path that does not exist and on PYTHON_EXE without its site
 # packages, where the KLayout module is installed.
 HANDOFF_FAIL_DIR := $(HANDOFF_DIR)/fails
-HANDOFF_FAIL_PIN := u_slot_table.g_slot_bank[10].outcome_bank_q[34]$$_DFF_P_/CLK
+HANDOFF_FAIL_PIN := u_slot_table.g_slot_bank[3].request_bank_q[47]$$_DFF_P_/CLK
 
 # $(1) check, $(2) its log, $(3) command
 define expect_handoff_failure
