@@ -51,6 +51,7 @@ r29     ``r29_release_1_6``            GDS     +44.4   0     +4.9    n/r       0
 r30     ``r30_hold_measurements``      hold    +44.4   0     +4.9    n/r       n/r   8,730
 r31     ``r31_hold_missed_only``       GDS     +53.4   0     +2.9    2         n/r   8,644
 r32     ``r32_release_1_7``            GDS     +53.4   0     +2.9    2         0     8,644
+r33     ``r33_release_1_8``            GDS     +31.2   0     +4.2    1         0     8,664
 ======  =============================  ======  ======  ====  ======  ========  ====  =====
 
 The mark n/r stands for a figure that the run did not record. Run r02 was
@@ -97,5 +98,10 @@ timed by the sign-off command's slack, clocks, electrical and power groups. Run 
 is release 1.7 of all five configurations on the layouts of r31, and its row
 gives the base.
 
-The sign-off figures of the last run are also kept in ``signoff.csv`` when a
-whole run is recorded.
+Run r33 is release 1.8, from a clean checkout of commit 08341e8: the RTL
+with three mended defects, all five layouts made again by the flow, and the
+revisions made again on the new base. Its row gives the base.
+
+The sign-off figures of every configuration are kept in ``signoff.csv``,
+written by ``make record`` on the layouts of a release and committed on
+their own before its whole run, which compares with them.
