@@ -295,13 +295,15 @@ the compact derivative, written by ``make GRADE=compact handoff`` into
 ``build/compact/handoff/base``. The same target reads every view back and
 fails on any error (section 9.8). The views are build output and are not
 kept in the repository. The figures of this section come from the hand-off
-views of release 1.7 (run r32), and from that run's sign-off where they say
-so. Release 1.7 rebuilt all five layouts from the repair behind the tree
-(run r31). Each hold repair of that flow buffers only the ends under its
-margin, and each stage that changes cells or wires after its last hold
-repair times hold again on its own final wires and fails where an end stays
-under the margin. The base is the layout of run r31 after its clock repair.
-A figure that names another run comes from that run.
+views of release 1.7 (run r32), and from the sign-off of release 1.8 (run
+r33) where they name that run. Release 1.7 rebuilt all five layouts from
+the repair behind the tree (run r31), and release 1.8 made them again from
+its mended RTL with the same repair (run r33). Each hold repair of that
+flow buffers only the ends under its margin, and each stage that changes
+cells or wires after its last hold repair times hold again on its own final
+wires and fails where an end stays under the margin. The base of each
+release is its layout after the clock repair. A figure that names another
+run comes from that run.
 
 9.1 Files
 ---------
@@ -500,10 +502,10 @@ minimum period that the views hold.
      - 759 ps
      - 382 ps
 
-The sign-off run r32 measured the mean arrival of ``clk`` at the block's
-registers as 225.8 ps after the pin at SS and 134.1 ps at FF, 2.6 ps later
-at SS and 2.3 ps later at FF than on the base of release 1.6 (223.2 ps and
-131.9 ps in run r29). The SoC's spine must deliver ``clk`` so that this mean
+The sign-off run r33 measured the mean arrival of ``clk`` at the block's
+registers as 226.2 ps after the pin at SS and 134.0 ps at FF, 0.4 ps later
+at SS and 0.1 ps earlier at FF than on the base of release 1.7 (225.8 ps and
+134.1 ps in run r32). The SoC's spine must deliver ``clk`` so that this mean
 arrival lines up with the neighbours' registers (section 2).
 
 ``rst_n`` and ``ring_rst_n`` enter reset synchronizers only. The
@@ -537,13 +539,16 @@ than the sign-off's (run r25). The register whose early and late arrivals
 came nearest to those of the sign-off's registers at both corners still
 missed them by 1.7 ps (run r26), more than half of the read-back's
 tolerance (section 9.8). On the base of release 1.7 the clock of release
-1.5's register arrives 1.1 ps after that of the sign-off's register at SS
+1.5's register arrived 1.1 ps after that of the sign-off's register at SS
 (run r32), inside the read-back's tolerance, so the read-back's
-demonstration of this fault now uses another register (section 9.8).
+demonstration of this fault uses another register (section 9.8). On the
+base of release 1.8 it arrives 11.3 ps after that of the sign-off's
+register at SS (run r33).
 
-The register clock pins that the budgets count from are listed below. Each
-configuration takes the same pins in ``func`` and ``shift``, and in each of
-the 20 cases the pin is the one that the sign-off took (run r32).
+The register clock pins that the sign-off took are listed below (run r33).
+Each configuration takes the same pins in ``func`` and ``shift``. The
+hand-off's constraints took the sign-off's pin in each of the 20 cases in
+run r32.
 
 .. list-table::
    :header-rows: 1
@@ -555,47 +560,47 @@ the 20 cases the pin is the one that the sign-off took (run r32).
      - ``ring_clk``
    * - Base
      - SS
-     - ``u_axi_read.queue_line_q[58]$_DFFE_PP_/CLK``
-     - ``u_reg_bridge.request_data_held[7]$_DFFE_PP_/CLK``
+     - ``u_replay_queue.g_entry[2].request_bank_q[99]$_DFF_P_/CLK``
+     - ``u_reg_bridge.request_data_held[3]$_DFFE_PP_/CLK``
    * - Base
      - FF
-     - ``u_walker.g_state[23].state_bank_q[4]$_SDFF_PP0_/CLK``
-     - ``u_ring_node.request_address[7]$_DFFE_PP_/CLK``
+     - ``u_replay_queue.g_entry[1].request_bank_q[19]$_DFF_P_/CLK``
+     - ``u_ring_node.request_data[21]$_DFFE_PP_/CLK``
    * - ``eco1``
      - SS
-     - ``u_replay_queue.wait_slot_q[39]$_SDFFE_PP0P_/CLK``
-     - ``u_reg_bridge.request_data_held[7]$_DFFE_PP_/CLK``
+     - ``u_event_queue.g_entry[3].record[41]$_SDFF_PP0_/CLK``
+     - ``u_reg_bridge.request_data_held[3]$_DFFE_PP_/CLK``
    * - ``eco1``
      - FF
-     - ``u_context_table.g_entry[12].guest_root[2]$_SDFF_PP0_/CLK``
-     - ``u_ring_node.request_address[7]$_DFFE_PP_/CLK``
+     - ``u_walker.g_state[13].state_bank_q[42]$_SDFF_PP0_/CLK``
+     - ``u_ring_node.request_data[21]$_DFFE_PP_/CLK``
    * - ``eco2``
      - SS
-     - ``u_axi_read.queue_line_q[85]$_DFFE_PP_/CLK``
-     - ``u_reg_bridge.request_data_held[7]$_DFFE_PP_/CLK``
+     - ``u_event_queue.g_entry[3].record[35]$_SDFF_PP0_/CLK``
+     - ``u_reg_bridge.request_data_held[3]$_DFFE_PP_/CLK``
    * - ``eco2``
      - FF
-     - ``u_replay_queue.g_entry[6].request_bank_q[76]$_DFF_P_/CLK``
-     - ``u_ring_node.request_address[7]$_DFFE_PP_/CLK``
+     - ``u_replay_queue.g_entry[6].request_bank_q[45]$_DFF_P_/CLK``
+     - ``u_ring_node.request_data[21]$_DFFE_PP_/CLK``
    * - ``djembe_ptw_g1000``
      - SS
-     - ``u_walker.g_state[12].state_bank_q[37]$_SDFF_PP0_/CLK``
-     - ``u_reg_bridge.ring_response_data[7]$_DFFE_PP_/CLK``
+     - ``u_context_table.g_entry[12].did[9]$_SDFF_PP0_/CLK``
+     - ``u_ring_node.stage_data[3]$_DFF_P_/CLK``
    * - ``djembe_ptw_g1000``
      - FF
-     - ``u_walker.g_state[17].state_bank_q[97]$_SDFF_PP0_/CLK``
-     - ``u_ring_node.request_address[15]$_DFFE_PP_/CLK``
+     - ``u_walker.g_state[20].state_bank_q[79]$_SDFF_PP0_/CLK``
+     - ``u_ring_node.answer_data[25]$_DFFE_PP_/CLK``
    * - ``djembe_ptw_compact``
      - SS
-     - ``u_context_table.g_entry[7].guest_root[23]$_SDFF_PP0_/CLK``
-     - ``u_reg_bridge.request_data_held[0]$_DFFE_PP_/CLK``
+     - ``u_slot_table.g_slot_bank[15].request_bank_q[3]$_DFF_P_/CLK``
+     - ``u_ring_node.request_data[10]$_DFFE_PP_/CLK``
    * - ``djembe_ptw_compact``
      - FF
-     - ``u_replay_queue.g_entry[1].request_bank_q[39]$_DFF_P_/CLK``
-     - ``u_reg_bridge.ring_response_data[27]$_DFFE_PP_/CLK``
+     - ``u_context_table.g_entry[12].host_root[22]$_SDFF_PP0_/CLK``
+     - ``u_ring_node.answer_data[9]$_DFFE_PP_/CLK``
 
 The worst port slacks of the base in the functional mode at sign-off (run
-r32) are listed below. Each is the worst slack over the endpoints whose
+r33) are listed below. Each is the worst slack over the endpoints whose
 worst path starts or ends at a port of the interface.
 
 .. list-table::
@@ -608,35 +613,35 @@ worst path starts or ends at a port of the interface.
      - Setup at FF
      - Hold at FF
    * - Front end
-     - 135.8 ps
-     - 35.4 ps
-     - 362.8 ps
-     - 11.6 ps
+     - 63.8 ps
+     - 38.0 ps
+     - 330.0 ps
+     - 9.3 ps
    * - Invalidation
-     - 82.1 ps
-     - 36.5 ps
-     - 319.1 ps
-     - 11.8 ps
+     - 117.1 ps
+     - 33.6 ps
+     - 339.1 ps
+     - 10.0 ps
    * - Event
-     - 133.5 ps
-     - 26.2 ps
-     - 339.3 ps
-     - 11.8 ps
+     - 102.7 ps
+     - 43.6 ps
+     - 322.8 ps
+     - 24.1 ps
    * - AXI4 read
-     - 53.4 ps
-     - 56.5 ps
-     - 241.6 ps
-     - 12.5 ps
+     - 31.2 ps
+     - 64.4 ps
+     - 242.9 ps
+     - 23.3 ps
    * - Register ring
-     - 5,457.6 ps
-     - 27.4 ps
-     - 5,719.8 ps
-     - 4.9 ps
+     - 5,463.8 ps
+     - 25.4 ps
+     - 5,722.6 ps
+     - 5.4 ps
    * - Scan
-     - 226.8 ps
-     - 24.2 ps
-     - 353.2 ps
-     - 8.1 ps
+     - 235.7 ps
+     - 40.1 ps
+     - 368.1 ps
+     - 16.1 ps
 
 At the top the block is timed through its Liberty views, with port delays
 counted from the clock edge at the block's pins. Timed so in a top of one
@@ -652,7 +657,7 @@ clock edge.
 
 VDD and VSS are the block's M9 straps, 32 for each net, 1.6 um wide and
 running the height of the core. Each net's straps lie at an 8 um pitch, and
-the two nets alternate 4 um apart. The sign-off run r32 measured the figures
+the two nets alternate 4 um apart. The sign-off run r33 measured the figures
 below for the base.
 
 .. list-table::
@@ -662,13 +667,13 @@ below for the base.
    * - Figure
      - Value
    * - Power on the workload test, typical corner
-     - 83.9 mW
+     - 83.8 mW
    * - of which the nine SRAM macros, at the specification's 6 mW and 3 mW
      - 74.0 mW
    * - of which leakage
      - 1.2 mW
    * - Static IR drop on VDD, bumps as in section 8
-     - 1.29% (9.1 mV)
+     - 1.24% (8.7 mV)
    * - Static IR drop on VSS, bumps as in section 8
      - 1.85% (12.9 mV)
 
@@ -695,7 +700,7 @@ corners, with their cell delays derated by 10% where the standard cells take
 9.7 Revisions
 -------------
 
-Each ECO is a script on the routed base of run r31, after its clock repair,
+Each ECO is a script on the routed base of run r33, after its clock repair,
 with macros, clock tree, power grid and pins frozen. Pins, outline, clock
 tree and power grid are therefore the same in all three revisions. The
 frozen table of each revision's sign-off configuration and the supply
@@ -703,11 +708,13 @@ wiring check (``make ecoN-supply``) compare them with the base. The
 netlists, GDS, parasitics, timing views and constraint files change with
 the cells of the ECO. The differences between the revisions are listed
 below. Cell counts are those of the layout step of each revision against
-the base in run r32, and the sign-off's count of cells added or moved
-agrees with them (64 for ``eco1`` and 129 for ``eco2``, against the bound
-of 300). The layout step of each revision buffers only the ends under its
-hold margin, and these buffers count against that bound. Its hold check on
-the final wires added no buffer to either revision.
+the base in run r33, and the sign-off's count of cells added or moved
+agrees with them (100 for ``eco1`` and 155 for ``eco2``, against the
+bound of 300). The layout step of each revision buffers only the ends under
+its hold margin, and these buffers count against that bound. It may also
+size and move the base cells on the paths that the change lengthens, and
+the frozen table names each base cell that moves. Its hold check on the
+final wires added no buffer to either revision.
 
 .. list-table::
    :header-rows: 1
@@ -729,39 +736,44 @@ the final wires added no buffer to either revision.
        section 14.3)
    * - Cells added
      - none
-     - 64 (the edit's 56 gates and 3 flags, and 5 hold buffers of the
-       timing repair)
-     - 129 (the edit's 24 no-fill flops and 100 gates, and 2 slew repair
-       buffers and 3 hold buffers of the timing repair)
+     - 84 (the edit's 60 gates and 3 flags, and 7 slew repair buffers,
+       10 setup repair buffers and 4 hold buffers of the timing repair)
+     - 141 (the edit's 24 no-fill flops and 103 gates, and 6 slew repair
+       buffers, 6 setup repair buffers and 2 hold buffers of the timing
+       repair)
    * - Cells removed
      - none
-     - 2
-     - 21
+     - 3
+     - 16
+   * - Base cells moved
+     - none
+     - 16
+     - 14
    * - Cells resized in place
      - none
-     - 98
-     - 66
+     - 167
+     - 68
    * - Spare gates reused
      - none
-     - 4
-     - 21
+     - 6
+     - 12
    * - Scan chains
      - 0 to 15 of 835 or 836 flops, 16 of 212
-     - chain 8 of 838 flops and chain 9 of 837, each new flop on an
+     - chain 9 of 838 flops and chain 12 of 837, each new flop on an
        existing ``clk`` leaf, others as the base
-     - chains 4 and 9 of 837 flops and chain 8 of 858, each new flop on an
-       existing ``clk`` leaf, others as the base
+     - chain 4 of 842 flops, chain 5 of 851 and chain 9 of 839, each new
+       flop on an existing ``clk`` leaf, others as the base
    * - Pins, outline, clock tree, power grid
      - as frozen
      - as the base
      - as the base
    * - Status
-     - rebuilt in run r31, signed off in run r32
+     - rebuilt and signed off in run r33
      - awaits approval of the fault ordering it implies (section 10)
      - belongs to the next stepping
 
 The sign-off figures of the revisions themselves are recorded with their
-runs, on the layouts of release 1.7 with the release run r32.
+runs, on the layouts of release 1.8 with the release run r33.
 The figures of this section are those of the base only.
 
 9.8 Read-back
@@ -815,15 +827,20 @@ the base took 223 s on up to eight threads (run r32).
 each check rejects it. The faults are the GDS of a cell library, a fast
 view copied from the slow one, front-end budgets at SS 4 ps longer than the
 specification's, and the shift constraints at SS with the budgets of
-``clk`` tied to the register of latest clock arrival,
-``u_slot_table.g_slot_bank[10].outcome_bank_q[34]$_DFF_P_/CLK``. Release
-1.6 tied them to the register that release 1.5 took for both corners, which
-reproduced the failure of release 1.5 (run r25), but on the base of release
-1.7 that register lies within the tolerance of the sign-off's (section 9.4).
-On the base of run r32 every check rejected its fault, the front-end budgets
-with port slacks 4.0 ps tighter than the sign-off's, and the last with port
-setup slacks up to 21.1 ps from the sign-off's, tighter at the inputs and
-looser at the outputs. ``make signoff`` runs it after the base's hand-off.
+``clk`` tied to the register of latest clock arrival. On the base of
+release 1.8 that register is
+``u_slot_table.g_slot_bank[3].request_bank_q[47]$_DFF_P_/CLK``, whose clock
+arrives 23.1 ps after that of the sign-off's register at SS (run r33).
+Release 1.6 tied them to the register that release 1.5 took for both
+corners, which reproduced the failure of release 1.5 (run r25), but on the
+base of release 1.7 that register lay within the tolerance of the
+sign-off's (section 9.4). On the base of run r32, with that base's register
+of latest arrival
+(``u_slot_table.g_slot_bank[10].outcome_bank_q[34]$_DFF_P_/CLK``), every
+check rejected its fault, the front-end budgets with port slacks 4.0 ps
+tighter than the sign-off's, and the last with port setup slacks up to
+21.1 ps from the sign-off's, tighter at the inputs and looser at the
+outputs. ``make signoff`` runs it after the base's hand-off.
 
 9.9 Compact derivative
 ----------------------
