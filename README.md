@@ -12,7 +12,7 @@ quadrant.
 
 The block is implemented flat as `djembe_ptw` in ASAP7 at 900 MHz, with nine
 SRAM macros (eight `fakeram_256x128` for the TLB and walk-cache ways, one
-`fakeram7_64x256` line buffer) and 40,753 synthesized standard cells. Two
+`fakeram7_64x256` line buffer) and 41,829 synthesized standard cells. Two
 functional changes after netlist freeze are revisions made by a script on the
 routed base: `eco1` attaches a miss to a walk of the same 2 MB region, and
 `eco2` stops walks that an invalidation overtook from filling the TLB and the
@@ -24,39 +24,39 @@ a die 16% smaller, at 55% starting utilization, with the base's pin order
 on every edge, for SoCs with smaller quadrant slots (specification, section
 17).
 
-![Placed cells of the released base after its clock repair, drawn in run r31 from the rebuilt layout of release 1.7: registers blue, logic green, hold cells orange, clock red, spares yellow](runs/r31_base_placement.png)
+![Placed cells of the released base after its clock repair, drawn in run r33 from the layout of release 1.8: registers blue, logic green, hold cells orange, clock red, spares yellow](runs/r33_base_placement.png)
 
 ## Targets and results
 
 The table gives each target of the specification against its measured figure
 for the three revisions of the 900 MHz grade, the 1000 MHz grade and the
 compact derivative. The figures come from the release run
-`r32_release_1_7`, which built and signed off all five from a clean
-checkout of commit 8a38253. Each is read from the sign-off command's report unless the table
-names one of the project's own checks. The base and the 1000 MHz grade are
-the floorplans and trees of runs `r07_rail_straps` and `r17_g1000_mesh`,
-repaired and routed again with hold repair of failing ends only (run
-`r31_hold_missed_only`) and then clock-repaired as in run
-`r24_clock_repair`, `eco1` and `eco2` are made on the repaired base by the
-methods of runs `r13_eco1_splices` and `r09_eco2`, and the compact
-derivative is the floorplan and tree of run `r21_compact_first`, rebuilt
-the same way. Where a configuration's target differs, the limit column
-gives it.
+`r33_release_1_8`, which built and signed off all five from a clean
+checkout of commit 08341e8. Each is read from the sign-off command's report unless the table
+names one of the project's own checks. All five layouts are made by the
+flow from this release's RTL, in the outlines fixed at RTL freeze, with the
+floorplans and grids of runs `r07_rail_straps`, `r17_g1000_mesh` and
+`r21_compact_first`, hold repair of failing ends only (run
+`r31_hold_missed_only`) and, for the base and the grade, the clock repair
+of run `r24_clock_repair` as changed in run r33. `eco1` and `eco2` are made
+on the base by the methods of runs `r13_eco1_splices` and `r09_eco2`, with
+the base's cells on the paths that they lengthen free to size. Where a
+configuration's target differs, the limit column gives it.
 
 | Target | Limit | Base | eco1 | eco2 | g1000 | compact | Source |
 |---|---|---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 33 ps uncertainty, `clk` 1.111 ns (g1000 1.000 ns) | slack >= 0 | +53.4 ps | +41.3 ps | +53.3 ps | +19.0 ps | +56.3 ps | sign-off timing |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +2.9 ps | +2.9 ps | +2.8 ps | +4.2 ps | +4.7 ps | sign-off timing |
-| Scan shift mode, both clocks at 10 ns | slack >= 0 | setup +4.64 ns | met | met | setup +4.60 ns | setup +4.67 ns | sign-off timing |
-| Port budgets, fe / inv and evt / axi / ring | 445 / 500 / 610 ps / 4 ns (g1000 401 / 450 / 549 ps / 4 ns) | met, port skew 26.9 ps | met | met | met, port skew 19.5 ps | met, port skew 18.3 ps | sign-off clocks |
-| Clock insertion delay at SS, macro clock pins counted | <= 350 ps | 264.9 ps latest, 226 ps mean | 264.9 ps | 265.0 ps | 282.7 ps latest, 225 ps mean | 264.0 ps latest, 229 ps mean | own `check-clock`, sign-off |
-| Clock skew at SS | <= 80 ps | 57.4 ps (sign-off 44.0 ps) | 57.4 ps | 57.4 ps | 64.2 ps (sign-off 59.5 ps) | 36.7 ps (sign-off 33.7 ps) | own `check-clock`, sign-off |
-| Clock-path transition at every clock pin, corner and mode | <= 55 ps | 52.0 ps | 51.9 ps | 52.0 ps | 50.5 ps | 48.3 ps | own `check-slew`, sign-off electrical |
-| SLVT share of cells | <= 25% | 3.7% | 4.0% | 3.8% | 2.0% | 3.0% | own `check-vt` |
-| Starting utilization | 46% (g1000 reported, compact 55%) | 46.00% | 46.00% | 46.00% | 46.01% | 55.00% | own `check-utilization` |
+| Setup at SS, 5% OCV, 33 ps uncertainty, `clk` 1.111 ns (g1000 1.000 ns) | slack >= 0 | +31.2 ps | +33.8 ps | +33.9 ps | +77.0 ps | +36.1 ps | sign-off timing |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +4.2 ps | +4.2 ps | +4.2 ps | +3.6 ps | +2.5 ps | sign-off timing |
+| Scan shift mode, both clocks at 10 ns | slack >= 0 | setup +4.60 ns | setup +4.60 ns | setup +4.60 ns | setup +4.68 ns | setup +4.61 ns | sign-off timing |
+| Port budgets, fe / inv and evt / axi / ring | 445 / 500 / 610 ps / 4 ns (g1000 401 / 450 / 549 ps / 4 ns) | met, port skew 17.4 ps | met, port skew 17.3 ps | met, port skew 20.3 ps | met, port skew 24.6 ps | met, port skew 11.8 ps | sign-off clocks |
+| Clock insertion delay at SS, macro clock pins counted | <= 350 ps | 270.7 ps latest, 226 ps mean | 270.8 ps latest, 226 ps mean | 271.2 ps latest, 226 ps mean | 261.9 ps latest, 222 ps mean | 258.2 ps latest, 226 ps mean | own `check-clock`, sign-off |
+| Clock skew at SS | <= 80 ps | 51.4 ps (sign-off 48.0 ps) | 51.2 ps (sign-off 47.8 ps) | 51.7 ps (sign-off 48.3 ps) | 46.4 ps (sign-off 44.6 ps) | 27.3 ps (sign-off 27.3 ps) | own `check-clock`, sign-off |
+| Clock-path transition at every clock pin, corner and mode | <= 55 ps | 52.4 ps | 52.5 ps | 60.1 ps, missed (pending) | 51.5 ps | 52.4 ps | own `check-slew`, sign-off electrical |
+| SLVT share of cells | <= 25% | 3.3% | 3.6% | 3.4% | 6.6% | 3.2% | own `check-vt` |
+| Starting utilization | 46% (g1000 reported, compact 55%) | 46.14% | 46.14% | 46.14% | 46.06% | 55.16% | own `check-utilization` |
 | Outline, 3:2 | 44,740 to 44,746 um2 (compact 37,564 to 37,571 um2) | 258.93 x 172.80 um, 44,743 um2 | same | same | same | 237.438 x 158.22 um, 37,567 um2 | sign-off goals |
-| Static IR drop per rail, SRAMs at 6 and 3 mW (g1000 6.667 and 3.334 mW) | <= 2% | VDD 1.30%, VSS 1.85% | VDD 1.29%, VSS 1.85% | VDD 1.30%, VSS 1.85% | VDD 1.21%, VSS 1.66% | VDD 1.26%, VSS 1.86% | sign-off ir |
-| Cells added or moved by a revision, against the repaired base | <= 300 | n/a | 64 (0 moved) | 129 (0 moved) | n/a | n/a | sign-off goals |
+| Static IR drop per rail, SRAMs at 6 and 3 mW (g1000 6.667 and 3.334 mW) | <= 2% | VDD 1.24%, VSS 1.85% | VDD 1.24%, VSS 1.85% | VDD 1.24%, VSS 1.85% | VDD 1.21%, VSS 1.66% | VDD 1.27%, VSS 1.83% | sign-off ir |
+| Cells added or moved by a revision, against the base | <= 300 | n/a | 100 (16 moved) | 155 (14 moved) | n/a | n/a | sign-off goals |
 | Lookup rate in back-to-back hits | 100% | 100% | 100% | 100% | 100% | 100% | bench `workload` |
 | Hit latency, accept to sample | <= 5 cycles | 5 | 5 | 5 | 5 | 5 | bench, assertion in every run |
 | DRC, the flow's deck on a sample of the die's windows (94 of 468, compact 77 of 384) | clean | clean | clean | clean | clean | clean | sign-off drc |
@@ -67,76 +67,72 @@ sign-off modes, and the own clock-slew check gates it at every corner and
 mode. The base and the grade meet it through a stage on their final routed
 database (`make clock-repair`, specification section 12.6), which gives each
 SRAM clock pin a driver path of its own, resizes or splits the drivers of
-every net over the limit and repairs hold with buffers alone. On the
-layouts of release 1.7 it takes the worst pin at SS from 124.5 ps to
-50.9 ps on the base and from 121.2 ps to 50.6 ps on the grade (run r31).
+every net over the limit (a clock gate of the base takes a buffer beside
+it instead of a copy), removes delay cells that only cost setup and
+repairs hold with buffers alone. On the layouts of release 1.8 it takes the
+worst pin at SS from 103.5 ps to 50.9 ps on the base and from 151.4 ps to
+50.8 ps on the grade (run r33).
 Its cost is setup on the AXI4 read-data inputs, whose registers clock
 earlier, and hold margin at FF on scan links and on the paths into the
 SRAMs.
 
-Power on the workload is 83.9 mW at the typical corner for the base,
-93.2 mW for the 1000 MHz grade and 84.1 mW for the compact derivative. It
+Power on the workload is 83.8 mW at the typical corner for the base,
+93.1 mW for the 1000 MHz grade and 84.0 mW for the compact derivative. It
 counts the macros at the specification's figures, so it is an estimate, and
 timing through the SRAMs rests on typical-only views derated by 10%.
 
 ## Status
 
-Release 1.7 is commit 8a38253. `make signoff` from a clean checkout of that
+Release 1.8 is commit 08341e8. `make signoff` from a clean checkout of that
 commit with an empty build folder, home folder and environment apart from
-the search path (run r32) gave SIGNOFF PASS with `--release` on the base,
+the search path (run r33) gave SIGNOFF PASS with `--release` on the base,
 `eco1`, `eco2`, the 1000 MHz grade `djembe_ptw_g1000` and the compact
-derivative `djembe_ptw_compact`, every own check passed on each layout, and
-the hand-off views of all five were built and read back with no check
-failing, so `make signoff` ended with status 0. All five layouts were
-rebuilt from the repair behind the tree, and every stage before it kept its
-release 1.6 checksum (runs r30 and r32). The new DEFs are base e2edf89a (f19029fd
-before its clock repair), `eco1` c8117b47, `eco2` 43b3368e, grade 6a8564c7
-(4b713180 before its repair) and derivative 69b8c9a5, and the synthesized
-netlist kept 0e200054. Nothing stands in `tb/pending` or `signoff/pending`.
-Against release 1.6 (commit 7e09800) it changes the following.
+derivative `djembe_ptw_compact`, each against its committed record. Of the
+own checks of the base, the revisions and the grade, 27 of 28 passed, and
+the derivative's were still running when these documents were written
+(2 of 7 ended, both passed). The clock-slew check fails on `eco2`, at
+60.1 ps against 55 ps on a clock leaf that the revision's new flags load,
+so release 1.8 is not signed off, and the miss stands in
+`signoff/pending`. The hand-off views had not been read back when these
+documents were written, and the run's exit status is not recorded here.
+Nothing stands in `tb/pending`. Against release 1.7 (commit 8a38253) it changes the
+following.
 
-- Every hold repair of the layout repairs only the ends under its margin,
-  and the HB delay cells are free only inside a hold call. Release 1.6's
-  repairs also padded ends that met the margin, and its setup repair and
-  sizing turned about 400 port input buffers of every layout into delay
-  cells (run r28). The form of the hold calls is a setting of each
-  configuration, release 1.6's calls being one value, which rebuilt the
-  derivative's release 1.6 DEFs byte for byte (`tools/README.rst`,
-  section 6).
-- The repair on extracted wires, the clock repair and the revisions'
-  layout end with a stage-end check that reloads their saved database
-  in a run of its own, which buffers ends under 5 ps (10 ps on the SRAM inputs after
-  the clock repair and in the revisions) with every other cell held and
-  fails where one stays under. `make hold-check-fails` shows it failing.
-- The margins stay at 5 ps and 10 ps, since the repair stages read hold at
-  FF at most 3.2 ps looser than the sign-off on scan links and 4.1 ps on the
-  SRAM inputs (run r30). Run r30 also records the release 1.6 stage
-  checksums and traces the clock repair's early SRAM arrivals to a load of
-  zero left on its SRAM driver nets, which release 1.7 removes.
-- The repair stages hold the RTL's kept nets of the slot table, which a
-  setup repair had folded into a complex gate and so left `eco1`'s splice
-  without its net. The clock repair gives the root buffer at most one copy,
-  beside it, and stands copies near the root beside their driver, after the
-  base's rebuilt tree left the port's net just over the stage's target.
-- The hand-off's failure demonstration ties the shift budgets at SS to the
-  register of latest arrival, since release 1.5's register is within 1.1 ps
-  of the sign-off's on the new base.
+- Three defects of the RTL that show at the ports are mended at their
+  cause. Fill writes, fault passes and replays now take the response credit
+  at their grant as the front end does, counting the credits returned at
+  the same edge, and the first of them to find none is owed the next one,
+  so back-to-back hits no longer hold off a fault response or a replay
+  (specification 3.1). Bit 12 of a large leaf is PAT and is ignored, so
+  only bits 20:13 or 29:13 make a misaligned leaf (interface 4.6). A fill
+  write no longer takes the TLB or a walk cache between the sweep's read
+  and write of its set, so the sweep cannot clear it (specification 5).
+  The tests `credit_starvation`, `large_leaf_pat`, `sweep_fill_race` and
+  `credit_order` fail on the earlier RTL and run in every configuration's
+  sign-off (`doc/test_plan.rst`, section 2.1). The owed credit was reviewed
+  and changed to its present form (`doc/design_review.rst`, section 7), and
+  the pipeline model follows it.
+- Every configuration's release run compares its figures with the
+  committed `runs/signoff.csv`, which `make record` writes on the layouts
+  of a release. `make signoff` no longer records the revisions, the grade
+  and the derivative just before their release runs.
+- Every netlist takes the outline fixed at RTL freeze, which the floorplan
+  had derived from the netlist and which the mended RTL would have widened.
+- The base's clock repair gives a clock gate whose net stays over the slew
+  target a buffer beside it instead of a copy, since a copied gate left
+  `eco1`'s proof against its RTL undecided, and after its passes it removes
+  delay cells on paths that miss setup where their hold no longer needs
+  them (specification 12.6).
+- The revisions' layout frees the base's cells on the paths that the change
+  lengthens for sizing, and the frozen tables name the base cells that
+  moved. `eco1` moves 16 and `eco2` 14.
 
-The recovery against release 1.6 is listed below (run r31, with the sign-off
-figures of run r32).
-
-| Figure | Base | eco1 | eco2 | g1000 | compact |
-|---|---|---|---|---|---|
-| Standard cells | 49,114 to 48,188 | 49,175 to 48,250 | 49,221 to 48,296 | 49,629 to 48,270 | 49,182 to 48,182 |
-| Hold buffers | 1,560 to 919 | 1,562 to 924 | 1,560 to 922 | 1,863 to 902 | 1,612 to 595 |
-| Delay cells on port input stages (fixing a miss) | 437 (0) to 101 (1) | 435 (0) to 101 (2) | 435 (0) to 101 (2) | 419 (0) to 72 (46) | 432 (0) to 119 (12) |
-| Standard-cell area, um2 | 8,729.8 to 8,643.8 | 8,738.1 to 8,652.1 | 8,746.6 to 8,660.7 | 8,793.0 to 8,748.6 | 8,733.5 to 8,731.7 |
-| Power on the workload, TT | 83.88 to 83.90 mW | 83.90 to 83.92 mW | 83.93 to 83.95 mW | 93.20 to 93.22 mW | 84.10 to 84.13 mW |
-| Worst setup at SS | +44.4 to +53.4 ps | +38.1 to +41.3 ps | +46.1 to +53.3 ps | +20.4 to +19.0 ps | +36.4 to +56.3 ps |
-| Worst hold at FF, both modes | +4.9 to +2.9 ps | +4.9 to +2.9 ps | +4.9 to +2.8 ps | +5.9 to +4.2 ps | +10.9 to +4.7 ps |
-| Ends within 5 ps of a hold miss at FF | 1 to 4 | 1 to 4 | 1 to 4 | 0 to 2 | 0 to 1 |
-
-Later commits change only documents and run records.
+The open miss of the release is `eco2`'s clock-path slew: its 24 new
+no-fill flags join the clock leaves of their nearest registers, and the
+revision's layout, which keeps the clock tree, does not repair a leaf that
+they take over 55 ps (`clkbuf_leaf_143_clk`, 60.1 ps at a register clock
+pin). The sign-off command passed `eco2`, since the limit is the project's
+own check of the specification's clock-path target.
 
 Known limitations of the release: the attach rule of `eco1` awaits the lead
 customer's approval (`doc/integration.rst`, section 10), and review finding
@@ -145,37 +141,38 @@ the slot's walk faulted still wait for `evt_ready` while the event port is
 held, as hazard 7 states and `region_event_fault` now checks, and its fix
 changes the fault order that awaits that approval (`doc/design_review.rst`).
 Finding E1-12 is accepted with its measured slack: the flags of `eco1` sit
-at the end of the merge path, whose worst path is the revision's worst at
-+41.3 ps. The first form of the large-leaf check fails with seeds 2, 3, 6,
-7 and 9 of the run `+test=fill_race,region_merge`, which sign-off runs with
-seed 4 only, because it times the second walk by a read that depends on the
-host walk cache. The held cases of `region_fault_order` failed on waiters
-released 5 to 11 cycles early and, by their bound, fail on any released two
-or more cycles early (not run), but a waiter released a single cycle early
-passes, since its read then comes exactly at the bound
-(`doc/test_plan.rst`, section 6.3). One mutant of the sign-off draw survives in all five, since it
-changes only a same-cycle context read that the interface leaves free
-(`doc/test_plan.rst`, section 5).
-Hold at FF is now +2.8 to +4.7 ps, since the repairs no longer pad ends
-that meet their margin and the stages read hold 1 to 4 ps looser than the
-sign-off (run r30). One to four ends per layout lie within 5 ps of a miss.
-Power did not fall with the cells, rising by 0.01 to 0.03 mW on every layout
-(clock power on the base), for a cause not traced. The grade's worst setup
-moved from +20.4 ps to +19.0 ps with its rebuilt clock repair. Of the delay
-cells left on port input stages, most fix no hold miss at FF when swapped
-alone (base 100 of 101, derivative 107 of 119, grade 26 of 72, run r31).
-The clock repair moves the SRAM clocks by up to 20 ps against their
-arrival before it, in either direction, now read on routed wires. The
-grade's skew is 59.5 ps at sign-off (64.2 ps by the own check), and the
-derivative's worst clock pin is 48.3 ps. The padded hold form was rebuilt
-byte for byte only on the derivative, since the clock repair of the base
-and the grade changed with this release. The derivative's placer put 22.5%
-of the cell area into the pair channels, against 12.1% on the base
-(specification, section 17.4).
-The floorplan drop estimate reads about 0.1 point high on VSS and
-0.3 point on VDD against the routed sign-off, for a cause not found. Timing
-and power through the SRAMs rest on typical-only views and the
-specification's macro power, and the DRC deck runs on a sample of each
+at the end of the merge path, and the revision reaches +33.8 ps only with
+the base's cells on that path sized by its layout. The first form of the
+large-leaf check fails with seeds 2, 3, 6, 7 and 9 of the run
+`+test=fill_race,region_merge`, which sign-off runs with seed 4 only,
+because it times the second walk by a read that depends on the host walk
+cache (not run again on this release). The held cases of
+`region_fault_order` fail on any waiter released two or more cycles early
+(not run), but a waiter released a single cycle early passes, since its
+read then comes exactly at the bound (`doc/test_plan.rst`, section 6.3).
+One mutant of the sign-off draw survives, since it changes only a
+same-cycle context read that the interface leaves free (`doc/test_plan.rst`,
+section 5).
+Review finding DR-38, the lapse of the replay queue's registered pick, is
+fixed in the RTL but reached by no test and not by the pipeline model, and
+the walk caches' form of the sweep race is fixed but reached by no test.
+The pipeline model checks the owed credit with a replay queue of two
+entries; the bound for the RTL's sixteen is derived, not checked. The
+starvation test bounds each response under the hit stream by the same
+request's latency with an idle front end, so a change that slowed both
+alike would pass it.
+Hold at FF is +2.5 to +4.2 ps, since the repairs do not pad ends that meet
+their margin and the stages read hold 1 to 4 ps looser than the sign-off
+(run r30). The clock repair moves the SRAM clocks by up to 20 ps against
+their arrival before it, in either direction. The derivative, which has
+no clock repair, has its worst clock pin at 52.4 ps, 2.6 ps under the
+limit. The padded hold form, release 1.6's, was not rebuilt on this
+release. The derivative's share of cell area in the pair channels (22.5%,
+run r21) and the delay cells on port input stages (run r31) were not
+measured again. The floorplan drop estimate reads about 0.1 point high on
+VSS and 0.3 point on VDD against the routed sign-off, for a cause not
+found. Timing and power through the SRAMs rest on typical-only views and
+the specification's macro power, and the DRC deck runs on a sample of each
 die's windows (94 of 468, the derivative 77 of 384).
 
 ## Building and testing
@@ -191,18 +188,20 @@ on a bad input), the sign-off command's early checks on the placed design, and
 the equivalence proof of the placed netlist against the RTL. It then takes the
 1000 MHz grade and the compact derivative through placement, each with its
 floorplan check, early checks and proof. Its last line counts the steps
-that passed and failed. On a clean clone of commit ad67fff (release 1.7
-and its documents) with an empty environment and home folder, `.ci/run`
-took 14 min 5 s of wall clock on this machine (15 cores), with nothing
-else running, and ended `ci: 13 passed, 0 failed`, inside the 20 minutes
-that CI aims at, so its steps run one after another. Other targets:
+that passed and failed. On a clean clone of commit 08341e8 (release 1.8)
+with an empty environment and home folder, `.ci/run` ended `ci: 13
+passed, 0 failed` after 57 min 53 s of wall clock on this machine (15
+cores), with the release run beside it. With nothing else running it took
+14 min 5 s on release 1.7, inside the 20 minutes that CI aims at, so its
+steps run one after another. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make` | synthesis, floorplan, placement, spare gates, clock tree, routing, fill, clock repair and GDS of the base, each hold repair checked at the stage's end |
 | `make clock-repair` | the clock repair of the final database (`7_clock_repair`), base or grade |
 | `make hold-check-fails` | the stage-end hold check on the base's routed database before its repair, which it must reject |
-| `make signoff` | base, `eco1`, `eco2`, the 1000 MHz grade and the compact derivative to GDS, the figures of each revision, grade and derivative recorded, the release sign-off of all five, every own check on each layout, and the hand-off views with their failure demonstrations |
+| `make signoff` | base, `eco1`, `eco2`, the 1000 MHz grade and the compact derivative to GDS, the release sign-off of all five against the committed `runs/signoff.csv`, every own check on each layout, and the hand-off views with their failure demonstrations |
+| `make record` | the recorded groups of the sign-off on each of the five built layouts, writing their rows of `runs/signoff.csv`, after an intended change |
 | `make GRADE=g1000 TARGET`, `make g1000-TARGET` | any target of the base for the 1000 MHz grade, in `build/g1000` |
 | `make GRADE=compact TARGET`, `make compact-TARGET` | any target of the base for the compact derivative, in `build/compact`, from the base's netlist and pin stage |
 | `make floorplan-drop`, `make trial-route` | the static drop estimated on the floorplan, and a trial global route with its congestion map |
