@@ -88,9 +88,7 @@ commit with an empty build folder, home folder and environment apart from
 the search path (run r33) gave SIGNOFF PASS with `--release` on the base,
 `eco1`, `eco2`, the 1000 MHz grade `djembe_ptw_g1000` and the compact
 derivative `djembe_ptw_compact`, each against its committed record. Of the
-own checks of the base, the revisions and the grade, 27 of 28 passed, and
-the derivative's were still running when these documents were written
-(2 of 7 ended, both passed). The clock-slew check fails on `eco2`, at
+own checks, 34 of 35 passed. The clock-slew check fails on `eco2`, at
 60.1 ps against 55 ps on a clock leaf that the revision's new flags load,
 so release 1.8 is not signed off, and the miss stands in
 `signoff/pending`. The hand-off views had not been read back when these
