@@ -139,10 +139,14 @@ folder of its own and an environment holding nothing but the search path::
     env -i PATH="$PATH" HOME=<empty folder> make signoff
 
 It built all five layouts, made both revisions on the new base and proved
-them, and ran the release sign-off and the own checks of all five. When
-this record was written it was building the hand-off views, so its end,
-wall-clock time and exit status are not recorded here. The exit status
-will not be 0, since one own check failed (below).
+them, and ran the release sign-off and the own checks of all five. It
+then built and read back the hand-off views of the base, ``eco1`` and
+``eco2`` with every check passing (port paths within 0.001 ps of the
+sign-off), and the read-back rejected the interpreter, GDS and views
+faults. When this record was written it was running the timing faults and
+the views of the grade and the derivative, so its end, wall-clock time
+and exit status are not recorded here. The exit status will not be 0,
+since one own check failed (below).
 
 A first start of the same run from a clone outside the project's parent
 folder was stopped after 27 minutes, before any verdict, when its lock

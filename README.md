@@ -91,8 +91,12 @@ derivative `djembe_ptw_compact`, each against its committed record. Of the
 own checks, 34 of 35 passed. The clock-slew check fails on `eco2`, at
 60.1 ps against 55 ps on a clock leaf that the revision's new flags load,
 so release 1.8 is not signed off, and the miss stands in
-`signoff/pending`. The hand-off views had not been read back when these
-documents were written, and the run's exit status is not recorded here.
+`signoff/pending`. The hand-off views of the base, `eco1` and `eco2` were
+built and read back with every check passing (port paths within 0.001 ps
+of the sign-off), and the interpreter, GDS and views faults were
+rejected. The timing faults and the views of the grade and the derivative
+were still being made when these documents were written, so the run's end
+and exit status are not recorded here.
 Nothing stands in `tb/pending`. Against release 1.7 (commit 8a38253) it changes the
 following.
 
