@@ -2054,8 +2054,9 @@ do-not-touch, so that repair leaves them alone until an ECO takes one.
 ECO 2's 24 no-fill flops are not spares. A spare flop would be marked
 do-not-touch like the spare gates, which stops the tree builder, and it would
 need a connection to the clock tree in the base. ECO 2 therefore adds each
-flag as a new scan flop on an existing leaf of ``clk`` near it, and splices it
-into the nearest existing ``clk`` chain. The chain report is rewritten with
+flag as a new scan flop on an existing leaf of ``clk`` near it that keeps at
+most 24 sinks and 50 ps of estimated slew with the flop (section 12.5), and
+splices it into the nearest existing ``clk`` chain. The chain report is rewritten with
 the new lengths. Apart from the spare gates, the base carries no part of
 ECO 2. Both ECO revisions start from the base independently.
 

@@ -91,8 +91,14 @@ combinational loop. The script then keeps the gates of the base nets on that
 loop, clones their new function instead, and searches again.
 
 ``flow/eco_layout.tcl`` legalizes only the new cells and holds every base
-cell in place. A new register joins the clock leaf of the nearest register
-on the same clock root, and is spliced into the scan chain ahead of the
+cell in place. A new register joins the nearest clock leaf of its clock
+root (by the leaf's nearest register) that, with the register on it, keeps
+at most 24 sinks (the base's largest leaf, the tree's cluster size) and a
+slew of at most 50 ps, the 55 ps clock-path limit less 5 ps for the leaf's
+new route. The slew is estimated from placement and corrected by the
+difference between the leaf's extracted slew and its estimate before the
+edit; the twelve nearest leaves are tried, and the step fails if none
+fits. The register is spliced into the scan chain ahead of the
 nearest register of the same clock. The wires of every net whose pins
 changed are dropped and routed again. Timing repair may size and buffer the
 new cells, while base cells on the changed nets may only change their

@@ -189,23 +189,107 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Leaves of the tree for the new registers. The tree was built with at
+# most 24 sinks a leaf (flow/cts.tcl, -sink_clustering_size), and each leaf
+# driver was sized for its own sinks, so a new register joins the nearest
+# leaf of its root that stays within both the base's largest leaf and a
+# slew target with it. Taking the leaf of the nearest register alone put
+# 22 of eco2's 24 new registers on one leaf (44 sinks, 59.6 ps at its
+# output against the 55 ps clock-path limit); the sink limit alone still
+# put 12 on a leaf of 12 driven by a BUFx4 (55.5 ps). The slew of a leaf
+# with a new register is estimated from placement and corrected by the
+# difference between the leaf's extracted slew and its estimate before
+# the edit; the target leaves 5 ps of the limit for the leaf's new route.
+set leaf_slew_target 50.0
+set leaf_tries       12
+
+# Worst transition over the pins of a net, at the corners loaded
+proc net_slew {name} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets $name]] {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+set leaf_sinks [dict create]
+foreach other $scan_flops {
+    set net [[[lindex $other 0] findITerm CLK] getNet]
+    if {$net ne "NULL" && ![dict exists $leaf_sinks [$net getName]]} {
+        set count 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr count
+            }
+        }
+        dict set leaf_sinks [$net getName] $count
+    }
+}
+set leaf_limit [tcl::mathfunc::max {*}[dict values $leaf_sinks]]
+
+# The extracted wires of the base are loaded at this point
+set leaf_offset [dict create]
+foreach name [dict keys $leaf_sinks] {
+    dict set leaf_offset $name [net_slew $name]
+}
+estimate_parasitics -placement
+set worst_offset 0.0
+foreach name [dict keys $leaf_sinks] {
+    set offset [expr {[dict get $leaf_offset $name] - [net_slew $name]}]
+    dict set leaf_offset $name $offset
+    if {abs($offset) > abs($worst_offset)} {
+        set worst_offset $offset
+    }
+}
+puts [format "eco_layout: %d clock leaves of registers, the largest with %d sinks, extracted against\
+      estimated slew within %.1f ps" [dict size $leaf_sinks] $leaf_limit $worst_offset]
+
 foreach entry $eco(flops) {
     lassign $entry flop root
     set port [root_port $root]
 
-    # Clock: the leaf of the same root that clocks the nearest register
-    set leaf ""
-    set best 1e18
+    # Clock: the leaf of the same root nearest to the register, by its
+    # nearest register, among the leaves below the sink limit on which the
+    # register keeps the slew target
+    set candidates {}
     foreach other $scan_flops {
         lassign $other inst other_root
-        if {$other_root eq $root && [distance $inst $flop] < $best} {
-            set best [distance $inst $flop]
-            set leaf $inst
+        if {$other_root eq $root} {
+            lappend candidates [list [distance $inst $flop] $inst]
         }
     }
-    if {$leaf eq ""} {
-        error "eco_layout: no register clocked from $root for [$flop getName]"
+    set leaf ""
+    set tried {}
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        set inst [lindex $candidate 1]
+        set net  [[$inst findITerm CLK] getNet]
+        set name [$net getName]
+        if {[lsearch -exact $tried $name] >= 0 || [dict get $leaf_sinks $name] >= $leaf_limit} {
+            continue
+        }
+        if {[llength $tried] >= $leaf_tries} {
+            break
+        }
+        lappend tried $name
+        [$flop findITerm CLK] connect $net
+        estimate_parasitics -placement
+        set slew [expr {[net_slew $name] + [dict get $leaf_offset $name]}]
+        [$flop findITerm CLK] disconnect
+        if {$slew <= $leaf_slew_target} {
+            set leaf $inst
+            break
+        }
+        puts [format "eco_layout: %s not on %s, %d sinks, %.1f ps" [$flop getName] $name \
+            [dict get $leaf_sinks $name] $slew]
     }
+    if {$leaf eq ""} {
+        error "eco_layout: none of the $leaf_tries nearest leaves of $root keeps [$flop getName] within\
+               $leaf_limit sinks and $leaf_slew_target ps"
+    }
+    dict incr leaf_sinks [[[$leaf findITerm CLK] getNet] getName]
     [$flop findITerm CLK] connect [[$leaf findITerm CLK] getNet]
     [$flop findITerm SE] connect [[$leaf findITerm SE] getNet]
     eco_touch [[$leaf findITerm CLK] getNet]
@@ -239,7 +323,10 @@ foreach entry $eco(flops) {
     eco_touch $chain_net
     eco_touch [$output getNet]
     lappend scan_flops [list $flop $root]
-    puts "eco_layout: [$flop getName] on the leaf of [$leaf getName], ahead of [$next getName] in the chain"
+    set leaf_net [[$leaf findITerm CLK] getNet]
+    puts [format "eco_layout: %s on the leaf of %s (%s, %d sinks, %.1f ps), ahead of %s in the chain" \
+        [$flop getName] [$leaf getName] [$leaf_net getName] [dict get $leaf_sinks [$leaf_net getName]] \
+        $slew [$next getName]]
 }
 
 # ----------------------------------------------------------------------------
