@@ -31,36 +31,36 @@ djembe_ptw_compact,timed_endpoints,57483
 djembe_ptw_compact,wire_length_um,477586
 djembe_ptw_eco1,bench_hit_latency_max_cycles,5
 djembe_ptw_eco1,bench_lookup_rate_pct,100
-djembe_ptw_eco1,cell_area_um2,8675.26
-djembe_ptw_eco1,changed_cells,100
+djembe_ptw_eco1,cell_area_um2,8675.65
+djembe_ptw_eco1,changed_cells,92
 djembe_ptw_eco1,core_area_um2,42896.7
 djembe_ptw_eco1,die_area_um2,44743.1
 djembe_ptw_eco1,excepted_endpoints,356
 djembe_ptw_eco1,exceptions,8
-djembe_ptw_eco1,hold_slack_ns,0.004167
+djembe_ptw_eco1,hold_slack_ns,0.00422
 djembe_ptw_eco1,max_delays_ns,11.111
 djembe_ptw_eco1,period_ns,1.111
-djembe_ptw_eco1,power_mw,83.8262
-djembe_ptw_eco1,setup_slack_ns,0.033822
+djembe_ptw_eco1,power_mw,83.8269
+djembe_ptw_eco1,setup_slack_ns,0.032998
 djembe_ptw_eco1,synth_cells,40898
 djembe_ptw_eco1,timed_endpoints,57495
-djembe_ptw_eco1,wire_length_um,493125
+djembe_ptw_eco1,wire_length_um,493077
 djembe_ptw_eco2,bench_hit_latency_max_cycles,5
 djembe_ptw_eco2,bench_lookup_rate_pct,100
-djembe_ptw_eco2,cell_area_um2,8682.97
-djembe_ptw_eco2,changed_cells,155
+djembe_ptw_eco2,cell_area_um2,8682.83
+djembe_ptw_eco2,changed_cells,148
 djembe_ptw_eco2,core_area_um2,42896.7
 djembe_ptw_eco2,die_area_um2,44743.1
 djembe_ptw_eco2,excepted_endpoints,356
 djembe_ptw_eco2,exceptions,8
-djembe_ptw_eco2,hold_slack_ns,0.004177
+djembe_ptw_eco2,hold_slack_ns,0.00418
 djembe_ptw_eco2,max_delays_ns,11.111
 djembe_ptw_eco2,period_ns,1.111
-djembe_ptw_eco2,power_mw,83.8214
-djembe_ptw_eco2,setup_slack_ns,0.033925
+djembe_ptw_eco2,power_mw,83.8272
+djembe_ptw_eco2,setup_slack_ns,0.032998
 djembe_ptw_eco2,synth_cells,40873
 djembe_ptw_eco2,timed_endpoints,57579
-djembe_ptw_eco2,wire_length_um,495833
+djembe_ptw_eco2,wire_length_um,495979
 djembe_ptw_g1000,bench_hit_latency_max_cycles,5
 djembe_ptw_g1000,bench_lookup_rate_pct,100
 djembe_ptw_g1000,cell_area_um2,8723.05
