@@ -878,10 +878,9 @@ attached to the first walk or waited on its slot would issue no read with
 another ARID before that response, and on the revision without the fix of
 E1-3 the second form fails (section 6.2).
 
-The figures below were made with the bench that
-``signoff run signoff/djembe_ptw_eco1.toml --only bench --out build/eco1/bench``
-builds from the sources of ``make eco1-source``. Its binary was run as sign-off
-runs it, ``bench +verilator+seed+1 +test=T +seed=N +period_ns=1.111``, for
+The figures below come from RTL simulations of the bench on the sources
+that ``make eco1-source`` gives at release 1.9 (the RTL of release 1.8),
+each run as sign-off runs it (``+test=T +seed=N +period_ns=1.111``), for
 seeds 1 to 10 of each run below. The seeds that fail each form are listed
 below.
 
@@ -898,16 +897,18 @@ below.
      - passes
      - passes
    * - ``+test=fill_race,region_merge``
-     - 1, 4, 5, 8, 10
+     - 1 to 5, 7 to 10
      - passes
      - passes
    * - ``+test=fill_race,region_merge``
-     - 2, 3, 6, 7, 9
+     - 6
      - fails at the 2 MB leaf, 14 cycles after the first response; passes
        at the 1 GB leaf
      - passes at both leaves, 170 cycles before the first response
 
-In every failing case the first walk's first read is its level-4 guest read,
+The passing cases see the second walk's level-4 guest read 169 or 170
+cycles before the first response in both forms. In the traces of this failure (made on an earlier release's sources, where
+seeds 2, 3, 6, 7 and 9 failed) the first walk's first read is its level-4 guest read,
 25 cycles after its acceptance, so the host walk cache still holds the guest
 root's table address when that walk starts. When the second request is
 accepted about 550 cycles later, only the first walk has run in between, and
@@ -920,9 +921,10 @@ alone, and at the 1 GB leaf, no such replacement happens: the second walk's
 first read is its level-4 guest read, and both forms see it 170 cycles before
 the first response. The fill-race test run before the region tests leaves
 other entries in the host walk cache, and which seeds fail depends on where
-the seed puts the pages. Seeds 2 and 7 were named here before. The bench
-before the second form was added gives the same five failing seeds, with the
-same edges, in a rebuild on the sources of this commit.
+the seed puts the pages and on the walks of the fill-race test before them;
+seed 6 fails with the level-4 guest read at edge 39468, 14 cycles after the
+first response at edge 39454 and 184 cycles after the second walk's first
+read.
 
 The second weakness is in the held cases of ``region_fault_order``. They
 time the attached request's walk by its reads, and they now also require its
