@@ -52,6 +52,7 @@ r30     ``r30_hold_measurements``      hold    +44.4   0     +4.9    n/r       n
 r31     ``r31_hold_missed_only``       GDS     +53.4   0     +2.9    2         n/r   8,644
 r32     ``r32_release_1_7``            GDS     +53.4   0     +2.9    2         0     8,644
 r33     ``r33_release_1_8``            GDS     +31.2   0     +4.2    1         0     8,664
+r34     ``r34_release_1_9``            GDS     +31.2   0     +4.2    1         0     8,664
 ======  =============================  ======  ======  ====  ======  ========  ====  =====
 
 The mark n/r stands for a figure that the run did not record. Run r02 was
@@ -100,7 +101,11 @@ gives the base.
 
 Run r33 is release 1.8, from a clean checkout of commit 08341e8: the RTL
 with three mended defects, all five layouts made again by the flow, and the
-revisions made again on the new base. Its row gives the base.
+revisions made again on the new base. Its row gives the base. Run r34 is
+release 1.9, from a clean checkout of commit 0782707: the same base, grade
+and derivative, whose DEFs are those of r33 byte for byte, and the
+revisions made again with each new register on a clock leaf that keeps its
+sink and slew limits. Its row gives the base.
 
 The sign-off figures of every configuration are kept in ``signoff.csv``,
 written by ``make record`` on the layouts of a release and committed on
