@@ -295,10 +295,12 @@ the compact derivative, written by ``make GRADE=compact handoff`` into
 ``build/compact/handoff/base``. The same target reads every view back and
 fails on any error (section 9.8). The views are build output and are not
 kept in the repository. The figures of this section come from the hand-off
-views of release 1.7 (run r32), and from the sign-off of release 1.8 (run
-r33) where they name that run. Release 1.7 rebuilt all five layouts from
+views of release 1.9 (run r34), and from the sign-off of release 1.8 (run
+r33) or the hand-off of release 1.7 (run r32) where they name that run. Release 1.7 rebuilt all five layouts from
 the repair behind the tree (run r31), and release 1.8 made them again from
-its mended RTL with the same repair (run r33). Each hold repair of that
+its mended RTL with the same repair (run r33); release 1.9 keeps those
+layouts of the base, the grade and the derivative and makes the revisions
+again (run r34). Each hold repair of that
 flow buffers only the ends under its margin, and each stage that changes
 cells or wires after its last hold repair times hold again on its own final
 wires and fails where an end stays under the margin. The base of each
@@ -321,28 +323,28 @@ The files of a revision are listed below, with their sizes for the base.
      - Final layout, one top cell ``djembe_ptw``. The SRAM macros appear as
        their LEF pins and obstructions, since the kit has no drawn layout of
        them.
-     - 82.8 MB
+     - 82.5 MB
    * - ``djembe_ptw.lef``
      - Abstract of class BLOCK, 258.93 um x 172.80 um, with the signal pins
        at the die edge, VDD and VSS as M9 straps, and obstructions on every
        layer in use
-     - 1.9 MB
+     - 2.0 MB
    * - ``djembe_ptw.v``
-     - Routed netlist without fill, decap and tap cells, 48,197 instances
+     - Routed netlist without fill, decap and tap cells, 48,403 instances
        (nine of them SRAM macros)
-     - 6.6 MB
+     - 6.7 MB
    * - ``djembe_ptw.pg.v``
      - Routed netlist of every placed cell with its supply connections,
-       167,068 instances (118,871 of them fill, decap and tap cells)
-     - 15.9 MB
+       167,641 instances (119,238 of them fill, decap and tap cells)
+     - 16.0 MB
    * - ``djembe_ptw_slow.lib``, ``djembe_ptw_fast.lib``
      - Liberty timing views at SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
        libraries ``djembe_ptw_slow`` and ``djembe_ptw_fast``, cell
        ``djembe_ptw``
-     - 2.1 MB, 2.2 MB
+     - 2.1 MB, 2.1 MB
    * - ``djembe_ptw_slow.spef``, ``djembe_ptw_fast.spef``
      - Parasitics of the routed signal nets, extracted with the kit's rules
-     - 97.0 MB each
+     - 96.0 MB each
    * - ``djembe_ptw_func_slow.sdc``, ``djembe_ptw_func_fast.sdc``,
        ``djembe_ptw_shift_slow.sdc``, ``djembe_ptw_shift_fast.sdc``
      - Constraints of the functional and scan shift modes at SS and FF,
@@ -545,10 +547,11 @@ demonstration of this fault uses another register (section 9.8). On the
 base of release 1.8 it arrives 11.3 ps after that of the sign-off's
 register at SS (run r33).
 
-The register clock pins that the sign-off took are listed below (run r33).
+The register clock pins that the sign-off took are listed below (run r33
+for the base, the grade and the derivative, run r34 for the revisions).
 Each configuration takes the same pins in ``func`` and ``shift``. The
 hand-off's constraints took the sign-off's pin in each of the 20 cases in
-run r32.
+run r34.
 
 .. list-table::
    :header-rows: 1
@@ -568,19 +571,19 @@ run r32.
      - ``u_ring_node.request_data[21]$_DFFE_PP_/CLK``
    * - ``eco1``
      - SS
-     - ``u_event_queue.g_entry[3].record[41]$_SDFF_PP0_/CLK``
+     - ``u_context_table.g_entry[10].guest_root[8]$_SDFF_PP0_/CLK``
      - ``u_reg_bridge.request_data_held[3]$_DFFE_PP_/CLK``
    * - ``eco1``
      - FF
-     - ``u_walker.g_state[13].state_bank_q[42]$_SDFF_PP0_/CLK``
+     - ``u_walker.g_state[17].state_bank_q[0]$_SDFF_PP0_/CLK``
      - ``u_ring_node.request_data[21]$_DFFE_PP_/CLK``
    * - ``eco2``
      - SS
-     - ``u_event_queue.g_entry[3].record[35]$_SDFF_PP0_/CLK``
+     - ``u_replay_queue.g_entry[3].request_bank_q[44]$_DFF_P_/CLK``
      - ``u_reg_bridge.request_data_held[3]$_DFFE_PP_/CLK``
    * - ``eco2``
      - FF
-     - ``u_replay_queue.g_entry[6].request_bank_q[45]$_DFF_P_/CLK``
+     - ``u_slot_table.g_slot_bank[11].request_bank_q[23]$_DFF_P_/CLK``
      - ``u_ring_node.request_data[21]$_DFFE_PP_/CLK``
    * - ``djembe_ptw_g1000``
      - SS
@@ -645,9 +648,9 @@ worst path starts or ends at a port of the interface.
 
 At the top the block is timed through its Liberty views, with port delays
 counted from the clock edge at the block's pins. Timed so in a top of one
-instance, the views of the base read each port's slack at most 0.13 ps
-looser (the setup check of ``scan_in[11]`` at SS) and up to 17.3 ps tighter
-than the netlist under the same constraints (run r32). The largest
+instance, the views of the base read each port's slack at most 0.25 ps
+looser (the setup check of ``scan_out[2]`` at SS) and up to 17.4 ps tighter
+than the netlist under the same constraints (run r34). The largest
 difference is the hold check of ``axi_rresp[0]`` at SS, whose pin fans out
 to paths of different delay, while a view holds one arc for each pin and
 clock edge.
@@ -700,7 +703,7 @@ corners, with their cell delays derated by 10% where the standard cells take
 9.7 Revisions
 -------------
 
-Each ECO is a script on the routed base of run r33, after its clock repair,
+Each ECO is a script on the routed base of runs r33 and r34 (the same DEF), after its clock repair,
 with macros, clock tree, power grid and pins frozen. Pins, outline, clock
 tree and power grid are therefore the same in all three revisions. The
 frozen table of each revision's sign-off configuration and the supply
@@ -708,8 +711,8 @@ wiring check (``make ecoN-supply``) compare them with the base. The
 netlists, GDS, parasitics, timing views and constraint files change with
 the cells of the ECO. The differences between the revisions are listed
 below. Cell counts are those of the layout step of each revision against
-the base in run r33, and the sign-off's count of cells added or moved
-agrees with them (100 for ``eco1`` and 155 for ``eco2``, against the
+the base in run r34, and the sign-off's count of cells added or moved
+agrees with them (92 for ``eco1`` and 148 for ``eco2``, against the
 bound of 300). The layout step of each revision buffers only the ends under
 its hold margin, and these buffers count against that bound. It may also
 size and move the base cells on the paths that the change lengthens, and
@@ -736,10 +739,10 @@ final wires added no buffer to either revision.
        section 14.3)
    * - Cells added
      - none
-     - 84 (the edit's 60 gates and 3 flags, and 7 slew repair buffers,
-       10 setup repair buffers and 4 hold buffers of the timing repair)
-     - 141 (the edit's 24 no-fill flops and 103 gates, and 6 slew repair
-       buffers, 6 setup repair buffers and 2 hold buffers of the timing
+     - 76 (the edit's 60 gates and 3 flags, and 7 slew repair buffers and
+       6 hold buffers of the timing repair)
+     - 138 (the edit's 24 no-fill flops and 103 gates, and 6 slew repair
+       buffers, 3 setup repair buffers and 2 hold buffers of the timing
        repair)
    * - Cells removed
      - none
@@ -748,11 +751,11 @@ final wires added no buffer to either revision.
    * - Base cells moved
      - none
      - 16
-     - 14
+     - 10
    * - Cells resized in place
      - none
-     - 167
-     - 68
+     - 183
+     - 57
    * - Spare gates reused
      - none
      - 6
@@ -768,12 +771,12 @@ final wires added no buffer to either revision.
      - as the base
      - as the base
    * - Status
-     - rebuilt and signed off in run r33
+     - rebuilt and signed off in run r34
      - awaits approval of the fault ordering it implies (section 10)
      - belongs to the next stepping
 
 The sign-off figures of the revisions themselves are recorded with their
-runs, on the layouts of release 1.8 with the release run r33.
+runs, on the layouts of release 1.9 with the release run r34.
 The figures of this section are those of the base only.
 
 9.8 Read-back
@@ -781,7 +784,7 @@ The figures of this section are those of the base only.
 
 ``make handoff-<revision>`` reads its views back once they are written, and
 fails on any error, including a check that cannot run. The checks and the
-results of the base in run r32 are listed below.
+results of the base in run r34 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -801,13 +804,13 @@ results of the base in run r32 are listed below.
      - GDS and DEF equal to the sign-off's inputs, every loaded net
        annotated, every sign-off endpoint timed, port paths within 3 ps of
        the sign-off's slack, other paths within 0.05 ps
-     - 57,452 endpoints in ``func`` and 57,486 in ``shift``, ports within
+     - 57,460 endpoints in ``func`` and 57,494 in ``shift``, ports within
        0.001 ps at SS and FF, other paths within 0.001 ps in ``func`` and
        0.009 ps in ``shift``
    * - Timing views against the netlist at the ports, SS and FF
      - No port slack more than 1 ps looser than the netlist's, nor more than
        25 ps tighter, the two resets aside (section 9.3)
-     - 0.13 ps looser and 17.3 ps tighter at most
+     - 0.25 ps looser and 17.4 ps tighter at most
    * - GDS in KLayout
      - One top cell ``djembe_ptw``, bounding box equal to the die at the
        origin
@@ -820,8 +823,8 @@ Every path reads the same views, parasitics and reference registers as the
 sign-off and differs only by rounding. The read-back keeps its tolerance of
 3 ps on port paths from the releases whose constraints took one register
 for both corners. Every other configuration read back with port paths
-within 0.001 ps and other paths within 0.008 ps (run r32). The hand-off of
-the base took 223 s on up to eight threads (run r32).
+within 0.001 ps and other paths within 0.008 ps (run r34). The hand-off of
+the base took 295 s on up to eight threads (run r34).
 
 ``make handoff-fails`` gives each read-back a bad input and passes only if
 each check rejects it. The faults are the GDS of a cell library, a fast
@@ -840,7 +843,11 @@ of latest arrival
 check rejected its fault, the front-end budgets with port slacks 4.0 ps
 tighter than the sign-off's, and the last with port setup slacks up to
 21.1 ps from the sign-off's, tighter at the inputs and looser at the
-outputs. ``make signoff`` runs it after the base's hand-off.
+outputs. On the base of release 1.9 (run r34) every check rejected its
+fault again: the copied fast view with 263 outputs no faster at FF, the
+front-end budgets with a port slack 4.001 ps from the sign-off's, and the
+register of latest arrival with one 25.845 ps from it. ``make signoff``
+runs it after the base's hand-off.
 
 9.9 Compact derivative
 ----------------------
