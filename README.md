@@ -24,15 +24,17 @@ a die 16% smaller, at 55% starting utilization, with the base's pin order
 on every edge, for SoCs with smaller quadrant slots (specification, section
 17).
 
-![Placed cells of the released base after its clock repair, drawn in run r33 from the layout of release 1.8: registers blue, logic green, hold cells orange, clock red, spares yellow](runs/r33_base_placement.png)
+![Placed cells of the released base after its clock repair, drawn in run r33 from the layout of release 1.8, which release 1.9 keeps unchanged: registers blue, logic green, hold cells orange, clock red, spares yellow](runs/r33_base_placement.png)
+
+![Part of eco2 in release 1.9, (85, 88) to (135, 135) um, with its 24 no-fill flags and the eight clock leaf drivers that they share in magenta, drawn in run r34](runs/r34_eco2_leaves.png)
 
 ## Targets and results
 
 The table gives each target of the specification against its measured figure
 for the three revisions of the 900 MHz grade, the 1000 MHz grade and the
 compact derivative. The figures come from the release run
-`r33_release_1_8`, which built and signed off all five from a clean
-checkout of commit 08341e8. Each is read from the sign-off command's report unless the table
+`r34_release_1_9`, which built and signed off all five from a clean
+checkout of commit 0782707. Each is read from the sign-off command's report unless the table
 names one of the project's own checks. All five layouts are made by the
 flow from this release's RTL, in the outlines fixed at RTL freeze, with the
 floorplans and grids of runs `r07_rail_straps`, `r17_g1000_mesh` and
@@ -40,23 +42,24 @@ floorplans and grids of runs `r07_rail_straps`, `r17_g1000_mesh` and
 `r31_hold_missed_only`) and, for the base and the grade, the clock repair
 of run `r24_clock_repair` as changed in run r33. `eco1` and `eco2` are made
 on the base by the methods of runs `r13_eco1_splices` and `r09_eco2`, with
-the base's cells on the paths that they lengthen free to size. Where a
+the base's cells on the paths that they lengthen free to size and each new
+register on a clock leaf that keeps its sink and slew limits (run r34). Where a
 configuration's target differs, the limit column gives it.
 
 | Target | Limit | Base | eco1 | eco2 | g1000 | compact | Source |
 |---|---|---|---|---|---|---|---|
-| Setup at SS, 5% OCV, 33 ps uncertainty, `clk` 1.111 ns (g1000 1.000 ns) | slack >= 0 | +31.2 ps | +33.8 ps | +33.9 ps | +77.0 ps | +36.1 ps | sign-off timing |
+| Setup at SS, 5% OCV, 33 ps uncertainty, `clk` 1.111 ns (g1000 1.000 ns) | slack >= 0 | +31.2 ps | +33.0 ps | +33.0 ps | +77.0 ps | +36.1 ps | sign-off timing |
 | Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +4.2 ps | +4.2 ps | +4.2 ps | +3.6 ps | +2.5 ps | sign-off timing |
 | Scan shift mode, both clocks at 10 ns | slack >= 0 | setup +4.60 ns | setup +4.60 ns | setup +4.60 ns | setup +4.68 ns | setup +4.61 ns | sign-off timing |
-| Port budgets, fe / inv and evt / axi / ring | 445 / 500 / 610 ps / 4 ns (g1000 401 / 450 / 549 ps / 4 ns) | met, port skew 17.4 ps | met, port skew 17.3 ps | met, port skew 20.3 ps | met, port skew 24.6 ps | met, port skew 11.8 ps | sign-off clocks |
-| Clock insertion delay at SS, macro clock pins counted | <= 350 ps | 270.7 ps latest, 226 ps mean | 270.8 ps latest, 226 ps mean | 271.2 ps latest, 226 ps mean | 261.9 ps latest, 222 ps mean | 258.2 ps latest, 226 ps mean | own `check-clock`, sign-off |
-| Clock skew at SS | <= 80 ps | 51.4 ps (sign-off 48.0 ps) | 51.2 ps (sign-off 47.8 ps) | 51.7 ps (sign-off 48.3 ps) | 46.4 ps (sign-off 44.6 ps) | 27.3 ps (sign-off 27.3 ps) | own `check-clock`, sign-off |
-| Clock-path transition at every clock pin, corner and mode | <= 55 ps | 52.4 ps | 52.5 ps | 60.1 ps, missed (pending) | 51.5 ps | 52.4 ps | own `check-slew`, sign-off electrical |
+| Port budgets, fe / inv and evt / axi / ring | 445 / 500 / 610 ps / 4 ns (g1000 401 / 450 / 549 ps / 4 ns) | met, port skew 17.4 ps | met, port skew 17.3 ps | met, port skew 25.5 ps | met, port skew 24.6 ps | met, port skew 11.8 ps | sign-off clocks |
+| Clock insertion delay at SS, macro clock pins counted | <= 350 ps | 270.7 ps latest, 226 ps mean | 270.8 ps latest, 226 ps mean | 271.8 ps latest, 226 ps mean | 261.9 ps latest, 222 ps mean | 258.2 ps latest, 226 ps mean | own `check-clock`, sign-off |
+| Clock skew at SS | <= 80 ps | 51.4 ps (sign-off 48.0 ps) | 51.2 ps (sign-off 47.8 ps) | 52.4 ps (sign-off 50.6 ps) | 46.4 ps (sign-off 44.6 ps) | 27.3 ps (sign-off 27.3 ps) | own `check-clock`, sign-off |
+| Clock-path transition at every clock pin, corner and mode | <= 55 ps | 52.4 ps | 52.5 ps | 52.5 ps | 51.5 ps | 52.4 ps | own `check-slew`, sign-off electrical |
 | SLVT share of cells | <= 25% | 3.3% | 3.6% | 3.4% | 6.6% | 3.2% | own `check-vt` |
 | Starting utilization | 46% (g1000 reported, compact 55%) | 46.14% | 46.14% | 46.14% | 46.06% | 55.16% | own `check-utilization` |
 | Outline, 3:2 | 44,740 to 44,746 um2 (compact 37,564 to 37,571 um2) | 258.93 x 172.80 um, 44,743 um2 | same | same | same | 237.438 x 158.22 um, 37,567 um2 | sign-off goals |
 | Static IR drop per rail, SRAMs at 6 and 3 mW (g1000 6.667 and 3.334 mW) | <= 2% | VDD 1.24%, VSS 1.85% | VDD 1.24%, VSS 1.85% | VDD 1.24%, VSS 1.85% | VDD 1.21%, VSS 1.66% | VDD 1.27%, VSS 1.83% | sign-off ir |
-| Cells added or moved by a revision, against the base | <= 300 | n/a | 100 (16 moved) | 155 (14 moved) | n/a | n/a | sign-off goals |
+| Cells added or moved by a revision, against the base | <= 300 | n/a | 92 (16 moved) | 148 (10 moved) | n/a | n/a | sign-off goals |
 | Lookup rate in back-to-back hits | 100% | 100% | 100% | 100% | 100% | 100% | bench `workload` |
 | Hit latency, accept to sample | <= 5 cycles | 5 | 5 | 5 | 5 | 5 | bench, assertion in every run |
 | DRC, the flow's deck on a sample of the die's windows (94 of 468, compact 77 of 384) | clean | clean | clean | clean | clean | clean | sign-off drc |
@@ -69,9 +72,11 @@ database (`make clock-repair`, specification section 12.6), which gives each
 SRAM clock pin a driver path of its own, resizes or splits the drivers of
 every net over the limit (a clock gate of the base takes a buffer beside
 it instead of a copy), removes delay cells that only cost setup and
-repairs hold with buffers alone. On the layouts of release 1.8 it takes the
+repairs hold with buffers alone. On the layouts of releases 1.8 and 1.9 it takes the
 worst pin at SS from 103.5 ps to 50.9 ps on the base and from 151.4 ps to
-50.8 ps on the grade (run r33).
+50.8 ps on the grade (run r33). The revisions keep the base's tree and
+meet it by putting each new register on a leaf that stays within 24 sinks
+and 50 ps of estimated slew with it (run r34).
 Its cost is setup on the AXI4 read-data inputs, whose registers clock
 earlier, and hold margin at FF on scan links and on the paths into the
 SRAMs.
@@ -83,22 +88,22 @@ timing through the SRAMs rests on typical-only views derated by 10%.
 
 ## Status
 
-Release 1.8 is commit 08341e8. `make signoff` from a clean checkout of that
+Release 1.9 is commit 0782707. `make signoff` from a clean checkout of that
 commit with an empty build folder, home folder and environment apart from
-the search path (run r33) gave SIGNOFF PASS with `--release` on the base,
+the search path (run r34) gave SIGNOFF PASS with `--release` on the base,
 `eco1`, `eco2`, the 1000 MHz grade `djembe_ptw_g1000` and the compact
-derivative `djembe_ptw_compact`, each against its committed record. Of the
-own checks, 34 of 35 passed. The clock-slew check fails on `eco2`, at
-60.1 ps against 55 ps on a clock leaf that the revision's new flags load,
-so release 1.8 is not signed off, and the miss stands in
-`signoff/pending`. The hand-off views of the base, `eco1` and `eco2` were
-built and read back with every check passing (port paths within 0.001 ps
-of the sign-off), and the interpreter, GDS and views faults were
-rejected. The timing faults and the views of the grade and the derivative
-were still being made when these documents were written, so the run's end
-and exit status are not recorded here.
-Nothing stands in `tb/pending`. Against release 1.7 (commit 8a38253) it changes the
-following.
+derivative `djembe_ptw_compact`, each against its committed record, and
+all 35 own checks passed. The hand-off views of all five were built and
+read back with every check passing (port paths within 0.001 ps of the sign-off), every hand-off fault
+was rejected, and the run ended with exit status 0 after 3 h 21 min of wall
+clock.
+Nothing stands in `tb/pending` or `signoff/pending`. Release 1.8 (commit
+08341e8, run r33) passed the sign-off command on all five but failed the
+own clock-slew check on `eco2` (60.1 ps against 55 ps); release 1.9 has the
+same RTL and the same base, grade and derivative layouts, and makes the
+revisions again with each new register on a clock leaf that keeps its
+sink and slew limits (`eco2` 52.5 ps). Against release 1.7 (commit
+8a38253) it changes the following.
 
 - Three defects of the RTL that show at the ports are mended at their
   cause. Fill writes, fault passes and replays now take the response credit
@@ -127,14 +132,11 @@ following.
   them (specification 12.6).
 - The revisions' layout frees the base's cells on the paths that the change
   lengthens for sizing, and the frozen tables name the base cells that
-  moved. `eco1` moves 16 and `eco2` 14.
-
-The open miss of the release is `eco2`'s clock-path slew: its 24 new
-no-fill flags join the clock leaves of their nearest registers, and the
-revision's layout, which keeps the clock tree, does not repair a leaf that
-they take over 55 ps (`clkbuf_leaf_143_clk`, 60.1 ps at a register clock
-pin). The sign-off command passed `eco2`, since the limit is the project's
-own check of the specification's clock-path target.
+  moved. `eco1` moves 16 and `eco2` 10.
+- A revision's new register joins the nearest clock leaf that keeps at most
+  24 sinks and 50 ps of estimated slew with it (`eco/README.rst`), where it
+  took the leaf of its nearest register, which put 22 of `eco2`'s flags on
+  one leaf (run r34).
 
 Known limitations of the release: the attach rule of `eco1` awaits the lead
 customer's approval (`doc/integration.rst`, section 10), and review finding
@@ -143,12 +145,13 @@ the slot's walk faulted still wait for `evt_ready` while the event port is
 held, as hazard 7 states and `region_event_fault` now checks, and its fix
 changes the fault order that awaits that approval (`doc/design_review.rst`).
 Finding E1-12 is accepted with its measured slack: the flags of `eco1` sit
-at the end of the merge path, and the revision reaches +33.8 ps only with
+at the end of the merge path, and the revision reaches +33.0 ps only with
 the base's cells on that path sized by its layout. The first form of the
-large-leaf check fails with seeds 2, 3, 6, 7 and 9 of the run
-`+test=fill_race,region_merge`, which sign-off runs with seed 4 only,
-because it times the second walk by a read that depends on the host walk
-cache (not run again on this release). The held cases of
+large-leaf check fails with seed 6 of the run
+`+test=fill_race,region_merge` (seeds 1 to 10 run again on this release's
+RTL, where seeds 2, 3, 7 and 9 now pass it), which sign-off runs with seed
+4 only, because it times the second walk by a read that depends on the
+host walk cache. The held cases of
 `region_fault_order` fail on any waiter released two or more cycles early
 (not run), but a waiter released a single cycle early passes, since its
 read then comes exactly at the bound (`doc/test_plan.rst`, section 6.3).
