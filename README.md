@@ -193,12 +193,12 @@ on a bad input), the sign-off command's early checks on the placed design, and
 the equivalence proof of the placed netlist against the RTL. It then takes the
 1000 MHz grade and the compact derivative through placement, each with its
 floorplan check, early checks and proof. Its last line counts the steps
-that passed and failed. On a clean clone of commit 08341e8 (release 1.8)
-with an empty environment and home folder, `.ci/run` ended `ci: 13
-passed, 0 failed` after 57 min 53 s of wall clock on this machine (15
-cores), with the release run beside it. With nothing else running it took
-14 min 5 s on release 1.7, inside the 20 minutes that CI aims at, so its
-steps run one after another. Other targets:
+that passed and failed. On a clean clone of commit a6a07c5 (release 1.9
+with its documents) with an empty environment and home folder and nothing
+else running, `.ci/run` ended `ci: 13 passed, 0 failed` after 23 min 40 s
+of wall clock on this machine (15 cores), over the 20 minutes that CI aims
+at (14 min 5 s on release 1.7); its steps run one after another, and the
+cause of the longer run was not traced. Other targets:
 
 | Target | What it does |
 |---|---|
