@@ -22,7 +22,7 @@ together, so from the second one on the nearest register was often a flag
 placed before it, and 22 of the 24 landed on ``clknet_leaf_143_clk``, whose
 ``BUFx6f`` then drove 44 sinks where the tree had given it 22. A count of
 the clock sinks of every leaf on the released base and on ``eco2``
-(``laypnr`` on ``7_clock_repair.odb`` and ``6_final.odb``) showed that the
+(read from ``7_clock_repair.odb`` and ``6_final.odb``) showed that the
 tree's largest leaf has 24 sinks (the builder's cluster size, 74 leaves at
 24) and that ``eco2`` had one leaf of 44.
 
